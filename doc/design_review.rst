@@ -1,0 +1,168 @@
+Bullhead-RPD design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each row below
+is a case that the plan failed, the fix that the plan now carries, and the test
+or run that covers the fix. Rows R14 to R18 come from a second review of the
+fixed plan. A test named here covers the row once it passes. The table does not
+record results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - Sign bits were taken right after each new significant sample, but T.814
+       takes a group's significance bits first and its sign bits after. With
+       only the row above significant at column 0 and SigProp bits 1,0,0,0,1,
+       two samples came out wrong and every later bit of the block shifted.
+     - Bit order as in T.814, with signs per group of four columns, a window of
+       at least 24 bits realigned by up to 32 a group, and the reverse
+       unstuffing for MagRef. The specification gives the worked example.
+     - bench run test=directed (its first block is the example), bench run
+       test=random, bench run test=workload, model tests
+   * - R2
+     - High
+     - A single ``s_axis_tready`` fell when any lane FIFO was full, so data sent
+       ahead to a lane with no free plane half stopped every lane (1,268 to
+       1,346 cycles a block against 1,064). Data of block 3 on lane 0 could also
+       block block 0 on lane 1 for good.
+     - A registered ready bit per lane (``s_axis_lane_ready``), data sent only
+       to ready lanes, and TDEST fixed as the block number mod LANES.
+     - bench run test=workload, with a sender that keeps the interface
+       document only, reporting cycles per block per lane and the ready duty
+       cycle
+   * - R3
+     - High
+     - The completion pool released whole blocks. A 64 x 64 block beside four
+       lanes of 8 x 8 blocks held 5 of its 8 pages with the pool empty, and
+       nothing could drain.
+     - The oldest block is read out as its words arrive, only the block order is
+       kept, and two pages stay reserved for the oldest block.
+     - bench run test=mixed, with a long stall of ``m_axis_tready`` and a
+       deadlock watchdog
+   * - R4
+     - High
+     - Lanes whose loading ended together started together. The four younger
+       blocks then needed 1,024 words, the whole pool (928 words at peak and
+       1,069 cycles a block in a cycle model).
+     - Dispatch spaces the starts (now by the previous block's size, see R14).
+     - bench run test=workload, reporting the pool high-water mark and the
+       stall counts per lane
+   * - R5
+     - High
+     - The 64-entry descriptor queue could fill while the oldest block's last
+       data beat waited behind a descriptor beat, and the stream stopped for
+       good.
+     - A limit on descriptor run-ahead (now sender rule 4, see R16).
+     - bench run test=runahead
+   * - R6
+     - High
+     - A segment over 2 KB, a TDEST of 5 to 7, or a plane with no TLAST stopped
+       the array or wrote into the plane half being decoded. The RTL and the
+       netlist could also differ on an out-of-range TDEST.
+     - Sticky error bits, the rest of the data dropped up to TLAST, and the
+       block still sent out as zero beats.
+     - bench run test=errors
+   * - R7
+     - Medium
+     - A 128 x 32 code-block is legal in T.814, and the 64-bit line register held
+       only half of the row above. The decode was silently wrong.
+     - Widths and heights of 1 to 64 are supported, partial stripes included.
+       Other descriptors set DESC_RANGE.
+     - bench run test=errors (128 x 32), bench run test=directed (64 x 37,
+       5 x 64 and the other boundary blocks)
+   * - R8
+     - Medium
+     - After ``rst_n`` alone the ``clk`` copies of the control registers went to
+       reset while the APB copies did not. An APB write during ``rst_n``
+       completed although the logic behind it was in reset.
+     - CTRL is sent again when either domain leaves reset, accesses to the
+       ``clk`` side in reset end with ``pslverr``, each reset lasts at least a
+       handshake round trip, and ``test_mode`` changes only with both resets
+       asserted.
+     - bench run test=resets, bench run test=apb
+   * - R9
+     - High
+     - Once mirrored, the plane memory's write pins (``din0``, ``wmask0``,
+       ``addr0[2:0]``) faced north, and the plan put that face against the die
+       edge.
+     - A 40 um channel north of each plane memory carries the write bus, brought
+       up the column beside it.
+     - floorplan check, and a global route with no open on those nets
+   * - R10
+     - High
+     - Five segment rings of 683.1 um with pins on both sides need 3,625.5 um
+       with 35 um channels, more than the 3,600 um outline.
+     - The first outline is 3,700 x 1,850 um, with lane slices of about 735 um.
+     - floorplan check, signoff run --early on the first placed database
+   * - R11
+     - Medium
+     - With utilization counted as cells, taps and macros over the core, 3.20
+       mm2 of macros and 0.7 to 0.9 mm2 of cells need 7.05 to 7.41 mm2 at 56%,
+       over the 7 mm2 cap.
+     - The cap wins. The outline is a 2:1 rectangle just under 7 mm2 and the
+       starting utilization is reported as measured.
+     - floorplan check, with the utilization figure at RTL freeze in the README
+   * - R12
+     - Medium
+     - No listed cell drives an SRAM address or mask pin within its 0.04 ns
+       limit at the slow corner (``buf_8`` gives 44 ps into 6.9 fF). This
+       affects 279 pins.
+     - Those pins are held to the SDC's transition limit as macro pins, and
+       their last drivers are placed beside them.
+     - slew check filtered to SRAM pins, at the slow corner on the routed
+       database
+   * - R13
+     - High
+     - The loop budget was stated as 8 ns. Recomputed, it is about 7.6 ns, and a
+       per-sample chain with the sign read inside it came to about 8.7 ns.
+     - The budget is 7.6 ns, the sign read leaves the chain (R1), and later
+       samples are computed for both outcomes of earlier ones.
+     - synthesis of the column decoder alone at the slow corner, then placed
+       timing of the whole design
+   * - R14
+     - High
+     - A fixed start spacing of 1,024 / LANES cycles cut the throughput for
+       32 x 32 blocks to about a quarter.
+     - The spacing is the previous block's stripe-column count, W x ceil(H/4),
+       divided by LANES.
+     - bench run test=small
+   * - R15
+     - High
+     - One ready bit serves both kinds of data, so a legal sender that sent
+       several segments ahead of a lane's plane 0 filled the segment FIFO and
+       hung the array.
+     - Sender rule 3: a lane's plane and segment of one block are sent whole
+       before any data of that lane's next block.
+     - the testbench's sender keeps rule 3, bench run test=directed
+   * - R16
+     - High
+     - The run-ahead limit of 64 - 2 x LANES descriptors still let the queue
+       fill when idle lanes took data ahead of a slow block 0.
+     - Sender rule 4: the descriptor of block n is sent only when n is at most
+       63 blocks past the oldest block whose data is not all sent.
+     - bench run test=runahead
+   * - R17
+     - Medium
+     - No timing mode covered scan capture, where the ``pclk`` domain runs on
+       ``clk`` and the paths between the domains become synchronous.
+     - The shift mode leaves ``scan_en`` free, so capture paths between the
+       domains are timed for setup and hold at both corners and repaired.
+     - the shift-mode timing runs at the slow and fast corners
+   * - R18
+     - High
+     - Error recovery stopped at the first TLAST, so the rest of a faulty
+       block's data was taken as the lane's next block and every later segment
+       of that lane shifted.
+     - Both the plane and the segment of a faulty block are consumed to their
+       own TLASTs.
+     - bench run test=errors, which checks the next blocks of each faulty
+       block's lane

@@ -1,0 +1,721 @@
+Bullhead-RPD specification
+==========================
+
+Bullhead-RPD decodes the two refinement passes of HTJ2K, SigProp and MagRef, for
+an array of lanes. It sits between the cleanup decoder array and the coefficient
+merge block. For every code-block it takes the cleanup significance plane and the
+refinement segment, and it gives the merge block one refinement bit and one sign
+bit for every sample. The top module is ``bullhead_rpd``. It is one flat block on
+sky130_fd_sc_hd with 13 SRAM macros, clocked at 105 MHz.
+
+The number of lanes is the parameter ``LANES``. It is 5 in this design and may be
+set from 3 to 6. Each lane decodes one code-block at a time and adds two macros.
+The figures in this document are for five lanes unless a line says otherwise.
+
+The ports, stream formats, registers and reset behaviour are given in the
+interface document. This document gives the function, the architecture that
+carries it, and the sizes and margins that the architecture rests on.
+
+Function
+--------
+
+A code-block is 1 to 64 samples wide (W) and 1 to 64 samples high (H). Its
+descriptor gives W, H, the segment length L (0 to 2,048 bytes), and two flags:
+``magref`` (the MagRef pass is present) and ``causal`` (vertically causal mode).
+Blocks are numbered in the order of their descriptors from 0 after a reset of
+the ``clk`` domain. Block n is decoded by lane n mod LANES, and the blocks leave
+the output stream in the order of their numbers.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Count
+     - Job
+   * - Input interface
+     - 1
+     - Registers the input stream at the pins, routes beats by kind and lane,
+       checks them and drives the lane ready bits
+   * - Descriptor queue
+     - 1
+     - Holds 64 descriptors in one 256x32 macro
+   * - Dispatch
+     - 1
+     - Starts blocks in order, spaces the starts and tells the completion pool
+       the block order
+   * - Plane loader
+     - per lane
+     - Gathers quad-row beats into stripes and writes them as bytes of two
+       columns by four rows
+   * - Segment loader
+     - per lane
+     - Writes segment bytes into the 2 KB ring, one 32-bit word a cycle
+   * - Forward reader
+     - per lane
+     - Reads SigProp bits from the segment start
+   * - Backward reader
+     - per lane
+     - Reads MagRef bits from the segment end
+   * - Column decoder
+     - per lane
+     - Decides four samples a cycle and takes the sign bits of each group of
+       four columns
+   * - Completion pool
+     - 1
+     - Two 512x32 banks as 32 pages, read out in block order
+   * - Output interface
+     - 1
+     - Packs eight stripe columns into each 64-bit beat, registered at the pins
+   * - APB registers
+     - 1
+     - Control, status and block count on ``pclk``
+
+Decoding
+--------
+
+The decoding follows the HT SigProp decoding procedure and the HT MagRef
+decoding procedure of ITU-T T.814 | ISO/IEC 15444-15 (High-throughput JPEG
+2000). This section states the procedure in the form the design uses, so that
+you can verify it without the standard.
+
+Scan order
+~~~~~~~~~~
+
+The block is cut into stripes of four rows, starting at row 0. The last stripe
+is shorter when H is not a multiple of 4. Within a stripe the samples are taken
+column by column, and top to bottom within a column. The columns of a stripe are
+taken in groups of four (columns 0 to 3, 4 to 7, and so on). The last group is
+shorter when W is not a multiple of 4.
+
+Significance
+~~~~~~~~~~~~
+
+A sample is significant in cleanup when its plane bit is 1. During the SigProp
+pass a sample can also become significant. The current significance of a sample
+is its cleanup significance OR its new significance from this pass.
+
+A sample is a candidate when it is not significant in cleanup and at least one
+of its eight neighbors counts as significant. Neighbors outside the block count
+as insignificant. The neighbors count as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Neighbor
+     - Counts with
+   * - Left column (up-left, left, down-left) within the stripe
+     - current significance
+   * - Sample above, within the stripe
+     - current significance
+   * - Row above the stripe (up-left, up, up-right of row 0)
+     - current significance (that stripe is finished)
+   * - Right column (up-right of rows 1 to 3, right, down-right)
+     - cleanup significance only
+   * - Sample below, within the stripe
+     - cleanup significance only
+   * - Row below the stripe (down-left, down, down-right of row 3)
+     - cleanup significance only, or insignificant when ``causal`` is 1
+
+In other words, a neighbor counts with its current significance when the scan
+has already visited it, and with its cleanup significance when it has not. The
+``causal`` flag only removes the row below the stripe. New significance
+therefore spreads down a column and to the right, never up or to the left.
+
+Bit order
+~~~~~~~~~
+
+Each candidate takes one bit from the SigProp stream. A 1 makes it significant.
+Its output refinement bit is that bit. After the significance bits of the last
+column of a group, the sign bits of the samples that became significant in that
+group are taken from the SigProp stream, in scan order. The output sign of such
+a sample is its sign bit. A candidate that takes 0 outputs sign 0.
+
+When ``magref`` is 1, every sample that is significant in cleanup takes one bit
+from the MagRef stream, in scan order, and outputs it with sign 0. When
+``magref`` is 0 these samples output bit 0 and sign 0. Every other sample
+outputs bit 0 and sign 0.
+
+Bit streams
+~~~~~~~~~~~
+
+Both streams read the segment, from opposite ends, and take bits LSB first from
+each byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Stream
+     - Bytes
+     - Unstuffing
+   * - SigProp
+     - forward from byte 0
+     - After a byte equal to 0xFF, the next byte gives only its 7 low bits. The
+       test uses the whole byte value, so a byte 0xFF that itself gave 7 bits
+       still shortens the next one. At and past byte L the stream reads 0.
+   * - MagRef
+     - backward from byte L-1
+     - A byte gives only its 7 low bits when those bits are all ones and the
+       byte read before it (the next higher address) was greater than 0x8F.
+       For byte L-1 that condition counts as met. Below byte 0 the stream
+       reads 0.
+
+The two streams may overlap or cross in a short segment. Each reads its own way
+and neither affects the other. Bytes at and past L that sit in the segment
+ring (the rest of the last beat) are never read as data.
+
+Worked example
+~~~~~~~~~~~~~~
+
+This example is the first block of the ``directed`` test case. It is the case
+that shows why the sign bits wait for the end of a group.
+
+The block is 8 x 8 with ``magref`` = 1 and ``causal`` = 0. Only sample (row 3,
+column 0) is significant in cleanup, so in stripe 1 only the row above the
+stripe is significant, at column 0. The segment is two bytes, 0x88 0x01, so the
+SigProp stream reads 0,0,0,1,0,0,0,1 and the MagRef stream reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 48 10 18
+
+   * - Step
+     - Sample
+     - Why it is visited
+     - Bit
+     - Result
+   * - 1
+     - (2,0)
+     - (3,0) is below it, cleanup significant
+     - 0
+     - stays insignificant
+   * - 2
+     - (3,0)
+     - significant in cleanup, takes MagRef bit
+     - 1
+     - bit 1, sign 0
+   * - 3
+     - (2,1)
+     - (3,0) is down-left
+     - 0
+     - stays insignificant
+   * - 4
+     - (3,1)
+     - (3,0) is left
+     - 0
+     - stays insignificant
+   * - 5
+     - (4,0)
+     - (3,0) is in the row above the stripe
+     - 1
+     - becomes significant
+   * - 6
+     - (5,0)
+     - (4,0) above it is now significant
+     - 0
+     - stays insignificant
+   * - 7
+     - (4,1)
+     - (3,0) up-left and (4,0) left
+     - 0
+     - stays insignificant
+   * - 8
+     - (5,1)
+     - (4,0) is up-left
+     - 0
+     - stays insignificant
+   * - 9
+     - sign of (4,0)
+     - end of group 0 (columns 2 and 3 have no candidate)
+     - 1
+     - sign 1
+
+Steps 1 to 4 are stripe 0 and steps 5 to 9 are stripe 1. No other sample has a
+significant neighbor. The output is two beats, one per stripe: 0x0000000000000040
+(bit of row 3, column 0) and 0x0000000000000003 (bit and sign of row 4, column
+0), with TLAST on the second.
+
+A decoder that took each sign right after its significance bit would read the
+second SigProp bit of stripe 1 (0) as the sign of (4,0) and the fifth (1) as the
+significance of (5,1). Two samples would be wrong and every later bit of the
+block would be shifted.
+
+The column loop
+---------------
+
+The column decoder decides the four samples of one stripe column in each cycle.
+This loop bounds the clock, because each sample depends on the sample above it
+and on the left column, which was decided in the previous cycle.
+
+The loop follows the recursive propagation of the bit-plane array described in
+"The PAPIA2 machine: hardware and software architecture" by Biancardi, Cantoni,
+Ferretti and Mosconi (section 2.1), where a condition spreads through a chain of
+cells within one operation. Its candidate term follows the eight-neighbor
+broadcast-and-gate logic of section 2.2c of that paper. The same section 2.1
+describes overlapped plane loading, which appears here as the two halves of the
+plane memory.
+
+In each cycle the decoder takes:
+
+- the left column's current significance, from a register,
+- the cleanup significance of the current column, the right column and the row
+  below the stripe, from the plane memory read ahead,
+- the row above the stripe with this pass's updates, from a 64-bit line register,
+- a window of at least 24 SigProp bits aligned to the next unread bit,
+- the MagRef bits for the column.
+
+To fit one cycle with no cell of more than four inputs, the design does the
+following:
+
+- The neighbor terms that do not depend on the chain (right column, row below,
+  row above, left column) are computed before the chain.
+- The position of the next SigProp bit is carried one-hot down the four samples.
+- Later samples are computed for both outcomes of earlier ones where that
+  shortens the chain.
+- The sign bits leave the per-sample chain. At the end of a group the window is
+  realigned past the group's significance and sign bits, up to 32 bits, by a
+  one-hot select of precomputed shifts rather than a barrel shifter.
+- MagRef bits use a count of the cleanup significant samples in the column,
+  which is outside the chain.
+
+Loop budget
+~~~~~~~~~~~
+
+The budget below is for the slow corner (ss, 1.60 V, 100 C). The flop figures
+are read from the kit's slow-corner Liberty for the scan flop ``sdfxtp_1`` at
+0.15 ns slews and 5 fF load. Skew and the clock derate are assumptions for
+flops that share leaf buffers in one lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ns
+     - Remaining
+   * - Period at 105 MHz
+     - 9.523
+     - 9.523
+   * - Setup uncertainty, 3% of the period
+     - 0.286
+     - 9.237
+   * - Local skew (assumed)
+     - 0.080
+     - 9.157
+   * - Clock path derate, 5% of about 0.3 ns uncommon path each side
+     - 0.030
+     - 9.127
+   * - Clock to output, 0.69 ns with 5% derate
+     - 0.720
+     - 8.407
+   * - Setup of the capturing flop
+     - 0.460
+     - 7.947
+   * - Logic and wire, after a 5% data derate (7.947 / 1.05)
+     -
+     - 7.57
+
+The column decoder therefore has about 7.6 ns of logic and wire delay at the
+slow corner. A chain with the sign read inside it was estimated at about 8.7 ns,
+which is why the signs leave the chain. The column decoder is synthesized and
+timed alone at the slow corner before the rest of the lane is written.
+
+Pipeline and memories
+---------------------
+
+Every macro sits behind a wrapper. All macro inputs are registered at the rising
+edge and read data appears after the falling edge. The wrapper registers the
+read data at the next rising edge with no logic in front of the flop, so a read
+takes effect as address at edge t and data in the wrapper's flop after edge
+t+1. The macro's output path therefore has half a cycle (4.76 ns). The macros
+have typical-corner Liberty only, so every timing figure that depends on them is
+an estimate.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 20 30 13 7 15 15
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Port 0 (rw)
+     - Port 1 (r)
+   * - Plane, two 4,096-sample halves
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - 455.3 x 446.5
+     - LANES
+     - plane loader writes
+     - column decoder reads
+   * - Segment ring, 2 KB
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.5
+     - LANES
+     - segment loader writes
+     - both readers
+   * - Descriptor queue, 64 entries
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 479.8 x 397.5
+     - 1
+     - input interface writes
+     - dispatch reads
+   * - Completion banks, even and odd words
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.5
+     - 2
+     - lanes' words written
+     - output reads
+
+With five lanes the 13 macros cover 5 x 0.2033 + 7 x 0.2845 + 0.1907 = 3.20 mm2.
+
+Plane memory
+~~~~~~~~~~~~
+
+A byte of the plane memory holds two columns by four rows of one stripe. A
+64 x 64 plane is 512 bytes, so each half of the 1,024-byte macro holds one block.
+The plane loader writes one half while the decoder reads the other. A half is
+freed when the decoder has read its last byte. The loader needs 512 write cycles
+for a 64 x 64 plane, well within the block time.
+
+The decoder reads one byte a cycle on port 1, alternating between two columns of
+the current stripe and the same two columns of the stripe below. It therefore
+holds the right column and the row below before it needs them. This uses port 1
+in every cycle of a block.
+
+Segment ring
+~~~~~~~~~~~~
+
+The segment loader writes one 32-bit word a cycle, so a 2,048-byte segment takes
+at most 512 cycles. Both readers share port 1. The forward reader needs at most
+16 significance bits and 16 sign bits every four cycles, which is at most 37
+stream bits with stuffing, or 0.29 words a cycle. The backward reader needs at
+most 4 bits a cycle, or 0.14 words a cycle with stuffing. Together they use at
+most 43% of the port. The forward reader has priority and each reader holds two
+words ahead, so neither starves.
+
+Block time
+~~~~~~~~~~
+
+A lane decodes one stripe column a cycle, so a block takes W x ceil(H/4) cycles
+plus at most 40 cycles of overhead. For 64 x 64 that is 1,024 + 40 = 1,064
+cycles. The overhead is allocated as follows, and the RTL must stay within the
+total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles, at most
+   * - Start, first plane bytes and both readers' first words
+     - 12
+   * - One cycle at each stripe change (16 stripes)
+     - 16
+   * - Last word to the completion bank
+     - 8
+   * - Margin
+     - 4
+
+Dispatch and the completion pool
+--------------------------------
+
+Dispatch starts blocks strictly in order. It starts block n on lane n mod LANES
+when all of these hold:
+
+- the descriptor is in the queue,
+- CTRL.enable is 1,
+- the lane holds the block's complete plane and segment,
+- the lane's decoder is free,
+- at least floor(P / LANES) cycles have passed since the previous start.
+
+P is the previous block's stripe-column count, W x ceil(H/4), or 1 when that
+block had an illegal W or H. For 64 x 64 blocks at five lanes the spacing is 204
+cycles. For 32 x 32 blocks it is 51 cycles.
+
+The spacing keeps the lanes staggered, so their output words arrive spread out.
+It scales with the previous block, so small blocks are not held to the spacing
+of large ones. A fixed spacing of 1,024 / LANES cycles would cut the throughput
+for 32 x 32 blocks to about a quarter.
+
+A faulty block still takes its turn. Its lane writes zero words for it, so the
+output order holds.
+
+Completion pool
+~~~~~~~~~~~~~~~
+
+The completion pool holds the lanes' output as 32-bit words. A word holds four
+stripe columns, and an output beat is an even word and the next odd word, so the
+even words go to one bank and the odd words to the other. The two banks are
+one pool of 32 pages of 32 words (16 addresses in each bank).
+
+A lane takes a free page when it starts writing one. The pool keeps only the
+order of blocks and the list of each block's pages. The oldest block is read out
+as its words arrive (cut-through), and each of its pages is freed when it has
+been read. A lane that is not decoding the oldest block may take a page only
+while more than two pages are free, so the oldest block can always progress.
+When a lane finds no page it may take, it holds its word and its decoder stalls.
+
+At most one word is written to each bank in a cycle. When two lanes offer a word
+for the same bank in one cycle, the lane of the oldest block wins and the others
+are served in turn. The output interface reads one even and one odd word a cycle
+on port 1.
+
+Pool high-water mark
+~~~~~~~~~~~~~~~~~~~~
+
+A 64 x 64 block gives 256 words, 8 pages. When block n finishes, with starts
+204 cycles apart, the four younger blocks have run about 4/5, 3/5, 2/5 and 1/5
+of their time. They hold about 256 x (4 + 3 + 2 + 1) / 5 = 512 words, 16 pages,
+plus at most one part-filled page each. The peak is therefore about 20 of the 32
+pages, which leaves 12 pages of margin including the two that are kept for the
+oldest block. The sustained workload run reports the measured high-water mark.
+
+Throughput
+~~~~~~~~~~
+
+Each lane gives four samples a cycle. Five lanes at 105 MHz give a peak of
+5 x 4 x 105 M = 2.10 Gsamples/s. With the 40-cycle overhead, 64 x 64 blocks
+give 5 x 4,096 / 1,064 x 105 M = 2.02 Gsamples/s.
+
+A 4K 4:4:4 picture stream at 60 frames/s needs 3,840 x 2,160 x 3 x 60 = 1.49
+Gsamples/s, so five lanes carry it with 35% margin. Three lanes give 1.21
+Gsamples/s, which carries 4:2:2. The workload run is held to at most 1,064
+cycles per block per lane and at least 1,062 Msamples/s, the rate of a
+4,096 x 2,160 4:2:2 stream at 60 frames/s.
+
+The input stream carries at most 1 + 32 + 128 = 161 beats for a 64 x 64 block
+with a full 2 KB segment. One block arrives every 204 cycles on average, so the
+input is at most 79% busy. With segments under 1 KB it is under 40% busy.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 9.523 ns
+     - Streams, lanes, dispatch, completion pool
+   * - ``pclk``
+     - 20 ns
+     - APB registers, asynchronous to ``clk``
+   * - ``clk`` in shift
+     - 40 ns
+     - Scan shift, clocking both domains
+
+Uncertainty is 3% of the period for setup and 50 ps for hold. Each lane's clock
+goes through one clock gate with a test enable (``sky130_fd_sc_hd__sdlclkp``,
+SCE = ``scan_en``). The gate is on while the lane loads, decodes or holds words
+for the pool. A test clock mux puts the ``pclk`` domain on ``clk`` when
+``test_mode`` is 1, because the cell list has no lockup latch.
+
+The only paths between ``clk`` and ``pclk`` in the func mode are 2-flop
+synchronizers and handshake data registers, which hold their value while the
+request crosses. The CTRL value and the STATUS clear mask go from ``pclk`` to
+``clk``, and the STATUS and BLOCKS snapshot goes back.
+
+Each reset is asserted asynchronously and released through a 2-flop
+synchronizer in its own domain. In test mode both internal resets follow
+``rst_n`` directly. The interface document gives what each reset does and its
+minimum length.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timing
+   * - func
+     - 0
+     - 0
+     - ``clk`` 9.523 ns and ``pclk`` 20 ns, asynchronous
+   * - shift
+     - 1
+     - free
+     - ``clk`` 40 ns, which also clocks the ``pclk`` domain
+
+The shift mode leaves ``scan_en`` free. It therefore times the shift paths and
+also the capture paths, where the ``pclk`` domain runs on ``clk`` and the paths
+between the two domains become synchronous. Those paths are timed for setup and
+hold at both corners and repaired where they fail.
+
+Scan is full scan with 8 balanced chains. Flops become scan flops after the
+floorplan and are stitched by location after the first global placement. In the
+RTL, ``scan_in`` is unread and ``scan_out`` is tied low.
+
+Floorplan
+---------
+
+The first outline is 3,700 x 1,850 um (6.85 mm2), with the long side south. It
+is wide enough for five segment rings of 683.1 um with channels on both pin
+sides (5 x 683.1 + 6 x 35 = 3,625.5 um).
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Region
+     - Place
+     - Contents
+   * - South band
+     - y from 0 to about 520 um
+     - Input interface over the ``s_axis`` pins at the west end, output
+       interface over the ``m_axis`` pins next to it, dispatch and completion
+       logic. The completion banks and the descriptor queue stand at the east,
+       raised about 50 um off the edge so both ports have room.
+   * - Loader strip
+     - about 80 um above the south band
+     - The input bus, with one pipeline stage per lane slice, and each lane's
+       loaders
+   * - Lane slices
+     - five columns of about 735 um, lane 0 at the west
+     - Segment ring at the bottom with port 0 facing the loaders, lane logic
+       above it, plane memory near the north edge, mirrored so that port 1
+       faces the lane logic
+   * - North channel
+     - 40 um above each plane memory
+     - The plane loader's write bus, brought up the column beside the plane
+       memory to port 0 on its north face
+   * - North edge
+     -
+     - ``clk``, ``pclk``, APB and scan pins, over the columns beside the plane
+       memories
+
+The east end of the south band needs 2 x 683.1 + 479.8 + 3 x 35 = 1,951 um for
+the three macros outside the lanes. That leaves about 1,750 um at the west for the
+interfaces and their 224 stream pins. In each lane slice the segment ring
+(416.5 um) sits from about 635 um, and the plane memory (446.5 um) ends 40 um
+below the north edge at 1,810 um. This leaves about 240 um of full slice width
+for the lane logic, plus the 280 um column beside the plane memory.
+
+Macros stay in R0 or mirrored orientations, with channels of at least 35 um on
+every side that has pins, and pins facing the logic that uses them.
+
+Pins
+~~~~
+
+Both streams are on the south edge in the neighbors' bit order. From the west
+end they run ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tkeep[0]`` to ``[15]``,
+``s_axis_tuser``, ``s_axis_tdest``, ``s_axis_tlast``, ``s_axis_tvalid``,
+``s_axis_tready``, ``s_axis_lane_ready[0]`` to ``[LANES-1]``, then
+``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tlast``, ``m_axis_tvalid`` and
+``m_axis_tready``. Clocks, resets, APB, ``test_mode`` and scan are on the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Edge
+     - Pins
+     - Contents
+   * - South, west part
+     - 157
+     - ``s_axis`` (150 in, tready, 5 lane ready)
+   * - South, next to it
+     - 67
+     - ``m_axis``
+   * - North
+     - 103
+     - clocks and resets (4), APB (81), ``test_mode``, ``scan_en``, scan (16)
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Signals use met1 to met4. The grid has met1 rails, met4 straps running north to
+south and met5 straps running east to west. The met5 straps over each macro join
+its met4 supply pins. Static drop must stay within 3% per rail with each macro
+taken at 6 mW.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization counts standard cells, taps and macros over the core area. The
+macros alone are 3.20 mm2 and the outline is capped under 7 mm2. A core of about
+6.73 mm2 (the first outline less about 10 um on each side) at 56% holds 3.77
+mm2, which leaves about 0.57 mm2 for cells and taps. About 82,000 instances are
+estimated at 0.7 to 0.9 mm2, so 56% does not fit under the cap. At RTL freeze
+the outline is recomputed as a 2:1 rectangle just under 7 mm2, and the starting
+utilization is reported as measured (about 58% to 61% at 0.7 to 0.9 mm2 of
+cells). Six lanes do not fit under 7 mm2 in this arrangement.
+
+Reference model and test cases
+------------------------------
+
+The reference model in ``model/rpd_model.py`` decodes blocks bit-exactly and
+models the input and output streams at beat level, including every error
+outcome. ``model/gen_cases.py`` writes the standard test cases into
+``tests/cases/``. Run the model's tests with::
+
+    python3 -m unittest discover -s model -v
+
+Each case folder holds three plain hex files, one word per line, with no
+comments and no addresses.
+
+.. list-table:: Case files
+   :header-rows: 1
+   :widths: 14 86
+
+   * - File
+     - Line format
+   * - ``in.hex``
+     - One input beat per line, 44 hex digits: [127:0] tdata, [143:128]
+       tkeep, [146:144] tdest, [148:147] tuser, [149] tlast, [159:150] zero,
+       [175:160] number of the block that the beat belongs to. A beat that
+       names no lane carries the number of the block whose data it was meant
+       to be. The last line is 44 digits F.
+   * - ``out.hex``
+     - One output beat per line, 24 hex digits: [63:0] tdata, [64] tlast,
+       [79:65] zero, [95:80] block number. The last line is 24 digits F.
+   * - ``meta.hex``
+     - 8 lines of 8 digits: input beats (without the end line), output beats,
+       blocks, expected STATUS, fault-free 64 x 64 blocks, then three zeros.
+
+``in.hex`` lists the beats in a legal order for a simple sender. Each descriptor
+comes before its block's data, and each lane's blocks are sent whole (plane,
+then segment) in block order. A sender may reorder beats across lanes and move
+descriptors earlier within the sender's rules of the interface document. It
+must keep each run of beats that starts with a TDEST of LANES or more together
+with no other beat of the same kind inside it, because the array drops that
+kind up to the next TLAST.
+
+.. list-table:: Standard cases
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Contents
+   * - ``workload``
+     - 60 blocks of 64 x 64, about 30% cleanup significance, half of the
+       candidates becoming significant, segments of about 690 bytes, magref = 1.
+       Descriptors run 5 blocks ahead.
+   * - ``random1``, ``random2``
+     - 40 blocks each of random size (1 and 64 included), densities from 0% to
+       100%, random flags, a quarter with raw random segments. Ignored plane
+       bits, reserved descriptor bits, descriptor TLAST and the bytes past TKEEP
+       are random. ``random2`` also has random TKEEP on descriptor and plane
+       beats, and descriptors 40 blocks ahead.
+   * - ``directed``
+     - The worked example, blocks of 64 x 37, 5 x 64, 1 x 1, 64 x 1, 1 x 64 and
+       3 x 5, all-significant and all-empty planes, stuffing in both streams,
+       a zero-length segment, magref = 0, causal mode, and crossing streams.
+   * - ``errors``
+     - Width 65, 128 x 32, height 0, L = 2,049, wrong TDEST on a descriptor, a
+       plane run starting with TDEST = 7, a TUSER = 3 beat, a 33-beat plane, a
+       short plane, a 2,064-byte segment and a segment shorter than L, each
+       followed by five good blocks.
+   * - ``mixed``
+     - 50 blocks, one 64 x 64 block in every six and 8 x 8 otherwise.
+   * - ``small``
+     - 60 blocks of 32 x 32.
+   * - ``runahead``
+     - 70 blocks of 16 x 16. The first 64 beats are descriptors, the most that
+       the run-ahead rule allows.
