@@ -1,0 +1,107 @@
+// Block dispatch
+
+module dispatch #(
+    parameter int LANES = 5
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             enable,
+    input  logic             head_valid,
+    input  logic [31:0]      head_word0,
+    input  logic [31:0]      head_word1,
+    output logic             head_pop,
+    input  logic [LANES-1:0] block_loaded,
+    input  logic [LANES-1:0] start_ready,
+    output logic [LANES-1:0] start_valid,
+    output logic [6:0]       start_width,
+    output logic [6:0]       start_height,
+    output logic             start_magref,
+    output logic             start_causal,
+    output logic             start_faulty,
+    output logic [11:0]      start_length,
+    output logic             started
+);
+
+  localparam logic [11:0] STEP = 12'(LANES);
+  localparam logic [11:0] OFFSET = 12'(3 * LANES);
+
+  logic             current_valid;
+  logic             pending;
+  logic [LANES-1:0] turn;
+  logic [4:0]       stripes;
+  logic [10:0]      columns;
+  logic [11:0]      spacing;
+  logic             spaced;
+  logic             loaded;
+  logic             ready;
+
+  // take the next descriptor once the current block has started
+  assign head_pop = head_valid && !current_valid;
+
+  always_ff @(posedge clk) begin
+    if (head_pop && head_word0[30]) begin
+      start_width <= '0;
+      start_height <= '0;
+    end else if (head_pop) begin
+      start_width <= head_word0[6:0];
+      start_height <= head_word0[14:8];
+    end
+    if (head_pop) begin
+      start_magref <= head_word0[16];
+      start_causal <= head_word0[17];
+      start_faulty <= head_word0[31];
+      start_length <= head_word1[11:0];
+    end
+  end
+
+  // count stripe columns, one for bad geometry, ready before the earliest start
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      stripes <= head_word0[14:10] + {4'b0, |head_word0[9:8]};
+    end
+    if (start_width == 7'd0) begin
+      columns <= 11'd1;
+    end else begin
+      columns <= start_width * stripes;
+    end
+  end
+
+  // start the block in turn once loaded, enabled and spaced
+  assign spaced = spacing[11];
+  assign loaded = |(turn & block_loaded);
+  assign ready = |(turn & start_ready);
+  assign started = pending && enable && ready;
+  assign start_valid = (pending && enable) ? turn : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      pending <= 1'b0;
+      turn <= LANES'(1);
+      spacing <= '1;
+    end else begin
+      if (head_pop) begin
+        current_valid <= 1'b1;
+      end else if (started) begin
+        current_valid <= 1'b0;
+      end
+      if (started) begin
+        pending <= 1'b0;
+      end else if (current_valid && enable && spaced && loaded) begin
+        pending <= 1'b1;
+      end
+      if (started) begin
+        turn <= {turn[LANES-2:0], turn[LANES-1]};
+      end
+      // The spacing counter starts at P - 3 x LANES and falls by LANES a cycle.
+      // Its sign opens the next start, which the pending register delays by one
+      // cycle, so starts are at least floor(P / LANES) cycles apart.
+      if (started) begin
+        spacing <= {1'b0, columns} - OFFSET;
+      end else if (!spaced) begin
+        spacing <= spacing - STEP;
+      end
+    end
+  end
+
+endmodule

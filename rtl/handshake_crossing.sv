@@ -1,0 +1,77 @@
+// Four-phase handshake crossing
+
+module handshake_crossing #(
+    parameter int WIDTH = 8
+) (
+    input  logic             source_clk,
+    input  logic             source_rst_n,
+    input  logic             source_valid,
+    input  logic [WIDTH-1:0] source_data,
+    output logic             source_ready,
+    output logic             source_done,
+    input  logic             destination_clk,
+    input  logic             destination_rst_n,
+    output logic             destination_valid,
+    output logic [WIDTH-1:0] destination_data
+);
+
+  logic             request;
+  logic             request_synced;
+  logic             acknowledge;
+  logic             acknowledge_synced;
+  logic [WIDTH-1:0] held_data;
+
+  // raise the request once both halves are idle
+  assign source_ready = !request && !acknowledge_synced;
+  assign source_done = request && acknowledge_synced;
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      request <= 1'b0;
+    end else if (source_valid && source_ready) begin
+      request <= 1'b1;
+    end else if (acknowledge_synced) begin
+      request <= 1'b0;
+    end
+  end
+
+  // hold the data until the next idle phase
+  always_ff @(posedge source_clk) begin
+    if (source_valid && source_ready) begin
+      held_data <= source_data;
+    end
+  end
+
+  sync_bit u_acknowledge_sync (
+      .clk  (source_clk),
+      .rst_n(source_rst_n),
+      .d    (acknowledge),
+      .q    (acknowledge_synced)
+  );
+
+  sync_bit u_request_sync (
+      .clk  (destination_clk),
+      .rst_n(destination_rst_n),
+      .d    (request),
+      .q    (request_synced)
+  );
+
+  // acknowledge by following the request
+  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      acknowledge <= 1'b0;
+      destination_valid <= 1'b0;
+    end else begin
+      acknowledge <= request_synced;
+      destination_valid <= request_synced && !acknowledge;
+    end
+  end
+
+  // capture the held data on the request edge
+  always_ff @(posedge destination_clk) begin
+    if (request_synced && !acknowledge) begin
+      destination_data <= held_data;
+    end
+  end
+
+endmodule

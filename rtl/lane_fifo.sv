@@ -1,0 +1,55 @@
+// Lane beat FIFO
+module lane_fifo #(
+    parameter int WIDTH = 129,
+    parameter int DEPTH = 8
+) (
+    input  logic                     write_clk,
+    input  logic                     read_clk,
+    input  logic                     rst_n,
+
+    input  logic                     push,
+    input  logic [WIDTH-1:0]         push_data,
+    output logic [$clog2(DEPTH):0]   free,
+
+    input  logic                     pop,
+    output logic                     head_valid,
+    output logic [WIDTH-1:0]         head_data
+);
+
+  localparam int INDEX = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] entries [DEPTH];
+  logic [INDEX:0]   write_pointer;
+  logic [INDEX:0]   read_pointer;
+  logic [INDEX:0]   used;
+
+  // Write side
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (push) begin
+      entries[write_pointer[INDEX-1:0]] <= push_data;
+    end
+  end
+
+  // Read side
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  assign used = write_pointer - read_pointer;
+  assign free = (INDEX + 1)'(DEPTH) - used;
+  assign head_valid = used != '0;
+  assign head_data = entries[read_pointer[INDEX-1:0]];
+
+endmodule
