@@ -1,0 +1,25 @@
+# Tool commands and common options
+
+# synthesis, place and route, simulation, equivalence
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis takes four threads, pinned to four cores.
+SYNTH_THREADS ?= 4
+SYNTH_CPUS ?= 0-3
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(SYNTH) --version
+
+# bench runs in the simulator
+SIM_THREADS ?= 4
+SIM_RUN = env SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) tools/simulate.sh
+
+# equivalence of a netlist with the RTL
+EQCHECK_THREADS ?= 4
+EQCHECK_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_THREADS) tools/equivalence.sh
+
+# versions, for the records of runs
+TOOL_VERSIONS = $(SYNTH) --version && $(PNR) -version && $(SIM) --version && $(EQCHECK) --version
