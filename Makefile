@@ -1,0 +1,174 @@
+# Bullhead-RPD build, checks and sign-off
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CONFIG := signoff/bullhead_rpd.toml
+TOP := bullhead_rpd
+
+include tools/tools.mk
+
+CELLS_DIR := build/cells
+SYNTH_DIR := build/synth
+CI_DIR := build/ci
+VIEWS_DIR := build/signoff/views
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef)
+
+RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
+
+# Checks that CI asks of the sign-off command. Set CI_MUTANTS = yes once the
+# bench passes, so that mutants join them.
+CI_MUTANTS ?= no
+comma := ,
+CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
+CI_FLOW_TARGET ?= flow-detail
+CI_STEPS := cells model-test check-scripts signoff-ci synth $(CI_FLOW_TARGET) master-check early floorplan-check
+# The floorplan check has its own bad case.
+ifneq ($(wildcard flow/flow.mk),)
+CI_STEPS += check-floorplan-selftest
+endif
+
+.PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff \
+	lock validate views equivalence versions clean FORCE
+
+help:
+	@echo "Targets:"
+	@echo "  cells            cell list from the installed library ($(CELLS_DIR))"
+	@echo "  synth            synthesis at the slow corner ($(SYNTH_NETLIST))"
+	@echo "  flow-floorplan, flow-scan, flow-place, flow-stitch, flow-detail   layout stages"
+	@echo "  check-scripts    master check on good and bad inputs"
+	@echo "  master-check     masters of the synthesized netlist and the placed DEF against the cell list"
+	@echo "  bench            testbench in the simulator and in Verilator"
+	@echo "  model-test       reference model tests"
+	@echo "  early            sign-off constraints and taps on the placed DEF"
+	@echo "  floorplan-check  placed design against the floorplan and scan targets"
+	@echo "  equivalence      synthesized netlist against the RTL"
+	@echo "  ci               what CI runs"
+	@echo "  signoff          a whole sign-off run"
+	@echo "  clean            remove what these targets build"
+
+FLOW_DIR ?= build/flow
+-include flow/flow.mk
+
+# cell list
+
+cells: $(CELLS_DIR)/allowed.txt
+
+$(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt $(CELLS_DIR)/dont_use.txt &: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py --out $(CELLS_DIR)
+
+# synthesis
+
+# The netlist follows a stamp of its inputs' content, not their dates, so a
+# fresh checkout beside an old build/ does not synthesize again.
+SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(CELLS_DIR)/dont_use.txt
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: $(CELLS_DIR)/dont_use.txt FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in design.json"; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) && $(SYNTH_VERSION); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "synth: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synth: running on $(SYNTH_THREADS) threads (cores $(SYNTH_CPUS)), log in $(SYNTH_DIR)/synth.log"
+	@rm -f $@
+	@/usr/bin/time -f "synth: took %e s, peak memory %M kB" -o $(SYNTH_DIR)/synth.time \
+	  $(SYNTH_RUN) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; echo "synth: failed"; exit 1; }
+	@cat $(SYNTH_DIR)/synth.time
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	@test -s $@ && echo "synth: netlist in $@, reports in $(SYNTH_DIR)/*.rpt"
+
+# master check
+
+BAD_MASTER := tests/cases/bad_master
+
+check-scripts: $(CELLS_DIR)/allowed.txt | $(CI_DIR)
+	@$(PYTHON) scripts/master_check.py $(BAD_MASTER)/good.v $(BAD_MASTER)/good.def > $(CI_DIR)/master_good.log 2>&1 \
+	  || { cat $(CI_DIR)/master_good.log; echo "check-scripts: good inputs did not pass"; exit 1; }
+	@echo "check-scripts: good inputs pass"
+	@for case in off_list.v:sky130_fd_sc_hd__a2111o_1 data_buf16.def:u_data_buffer; do \
+	  file=$${case%%:*}; culprit=$${case##*:}; \
+	  $(PYTHON) scripts/master_check.py $(BAD_MASTER)/$$file > $(CI_DIR)/master_$$file.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "$$culprit" $(CI_DIR)/master_$$file.log && tail -n 1 $(CI_DIR)/master_$$file.log | grep -q FAIL; then \
+	    echo "check-scripts: $$file fails as it must, on $$culprit"; \
+	  else cat $(CI_DIR)/master_$$file.log; echo "check-scripts: $$file gave exit $$status, expected a failure on $$culprit"; exit 1; fi; \
+	done
+
+master-check: $(CELLS_DIR)/allowed.txt $(SYNTH_NETLIST) $(FLOW_DIR)/placed.def | $(CI_DIR)
+	$(PYTHON) scripts/master_check.py $(SYNTH_NETLIST) $(FLOW_DIR)/placed.def > $(CI_DIR)/master_check.log 2>&1 \
+	  || { grep -v "  allowed$$" $(CI_DIR)/master_check.log; exit 1; }
+	@grep -v "  allowed$$" $(CI_DIR)/master_check.log
+
+# bench
+
+bench:
+	$(SIM_RUN) $(CI_DIR)/bench/simulator
+	scripts/verilate_bench.sh $(CI_DIR)/bench/verilator
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -v
+
+# sign-off
+
+# The SRAM LEFs carry no antenna values, so nets into them can break the
+# antenna rule unseen. Each input pin gets a gate area in a run-time copy.
+views: $(SRAM_VIEWS)
+
+$(VIEWS_DIR)/%.lef: $(SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+lock:
+	$(SIGNOFF) lock
+
+validate:
+	$(SIGNOFF) validate $(CONFIG)
+
+signoff-ci: views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS)
+
+early: views $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def
+
+floorplan-check: check-floorplan
+
+signoff: views $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+# equivalence
+
+equivalence: $(SYNTH_NETLIST)
+	$(EQCHECK_RUN) $(SYNTH_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
+
+# CI runs every step, then fails if any failed.
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+versions:
+	@$(TOOL_VERSIONS)
+	@verilator --version && openroad -version && $(SIGNOFF) --version
+
+clean:
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR)
+
+$(CI_DIR):
+	@mkdir -p $@
+
+FORCE:

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# Design description fields for make
+"""Print one field of design.json, one item a line, for the Makefile and the run scripts."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+FIELDS = {
+    "top": lambda design: [design["top"]],
+    "rtl": lambda design: design["files"],
+    "macros": lambda design: design.get("macros") or [],
+    "bench-top": lambda design: [design["bench"]["top"]],
+    "bench": lambda design: design["bench"]["files"],
+    "plusargs": lambda design: design["bench"]["plusargs"],
+    "period": lambda design: [str(design["clocks"][0]["period_ns"])],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("field", choices=sorted(FIELDS))
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
+    args = parser.parse_args()
+    try:
+        design = json.loads(args.design.read_text())
+        values = FIELDS[args.field](design)
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        sys.exit(f"design_json: cannot read {args.field} from {args.design}: {error}")
+    for value in values:
+        print(value)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,27 @@
+# Drive 16 buffer on a data net
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN data_buf16 ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 20000 ) ;
+COMPONENTS 4 ;
+    - u_clock_buffer sky130_fd_sc_hd__clkbuf_16 + PLACED ( 1000 2720 ) N ;
+    - u_data_buffer sky130_fd_sc_hd__buf_16 + PLACED ( 12000 2720 ) N ;
+    - u_first sky130_fd_sc_hd__dfxtp_1 + PLACED ( 1000 8160 ) FS ;
+    - u_second sky130_fd_sc_hd__dfxtp_1 + PLACED ( 12000 8160 ) FS ;
+END COMPONENTS
+PINS 3 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+    - d + NET d + DIRECTION INPUT + USE SIGNAL ;
+    - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;
+END PINS
+NETS 6 ;
+    - clk ( PIN clk ) ( u_clock_buffer A ) + USE CLOCK ;
+    - clk_tree ( u_clock_buffer X ) ( u_first CLK ) ( u_second CLK ) ;
+    - d ( PIN d ) ( u_first D ) + USE SIGNAL ;
+    - stage ( u_first Q ) ( u_data_buffer A ) + USE SIGNAL ;
+    - stage_buffered ( u_data_buffer X ) ( u_second D ) + USE SIGNAL ;
+    - q ( u_second Q ) ( PIN q ) + USE SIGNAL ;
+END NETS
+END DESIGN
