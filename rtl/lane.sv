@@ -513,9 +513,11 @@ module lane #(
   assign plane_waiting = plane_head_valid & ~plane_full[plane_half];
   assign segment_waiting = segment_head_valid & ~segment_full[segment_slot];
 
+  // Open the gate during reset. A reset that is already low when simulation
+  // starts has no falling edge, so the gated registers take it at a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= beat_valid | start_take | start_pending | plane_loader_busy | plane_waiting
                    | segment_loader_busy | segment_waiting | decoder_busy | busy_previous | word_head_valid;
