@@ -229,9 +229,12 @@ Lane ready
 least four more beats, counting the beats already in flight. It comes from a
 register, so you may sample it and send in the same cycle.
 
-``s_axis_tready`` is low while the ``clk`` domain is in reset, while a
+The array can take a beat every cycle, descriptors included.
+``s_axis_tready`` is low only while the ``clk`` domain is in reset, while a
 descriptor finds the descriptor queue full, and while a data beat waits for a
-lane that has no room. A descriptor queue entry is freed when its block starts.
+lane that has no room. The queue holds 64 descriptors, and an entry is freed
+when its block starts. If you send data only to lanes whose ready bit is high,
+``s_axis_tready`` therefore falls only for a reset or a full queue.
 
 Sender's rules
 ~~~~~~~~~~~~~~

@@ -395,6 +395,34 @@ most 4 bits a cycle, or 0.14 words a cycle with stuffing. Together they use at
 most 43% of the port. The forward reader has priority and each reader holds two
 words ahead, so neither starves.
 
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+The queue stores a descriptor as one 32-bit word, so the macro's single write
+port takes a descriptor every cycle. A descriptor holds up the beats behind it
+only when the queue is full. Entry e is at macro address e, so addresses 0 to
+63 are used and the upper 192 words stay unused. The queue holds 64 entries
+because sender rule 4 of the interface document lets 64 descriptors wait at
+once. An entry is freed when its block starts.
+
+.. list-table:: Queue word
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Contents
+   * - [17:0]
+     - Descriptor beat bits [17:0] (W, H, magref, causal)
+   * - [29:18]
+     - L[11:0], from beat bits [43:32]
+   * - [30]
+     - W or H outside 1 to 64
+   * - [31]
+     - Faulty descriptor (DESC_RANGE or ROTATION)
+
+An L over 2,048 raises DESC_RANGE before the word is written, so twelve bits
+hold the L of every block that is decoded.
+
 Block time
 ~~~~~~~~~~
 

@@ -76,8 +76,7 @@ module bullhead_rpd #(
 
   // input stream
   logic                    descriptor_valid;
-  logic [31:0]             descriptor_word0;
-  logic [31:0]             descriptor_word1;
+  logic [31:0]             descriptor_word;
   logic                    descriptor_ready;
   logic [LANES-1:0]        lane_ready;
   logic [LANES-1:0]        beat_valid;
@@ -106,8 +105,7 @@ module bullhead_rpd #(
       .s_axis_lane_ready(s_axis_lane_ready),
       .lane_ready       (lane_ready),
       .descriptor_valid (descriptor_valid),
-      .descriptor_word0 (descriptor_word0),
-      .descriptor_word1 (descriptor_word1),
+      .descriptor_word  (descriptor_word),
       .descriptor_ready (descriptor_ready),
       .beat_valid       (beat_valid),
       .beat_kind        (beat_kind),
@@ -123,8 +121,7 @@ module bullhead_rpd #(
 
   // descriptors and dispatch
   logic             head_valid;
-  logic [31:0]      head_word0;
-  logic [31:0]      head_word1;
+  logic [31:0]      head_word;
   logic             head_pop;
   logic             block_started;
   logic             enable;
@@ -142,12 +139,10 @@ module bullhead_rpd #(
       .clk          (clk),
       .rst_n        (clk_rst_n),
       .write_valid  (descriptor_valid),
-      .write_word0  (descriptor_word0),
-      .write_word1  (descriptor_word1),
+      .write_word   (descriptor_word),
       .write_ready  (descriptor_ready),
       .head_valid   (head_valid),
-      .head_word0   (head_word0),
-      .head_word1   (head_word1),
+      .head_word    (head_word),
       .head_pop     (head_pop),
       .entry_release(block_started)
   );
@@ -159,8 +154,7 @@ module bullhead_rpd #(
       .rst_n       (clk_rst_n),
       .enable      (enable),
       .head_valid  (head_valid),
-      .head_word0  (head_word0),
-      .head_word1  (head_word1),
+      .head_word   (head_word),
       .head_pop    (head_pop),
       .block_loaded(block_loaded),
       .start_ready (start_ready),

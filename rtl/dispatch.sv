@@ -7,8 +7,7 @@ module dispatch #(
     input  logic             rst_n,
     input  logic             enable,
     input  logic             head_valid,
-    input  logic [31:0]      head_word0,
-    input  logic [31:0]      head_word1,
+    input  logic [31:0]      head_word,
     output logic             head_pop,
     input  logic [LANES-1:0] block_loaded,
     input  logic [LANES-1:0] start_ready,
@@ -39,25 +38,25 @@ module dispatch #(
   assign head_pop = head_valid && !current_valid;
 
   always_ff @(posedge clk) begin
-    if (head_pop && head_word0[30]) begin
+    if (head_pop && head_word[30]) begin
       start_width <= '0;
       start_height <= '0;
     end else if (head_pop) begin
-      start_width <= head_word0[6:0];
-      start_height <= head_word0[14:8];
+      start_width <= head_word[6:0];
+      start_height <= head_word[14:8];
     end
     if (head_pop) begin
-      start_magref <= head_word0[16];
-      start_causal <= head_word0[17];
-      start_faulty <= head_word0[31];
-      start_length <= head_word1[11:0];
+      start_magref <= head_word[16];
+      start_causal <= head_word[17];
+      start_faulty <= head_word[31];
+      start_length <= head_word[29:18];
     end
   end
 
   // count stripe columns, one for bad geometry, ready before the earliest start
   always_ff @(posedge clk) begin
     if (head_pop) begin
-      stripes <= head_word0[14:10] + {4'b0, |head_word0[9:8]};
+      stripes <= head_word[14:10] + {4'b0, |head_word[9:8]};
     end
     if (start_width == 7'd0) begin
       columns <= 11'd1;

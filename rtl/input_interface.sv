@@ -15,8 +15,7 @@ module input_interface #(
     output logic [LANES-1:0]        s_axis_lane_ready,
     input  logic [LANES-1:0]        lane_ready,
     output logic                    descriptor_valid,
-    output logic [31:0]             descriptor_word0,
-    output logic [31:0]             descriptor_word1,
+    output logic [31:0]             descriptor_word,
     input  logic                    descriptor_ready,
     output logic [LANES-1:0]        beat_valid,
     output logic [LANES-1:0]        beat_kind,
@@ -140,7 +139,9 @@ module input_interface #(
   logic        rotation_bad;
   logic        descriptor_taken;
 
-  // check the descriptor and mark a faulty one in bits 31 and 30 of word 0
+  // Check the descriptor and pack it into one queue word. L[11:0] takes the
+  // reserved bits [29:18], and bits 31 and 30 mark a faulty descriptor and a bad
+  // geometry. An L over 2,048 is cut, but its block is then faulty.
   assign width = head_data[7:0];
   assign height = head_data[15:8];
   assign length = head_data[47:32];
@@ -149,8 +150,7 @@ module input_interface #(
   assign rotation_bad = head_dest != rotation;
   assign descriptor_valid = head_valid && is_descriptor && dest_ok;
   assign descriptor_taken = descriptor_valid && descriptor_ready;
-  assign descriptor_word0 = {geometry_bad || length_bad || rotation_bad, geometry_bad, head_data[29:0]};
-  assign descriptor_word1 = head_data[63:32];
+  assign descriptor_word = {geometry_bad || length_bad || rotation_bad, geometry_bad, length[11:0], head_data[17:0]};
 
   // A beat with a bad TDEST drops every later beat of its kind up to the next
   // TLAST of that kind, whatever their TDEST.
