@@ -13,6 +13,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(SYNTH) --version
 
+# Layout stages take eight threads, pinned to eight cores apart from synthesis.
+PNR_THREADS ?= 8
+PNR_CPUS ?= 7-14
+PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
 # bench runs in the simulator
 SIM_THREADS ?= 4
 SIM_RUN = env SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) tools/simulate.sh
