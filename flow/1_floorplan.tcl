@@ -1,0 +1,223 @@
+# Floorplan, macros, pins, taps and power grid
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+
+read_verilog $::env(FLOW_NETLIST)
+link_design $design_top
+
+# outline
+set site_width 0.46
+set row_height 2.72
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_x1 [expr {$core_x0 + floor(($die_x1 - $core_margin - $core_x0) / $site_width) * $site_width}]
+set core_y1 [expr {$core_y0 + floor(($die_y1 - $core_margin - $core_y0) / $row_height) * $row_height}]
+initialize_floorplan -die_area $die_area -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $place_site
+source $platform_dir/make_tracks.tcl
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc micron {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Rounds a coordinate down to a grid step. The small nudge keeps exact multiples exact.
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc on_grid {value} {
+  return [expr {round($value * 200.0) / 200.0}]
+}
+
+# Puts an SRAM with its top edge just above a 6.9 um line, at or above (or below) a wanted bottom.
+proc sram_bottom {wanted height direction} {
+  set top [expr {$wanted + $height - $::sram_top_offset}]
+  if {$direction eq "up"} {
+    set top [snap_up $top $::sram_top_step]
+  } else {
+    set top [snap_down $top $::sram_top_step]
+  }
+  return [on_grid [expr {$top + $::sram_top_offset - $height}]]
+}
+
+source flow/macros.tcl
+
+# macro sizes
+set db [ord::get_db]
+foreach {kind master} [list plane $plane_master ring $ring_master queue $queue_master] {
+  set width($kind) [micron [[$db findMaster $master] getWidth]]
+  set height($kind) [micron [[$db findMaster $master] getHeight]]
+}
+
+proc place_sram {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  lassign [list [micron [[$inst getBBox] xMin]] [micron [[$inst getBBox] yMin]] [micron [[$inst getBBox] xMax]] [micron [[$inst getBBox] yMax]]] x0 y0 x1 y1
+  puts [format "flow: %-40s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] $orientation $x0 $y0 $x1 $y1]
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# lane slices
+# Rings span the core with equal channels, so every side with pins keeps at least channel_min.
+set channel [expr {($core_x1 - $core_x0 - $lanes * $width(ring)) / ($lanes + 1)}]
+if {$channel < $channel_min} {
+  error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
+}
+puts [format "flow: %d lane slices of %.1f um, ring channels %.1f um" $lanes [expr {$width(ring) + $channel}] $channel]
+set ring_y [sram_bottom [expr {$south_band_height + $loader_strip_height}] $height(ring) up]
+set plane_y [sram_bottom [expr {$core_y1 - $north_channel - $height(plane)}] $height(plane) down]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]
+  set box(ring,$lane) [place_sram [lindex $lane_rings $lane 1] $ring_x $ring_y R0]
+
+  # Mirrored, so that port 1 faces the lane logic and port 0 the north channel. The column
+  # to the west carries the write bus.
+  set plane_x [snap_down [expr {$ring_x + $width(ring) - $width(plane)}] $site_width]
+  set box(plane,$lane) [place_sram [lindex $lane_planes $lane 1] $plane_x $plane_y MX]
+}
+
+# queue and completion banks
+# Raised off the south edge so that port 0 has room below and port 1 above.
+set shared_y [sram_bottom [expr {$core_y0 + $shared_raise}] $height(ring) up]
+set queue_y [sram_bottom [expr {$core_y0 + $shared_raise}] $height(queue) up]
+set odd_x [snap_down [expr {$core_x1 - $channel - $width(ring)}] $site_width]
+set even_x [snap_down [expr {$odd_x - $shared_gap - $width(ring)}] $site_width]
+set queue_x [snap_down [expr {$even_x - $shared_gap - $width(queue)}] $site_width]
+set box(bank,1) [place_sram [lindex $banks 1] $odd_x $shared_y R0]
+set box(bank,0) [place_sram [lindex $banks 0] $even_x $shared_y R0]
+set box(queue) [place_sram $queue $queue_x $queue_y R0]
+
+# taps and row cuts
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Keeps global placement out of the channels between SRAMs, whose mouths overflow otherwise.
+# Repair and legalization may still put buffers there.
+proc soft_blockage {x0 y0 x1 y1} {
+  if {$x1 - $x0 < 1 || $y1 - $y0 < 1} {
+    return
+  }
+  set blockage [odb::dbBlockage_create $::block [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  $blockage setSoft
+}
+
+# ring channels
+for {set lane 0} {$lane <= $lanes} {incr lane} {
+  set west [expr {$lane == 0 ? $core_x0 : [lindex $box(ring,[expr {$lane - 1}]) 2]}]
+  set east [expr {$lane == $lanes ? $core_x1 : [lindex $box(ring,$lane) 0]}]
+  soft_blockage $west $ring_y $east [lindex $box(ring,0) 3]
+}
+
+# north channel
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign $box(plane,$lane) x0 y0 x1 y1
+  soft_blockage $x0 $y1 $x1 $core_y1
+}
+lassign $box(plane,[expr {$lanes - 1}]) x0 y0 x1 y1
+soft_blockage $x1 $y0 $core_x1 $core_y1
+
+# shared channels
+lassign $box(queue) queue_x0 queue_y0 queue_x1 queue_y1
+lassign $box(bank,0) even_x0 even_y0 even_x1 even_y1
+lassign $box(bank,1) odd_x0 odd_y0 odd_x1 odd_y1
+soft_blockage $queue_x1 $even_y0 $even_x0 $even_y1
+soft_blockage $even_x1 $even_y0 $odd_x0 $even_y1
+soft_blockage $odd_x1 $odd_y0 $core_x1 $odd_y1
+soft_blockage $queue_x0 $core_y0 $core_x1 [expr {min($queue_y0, $even_y0)}]
+soft_blockage $queue_x0 [expr {min($queue_y1, $even_y1)}] $core_x1 $south_band_height
+
+# pins
+# A bus name stands for its bits in ascending order.
+proc port_bits {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [list $name]
+  }
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+      lappend bits [list $index [$bterm getName]]
+    }
+  }
+  if {$bits eq ""} {
+    error "flow: no port $name"
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+# Met2 tracks start 0.23 um from the origin at a 0.46 um pitch.
+proc pin_row {ports x edge_y} {
+  foreach port $ports {
+    set track [expr {0.23 + round(($x - 0.23) / 0.46) * 0.46}]
+    place_pin -pin_name $port -layer $::pin_layer -location [list $track $edge_y] -force_to_die_boundary
+    set x [expr {$x + $::pin_pitch}]
+  }
+  return $x
+}
+
+set x [expr {$core_x0 + $south_pin_start}]
+foreach group $south_pins {
+  set ports [concat {*}[lmap name $group {port_bits $name}]]
+  set x [expr {[pin_row $ports $x $die_y0] + $south_pin_gap}]
+}
+
+set column_west $core_x0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set column_east [lindex $box(plane,$lane) 0]
+  set ports [concat {*}[lmap name [lindex $north_pins $lane] {port_bits $name}]]
+  set span [expr {([llength $ports] - 1) * $pin_pitch}]
+  if {$span > $column_east - $column_west - 2 * $pin_pitch} {
+    error "flow: [llength $ports] north pins do not fit the column west of plane $lane"
+  }
+  pin_row $ports [expr {($column_west + $column_east - $span) / 2.0}] $die_y1
+  set column_west [lindex $box(plane,$lane) 2]
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {$unplaced ne ""} {
+  error "flow: ports without a place: $unplaced"
+}
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width $met4_width -pitch $met4_pitch -offset $met4_offset
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_width -pitch $met5_pitch -offset $met5_offset
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# Met5 straps cross each SRAM and join the met4 bars of its supply ring.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells [join $sram_masters |] -halo $macro_halo -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# figures
+report_design_area
+puts [format "flow: die %.1f x %.1f um, core %.2f x %.2f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+write_db $flow_dir/1_floorplan.odb
+write_def $flow_dir/1_floorplan.def

@@ -1,0 +1,150 @@
+# Global placement
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+read_db $flow_dir/2_scan.odb
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/macros.tcl
+
+# sort named cells into lane parts
+# A lane's loaders and FIFOs and its stage of the input bus go south of its ring, and the
+# rest of the lane north of it. Other named cells are shared and stay in the south band.
+set movable {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lappend movable $inst
+  set name [string map {\\ {}} [$inst getName]]
+  set part($inst) ""
+  for {set lane 0} {$lane < $lanes && $part($inst) eq ""} {incr lane} {
+    if {[string first $lane_path($lane) $name] == 0} {
+      set module [lindex [split [string range $name [string length $lane_path($lane)] end] "./"] 0]
+      set part($inst) [expr {$module in $loader_members ? "loader_$lane" : "logic_$lane"}]
+    }
+    foreach pattern $slice_members {
+      if {[string first [format $pattern $lane] $name] == 0} {
+        set part($inst) "loader_$lane"
+      }
+    }
+  }
+  if {$part($inst) eq "" && [regexp {[.$]} $name]} {
+    set part($inst) shared
+  }
+}
+
+# Lists the cells that share a net of few pins with each unnamed cell.
+set unnamed {}
+foreach inst $movable {
+  if {$part($inst) ne ""} {
+    continue
+  }
+  lappend unnamed $inst
+  set neighbours($inst) {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > $label_fanout_limit} {
+      continue
+    }
+    foreach pin $pins {
+      if {[$pin getInst] ne $inst} {
+        lappend neighbours($inst) [$pin getInst]
+      }
+    }
+  }
+}
+
+# Gives unnamed logic the part that most of its neighbours have, pass by pass.
+for {set pass 1} {$pass <= $label_passes} {incr pass} {
+  set found {}
+  foreach inst $unnamed {
+    if {$part($inst) ne ""} {
+      continue
+    }
+    set votes [dict create]
+    foreach neighbour $neighbours($inst) {
+      if {[info exists part($neighbour)] && $part($neighbour) ne ""} {
+        dict incr votes $part($neighbour)
+      }
+    }
+    if {[dict size $votes] > 0} {
+      lappend found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+  }
+  foreach {inst chosen} $found {
+    set part($inst) $chosen
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+}
+
+# area of each part
+foreach inst $movable {
+  set chosen [expr {$part($inst) eq "" ? "shared" : $part($inst)}]
+  set part($inst) $chosen
+  set master [$inst getMaster]
+  if {![info exists area($chosen)]} {
+    set area($chosen) 0.0
+    set count($chosen) 0
+  }
+  set area($chosen) [expr {$area($chosen) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  incr count($chosen)
+}
+foreach chosen [lsort [array names area]] {
+  puts [format "flow: %-9s %6d cells %9.0f um2" $chosen $count($chosen) $area($chosen)]
+}
+
+# lane regions
+# They steer global placement only and are removed after it, so that repair and
+# legalization may put cells anywhere.
+set core [$block getCoreArea]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set ring [[lindex $lane_rings $lane 1] getBBox]
+  set west [expr {$lane == 0 ? [$core xMin] : ([[[lindex $lane_rings [expr {$lane - 1}] 1] getBBox] xMax] + [$ring xMin]) / 2}]
+  set east [expr {$lane == $lanes - 1 ? [$core xMax] : ([$ring xMax] + [[[lindex $lane_rings [expr {$lane + 1}] 1] getBBox] xMin]) / 2}]
+  set boxes(loader_$lane) [list $west [expr {round($south_band_height * $dbu)}] $east [$ring yMin]]
+  set boxes(logic_$lane) [list $west [$ring yMax] $east [$core yMax]]
+}
+foreach chosen [lsort [array names boxes]] {
+  set region [odb::dbRegion_create $block $chosen]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$boxes($chosen)
+  set group($chosen) [odb::dbGroup_create $region $chosen]
+}
+foreach inst $movable {
+  if {[info exists group($part($inst))]} {
+    $group($part($inst)) addInst $inst
+  }
+}
+
+# The placer leaves the netlist alone. Its own buffering gave 30,000 repair cells and
+# left clk 0.06 ns short, where repair after it gives 24,000 and meets clk.
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# drop the regions
+foreach chosen [lsort [array names boxes]] {
+  foreach inst [$group($chosen) getInsts] {
+    $group($chosen) removeInst $inst
+  }
+  odb::dbGroup_destroy $group($chosen)
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $flow_dir/3_place.odb

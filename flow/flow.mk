@@ -1,0 +1,104 @@
+# Layout flow through placement
+
+FLOW_DIR := build/flow
+FLOW_NETLIST ?= build/synth/bullhead_rpd.v
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_DONT_USE ?= build/cells/dont_use.txt
+FLOW_PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_SRAMS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+FLOW_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_DIR)/views/$(sram).lib)
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)
+FLOW_COMMON := flow/load.tcl flow/constraints.tcl flow/settings/design.tcl
+
+.PHONY: flow-floorplan flow-scan flow-place flow-stitch flow-detail flow-picture flow-congestion check-floorplan check-floorplan-selftest flow-force
+
+flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
+flow-scan: $(FLOW_DIR)/2_scan.odb
+flow-place: $(FLOW_DIR)/3_place.odb
+flow-stitch: $(FLOW_DIR)/4_stitch.odb
+flow-detail: $(FLOW_DIR)/5_detail.odb
+flow-picture: $(FLOW_DIR)/placed.png
+
+# SRAM views without the address and mask transition limit
+$(FLOW_DIR)/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# content stamps
+# Each stage redoes when the content of its inputs or of an earlier stage's inputs changes.
+FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS)
+FLOW_INPUTS_2_scan = $(FLOW_DIR)/stamps/1_floorplan.sum flow/2_scan.tcl flow/settings/scan.tcl
+FLOW_INPUTS_3_place = $(FLOW_DIR)/stamps/2_scan.sum flow/3_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/macros.tcl
+FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/settings/scan.tcl
+FLOW_INPUTS_5_detail = $(FLOW_DIR)/stamps/4_stitch.sum flow/5_detail.tcl flow/settings/place.tcl
+
+$(FLOW_DIR)/stamps/1_floorplan.sum: $(FLOW_INPUTS_1_floorplan) flow-force
+$(FLOW_DIR)/stamps/2_scan.sum: $(FLOW_INPUTS_2_scan) flow-force
+$(FLOW_DIR)/stamps/3_place.sum: $(FLOW_INPUTS_3_place) flow-force
+$(FLOW_DIR)/stamps/4_stitch.sum: $(FLOW_INPUTS_4_stitch) flow-force
+$(FLOW_DIR)/stamps/5_detail.sum: $(FLOW_INPUTS_5_detail) flow-force
+
+$(FLOW_DIR)/stamps/%.sum:
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $* changed"; fi
+
+# stages
+# Earlier databases are order-only: a stage follows the stamps, not file dates. PNR_RUN
+# runs the router on one script and exits.
+define flow_stage
+	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "flow: $(1) running, log in $(FLOW_DIR)/logs/$(1).log"
+	@$(FLOW_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" -o $(FLOW_DIR)/logs/$(1).time \
+	  $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; rm -f $(FLOW_DIR)/$(1).odb; echo "flow: $(1) failed"; exit 1; }
+	@cat $(FLOW_DIR)/logs/$(1).time
+endef
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/1_floorplan.sum
+	$(call flow_stage,1_floorplan)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/stamps/2_scan.sum | $(FLOW_DIR)/1_floorplan.odb
+	$(call flow_stage,2_scan)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/3_place.sum | $(FLOW_DIR)/2_scan.odb
+	$(call flow_stage,3_place)
+
+$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/stamps/4_stitch.sum | $(FLOW_DIR)/3_place.odb
+	$(call flow_stage,4_stitch)
+
+$(FLOW_DIR)/5_detail.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/stamps/5_detail.sum | $(FLOW_DIR)/4_stitch.odb
+	$(call flow_stage,5_detail)
+
+# Global routing of the placed design, for its overflow; nothing is saved.
+flow-congestion: $(FLOW_DIR)/5_detail.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	$(call flow_stage,congestion)
+	@grep -h "GRT-0096\|GRT-0011\|overflow" $(FLOW_DIR)/logs/congestion.log | tail -n 8
+
+# picture of the placed layout
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
+	FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/placed_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/placed_picture.log; exit 1; }
+	@test -s $@ && echo "flow: picture in $@"
+
+# floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings
+
+# The bad case must fail on each of these checks, and on nothing that stops the check itself.
+FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:signal pin layers:scan chains
+
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_DIR)/logs
+	@$(FLOW_PYTHON) scripts/floorplan_check.py --def tests/cases/bad_floorplan/bad.def --settings flow/settings \
+	  > $(FLOW_DIR)/logs/floorplan_selftest.log 2>&1; status=$$?; cat $(FLOW_DIR)/logs/floorplan_selftest.log; \
+	  if [ $$status -ne 1 ]; then echo "floorplan check: bad case gave exit code $$status, expected 1"; exit 1; fi; \
+	  checks="$(FLOORPLAN_BAD_CHECKS)"; IFS=:; for check in $$checks; do \
+	    grep -q "^FAIL $$check:" $(FLOW_DIR)/logs/floorplan_selftest.log \
+	    || { echo "floorplan check: bad case passed '$$check'"; exit 1; }; \
+	  done; echo "floorplan check: bad case failed as it must"

@@ -1,0 +1,67 @@
+# Floorplan settings
+
+# outline
+# The outline is fixed at RTL freeze for 56% at the floorplan, capped just under 7 mm2.
+set die_area {0 0 3700 1850}
+set core_margin 10
+set place_site unithd
+
+# Cells, taps and macros over the core. On met1 to met4 a final 68% routed clean and 74% did not.
+set utilization_limit 70
+
+# bands from the south edge
+# The south band ends a channel above the raised completion banks. A lane's loaders and
+# FIFOs (2,100 FIFO flops) take about 0.11 mm2 after the scan swap, so the loader strip
+# below each ring is 280 um tall, which fills a 727 um slice to about 55%.
+set south_band_height 525
+set loader_strip_height 280
+
+# macro channels
+set channel_min 35
+set north_channel 40
+set shared_raise 50
+set shared_gap 60
+set macro_halo 4
+
+# The router reached SRAM pins best with each top edge about 1 um above a multiple of 6.9 um.
+set sram_top_step 6.9
+set sram_top_offset 1.0
+
+# taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# pins
+set pin_layer met2
+set pin_pitch 4.6
+set south_pin_start 40
+set south_pin_gap 40
+
+# streams from the west end, each bus from bit 0
+set south_pins {
+  {s_axis_tdata s_axis_tkeep s_axis_tuser s_axis_tdest s_axis_tlast s_axis_tvalid s_axis_tready s_axis_lane_ready}
+  {m_axis_tdata m_axis_tlast m_axis_tvalid m_axis_tready}
+}
+
+# north pins by the column west of each plane memory
+set north_pins {
+  {pclk presetn psel penable pwrite pready pslverr paddr pwdata scan_in[0] scan_out[0]}
+  {prdata scan_in[1] scan_out[1] scan_in[2] scan_out[2]}
+  {clk rst_n test_mode scan_en scan_in[3] scan_out[3] scan_in[4] scan_out[4]}
+  {scan_in[5] scan_out[5]}
+  {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+}
+
+# power grid
+# Sized for a drop of 3% (54 mV) per rail at 300 mW, with each SRAM at 6 mW. Fed only at
+# the east and west ends, a met5 strap carries the current of its 27.2 um band: at twice
+# the mean current density the drop midway is about 20 mV (1.1%). The met4 straps between
+# met5 straps and the met1 rails between met4 straps add under 0.1 mV. The met5 straps are
+# pins over their whole length, so a feed from above drops far less.
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_width 3.2
+set met5_pitch 27.2
+set met5_offset 13.6

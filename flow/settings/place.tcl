@@ -1,0 +1,24 @@
+# Placement settings
+
+# The loader strips come out about 55% full. A target of 0.45 spread the lane logic and
+# raised the overflow at the ring channels by a third, and 0.65 changed nothing.
+set place_density 0.55
+
+# conb_1 beside some cells breaks npc.2
+set tie_master sky130_fd_sc_hd__conb_1
+set tie_padding 1
+
+# lane parts
+# Cells whose path starts with a lane's path, or with these, belong to that lane. Its
+# loaders and FIFOs go between the south band and its ring, the rest above the ring.
+set slice_members {u_input.g_stage[%d].}
+set loader_members {u_plane_fifo u_segment_fifo u_plane_loader u_segment_loader}
+
+# Unnamed logic joins the part of most of its neighbours on nets of few pins.
+set label_fanout_limit 32
+set label_passes 40
+
+# congestion estimate
+# Global routing capacity held back per layer, as a flat block with SRAMs routed with.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set route_fanout_limit 500

@@ -1,0 +1,14 @@
+# Scan settings
+
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# each plain flop and its scan twin of the same drive
+set flop_pattern {^sky130_fd_sc_hd__(df[a-z]+)_([0-9]+)$}
+set scan_prefix sky130_fd_sc_hd__s
+
+# stitching by location
+set scan_output_buffer sky130_fd_sc_hd__buf_2
+set scan_band_height 27.2
