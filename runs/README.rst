@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. Its record, with the report lines,
+the diagnosis and the fix that followed, is the file of the same number. Slack
+is at ss_100C_1v60 with 5% derates and 3% setup uncertainty unless a record says
+otherwise. Area is the standard-cell area (taps and repair buffers included,
+macros excluded). "Not run" means the stage had not been reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - 001
+     - f8cd353
+     - column decoder alone, placed and repaired
+     - +0.015 (+1.523 built for 7.0 ns)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.021
+   * - 002
+     - 744402b
+     - synthesis, full size
+     - +0.03 (80% aim), -1.79 (100% aim)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.788
+   * - 003
+     - 9b24138
+     - detailed placement, global route estimate
+     - -0.157
+     - -1.54
+     - not run
+     - 25,760
+     - not run
+     - 1.148
