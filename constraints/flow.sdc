@@ -7,11 +7,21 @@ source $constraints/crossings.sdc
 source $constraints/ports_func.sdc
 
 # test_mode and scan_en stay free here, so that placement, the clock tree and
-# repair see shift and capture paths as well as functional ones. Both are
-# timed against clk as stream inputs are.
+# repair see shift and capture paths as well as functional ones.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max 3.8 [get_ports {test_mode scan_en}]
+
+# scan_en switches only in the shift mode (40 ns clock, 10 ns port budget) and
+# is held at 0 in the functional mode. It takes the shift budget's share of the
+# period here, 2.4 ns of 9.523, in place of the streams' 3.8 ns. That still
+# leaves its buffer tree under a quarter of the 28.8 ns that the shift mode gives.
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 2.4 [get_ports scan_en]
+
+# test_mode is static: it changes only while both resets are asserted, so its
+# paths through the reset test muxes to the reset pins need no timing. The
+# sign-off modes hold it by case analysis.
+set_input_delay {*}$outside 0.0 [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 
 # The APB ports reach clk registers only through the test clock mux, where
 # the shift mode times them against clk at its own period. Cut those paths

@@ -95,7 +95,8 @@ record results.
        ``addr0[2:0]``) faced north, and the plan put that face against the die
        edge.
      - A 40 um channel north of each plane memory carries the write bus, brought
-       up the column beside it.
+       up the column beside it. Since R19 the ring stands at the north edge
+       instead, and the same channel serves the ring's port 0.
      - floorplan check, and a global route with no open on those nets
    * - R10
      - High
@@ -166,3 +167,16 @@ record results.
        own TLASTs.
      - bench run test=errors, which checks the next blocks of each faulty
        block's lane
+   * - R19
+     - High
+     - With each segment ring under its lane logic, the rings blocked met1 to
+       met4 across the middle of the die, and about 750 nets a slice had to pass
+       the ring row through 44 um channels. Global routing of the first placed
+       layout overflowed by 25,760 tracks, all in the ring row (211% at worst).
+     - The slice order is swapped. The plane memory stands on the loader strip
+       with port 0 facing the loaders and port 1 the lane logic, and the ring is
+       mirrored at the north edge with port 1 facing the lane logic and port 0 a
+       40 um north channel. Only the ring buses and the north pins cross the
+       ring row.
+     - the congestion estimate (global route of the placed layout), the
+       floorplan check

@@ -594,35 +594,49 @@ sides (5 x 683.1 + 6 x 35 = 3,625.5 um).
      - Place
      - Contents
    * - South band
-     - y from 0 to about 520 um
+     - y from 0 to 525 um
      - Input interface over the ``s_axis`` pins at the west end, output
-       interface over the ``m_axis`` pins next to it, dispatch and completion
-       logic. The completion banks and the descriptor queue stand at the east,
-       raised about 50 um off the edge so both ports have room.
+       interface over the ``m_axis`` pins next to it, dispatch, completion and
+       APB logic. The completion banks and the descriptor queue stand at the
+       east, raised about 50 um off the edge so both ports have room.
    * - Loader strip
-     - about 80 um above the south band
+     - 330 um above the south band
      - The input bus, with one pipeline stage per lane slice, and each lane's
-       loaders
+       FIFOs and loaders
    * - Lane slices
-     - five columns of about 735 um, lane 0 at the west
-     - Segment ring at the bottom with port 0 facing the loaders, lane logic
-       above it, plane memory near the north edge, mirrored so that port 1
-       faces the lane logic
+     - five columns of 727 um, lane 0 at the west
+     - Plane memory on the loader strip with port 0 facing the loaders and
+       port 1 facing the lane logic. Lane logic in the column west of the plane
+       memory and in the band above it. Segment ring at the north edge,
+       mirrored so that port 1 faces the lane logic and port 0 the north
+       channel.
    * - North channel
-     - 40 um above each plane memory
-     - The plane loader's write bus, brought up the column beside the plane
-       memory to port 0 on its north face
+     - 40 um above the rings
+     - The segment loader's write bus, brought up the ring channel west of
+       each ring to port 0 on its north face
    * - North edge
      -
-     - ``clk``, ``pclk``, APB and scan pins, over the columns beside the plane
-       memories
+     - ``clk``, ``pclk``, APB and scan pins, in groups over the ring channels
 
 The east end of the south band needs 2 x 683.1 + 479.8 + 3 x 35 = 1,951 um for
-the three macros outside the lanes. That leaves about 1,750 um at the west for the
-interfaces and their 224 stream pins. In each lane slice the segment ring
-(416.5 um) sits from about 635 um, and the plane memory (446.5 um) ends 40 um
-below the north edge at 1,810 um. This leaves about 240 um of full slice width
-for the lane logic, plus the 280 um column beside the plane memory.
+the three macros outside the lanes. As placed, with 60 um between them and 44 um
+at the east end, they start at 1,679 um, and the west part holds the interfaces
+and their 224 stream pins. The core is 3,679.5 um wide, so the ring channels are
+(3,679.5 - 5 x 683.1) / 6 = 44.0 um and a lane slice is 727.1 um. The rings
+(416.5 um) end 43.7 um below the core's north edge, at 1,795.0 um. The plane
+memories (446.5 um) stand on the loader strip from 858.6 to 1,305.1 um. Every
+SRAM has its top edge 1 um above a line of the 6.9 um routing grid. The lane
+logic has a band of 73.4 um of full slice width between the plane memory and the
+ring, and a column of 271.8 um (the ring channel and the 227.8 um by which the
+ring is wider) beside the plane memory.
+
+With this order only the ring's write bus, its read address and the north pins
+cross the ring row. Each channel between rings carries one lane's write bus (42
+nets) and its western neighbour's read address and select (10 nets). The APB
+pins therefore take the two western channels, whose logic lies at the west end
+of the south band. During global placement each part of the design is held to
+its region, so that no shared logic is drawn over the rings and then legalized
+into their channels.
 
 Macros stay in R0 or mirrored orientations, with channels of at least 35 um on
 every side that has pins, and pins facing the logic that uses them.
@@ -636,7 +650,9 @@ end they run ``s_axis_tdata[0]`` to ``[127]``, ``s_axis_tkeep[0]`` to ``[15]``,
 ``s_axis_tready``, ``s_axis_lane_ready[0]`` to ``[LANES-1]``, then
 ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tlast``, ``m_axis_tvalid`` and
 ``m_axis_tready``. Clocks, resets, APB, ``test_mode`` and scan are on the north
-edge.
+edge, in one group over each ring channel, 1.38 um apart. Each pin lies within
+40 um of its channel, and each scan pair stands over the channel nearest the
+north ends of its chain.
 
 .. list-table::
    :header-rows: 1

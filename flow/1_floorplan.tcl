@@ -73,16 +73,19 @@ if {$channel < $channel_min} {
   error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
 }
 puts [format "flow: %d lane slices of %.1f um, ring channels %.1f um" $lanes [expr {$width(ring) + $channel}] $channel]
-set ring_y [sram_bottom [expr {$south_band_height + $loader_strip_height}] $height(ring) up]
-set plane_y [sram_bottom [expr {$core_y1 - $north_channel - $height(plane)}] $height(plane) down]
+set plane_y [sram_bottom [expr {$south_band_height + $loader_strip_height}] $height(plane) up]
+set ring_y [sram_bottom [expr {$core_y1 - $north_channel - $height(ring)}] $height(ring) down]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]
-  set box(ring,$lane) [place_sram [lindex $lane_rings $lane 1] $ring_x $ring_y R0]
 
-  # Mirrored, so that port 1 faces the lane logic and port 0 the north channel. The column
-  # to the west carries the write bus.
+  # Mirrored, so that port 1 faces the lane logic below and port 0 the north channel. The
+  # channel to the west carries the write bus up from the loaders.
+  set box(ring,$lane) [place_sram [lindex $lane_rings $lane 1] $ring_x $ring_y MX]
+
+  # Port 0 faces the loader strip and port 1 the lane logic. The column to the west joins
+  # the two.
   set plane_x [snap_down [expr {$ring_x + $width(ring) - $width(plane)}] $site_width]
-  set box(plane,$lane) [place_sram [lindex $lane_planes $lane 1] $plane_x $plane_y MX]
+  set box(plane,$lane) [place_sram [lindex $lane_planes $lane 1] $plane_x $plane_y R0]
 }
 
 # queue and completion banks
@@ -117,12 +120,7 @@ for {set lane 0} {$lane <= $lanes} {incr lane} {
 }
 
 # north channel
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  lassign $box(plane,$lane) x0 y0 x1 y1
-  soft_blockage $x0 $y1 $x1 $core_y1
-}
-lassign $box(plane,[expr {$lanes - 1}]) x0 y0 x1 y1
-soft_blockage $x1 $y0 $core_x1 $core_y1
+soft_blockage $core_x0 [lindex $box(ring,0) 3] $core_x1 $core_y1
 
 # shared channels
 lassign $box(queue) queue_x0 queue_y0 queue_x1 queue_y1
@@ -133,6 +131,9 @@ soft_blockage $even_x1 $even_y0 $odd_x0 $even_y1
 soft_blockage $odd_x1 $odd_y0 $core_x1 $odd_y1
 soft_blockage $queue_x0 $core_y0 $core_x1 [expr {min($queue_y0, $even_y0)}]
 soft_blockage $queue_x0 [expr {min($queue_y1, $even_y1)}] $core_x1 $south_band_height
+
+# The completion logic gathers at the queue's north-west corner, where the bank buses turn.
+soft_blockage [expr {$queue_x0 - $channel_min}] $core_y0 $queue_x0 $south_band_height
 
 # pins
 # A bus name stands for its bits in ascending order.
@@ -154,11 +155,11 @@ proc port_bits {name} {
 }
 
 # Met2 tracks start 0.23 um from the origin at a 0.46 um pitch.
-proc pin_row {ports x edge_y} {
+proc pin_row {ports x edge_y pitch} {
   foreach port $ports {
     set track [expr {0.23 + round(($x - 0.23) / 0.46) * 0.46}]
     place_pin -pin_name $port -layer $::pin_layer -location [list $track $edge_y] -force_to_die_boundary
-    set x [expr {$x + $::pin_pitch}]
+    set x [expr {$x + $pitch}]
   }
   return $x
 }
@@ -166,19 +167,18 @@ proc pin_row {ports x edge_y} {
 set x [expr {$core_x0 + $south_pin_start}]
 foreach group $south_pins {
   set ports [concat {*}[lmap name $group {port_bits $name}]]
-  set x [expr {[pin_row $ports $x $die_y0] + $south_pin_gap}]
+  set x [expr {[pin_row $ports $x $die_y0 $pin_pitch] + $south_pin_gap}]
 }
 
-set column_west $core_x0
-for {set lane 0} {$lane < $lanes} {incr lane} {
-  set column_east [lindex $box(plane,$lane) 0]
-  set ports [concat {*}[lmap name [lindex $north_pins $lane] {port_bits $name}]]
-  set span [expr {([llength $ports] - 1) * $pin_pitch}]
-  if {$span > $column_east - $column_west - 2 * $pin_pitch} {
-    error "flow: [llength $ports] north pins do not fit the column west of plane $lane"
-  }
-  pin_row $ports [expr {($column_west + $column_east - $span) / 2.0}] $die_y1
-  set column_west [lindex $box(plane,$lane) 2]
+# Each group is centred over its ring channel, from the west, and kept inside the core.
+set pins_west [expr {$core_x0 + $north_pin_pitch}]
+for {set channel_index 0} {$channel_index <= $lanes} {incr channel_index} {
+  set channel_west [expr {$channel_index == 0 ? $core_x0 : [lindex $box(ring,[expr {$channel_index - 1}]) 2]}]
+  set channel_east [expr {$channel_index == $lanes ? $core_x1 : [lindex $box(ring,$channel_index) 0]}]
+  set ports [concat {*}[lmap name [lindex $north_pins $channel_index] {port_bits $name}]]
+  set span [expr {([llength $ports] - 1) * $north_pin_pitch}]
+  set start [expr {min(max($pins_west, ($channel_west + $channel_east - $span) / 2.0), $core_x1 - $north_pin_pitch - $span)}]
+  set pins_west [pin_row $ports $start $die_y1 $north_pin_pitch]
 }
 
 set unplaced {}

@@ -11,8 +11,9 @@ set dbu [$block getDefUnits]
 source flow/macros.tcl
 
 # sort named cells into lane parts
-# A lane's loaders and FIFOs and its stage of the input bus go south of its ring, and the
-# rest of the lane north of it. Other named cells are shared and stay in the south band.
+# A lane's loaders and FIFOs and its stage of the input bus go south of its plane memory,
+# and the rest of the lane between the plane memory and the ring and in the column beside
+# the plane memory. Other named cells are shared and stay in the south band.
 set movable {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -103,21 +104,26 @@ foreach chosen [lsort [array names area]] {
   puts [format "flow: %-9s %6d cells %9.0f um2" $chosen $count($chosen) $area($chosen)]
 }
 
-# lane regions
+# lane and shared regions
 # They steer global placement only and are removed after it, so that repair and
-# legalization may put cells anywhere.
+# legalization may put cells anywhere. Shared logic drawn north by its pins would land
+# over the rings and be legalized into the ring channels, so it is held to the south band.
 set core [$block getCoreArea]
+set boxes(shared) [list [list [$core xMin] [$core yMin] [$core xMax] [expr {round($south_band_height * $dbu)}]]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring [[lindex $lane_rings $lane 1] getBBox]
   set west [expr {$lane == 0 ? [$core xMin] : ([[[lindex $lane_rings [expr {$lane - 1}] 1] getBBox] xMax] + [$ring xMin]) / 2}]
   set east [expr {$lane == $lanes - 1 ? [$core xMax] : ([$ring xMax] + [[[lindex $lane_rings [expr {$lane + 1}] 1] getBBox] xMin]) / 2}]
-  set boxes(loader_$lane) [list $west [expr {round($south_band_height * $dbu)}] $east [$ring yMin]]
-  set boxes(logic_$lane) [list $west [$ring yMax] $east [$core yMax]]
+  set plane [[lindex $lane_planes $lane 1] getBBox]
+  set boxes(loader_$lane) [list [list $west [expr {round($south_band_height * $dbu)}] $east [$plane yMin]]]
+  set boxes(logic_$lane) [list [list $west [$plane yMax] $east [$ring yMin]] [list $west [$plane yMin] [$plane xMin] [$plane yMax]]]
 }
 foreach chosen [lsort [array names boxes]] {
   set region [odb::dbRegion_create $block $chosen]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$boxes($chosen)
+  foreach box $boxes($chosen) {
+    odb::dbBox_create $region {*}$box
+  }
   set group($chosen) [odb::dbGroup_create $region $chosen]
 }
 foreach inst $movable {

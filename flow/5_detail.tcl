@@ -11,18 +11,24 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 set summary [open $report_dir/5_detail_summary.rpt w]
 
-# Writes the worst and total negative slack of each clock's paths and of the reset paths.
+# Writes the worst slack, met or not, and the total negative slack of each clock's paths
+# and of the reset paths.
 proc slack_summary {label} {
   foreach group [concat [lmap clock [all_clocks] {get_property $clock name}] asynchronous] {
-    set worst 0.0
+    set worst_path [find_timing_paths -path_group $group -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $worst_path] == 0} {
+      set line [format "%-22s %-13s no paths" $label $group]
+      puts $::summary $line
+      puts "flow: $line"
+      continue
+    }
+    set worst [get_property [lindex $worst_path 0] slack]
     set total 0.0
     set paths [find_timing_paths -path_group $group -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
     foreach path $paths {
-      set slack [get_property $path slack]
-      set worst [expr {min($worst, $slack)}]
-      set total [expr {$total + $slack}]
+      set total [expr {$total + [get_property $path slack]}]
     }
-    set line [format "%-22s %-13s WNS %7.3f ns  TNS %9.2f ns  %5d failing endpoints" $label $group $worst $total [llength $paths]]
+    set line [format "%-22s %-13s worst %7.3f ns  TNS %9.2f ns  %5d failing endpoints" $label $group $worst $total [llength $paths]]
     puts $::summary $line
     puts "flow: $line"
   }
@@ -55,7 +61,7 @@ write_def $flow_dir/placed.def
 estimate_parasitics -placement
 slack_summary "placed"
 set paths [find_timing_paths -from [all_registers] -path_group clk -group_path_count 1 -endpoint_path_count 1]
-set line [format "%-22s %-13s WNS %7.3f ns  (paths that start at registers and macros)" placed clk [get_property [lindex $paths 0] slack]]
+set line [format "%-22s %-13s worst %7.3f ns  (paths that start at registers and macros)" placed clk [get_property [lindex $paths 0] slack]]
 puts $summary $line
 puts "flow: $line"
 set timing_report $report_dir/5_detail_timing.rpt

@@ -77,7 +77,7 @@ $(FLOW_DIR)/5_detail.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/stamps/5_detail.s
 flow-congestion: $(FLOW_DIR)/5_detail.odb
 	@mkdir -p $(FLOW_DIR)/reports
 	$(call flow_stage,congestion)
-	@grep -h "GRT-0096\|GRT-0011\|overflow" $(FLOW_DIR)/logs/congestion.log | tail -n 8
+	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log
 
 # picture of the placed layout
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
@@ -91,7 +91,7 @@ check-floorplan: $(FLOW_DIR)/placed.def
 	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings
 
 # The bad case must fail on each of these checks, and on nothing that stops the check itself.
-FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:signal pin layers:scan chains
+FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)/logs

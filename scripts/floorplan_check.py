@@ -12,6 +12,7 @@ MAX_DIE_AREA = 7.0e6
 ASPECT_RANGE = (1.9, 2.1)
 MIN_CHANNEL = 35.0
 NORTH_CHANNEL = 40.0
+NORTH_PIN_REACH = 40.0
 SCAN_CHAINS = 8
 TOP_SIGNAL_LAYER = "met4"
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
@@ -335,10 +336,10 @@ def check_macros(report, design, core, settings, sizes, pins):
                  f"narrowest {smallest if smallest is not None else float('nan'):.1f} um (at least {MIN_CHANNEL:.0f})"
                  + (f"; narrow: {narrow[:6]}" if narrow else ""))
 
-    north = [(name, core[3] - boxes[name][3]) for name in lanes if name in boxes]
+    north = [(name, core[3] - boxes[name][3]) for name in rings if name in boxes]
     short = [f"{name} {gap:.1f} um" for name, gap in north if gap < NORTH_CHANNEL - 1e-6]
     report.check("north channel", north and not short,
-                 f"plane memories {min((gap for _, gap in north), default=float('nan')):.1f} um or more below the core's "
+                 f"rings {min((gap for _, gap in north), default=float('nan')):.1f} um or more below the core's "
                  f"north edge (at least {NORTH_CHANNEL:.0f})" + (f"; short: {short}" if short else ""))
 
     # pin faces
@@ -346,15 +347,15 @@ def check_macros(report, design, core, settings, sizes, pins):
     for name, lane in sorted(lanes.items(), key=lambda item: item[1]):
         if name not in placed:
             continue
-        wrong += pin_faces(name, placed[name], sizes, pins, {"din0": "N", "wmask0": "N", "dout1": "S"})
+        wrong += pin_faces(name, placed[name], sizes, pins, {"din0": "S", "wmask0": "S", "dout1": "N"})
     for name, lane in sorted(rings.items(), key=lambda item: item[1]):
         if name not in placed:
             continue
-        wrong += pin_faces(name, placed[name], sizes, pins, {"din0": "S", "wmask0": "S", "dout1": "N"})
+        wrong += pin_faces(name, placed[name], sizes, pins, {"din0": "N", "wmask0": "N", "dout1": "S"})
     report.check("macro pin faces", not wrong and lanes,
-                 "plane port 0 north and port 1 south, ring port 0 south toward the loaders"
-                 + (f"; wrong: {wrong[:6]}" if wrong else ""))
-    return boxes, lanes
+                 "plane port 0 south toward the loaders and port 1 north, ring port 1 south toward the lane "
+                 "logic and port 0 north" + (f"; wrong: {wrong[:6]}" if wrong else ""))
+    return boxes, rings
 
 
 def pin_faces(name, component, sizes, pins, wanted):
@@ -372,7 +373,14 @@ def pin_faces(name, component, sizes, pins, wanted):
     return wrong
 
 
-def check_pins(report, design, boxes, lanes):
+def ring_channels(boxes, rings, core):
+    """The gaps between the rings, and between the outer rings and the core's ends."""
+    spans = sorted((boxes[name][0], boxes[name][2]) for name in rings if name in boxes)
+    edges = [core[0]] + [value for span in spans for value in span] + [core[2]]
+    return [(edges[index], edges[index + 1]) for index in range(0, len(edges), 2)] if spans else []
+
+
+def check_pins(report, design, core, boxes, rings):
     x0, y0, x1, y1 = design["die"]
     signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     unplaced = [name for name, pin in signals.items() if pin["place"] is None]
@@ -408,10 +416,12 @@ def check_pins(report, design, boxes, lanes):
     off_north = [name for name, pin in northern.items() if edge(pin) != "north"]
     report.check("clock, APB and scan pins north", northern and not off_north, f"{len(northern)} pins"
                  + (f"; elsewhere: {off_north[:6]}" if off_north else ""))
-    over = [name for name, pin in northern.items()
-            if any(boxes[plane][0] <= pin["place"][0] <= boxes[plane][2] for plane in lanes if plane in boxes)]
-    report.check("north pins beside the planes", not over, "none over a plane memory's north channel"
-                 + (f"; over: {over[:6]}" if over else ""))
+    channels = ring_channels(boxes, rings, core)
+    far = [name for name, pin in northern.items()
+           if not any(west - NORTH_PIN_REACH <= pin["place"][0] <= east + NORTH_PIN_REACH for west, east in channels)]
+    report.check("north pins by the ring channels", channels and not far,
+                 f"each within {NORTH_PIN_REACH:.0f} um of one of {len(channels)} ring channels"
+                 + (f"; farther: {far[:6]}" if far else ""))
 
     top = METAL_ORDER.index(TOP_SIGNAL_LAYER)
     high = [f"{name} {pin['layer']}" for name, pin in signals.items()
@@ -530,8 +540,8 @@ def main():
         core = core_box(design)
         check_layer_settings(report, settings)
         check_outline(report, design, core, settings, sizes)
-        boxes, lanes = check_macros(report, design, core, settings, sizes, pins)
-        check_pins(report, design, boxes, lanes)
+        boxes, rings = check_macros(report, design, core, settings, sizes, pins)
+        check_pins(report, design, core, boxes, rings)
         check_scan(report, design, repeaters)
     except (OSError, RuntimeError, KeyError, ValueError, IndexError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")

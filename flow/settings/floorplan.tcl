@@ -11,10 +11,12 @@ set utilization_limit 70
 
 # bands from the south edge
 # The south band ends a channel above the raised completion banks. A lane's loaders and
-# FIFOs (2,100 FIFO flops) take about 0.11 mm2 after the scan swap, so the loader strip
-# below each ring is 280 um tall, which fills a 727 um slice to about 55%.
+# FIFOs (2,100 FIFO flops) take about 0.11 mm2 after the scan swap. At 280 um the loader
+# strip below each plane memory was 55% full and overflowed horizontally by up to 4
+# tracks a cell edge, so it is 330 um tall (46%). The lane logic keeps the column beside
+# the plane memory and a band of about 70 um below the ring.
 set south_band_height 525
-set loader_strip_height 280
+set loader_strip_height 330
 
 # macro channels
 set channel_min 35
@@ -43,13 +45,20 @@ set south_pins {
   {m_axis_tdata m_axis_tlast m_axis_tvalid m_axis_tready}
 }
 
-# north pins by the column west of each plane memory
+# north pins by ring channel, from the west
+# Pins come down the ring channels, and each channel between rings already carries one
+# lane's ring write bus and its neighbour's read address. The APB bus therefore takes
+# the two western channels, above its logic at the west end of the south band, and each
+# scan pair takes the channel nearest the north ends of its chain. Three met2 tracks
+# apart, 33 pins span the 44 um of a channel.
+set north_pin_pitch 1.38
 set north_pins {
-  {pclk presetn psel penable pwrite pready pslverr paddr pwdata scan_in[0] scan_out[0]}
-  {prdata scan_in[1] scan_out[1] scan_in[2] scan_out[2]}
-  {clk rst_n test_mode scan_en scan_in[3] scan_out[3] scan_in[4] scan_out[4]}
-  {scan_in[5] scan_out[5]}
-  {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+  {prdata pready pslverr scan_in[0] scan_out[0]}
+  {pclk presetn psel penable pwrite paddr pwdata scan_in[1] scan_out[1]}
+  {clk rst_n test_mode scan_en scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+  {scan_in[4] scan_out[4] scan_in[5] scan_out[5]}
+  {scan_in[6] scan_out[6]}
+  {scan_in[7] scan_out[7]}
 }
 
 # power grid

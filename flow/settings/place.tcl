@@ -1,7 +1,8 @@
 # Placement settings
 
-# The loader strips come out about 55% full. A target of 0.45 spread the lane logic and
-# raised the overflow at the ring channels by a third, and 0.65 changed nothing.
+# The loader strips come out about 46% full. With the rings under the lane logic, a target
+# of 0.45 spread the lane logic and raised the overflow at the ring channels by a third,
+# and 0.65 changed nothing.
 set place_density 0.55
 
 # conb_1 beside some cells breaks npc.2

@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 4000000 1850000 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 8673 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 10120 1836000 FS DO 8673 BY 1 STEP 460 0 ;
 COMPONENTS 4 ;
-- g_lane\[0\].u_lane.u_plane.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 281520 1348540 ) N ;
+- g_lane\[0\].u_lane.u_plane.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 281520 1348540 ) FS ;
 - g_lane\[0\].u_lane.u_ring.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 53820 605660 ) W ;
 - u_bank_even.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 490000 605660 ) N ;
 - u_queue.u_sram sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1679000 65800 ) N ;
@@ -21,7 +21,7 @@ PINS 4 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER met2 ( -70 -240 ) ( 70 240 ) + PLACED ( 1500000 240 ) N ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-  + PORT + LAYER met2 ( -70 -240 ) ( 70 240 ) + PLACED ( 100000 1849760 ) N ;
+  + PORT + LAYER met2 ( -70 -240 ) ( 70 240 ) + PLACED ( 250000 1849760 ) N ;
 END PINS
 NETS 4 ;
 - s_axis_tdata[0] ( PIN s_axis_tdata[0] ) ;
