@@ -46,3 +46,12 @@ macros excluded). "Not run" means the stage had not been reached.
      - 25,760
      - not run
      - 1.148
+   * - 004
+     - 683d5b5
+     - detailed placement, global route estimate
+     - +1.453
+     - 0
+     - +0.24 (before the tree)
+     - 99
+     - not run
+     - 1.19
