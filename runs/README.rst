@@ -54,4 +54,4 @@ macros excluded). "Not run" means the stage had not been reached.
      - +0.24 (before the tree)
      - 99
      - not run
-     - 1.19
+     - 1.119
