@@ -26,7 +26,7 @@ CI_MUTANTS ?= no
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_FLOW_TARGET ?= flow-detail
-CI_STEPS := cells model-test check-scripts signoff-ci synth $(CI_FLOW_TARGET) master-check early floorplan-check
+CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence $(CI_FLOW_TARGET) master-check early floorplan-check
 # The floorplan check has its own bad case.
 ifneq ($(wildcard flow/flow.mk),)
 CI_STEPS += check-floorplan-selftest
