@@ -72,7 +72,8 @@
       "+test=runahead",
       "+test=resets",
       "+test=apb",
-      "+test=greedy"
+      "+test=greedy",
+      "+test=count"
     ],
     "timescale": "1ns/1ps"
   },

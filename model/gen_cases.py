@@ -16,7 +16,8 @@ from rpd_model import (
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
-CASE_NAMES = ("workload", "random1", "random2", "directed", "errors", "mixed", "small", "runahead")
+CASE_NAMES = ("workload", "random1", "random2", "directed", "errors", "mixed", "small", "runahead",
+              "segments")
 
 
 @dataclass
@@ -239,15 +240,6 @@ def random_case(generator, noisy_side_bits):
     return specs
 
 
-def has_stuffing(segment, sigprop_end, magref_start):
-    forward = any(segment[index] == 0xFF for index in range(sigprop_end - 1))
-    backward = False
-    for index in range(magref_start, len(segment) - 1):
-        if segment[index + 1] > 0x8F and (segment[index] & 0x7F) == 0x7F:
-            backward = True
-    return forward and backward
-
-
 def has_stuffing(forward, backward):
     """True when both streams hold the patterns that trigger unstuffing."""
     forward_hit = any(value == 0xFF for value in forward[:-1])
@@ -382,6 +374,32 @@ def errors_case(generator):
     spec.fault = SEGMENT_LENGTH
     specs.append(spec)
     good(5)
+
+    # segment beat with TDEST 6, then two more segment beats up to TLAST
+    good(1)
+    sequence = len(specs) - 1
+    lane = sequence % LANES
+    stray = [Beat(generator.getrandbits(128), 0xFFFF, 6, KIND_SEGMENT, 0, sequence),
+             Beat(generator.getrandbits(128), 0xFFFF, lane, KIND_SEGMENT, 0, sequence),
+             Beat(generator.getrandbits(128), 0x00FF, lane, KIND_SEGMENT, 1, sequence)]
+    specs[-1].before_data = stray
+    extra_status |= BAD_DEST
+    good(5)
+
+    # plane of 70 beats for 64x64, over twice the longest plane
+    spec = encoded_block(generator, 64, 64, 0.3)
+    spec.plane_words = plane_beat_data(spec.plane, 64) + [generator.getrandbits(128) for _ in range(38)]
+    spec.fault = PLANE_LENGTH
+    specs.append(spec)
+    good(5)
+
+    # segment of 4,200 bytes, over twice the largest L
+    spec = encoded_block(generator, 16, 16, 0.3)
+    spec.segment = spec.segment + bytes(generator.getrandbits(8) for _ in range(4200 - len(spec.segment)))
+    spec.length = 2048
+    spec.fault = SEGMENT_LENGTH
+    specs.append(spec)
+    good(5)
     return specs, 0, extra_status
 
 
@@ -403,6 +421,44 @@ def runahead_case(generator):
     return specs, 63
 
 
+def padded_block(generator, width, height, density, length, magref=1, causal=0,
+                 sigprop_probability=0.5):
+    """Encoded block whose SigProp and MagRef parts sit at the two ends of L bytes."""
+    plane = random_plane(generator, width, height, density)
+    forward, backward, expected = encode_parts(width, height, magref, causal, plane, generator,
+                                               sigprop_probability)
+    filler = bytes(generator.getrandbits(8) for _ in range(length - len(forward) - len(backward)))
+    segment = forward + filler + backward
+    if len(segment) != length:
+        raise AssertionError("encoded parts longer than the segment")
+    return BlockSpec(width, height, magref, causal, length, plane, segment, expected)
+
+
+def segments_case(generator):
+    """Segments of 1.5 to 2 KB, so that each lane's ring fills and wraps."""
+    specs = []
+    for index in range(30):
+        if index % 4 == 0:
+            length = generator.choice([2048, 2048, 2047, 2046, 2045])
+        else:
+            length = generator.randint(1536, 2048)
+        shape = index % 3
+        if shape == 0:
+            spec = padded_block(generator, 64, 64, generator.uniform(0.2, 0.6), length,
+                                generator.randint(0, 1), generator.randint(0, 1),
+                                generator.uniform(0.3, 0.9))
+        elif shape == 1:
+            plane = random_plane(generator, 64, 64, generator.uniform(0.1, 0.9))
+            segment = bytes(generator.getrandbits(8) for _ in range(length))
+            spec = raw_block(64, 64, plane, segment, generator.randint(0, 1), generator.randint(0, 1))
+        else:
+            width, height = generator.choice([(8, 8), (16, 4), (3, 5), (1, 1), (33, 12)])
+            spec = padded_block(generator, width, height, 0.4, length)
+        spec.tail_garbage = generator.getrandbits(128)
+        specs.append(spec)
+    return specs, 5
+
+
 def build(name):
     generator = random.Random(f"bullhead-rpd-{name}")
     extra_status = 0
@@ -422,6 +478,8 @@ def build(name):
         specs, run_ahead = small_case(generator)
     elif name == "runahead":
         specs, run_ahead = runahead_case(generator)
+    elif name == "segments":
+        specs, run_ahead = segments_case(generator)
     else:
         raise ValueError(name)
     return specs, generator, run_ahead, extra_status

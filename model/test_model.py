@@ -358,6 +358,14 @@ class StreamErrorTest(unittest.TestCase):
         spec.fault = PLANE_LENGTH
         self.check(self.around(spec, 81))
 
+    def test_plane_far_too_long(self):
+        # beats past 32 are dropped, however many come
+        generator = random.Random(84)
+        spec = gen_cases.encoded_block(generator, 64, 64, 0.3)
+        spec.plane_words = gen_cases.plane_beat_data(spec.plane, 64) + list(range(38))
+        spec.fault = PLANE_LENGTH
+        self.check(self.around(spec, 85))
+
     def test_plane_too_short(self):
         generator = random.Random(82)
         spec = gen_cases.encoded_block(generator, 9, 9, 0.3)
@@ -376,6 +384,15 @@ class StreamErrorTest(unittest.TestCase):
                 spec.length = len(spec.segment) + length
             spec.fault = SEGMENT_LENGTH
             self.check(self.around(spec, 91))
+
+    def test_segment_over_4_kb(self):
+        generator = random.Random(92)
+        spec = gen_cases.encoded_block(generator, 16, 16, 0.3)
+        spec.segment = spec.segment + bytes(4200 - len(spec.segment))
+        spec.length = 2048
+        spec.fault = SEGMENT_LENGTH
+        _, outputs = self.check(self.around(spec, 93))
+        self.assertEqual(len(output_by_block(outputs)[4]), 8)
 
     def test_faulty_descriptor_skips_data_checks(self):
         generator = random.Random(95)
@@ -440,6 +457,29 @@ class CaseFileTest(unittest.TestCase):
                 break
             leading += 1
         self.assertEqual(leading, 64)
+
+    def test_segments_fill_the_ring(self):
+        beats, _, meta = read_case(os.path.join(CASES, "segments"))
+        lengths = [(beat.data >> 32) & 0xFFFF for beat in beats if beat.kind == KIND_DESCRIPTOR]
+        self.assertTrue(all(1536 <= length <= 2048 for length in lengths))
+        self.assertIn(2048, lengths)
+        self.assertEqual({length % 4 for length in lengths}, {0, 1, 2, 3})
+        self.assertEqual(meta[3], 0)
+
+    def test_errors_hold_long_runs(self):
+        beats, _, _ = read_case(os.path.join(CASES, "errors"))
+        runs = {KIND_PLANE: [], KIND_SEGMENT: []}
+        count = {KIND_PLANE: 0, KIND_SEGMENT: 0}
+        for beat in beats:
+            if beat.kind in runs:
+                count[beat.kind] += 1
+                if beat.last:
+                    runs[beat.kind].append(count[beat.kind])
+                    count[beat.kind] = 0
+        self.assertGreaterEqual(max(runs[KIND_PLANE]), 64)
+        self.assertGreater(max(runs[KIND_SEGMENT]) * 16, 4096)
+        bad_segment = [beat for beat in beats if beat.kind == KIND_SEGMENT and beat.dest >= LANES]
+        self.assertTrue(bad_segment)
 
     def test_directed_starts_with_r1(self):
         beats, outputs, _ = read_case(os.path.join(CASES, "directed"))
