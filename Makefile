@@ -22,7 +22,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 
 # Checks that CI asks of the sign-off command. Set CI_MUTANTS = yes once the
 # bench passes, so that mutants join them.
-CI_MUTANTS ?= no
+CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_FLOW_TARGET ?= flow-detail
