@@ -20,8 +20,8 @@ SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef)
 
 RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 
-# Checks that CI asks of the sign-off command. Set CI_MUTANTS = yes once the
-# bench passes, so that mutants join them.
+# Checks that CI asks of the sign-off command. Mutants joined them once the
+# bench passed; CI_MUTANTS = no leaves them out of a quick local run.
 CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)

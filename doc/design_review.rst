@@ -54,8 +54,8 @@ record results.
        blocks then needed 1,024 words, the whole pool (928 words at peak and
        1,069 cycles a block in a cycle model).
      - Dispatch spaces the starts (now by the previous block's size, see R14).
-     - bench run test=workload, reporting the pool high-water mark and the
-       stall counts per lane
+     - bench run test=workload, which fails above 1,064 cycles between the
+       starts of a lane's blocks and reports each lane's ready duty cycle
    * - R5
      - High
      - The 64-entry descriptor queue could fill while the oldest block's last

@@ -754,8 +754,9 @@ kind up to the next TLAST.
    * - ``errors``
      - Width 65, 128 x 32, height 0, L = 2,049, wrong TDEST on a descriptor, a
        plane run starting with TDEST = 7, a TUSER = 3 beat, a 33-beat plane, a
-       short plane, a 2,064-byte segment and a segment shorter than L, each
-       followed by five good blocks.
+       short plane, a 2,064-byte segment and a segment shorter than L, then a
+       segment run starting with TDEST = 6, a 70-beat plane and a 4,200-byte
+       segment, each followed by good blocks.
    * - ``mixed``
      - 50 blocks, one 64 x 64 block in every six and 8 x 8 otherwise.
    * - ``small``
@@ -763,3 +764,6 @@ kind up to the next TLAST.
    * - ``runahead``
      - 70 blocks of 16 x 16. The first 64 beats are descriptors, the most that
        the run-ahead rule allows.
+   * - ``segments``
+     - 30 blocks whose segments hold 1,536 to 2,048 bytes, so that each lane's
+       ring fills and wraps.
