@@ -102,3 +102,65 @@ check-floorplan-selftest:
 	    grep -q "^FAIL $$check:" $(FLOW_DIR)/logs/floorplan_selftest.log \
 	    || { echo "floorplan check: bad case passed '$$check'"; exit 1; }; \
 	  done; echo "floorplan check: bad case failed as it must"
+
+# Layout flow from the clock tree to the GDS
+
+VIEWS_DIR ?= build/signoff/views
+FLOW_LEF_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(VIEWS_DIR)/$(sram).lef)
+FLOW_CORNERS := flow/corners.tcl flow/corner_reports.tcl flow/constraints.tcl flow/settings/design.tcl flow/settings/corners.tcl
+FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FLOW_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+FLOW_GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_LEF_VIEWS)
+FLOW_GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+.PHONY: flow-cts flow-route flow-finish flow-gds flow-final-picture check-final-masters
+
+flow-cts: $(FLOW_DIR)/6_cts.odb
+flow-route: $(FLOW_DIR)/7_route.odb
+flow-finish: $(FLOW_DIR)/final.def
+flow-gds: $(FLOW_DIR)/final.gds
+flow-final-picture: $(FLOW_DIR)/final.png
+
+FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
+FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/settings/route.tcl
+FLOW_INPUTS_8_finish = $(FLOW_DIR)/stamps/7_route.sum flow/8_finish.tcl flow/settings/finish.tcl
+
+$(FLOW_DIR)/stamps/6_cts.sum: $(FLOW_INPUTS_6_cts) flow-force
+$(FLOW_DIR)/stamps/7_route.sum: $(FLOW_INPUTS_7_route) flow-force
+$(FLOW_DIR)/stamps/8_finish.sum: $(FLOW_INPUTS_8_finish) flow-force
+
+# The tree starts from the placed DEF, which brings in the SRAM LEF copies.
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sum | $(FLOW_DIR)/placed.def
+	$(call flow_stage,6_cts)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/7_route.sum | $(FLOW_DIR)/6_cts.odb
+	$(call flow_stage,7_route)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/stamps/8_finish.sum | $(FLOW_DIR)/7_route.odb
+	@rm -f $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
+	$(call flow_stage,8_finish)
+
+# GDS of the routed layout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_LEF_VIEWS)
+	@echo "flow: GDS merge running, log in $(FLOW_DIR)/logs/gds.log"
+	@rm -f $@
+	@/usr/bin/time -f "flow: GDS merge took %e s, peak memory %M kB" -o $(FLOW_DIR)/logs/gds.time \
+	  $(FLOW_KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --lyt $(FLOW_LYT) $(addprefix --lef ,$(FLOW_GDS_LEFS)) \
+	  $(addprefix --gds ,$(FLOW_GDS_CELLS)) --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $@; echo "flow: GDS merge failed"; exit 1; }
+	@cat $(FLOW_DIR)/logs/gds.time
+	@tail -n 1 $(FLOW_DIR)/logs/gds.log
+
+# picture of the routed layout
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/final_picture.log; exit 1; }
+	@test -s $@ && echo "flow: picture in $@"
+
+# masters of the routed layout against the cell list
+check-final-masters: $(CELLS_DIR)/allowed.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_PYTHON) scripts/master_check.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds > $(FLOW_DIR)/logs/final_masters.log 2>&1 \
+	  || { grep -v "  allowed$$" $(FLOW_DIR)/logs/final_masters.log; exit 1; }
+	@grep -v "  allowed$$" $(FLOW_DIR)/logs/final_masters.log

@@ -1,0 +1,161 @@
+# Clock tree and repair at both corners
+
+source flow/corners.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/corner_reports.tcl
+
+# The placed DEF puts the design onto the SRAM LEFs with antenna areas. A database
+# would keep the masters it was made with.
+read_def $flow_dir/placed.def
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set summary [open $report_dir/6_cts_summary.rpt w]
+set clock_report $report_dir/6_cts_clocks.rpt
+close [open $clock_report w]
+
+# Tells whether a cell has one signal input and one output, as a buffer or an inverter.
+proc repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# keep the port buffers
+# Setup repair takes out buffers where that gains, the ones at the ports too, and
+# earlier repair left a few ports without one. Sign-off asks for a buffer at each
+# port that switches, so the missing ones are put back and all are kept.
+set kept 0
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1 && [repeater [[lindex $iterms 0] getInst]]} {
+    set buffer [[lindex $iterms 0] getInst]
+    incr kept
+  } else {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -buffer_name port_buffer -net_name port_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    incr added
+  }
+  $buffer setDoNotTouch 1
+}
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+puts "flow: $kept port buffers kept, $added added"
+
+# Returns the middle of the instances on a net's input pins, in database units.
+proc sink_middle {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}] $count]
+}
+
+# bring each lane clock gate to its registers
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set middle [sink_middle [$output getNet]]
+  if {$middle eq {}} {
+    continue
+  }
+  lassign $middle middle_x middle_y sinks
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {hypot($middle_x - $gate_x, $middle_y - $gate_y) / $dbu}]
+  set line [format "clock gate %s drives %d pins, %.0f um from their middle" [$inst getName] $sinks $distance]
+  puts $summary $line
+  puts "flow: $line"
+  if {$distance > $gate_distance_limit} {
+    $inst setLocation $middle_x $middle_y
+    incr moved
+  }
+}
+if {$moved > 0} {
+  detailed_placement
+  puts "flow: $moved clock gates moved to their registers"
+}
+
+# tree cells
+# The clock-only cells are freed for the tree alone.
+set allowed_file [open [file dirname $::env(FLOW_DONT_USE)]/allowed.txt]
+set clock_buffers [lsearch -all -inline -regexp [split [string trim [read $allowed_file]] "\n"] $clock_buffer_pattern]
+close $allowed_file
+set clock_only_file [open [file dirname $::env(FLOW_DONT_USE)]/clock_only.txt]
+set clock_only [split [string trim [read $clock_only_file]] "\n"]
+close $clock_only_file
+puts "flow: tree cells $clock_buffers"
+
+# build the trees
+estimate_parasitics -placement
+unset_dont_use $clock_only
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
+set_dont_use $clock_only
+
+# constraints behind the tree
+# Port delays count from the mean arrival at the registers once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_summary "after the tree" $clock_report
+corner_summary "after the tree"
+
+# repair at both corners
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+estimate_parasitics -placement
+corner_summary "after setup repair"
+repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -placement
+corner_summary "after hold repair"
+
+# legalize
+detailed_placement
+check_placement -verbose
+write_db $flow_dir/6_cts.odb
+
+# timing after the tree
+estimate_parasitics -placement
+clock_summary "clock tree" $clock_report
+corner_summary "clock tree"
+sram_balance "clock tree" $sram_masters
+close $summary
+set timing_report $report_dir/6_cts_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock -digits 3 > $timing_report
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock -digits 3 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_cts_limits.rpt
+report_design_area > $report_dir/6_cts_area.rpt
+report_cell_usage -verbose >> $report_dir/6_cts_area.rpt

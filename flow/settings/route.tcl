@@ -1,0 +1,19 @@
+# Routing settings
+
+# Global routing capacity held back per layer, as for the placed estimate. Clock nets
+# are routed with the rest here.
+set global_route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# antenna repair
+# A margin of 30% below the ratios leaves room for what detailed routing changes.
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# repair on global routes
+# Slew and load keep a fifth of their limits in hand for the longer routed wires.
+set slew_margin 20
+set cap_margin 20
+set hold_margin 0.1
+
+# gcell edges over their reduced capacity that detailed routing accepts
+set overflow_limit 0
