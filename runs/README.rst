@@ -55,3 +55,12 @@ macros excluded). "Not run" means the stage had not been reached.
      - 99
      - not run
      - 1.119
+   * - 005
+     - 4616d48
+     - clock tree; routing in a scratch copy
+     - +0.172 after the tree; +0.082 routed (scratch, sign-off)
+     - 0
+     - +0.100 after the tree; +0.054 routed (scratch, sign-off)
+     - 430 edges over
+     - 0 (scratch)
+     - 1.147
