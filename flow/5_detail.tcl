@@ -41,6 +41,36 @@ repair_design
 estimate_parasitics -placement
 slack_summary "after design repair"
 
+# keep the port buffers
+# Setup repair takes out buffers where that gains, the ones at the ports too. Sign-off asks for
+# a buffer at each port that switches, so each port's only cell is kept if it is one.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {$inputs == 1 && $outputs == 1} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "flow: $kept port buffers kept"
+
 # Timing is repaired ahead of the clock tree too: after design repair alone clk was about
 # 1 ns short at some 500 endpoints, on the scan enable tree and on long lane paths.
 repair_timing -setup

@@ -1,9 +1,10 @@
 # Placement settings
 
-# The loader strips come out about 46% full. With the rings under the lane logic, a target
-# of 0.45 spread the lane logic and raised the overflow at the ring channels by a third,
-# and 0.65 changed nothing.
-set place_density 0.55
+# The loader strips come out about 46% full. At 0.55 they packed their south-west corners
+# and global routing left about 400 gcell edges over on met1 and met3, where 0.48 leaves
+# 20 to 24, each a track over. At 0.45 the lane logic spread and the ring channels
+# overflowed more.
+set place_density 0.48
 
 # conb_1 beside some cells breaks npc.2
 set tie_master sky130_fd_sc_hd__conb_1
