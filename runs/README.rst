@@ -64,3 +64,12 @@ macros excluded). "Not run" means the stage had not been reached.
      - 430 edges over
      - 0 (scratch)
      - 1.147
+   * - 006
+     - d1acf83
+     - clock tree; routing in a scratch copy
+     - +1.477 placed; +0.576 routed (scratch)
+     - 0
+     - +0.074 routed (scratch)
+     - 24 edges over
+     - 0 (scratch)
+     - 1.152
