@@ -25,9 +25,9 @@ def kit_folder():
     return Path(root) / pdk / "libs.ref" / "sky130_fd_sc_hd"
 
 
-def cell_blocks(text):
-    """Yield (name, body) for each cell group of a Liberty file."""
-    for match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+def groups(text, keyword, name_pattern):
+    """Yield (name, body) for each group `keyword (name) { ... }` of a Liberty text."""
+    for match in re.finditer(rf'\b{keyword}\s*\(\s*"?({name_pattern})"?\s*\)\s*\{{', text):
         start = match.end()
         depth = 1
         position = start
@@ -41,20 +41,14 @@ def cell_blocks(text):
         yield match.group(1), text[start:position]
 
 
+def cell_blocks(text):
+    """Yield (name, body) for each cell group of a Liberty file."""
+    return groups(text, "cell", r"[\w]+")
+
+
 def pin_blocks(body):
-    """Yield (pin name, pin body) for the direct pins of a cell."""
-    for match in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
-        start = match.end()
-        depth = 1
-        position = start
-        while depth and position < len(body):
-            char = body[position]
-            if char == "{":
-                depth += 1
-            elif char == "}":
-                depth -= 1
-            position += 1
-        yield match.group(1), body[start:position]
+    """Yield (pin name, pin body) for the pins of a cell."""
+    return groups(body, "pin", r"[\w\[\]]+")
 
 
 def describe(body):
