@@ -10,10 +10,11 @@ foreach lef [glob $sram_dir/lef/sky130_sram_*_1rw1r_*.lef] {
 read_def $::env(FLOW_DEF)
 
 # show cells, macros and pins, not the grid
-
-
-
-
-
-save_image -width 1000 -display_option {{Misc/Detailed view} true} -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Instances/Physical/* false} -display_option {Misc/Instances/Names false} $::env(FLOW_PICTURE)
+save_image -width 1000 \
+  -display_option {{Misc/Detailed view} true} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(FLOW_PICTURE)
 
