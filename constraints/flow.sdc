@@ -17,6 +17,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2.4 [get_ports scan_en]
 
+# scan_en reaches pclk's registers only in the shift mode, where their domain runs
+# on clk at 40 ns and sign-off times it. Here the clk to pclk crossing bound held
+# it 1.1 ns short, and repair took the whole clock for out of reach and spent
+# less on the real clk paths.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+
 # test_mode is static: it changes only while both resets are asserted, so its
 # paths through the reset test muxes to the reset pins need no timing. The
 # sign-off modes hold it by case analysis.

@@ -73,7 +73,10 @@ if {$channel < $channel_min} {
   error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
 }
 puts [format "flow: %d lane slices of %.1f um, ring channels %.1f um" $lanes [expr {$width(ring) + $channel}] $channel]
-set plane_y [sram_bottom [expr {$south_band_height + $loader_strip_height}] $height(plane) up]
+# Port 0's pins lie on the plane memory's bottom edge, so that edge, not the top, sits
+# just off a 6.9 um line. With the top 1 um above one, the bottom covered 56% of a
+# gcell row, and global routing overflowed at the memories' south-west corners.
+set plane_y [expr {[snap_up [expr {$south_band_height + $loader_strip_height + $sram_top_offset}] $sram_top_step] - $sram_top_offset}]
 set ring_y [sram_bottom [expr {$core_y1 - $north_channel - $height(ring)}] $height(ring) down]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]

@@ -132,10 +132,16 @@ foreach inst $movable {
   }
 }
 
+# global placement
 # The placer leaves the netlist alone. Its own buffering gave 30,000 repair cells and
-# left clk 0.06 ns short, where repair after it gives 24,000 and meets clk.
+# left clk 0.06 ns short, where repair after it gives 24,000 and meets clk. It judges
+# congestion on global routes of the same reduced capacity as the router's.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -routability_driven -routability_max_density $routability_max_density \
+  -density $place_density -keep_resize_below_overflow 0
 
 # drop the regions
 foreach chosen [lsort [array names boxes]] {

@@ -18,18 +18,33 @@ file mkdir $report_dir
 set summary [open $report_dir/7_route_summary.rpt w]
 set congestion_report $report_dir/7_route_congestion.rpt
 
-# Counts the gcell edges over capacity in the router's congestion report, which the
-# router writes only when some edge is over.
+# Counts the gcell edges over their reduced capacity in the router's congestion report,
+# which the router writes only when some edge is over, and of those the edges whose
+# use passes the full track count. Every layer holds back at least the least
+# adjustment, so an edge of reduced capacity C has at least C * a / (1 - a) more tracks.
 proc overflow_edges {label} {
-  set edges 0
+  set least [tcl::mathfunc::min {*}[dict values $::global_route_adjustments]]
+  set over 0
+  set short 0
   if {[file exists $::congestion_report]} {
     set file [open $::congestion_report]
-    set edges [regexp -all {violation type:} [read $file]]
+    set text [read $file]
     close $file
+    set over [regexp -all {violation type:} $text]
+    set entries [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $entries] != 3 * $over} {
+      error "flow: $over congestion entries in $::congestion_report, [expr {[llength $entries] / 3}] with a capacity and use"
+    }
+    foreach {match capacity usage} $entries {
+      if {$usage - $capacity > floor($capacity * $least / (1.0 - $least))} {
+        incr short
+      }
+    }
   }
-  puts $::summary "$label: $edges gcell edges over capacity"
-  puts "flow: $label: $edges gcell edges over capacity"
-  return $edges
+  set line "$label: $over gcell edges over their reduced capacity, $short over their full track count"
+  puts $::summary $line
+  puts "flow: $line"
+  return [list $over $short]
 }
 
 # global route
@@ -69,33 +84,17 @@ set antennas [check_antennas -report_file $report_dir/7_route_antennas_global.rp
 puts $summary "antenna violations on global routes: $antennas"
 puts "flow: antenna violations on global routes: $antennas"
 
-# The router goes on with edges over their reduced capacity where tracks are free.
-# Detailed routing waits until no edge is over.
-if {[overflow_edges "before detailed routing"] > $overflow_limit} {
+# The router ends its rounds with a few edges one track into the held-back share, all
+# with free tracks (run 007). Detailed routing waits until no edge passes its full
+# track count and no more than overflow_limit edges are into the share.
+lassign [overflow_edges "before detailed routing"] over short
+if {$short > 0 || $over > $overflow_limit} {
   error "flow: global routing overflows; see $congestion_report"
 }
 
 # detailed route
 detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
 
-# repair on extracted wires
-# A detailed route can run far longer than its global route, as round an SRAM to a pin on
-# its far edge (0.77 ns of slew against 0.5 at a ring's data input). Limits and setup
-# are repaired again on extracted wires, and the touched nets routed again. Hold cells
-# added here broke setup once routed, and hold keeps its margin without them.
-foreach {corner rules} [list slow $slow_rules fast $fast_rules] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $flow_dir/7_route_$corner.spef
-  read_spef -corner $corner $flow_dir/7_route_$corner.spef
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_route_limits.rpt
-corner_summary "detailed route"
-global_route -start_incremental
-repair_design
-repair_timing -setup
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $report_dir/7_route_drc.rpt -verbose 1
 write_db $flow_dir/7_route.odb
 
 # checks

@@ -54,7 +54,7 @@ define flow_stage
 	@echo "flow: $(1) running, log in $(FLOW_DIR)/logs/$(1).log"
 	@$(FLOW_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" -o $(FLOW_DIR)/logs/$(1).time \
 	  $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
-	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; rm -f $(FLOW_DIR)/$(1).odb; echo "flow: $(1) failed"; exit 1; }
+	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/stamps/$(1).sum; echo "flow: $(1) failed"; exit 1; }
 	@cat $(FLOW_DIR)/logs/$(1).time
 endef
 
@@ -113,21 +113,24 @@ FLOW_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FLOW_GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_LEF_VIEWS)
 FLOW_GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
-.PHONY: flow-cts flow-route flow-finish flow-gds flow-final-picture check-final-masters
+.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-final-picture check-final-masters
 
 flow-cts: $(FLOW_DIR)/6_cts.odb
 flow-route: $(FLOW_DIR)/7_route.odb
+flow-eco: $(FLOW_DIR)/8_eco.odb
 flow-finish: $(FLOW_DIR)/final.def
 flow-gds: $(FLOW_DIR)/final.gds
 flow-final-picture: $(FLOW_DIR)/final.png
 
 FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
 FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/settings/route.tcl
-FLOW_INPUTS_8_finish = $(FLOW_DIR)/stamps/7_route.sum flow/8_finish.tcl flow/settings/finish.tcl
+FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl
+FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl
 
 $(FLOW_DIR)/stamps/6_cts.sum: $(FLOW_INPUTS_6_cts) flow-force
 $(FLOW_DIR)/stamps/7_route.sum: $(FLOW_INPUTS_7_route) flow-force
-$(FLOW_DIR)/stamps/8_finish.sum: $(FLOW_INPUTS_8_finish) flow-force
+$(FLOW_DIR)/stamps/8_eco.sum: $(FLOW_INPUTS_8_eco) flow-force
+$(FLOW_DIR)/stamps/9_finish.sum: $(FLOW_INPUTS_9_finish) flow-force
 
 # The tree starts from the placed DEF, which brings in the SRAM LEF copies.
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sum | $(FLOW_DIR)/placed.def
@@ -136,9 +139,13 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/stamps/6_cts.sum | $(FLOW_DIR)/placed.def
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/7_route.sum | $(FLOW_DIR)/6_cts.odb
 	$(call flow_stage,7_route)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/stamps/8_finish.sum | $(FLOW_DIR)/7_route.odb
+# The last routed repairs, as an ECO on the routed database
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/stamps/8_eco.sum | $(FLOW_DIR)/7_route.odb
+	$(call flow_stage,8_eco)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/stamps/9_finish.sum | $(FLOW_DIR)/8_eco.odb
 	@rm -f $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
-	$(call flow_stage,8_finish)
+	$(call flow_stage,9_finish)
 
 # GDS of the routed layout
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_LEF_VIEWS)

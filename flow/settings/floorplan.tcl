@@ -2,7 +2,7 @@
 
 # outline
 # The outline is fixed at RTL freeze for 56% at the floorplan, capped just under 7 mm2.
-set die_area {0 0 3700 1850}
+set die_area {0 0 3740 1870}
 set core_margin 10
 set place_site unithd
 
@@ -13,10 +13,13 @@ set utilization_limit 70
 # The south band ends a channel above the raised completion banks. A lane's loaders and
 # FIFOs (2,100 FIFO flops) take about 0.11 mm2 after the scan swap. At 280 um the loader
 # strip below each plane memory was 55% full and overflowed horizontally by up to 4
-# tracks a cell edge, so it is 330 um tall (46%). The lane logic keeps the column beside
-# the plane memory and a band of about 70 um below the ring.
+# tracks a cell edge, and at 330 um (46%) by one track at the plane memories' corners.
+# It takes the 20 um that the outline at RTL freeze added, and the plane memory's
+# bottom edge then rounds up to sit 1 um below a 6.9 um line, so the strip is about
+# 357 um tall (43%). The lane logic keeps the column beside the plane memory and a
+# band of about 70 um below the ring.
 set south_band_height 525
-set loader_strip_height 330
+set loader_strip_height 357
 
 # macro channels
 set channel_min 35

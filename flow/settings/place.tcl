@@ -6,6 +6,11 @@
 # overflowed more.
 set place_density 0.48
 
+# Cells swell where global routes crowd, up to this density. Without it the edges over
+# capacity after the tree came to 21 to 247 as the floorplan moved by a few microns;
+# with it, 6 to 9 over three seeds.
+set routability_max_density 0.6
+
 # conb_1 beside some cells breaks npc.2
 set tie_master sky130_fd_sc_hd__conb_1
 set tie_padding 1
