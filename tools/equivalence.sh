@@ -2,8 +2,14 @@
 # Equivalence of a netlist with the RTL
 set -u
 
-netlist=${1:?usage: tools/equivalence.sh NETLIST OUT_DIR [STAGES_DIR]}
-out_dir=${2:?usage: tools/equivalence.sh NETLIST OUT_DIR [STAGES_DIR]}
+usage="usage: tools/equivalence.sh [--routed] NETLIST OUT_DIR [STAGES_DIR]"
+routed=no
+if [ "${1:-}" = "--routed" ]; then
+    routed=yes
+    shift
+fi
+netlist=${1:?$usage}
+out_dir=${2:?$usage}
 stages=${3:-}
 synth=${SYNTH:-gatesyn}
 eqcheck=${EQCHECK:-eqcheck}
@@ -14,6 +20,7 @@ kit=$PDK_ROOT/sky130A/libs.ref
 # runs in the real folder with its inputs one level below.
 mkdir -p "$out_dir/inputs"
 work=$(realpath "$out_dir")
+rm -f "$work/eqcheck.log" "$work/report.json"
 root=$(pwd)
 libs=("$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib")
 for master in $(python3 scripts/design_json.py macros); do
@@ -22,19 +29,41 @@ done
 top=$(python3 scripts/design_json.py top) || exit 1
 mapfile -t rtl < <(python3 scripts/design_json.py rtl)
 
+# A routed netlist holds the stitched chains. The check holds scan enable low
+# and leaves the scan outputs out of both sides, because the RTL ties them low.
+scan_enable=${SCAN_ENABLE:-scan_en}
+scan_out=${SCAN_OUT:-scan_out}
+ref_args=()
+constants=""
+if [ $routed = yes ]; then
+    ref_args=(--remove-port "$scan_out")
+    constants="constants: {$scan_enable: 0}"
+fi
+
 # Write the reference from the RTL
 lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
 echo "equivalence: writing the reference of $top"
-if ! $synth ref --top "$top" "${lib_args[@]}" --threads "$threads" -o "$work/inputs/reference.v" \
+if ! $synth ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" --threads "$threads" -o "$work/inputs/reference.v" \
         --findings "$work/inputs/findings.txt" "${rtl[@]}" > "$work/reference.log" 2>&1; then
     tail -n 20 "$work/reference.log"
     echo "equivalence: FAIL (no reference)"
     exit 1
 fi
-cp "$netlist" "$work/inputs/netlist.v"
+
+# Copy the netlist, without the scan outputs when routed
+if [ $routed = yes ]; then
+    echo "equivalence: copying $netlist without $scan_out"
+    if ! python3 scripts/remove_ports.py --top "$top" --port "$scan_out" "$netlist" "$work/inputs/netlist.v"; then
+        echo "equivalence: FAIL (no netlist copy)"
+        exit 1
+    fi
+elif ! cp "$netlist" "$work/inputs/netlist.v"; then
+    echo "equivalence: FAIL (no netlist copy)"
+    exit 1
+fi
 hints=""
 if [ -n "$stages" ]; then
     rm -rf "$work/inputs/stages"
@@ -60,6 +89,7 @@ threads: $threads
 budget_wall_s: 3600
 report_json: 'report.json'
 $hints
+$constants
 JOB
 
 echo "equivalence: checking $netlist, log in $out_dir/eqcheck.log"
