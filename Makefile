@@ -25,26 +25,33 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
-CI_FLOW_TARGET ?= flow-detail
-CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence $(CI_FLOW_TARGET) master-check early floorplan-check
-# The floorplan check has its own bad case.
-ifneq ($(wildcard flow/flow.mk),)
-CI_STEPS += check-floorplan-selftest
-endif
+CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence four-state four-state-selftest \
+	flow-finish flow-gds scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
+	equivalence-final equivalence-final-selftest flow-clock-report flow-clock-report-selftest signoff-layout
 
-.PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff \
+# Checks that CI asks of the sign-off command on the routed layout. A failure
+# passes only where signoff/pending lists it.
+CI_LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,placement,routing,antenna,slack
+
+.PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff signoff-layout \
 	lock validate views equivalence versions clean FORCE
 
 help:
 	@echo "Targets:"
 	@echo "  cells            cell list from the installed library ($(CELLS_DIR))"
 	@echo "  synth            synthesis at the slow corner ($(SYNTH_NETLIST))"
-	@echo "  flow-floorplan, flow-scan, flow-place, flow-stitch, flow-detail   layout stages"
+	@echo "  flow-floorplan, flow-scan, flow-place, flow-stitch, flow-detail, flow-cts, flow-route,"
+	@echo "  flow-eco, flow-finish, flow-gds   layout stages"
 	@echo "  check-scripts    master check on good and bad inputs"
 	@echo "  master-check     masters of the synthesized netlist and the placed DEF against the cell list"
 	@echo "  bench            testbench in the simulator and in Verilator"
 	@echo "  model-test       reference model tests"
 	@echo "  early            sign-off constraints and taps on the placed DEF"
+	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
+	@echo "  four-state       no control output unknown after reset, from an unknown start"
+	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
+	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
+	@echo "  scan-shift       scan chains of the routed netlist traced and shifted in the simulator"
 	@echo "  floorplan-check  placed design against the floorplan and scan targets"
 	@echo "  equivalence      synthesized netlist against the RTL"
 	@echo "  ci               what CI runs"
@@ -52,7 +59,11 @@ help:
 	@echo "  clean            remove what these targets build"
 
 FLOW_DIR ?= build/flow
--include flow/flow.mk
+include flow/flow.mk
+include flow/clock.mk
+include tools/equivalence.mk
+include tb/four_state.mk
+include flow/scan.mk
 
 # cell list
 
@@ -137,6 +148,9 @@ signoff-ci: views
 early: views $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def
 
+signoff-layout: views $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out build/signoff/layout
+
 floorplan-check: check-floorplan
 
 signoff: views $(SYNTH_NETLIST)
@@ -166,7 +180,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR)
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/scan
 
 $(CI_DIR):
 	@mkdir -p $@

@@ -1,0 +1,80 @@
+# Clock tree reports of the routed layout
+
+FLOW_DIR ?= build/flow
+CLOCK_REPORT_DIR ?= $(FLOW_DIR)/reports
+CLOCK_LOG_DIR ?= $(FLOW_DIR)/logs
+CLOCK_TYPICAL_SPEF ?= $(FLOW_DIR)/final_typical.spef
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow typical fast
+CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(mode)_$(corner).rpt))
+CLOCK_INPUTS := flow/clock_report.tcl flow/settings/design.tcl flow/settings/corners.tcl flow/settings/finish.tcl \
+  $(wildcard constraints/*.sdc) $(FLOW_DIR)/final.odb $(FLOW_VIEWS)
+CLOCK_TCLSH ?= tclsh
+CLOCK_TIMEOUT ?= 1200
+
+# An empty limit takes clock_skew_limit from the tree settings.
+CLOCK_SKEW_LIMIT ?=
+
+# The sessions are short and run beside the layout runs, on cores of their own.
+CLOCK_CPUS ?= 4-6
+CLOCK_THREADS ?= 3
+$(CLOCK_REPORTS) $(CLOCK_TYPICAL_SPEF): PNR_CPUS = $(CLOCK_CPUS)
+$(CLOCK_REPORTS) $(CLOCK_TYPICAL_SPEF): PNR_THREADS = $(CLOCK_THREADS)
+
+.PHONY: flow-clock-report flow-clock-report-selftest
+
+flow-clock-report: $(CLOCK_REPORTS)
+	$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_REPORT_DIR) -summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
+	  -modes "$(CLOCK_MODES)" -corners "$(CLOCK_CORNERS)" $(if $(CLOCK_SKEW_LIMIT),-skew_limit $(CLOCK_SKEW_LIMIT))
+
+# One session loads one mode at one corner. $(1) mode, $(2) corner, $(3) parasitics,
+# $(4) 1 to extract them first.
+define clock_session
+	@test -n "$(PNR_RUN)" || { echo "clock report: PNR_RUN is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_LOG_DIR)
+	@rm -f $@
+	@echo "clock report: $(1) at $(2) running, log in $(CLOCK_LOG_DIR)/clock_$(1)_$(2).log"
+	@env FLOW_DIR=$(FLOW_DIR) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(3) CLOCK_EXTRACT=$(4) \
+	  CLOCK_REPORT=$(CLOCK_REPORT_DIR)/clock_$(1)_$(2).rpt \
+	  /usr/bin/time -f "clock report: $(1) at $(2) took %e s, peak memory %M kB" -o $(CLOCK_LOG_DIR)/clock_$(1)_$(2).time \
+	  timeout $(CLOCK_TIMEOUT) $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_LOG_DIR)/clock_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(CLOCK_LOG_DIR)/clock_$(1)_$(2).log; rm -f $(CLOCK_REPORT_DIR)/clock_$(1)_$(2).rpt; \
+	       echo "clock report: $(1) at $(2) failed"; exit 1; }
+	@cat $(CLOCK_LOG_DIR)/clock_$(1)_$(2).time
+endef
+
+$(CLOCK_REPORT_DIR)/clock_%_slow.rpt: $(CLOCK_INPUTS) $(FLOW_DIR)/final_slow.spef
+	$(call clock_session,$*,slow,$(FLOW_DIR)/final_slow.spef,0)
+
+$(CLOCK_REPORT_DIR)/clock_%_fast.rpt: $(CLOCK_INPUTS) $(FLOW_DIR)/final_fast.spef
+	$(call clock_session,$*,fast,$(FLOW_DIR)/final_fast.spef,0)
+
+# The flow extracts the slow and fast corners only. The functional session at the
+# typical corner extracts with the nominal rules for both modes.
+$(CLOCK_REPORT_DIR)/clock_func_typical.rpt $(CLOCK_TYPICAL_SPEF) &: $(CLOCK_INPUTS)
+	@rm -f $(CLOCK_TYPICAL_SPEF)
+	$(call clock_session,func,typical,$(CLOCK_TYPICAL_SPEF),1)
+
+$(CLOCK_REPORT_DIR)/clock_shift_typical.rpt: $(CLOCK_INPUTS) $(CLOCK_TYPICAL_SPEF)
+	$(call clock_session,shift,typical,$(CLOCK_TYPICAL_SPEF),0)
+
+# bad case
+# The committed reports break each check once and leave out one report. The summary
+# must fail on exactly these and on nothing else.
+CLOCK_BAD_CASE := tests/cases/bad_clock
+# Each entry is the place and the start of the reason of one failure line.
+CLOCK_BAD_CHECKS := func slow clk: register skew|func slow pclk: 3 sinks have no arrival|func typical: unparsed line in insertion|func typical clk: memory|func fast pclk: no sinks|func fast pclk: clock is not propagated|shift slow clk: transition limit broken|shift typical: section transition is missing|shift typical clk: no transition row|shift fast: no report
+
+flow-clock-report-selftest:
+	@mkdir -p $(CLOCK_LOG_DIR)
+	@$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_BAD_CASE) -summary $(CLOCK_LOG_DIR)/clock_selftest_summary.rpt \
+	  -modes "$(CLOCK_MODES)" -corners "$(CLOCK_CORNERS)" > $(CLOCK_LOG_DIR)/clock_selftest.log 2>&1; status=$$?; \
+	  cat $(CLOCK_LOG_DIR)/clock_selftest.log; \
+	  if [ $$status -ne 1 ]; then echo "clock summary: bad case gave exit code $$status, expected 1"; exit 1; fi; \
+	  checks="$(CLOCK_BAD_CHECKS)"; expected=0; IFS="|"; set -f; for check in $$checks; do \
+	    where=$${check%%: *}; reason=$${check#*: }; expected=$$((expected + 1)); \
+	    grep -q "^FAIL $$where: $$reason" $(CLOCK_LOG_DIR)/clock_selftest_summary.rpt \
+	    || { echo "clock summary: bad case passed '$$check'"; exit 1; }; \
+	  done; found=$$(grep -c "^FAIL " $(CLOCK_LOG_DIR)/clock_selftest_summary.rpt); \
+	  if [ $$found -ne $$expected ]; then echo "clock summary: bad case gave $$found failures, expected $$expected"; exit 1; fi; \
+	  echo "clock summary: bad case failed as it must, on all $$expected checks"

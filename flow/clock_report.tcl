@@ -1,0 +1,366 @@
+# Clock tree report of the routed layout
+
+source flow/settings/design.tcl
+source flow/settings/corners.tcl
+source flow/settings/finish.tcl
+set flow_dir $::env(FLOW_DIR)
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set spef $::env(CLOCK_SPEF)
+set report_file $::env(CLOCK_REPORT)
+
+# pick the corner
+# The typical corner has no extraction of the flow's own. Its session extracts one
+# with the nominal rules when CLOCK_EXTRACT is 1.
+set typical_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set typical_rules $rules_dir/rules.openrcx.sky130A.nom.calibre
+switch $corner {
+  slow {set liberty $cell_liberty}
+  typical {set liberty $typical_liberty}
+  fast {set liberty $fast_liberty}
+  default {error "clock report: unknown corner $corner"}
+}
+if {$mode ni {func shift}} {
+  error "clock report: unknown mode $mode"
+}
+
+# One corner per session. With several corners loaded, pin arrivals give the worst
+# over all of them, so insertion delays and skews of different corners would mix.
+read_liberty $liberty
+foreach master $sram_masters {
+  read_liberty $flow_dir/views/$master.lib
+}
+read_db $flow_dir/final.odb
+
+# The sign-off constraints propagate the clocks only once the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# parasitics
+if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) == 1} {
+  extract_parasitics -ext_model_file $typical_rules
+  write_spef $spef.part
+  file rename -force $spef.part $spef
+}
+read_spef $spef
+
+set report [open $report_file.part w]
+puts $report "Clock tree report, mode $mode, corner $corner"
+puts $report "layout $flow_dir/final.odb"
+puts $report "liberty $liberty"
+puts $report "parasitics $spef"
+puts $report "constraints constraints/$mode.sdc"
+puts "clock report: $mode mode at the $corner corner"
+
+# Returns a time that the timer gives, or an empty string where a pin has no arrival.
+proc arrival {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return {}
+  }
+  return $value
+}
+
+# Returns sink count, earliest early and latest late arrival and the spreads of the
+# late and of the early arrivals, for a list of late and early pairs.
+proc spread {pairs} {
+  set lates [lsort -real [lmap pair $pairs {lindex $pair 0}]]
+  set earlies [lsort -real [lmap pair $pairs {lindex $pair 1}]]
+  if {[llength $lates] == 0} {
+    return [list 0 - - - -]
+  }
+  set late_skew [expr {[lindex $lates end] - [lindex $lates 0]}]
+  set early_skew [expr {[lindex $earlies end] - [lindex $earlies 0]}]
+  return [list [llength $lates] [format %.3f [lindex $earlies 0]] [format %.3f [lindex $lates end]] \
+    [format %.3f $late_skew] [format %.3f $early_skew]]
+}
+
+# collect the sinks of each clock
+set clock_names {}
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  lappend clock_names $name
+  set falling [dict create]
+  foreach pin [all_registers -fall_clock $clock -clock_pins] {
+    dict set falling [get_full_name $pin] 1
+  }
+  set registers {}
+  set memories {}
+  set missing 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set pin_name [get_full_name $pin]
+    # Memories launch on the falling edge and capture on the rising one, so the timer
+    # counts them as fall-triggered. They are measured at the rising edge.
+    set memory [get_property [get_cells -of_objects $pin] is_memory]
+    set edge [expr {!$memory && [dict exists $falling $pin_name] ? "fall" : "rise"}]
+    set pair [list [arrival $pin arrival_max_$edge] [arrival $pin arrival_min_$edge]]
+    if {[lsearch -exact $pair {}] >= 0} {
+      incr missing
+      continue
+    }
+    dict set arrivals $name $pin_name $pair
+    if {$memory} {
+      lappend memories $pin_name
+    } else {
+      lappend registers $pin_name
+    }
+  }
+  dict set sinks $name registers $registers
+  dict set sinks $name memories $memories
+  dict set sinks $name missing $missing
+  set propagated [expr {[get_property $clock is_propagated] ? "yes" : "no"}]
+  set line [format "%-8s %8.3f %-10s %6d %9d %8d %10d" $name [get_property $clock period] $propagated \
+    [expr {[llength $registers] + [llength $memories] + $missing}] [llength $registers] [llength $memories] $missing]
+  lappend clock_lines $line
+  puts "clock report: $line"
+}
+
+puts $report "\n== clocks"
+puts $report [format "%-8s %8s %-10s %6s %9s %8s %10s" clock period propagated sinks registers memories no_arrival]
+foreach line $clock_lines {
+  puts $report $line
+}
+
+# walk each tree from its source
+# Sinks behind buffers and inverters belong to the group of the cell above them that
+# is neither, a clock gate or the test clock mux, or else to the root. The walk stops
+# at register pins and at outputs that the clock does not reach.
+foreach name $clock_names {
+  set clock [get_clocks $name]
+  set queue {}
+  foreach source [get_property $clock sources] {
+    lappend queue [list $source root]
+  }
+  set seen [dict create]
+  set tree_pins {}
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] driver group
+    set queue [lrange $queue 1 end]
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0 || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set pin_name [get_full_name $pin]
+      lappend tree_pins $pin
+      if {[get_property $pin is_register_clock]} {
+        dict set group_of $name $pin_name $group
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $inst is_memory] || ([get_property $inst is_sequential] && ![get_property $inst is_clock_gate])} {
+        continue
+      }
+      if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
+        set next $group
+      } else {
+        set next [get_full_name $inst]
+      }
+      foreach output [get_pins -of_objects $inst -filter "direction==output"] {
+        if {$name in [lmap carried [get_property $output clocks] {get_property $carried name}]} {
+          lappend tree_pins $output
+          lappend queue [list $output $next]
+        }
+      }
+    }
+  }
+  dict set trees $name $tree_pins
+}
+
+# insertion delay and skew by group
+puts $report "\n== insertion"
+puts $report [format "%-8s %-40s %6s %9s %9s %9s %10s" clock group sinks early_min late_max skew_late skew_early]
+foreach name $clock_names {
+  set groups [dict create registers {} memories {}]
+  foreach kind {registers memories} {
+    foreach pin [dict get $sinks $name $kind] {
+      set pair [dict get $arrivals $name $pin]
+      dict lappend groups $kind $pair
+      set group [expr {[dict exists $group_of $name $pin] ? [dict get $group_of $name $pin] : "unreached"}]
+      dict lappend groups $group $pair
+    }
+  }
+  dict for {group pairs} $groups {
+    set line [format "%-8s %-40s %6s %9s %9s %9s %10s" $name $group {*}[spread $pairs]]
+    puts $report $line
+    puts "clock report: $line"
+  }
+}
+
+# Returns the clock pins of the registers that feed a memory port or take its data.
+# Memory pin names end in their port number (addr0, dout1).
+proc port_registers {memory port} {
+  set pattern [format {^[a-z_]+%s(\[[0-9]+\])?$} $port]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $memory] {
+    set port_name [get_property $pin name]
+    if {![regexp $pattern $port_name] || [string match clk* $port_name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set registers {}
+  if {[llength $inputs] > 0} {
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_memory]} {
+        lappend registers [get_full_name $pin]
+      }
+    }
+  }
+  if {[llength $outputs] > 0} {
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+      if {[get_property $cell is_memory]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
+        lappend registers [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# memories against their registers
+# Skew is the largest gap between the memory clock pin and any register that talks to
+# that port, late arrivals against late and early against early.
+puts $report "\n== memories"
+puts $report [format "%-52s %-8s %9s %8s %8s %8s %8s %8s %8s %7s" pin clock registers pin_late reg_min reg_max pin_early reg_min reg_max skew]
+foreach name $clock_names {
+  foreach pin_name [dict get $sinks $name memories] {
+    set pin [get_pins $pin_name]
+    set port [string index [get_property $pin name] end]
+    set registers {}
+    foreach register [port_registers [get_cells -of_objects $pin] $port] {
+      if {[dict exists $arrivals $name $register]} {
+        lappend registers [dict get $arrivals $name $register]
+      }
+    }
+    lassign [dict get $arrivals $name $pin_name] pin_late pin_early
+    if {[llength $registers] == 0} {
+      set line [format "%-52s %-8s %9d %8.3f %8s %8s %8.3f %8s %8s %7s" $pin_name $name 0 $pin_late - - $pin_early - - -]
+    } else {
+      set lates [lsort -real [lmap pair $registers {lindex $pair 0}]]
+      set earlies [lsort -real [lmap pair $registers {lindex $pair 1}]]
+      set skew 0.0
+      foreach {value list} [list $pin_late $lates $pin_early $earlies] {
+        set skew [expr {max($skew, abs($value - [lindex $list 0]), abs($value - [lindex $list end]))}]
+      }
+      set line [format "%-52s %-8s %9d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %7.3f" $pin_name $name [llength $registers] \
+        $pin_late [lindex $lates 0] [lindex $lates end] $pin_early [lindex $earlies 0] [lindex $earlies end] $skew]
+    }
+    puts $report $line
+    puts "clock report: $line"
+  }
+}
+
+# Returns the pin, limit and slack of the worst transition check on a net, or an empty
+# list where no pin of the net has a limit.
+proc net_slew_check {net scratch} {
+  report_check_types -max_slew -net $net -max_count 1 -digits 3 -no_line_splits > $scratch
+  set handle [open $scratch]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set result {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+      set result [list $pin $limit $slack]
+    } elseif {![regexp {^(max slew|Pin\s+Limit\s+Slew\s+Slack|-+|\s*)$} $line]} {
+      error "clock report: unparsed line in the transition check of $net: $line"
+    }
+  }
+  return $result
+}
+
+# transition along each tree
+# The timer's limit at a pin is the tighter of Liberty's and the constraints' own, a
+# clock path limit included.
+puts $report "\n== transition"
+puts $report [format "%-8s %9s %10s %-44s %7s %7s %-44s %12s" clock tree_pins worst_slew worst_pin limit slack slack_pin failing_nets]
+set scratch $report_file.check
+foreach name $clock_names {
+  set worst_slew 0.0
+  set worst_pin -
+  set nets [dict create]
+  foreach pin [dict get $trees $name] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set limit -
+  set slack -
+  set slack_pin -
+  set failing 0
+  foreach net [dict keys $nets] {
+    set check [net_slew_check $net $scratch]
+    if {[llength $check] == 0} {
+      continue
+    }
+    lassign $check pin net_limit net_slack
+    if {$net_slack < 0} {
+      incr failing
+    }
+    if {$slack eq "-" || $net_slack < $slack} {
+      set limit $net_limit
+      set slack $net_slack
+      set slack_pin $pin
+    }
+  }
+  set line [format "%-8s %9d %10.3f %-44s %7s %7s %-44s %12d" $name [llength [dict get $trees $name]] $worst_slew $worst_pin $limit $slack $slack_pin $failing]
+  puts $report $line
+  puts "clock report: $line"
+}
+file delete $scratch
+
+# utilization
+# Fill is the fill and decap cells of the finishing stage. Antenna diodes count as cells.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set parts [dict create cells {0 0.0} taps {0 0.0} fill {0 0.0} macros {0 0.0}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set part macros
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set part taps
+  } elseif {[regexp $fill_pattern [$master getName]]} {
+    set part fill
+  } else {
+    set part cells
+  }
+  lassign [dict get $parts $part] count area
+  dict set parts $part [list [incr count] [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
+}
+# Shares are of the core, and of the core less the macros for standard cells.
+set area_of [dict map {part values} $parts {lindex $values 1}]
+set free_area [expr {$core_area - [dict get $area_of macros]}]
+dict set area_of cells_taps_fill [expr {[dict get $area_of cells] + [dict get $area_of taps] + [dict get $area_of fill]}]
+dict set area_of cells_taps_macros [expr {[dict get $area_of cells] + [dict get $area_of taps] + [dict get $area_of macros]}]
+dict set area_of core $core_area
+puts $report "\n== utilization"
+puts $report [format "%-18s %9s %12s %8s %12s" part instances area_um2 of_core of_free_core]
+dict for {part area} $area_of {
+  set count [expr {[dict exists $parts $part] ? [lindex [dict get $parts $part] 0] : "-"}]
+  set free_share [expr {$part in {cells taps fill cells_taps_fill} ? [format %.1f%% [expr {100 * $area / $free_area}]] : "-"}]
+  puts $report [format "%-18s %9s %12.1f %7.1f%% %12s" $part $count $area [expr {100 * $area / $core_area}] $free_share]
+}
+puts [format "clock report: standard cells take %.1f%% of the core less macros without taps and fill, %.1f%% with them" \
+  [expr {100 * [dict get $area_of cells] / $free_area}] [expr {100 * [dict get $area_of cells_taps_fill] / $free_area}]]
+
+puts $report "\n== end"
+close $report
+file rename -force $report_file.part $report_file
+puts "clock report: wrote $report_file"
