@@ -16,7 +16,9 @@ SYNTH_VERSION = $(SYNTH) --version
 # Layout stages take eight threads, pinned to eight cores apart from synthesis.
 PNR_THREADS ?= 8
 PNR_CPUS ?= 7-14
-PNR_RUN = taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+# Hooks hold what only this router takes; each stage sources its own if present.
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+PNR_RUN = env FLOW_HOOKS=tools/hooks taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # bench runs in the simulator
 SIM_THREADS ?= 4
