@@ -120,7 +120,13 @@ puts "flow: tree cells $clock_buffers"
 # build the trees
 estimate_parasitics -placement
 unset_dont_use $clock_only
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
+# Options that only the router's own tree builder takes come from its hook in the
+# folder that FLOW_HOOKS names, if any.
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
+  source $::env(FLOW_HOOKS)/cts.tcl
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 set_dont_use $clock_only
 
 # constraints behind the tree

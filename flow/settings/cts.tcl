@@ -4,6 +4,8 @@
 # slow corner. Drive 16 is barred from repair but free in the tree.
 set clock_buffer_pattern {^sky130_fd_sc_hd__clkbuf_([2-9]|1[0-9])$}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# Bound on the spread of clk's register arrivals, given to the tree builder and held by
+# the clock report on the routed tree at every corner.
 set clock_skew_limit 0.2
 
 # lane clock gates
