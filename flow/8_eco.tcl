@@ -44,6 +44,22 @@ puts $summary "hold before the repair round: [format %.3f $hold_worst] ns"
 if {$hold_worst < 0} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# swap cells that break npc.2
+# Each pair has one footprint, so nothing moves; the touched nets are routed again.
+foreach {master twin} $npc_swaps {
+  set_dont_use $master
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr swapped
+    }
+  }
+  puts $summary "$master swapped for $twin: $swapped"
+  puts "flow: $master swapped for $twin: $swapped"
+}
+
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement
 global_route -end_incremental

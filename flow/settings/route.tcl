@@ -19,3 +19,8 @@ set hold_margin 0.1
 # The router stops with 3 to 8 such edges, each one track over, at every seed and
 # density cap tried (run 007). No edge may pass its full track count.
 set overflow_limit 10
+
+# ECO swaps
+# Every npc.2 violation of run 009 (20) was an and2_0 beside a decap or an o21ai cell.
+# The ECO stage bars the first of each pair and swaps it for the second.
+set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
