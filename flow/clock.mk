@@ -23,9 +23,17 @@ $(CLOCK_REPORTS) $(CLOCK_TYPICAL_SPEF): PNR_THREADS = $(CLOCK_THREADS)
 
 .PHONY: flow-clock-report flow-clock-report-selftest
 
+# A failure passes only where signoff/pending lists it as clock-tree/WHERE/WHAT, and
+# a listed row that no longer fails is a failure too.
+CLOCK_PENDING ?= signoff/pending
+
 flow-clock-report: $(CLOCK_REPORTS)
-	$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_REPORT_DIR) -summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
-	  -modes "$(CLOCK_MODES)" -corners "$(CLOCK_CORNERS)" $(if $(CLOCK_SKEW_LIMIT),-skew_limit $(CLOCK_SKEW_LIMIT))
+	@$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_REPORT_DIR) -summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
+	  -modes "$(CLOCK_MODES)" -corners "$(CLOCK_CORNERS)" $(if $(CLOCK_SKEW_LIMIT),-skew_limit $(CLOCK_SKEW_LIMIT)); \
+	  status=$$?; failures=$$(grep -c "^FAIL " $(CLOCK_REPORT_DIR)/clock_summary.rpt); \
+	  if [ $$status -gt 1 ] || { [ $$status -eq 1 ] && [ $$failures -eq 0 ]; } || { [ $$status -eq 0 ] && [ $$failures -ne 0 ]; }; then \
+	    echo "clock summary: exit $$status with $$failures failure lines"; exit 1; fi; \
+	  python3 scripts/own_pending.py --summary $(CLOCK_REPORT_DIR)/clock_summary.rpt --pending $(CLOCK_PENDING) --prefix clock-tree
 
 # One session loads one mode at one corner. $(1) mode, $(2) corner, $(3) parasitics,
 # $(4) 1 to extract them first.
@@ -77,4 +85,8 @@ flow-clock-report-selftest:
 	    || { echo "clock summary: bad case passed '$$check'"; exit 1; }; \
 	  done; found=$$(grep -c "^FAIL " $(CLOCK_LOG_DIR)/clock_selftest_summary.rpt); \
 	  if [ $$found -ne $$expected ]; then echo "clock summary: bad case gave $$found failures, expected $$expected"; exit 1; fi; \
-	  echo "clock summary: bad case failed as it must, on all $$expected checks"
+	  echo "clock summary: bad case failed as it must, on all $$expected checks"; \
+	  if python3 scripts/own_pending.py --summary $(CLOCK_LOG_DIR)/clock_selftest_summary.rpt --pending $(CLOCK_PENDING) \
+	    --prefix clock-tree > $(CLOCK_LOG_DIR)/clock_selftest_pending.log 2>&1; then \
+	    cat $(CLOCK_LOG_DIR)/clock_selftest_pending.log; echo "clock summary: the bad case's failures passed as listed"; exit 1; fi; \
+	  echo "clock summary: the bad case's failures are not listed in $(CLOCK_PENDING), as they must not be"

@@ -136,8 +136,9 @@ foreach name $clock_names {
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] driver group
     set queue [lrange $queue 1 end]
+    # Antenna repair can hang a buffer with an open output on a clock net.
     set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] == 0 || [dict exists $seen [get_full_name $net]]} {
+    if {[llength $net] == 0 || $net eq "NULL" || [dict exists $seen [get_full_name $net]]} {
       continue
     }
     dict set seen [get_full_name $net] 1
@@ -294,7 +295,7 @@ foreach name $clock_names {
       set worst_pin [get_full_name $pin]
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 1} {
+    if {[llength $net] == 1 && $net ne "NULL"} {
       dict set nets [get_full_name $net] 1
     }
   }
