@@ -103,15 +103,20 @@ record results.
      - Five segment rings of 683.1 um with pins on both sides need 3,625.5 um
        with 35 um channels, more than the 3,600 um outline.
      - The first outline is 3,700 x 1,850 um, with lane slices of about 735 um.
-     - floorplan check, signoff run --early on the first placed database
+       The outline at RTL freeze is 3,740 x 1,870 um, with ring channels of
+       50.7 um.
+     - floorplan check, signoff run --early on the first placed database, the
+       whole sign-off run of the routed layout
    * - R11
      - Medium
      - With utilization counted as cells, taps and macros over the core, 3.20
        mm2 of macros and 0.7 to 0.9 mm2 of cells need 7.05 to 7.41 mm2 at 56%,
        over the 7 mm2 cap.
-     - The cap wins. The outline is a 2:1 rectangle just under 7 mm2 and the
-       starting utilization is reported as measured.
-     - floorplan check, with the utilization figure at RTL freeze in the README
+     - The cap wins. The outline is a 2:1 rectangle just under 7 mm2 (3,740 x
+       1,870 um, 6.99 mm2) and the starting utilization is reported as
+       measured.
+     - floorplan check, the goals of the sign-off run, with the utilization
+       figure at RTL freeze in the README
    * - R12
      - Medium
      - No listed cell drives an SRAM address or mask pin within its 0.04 ns

@@ -582,9 +582,11 @@ RTL, ``scan_in`` is unread and ``scan_out`` is tied low.
 Floorplan
 ---------
 
-The first outline is 3,700 x 1,850 um (6.85 mm2), with the long side south. It
-is wide enough for five segment rings of 683.1 um with channels on both pin
-sides (5 x 683.1 + 6 x 35 = 3,625.5 um).
+The outline is 3,740 x 1,870 um (6.99 mm2), with the long side south. It is
+fixed at RTL freeze as the 2:1 rectangle just under 7 mm2, since 56% utilization
+would need 7.2 mm2 (4.04 mm2 of cells, taps and macros at the floorplan). It is
+wide enough for five segment rings of 683.1 um with channels on both pin sides
+(5 x 683.1 + 6 x 35 = 3,625.5 um). The first outline was 3,700 x 1,850 um.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -600,7 +602,7 @@ sides (5 x 683.1 + 6 x 35 = 3,625.5 um).
        APB logic. The completion banks and the descriptor queue stand at the
        east, raised about 50 um off the edge so both ports have room.
    * - Loader strip
-     - 330 um above the south band
+     - 357 um above the south band
      - The input bus, with one pipeline stage per lane slice, and each lane's
        FIFOs and loaders
    * - Lane slices
@@ -619,16 +621,18 @@ sides (5 x 683.1 + 6 x 35 = 3,625.5 um).
      - ``clk``, ``pclk``, APB and scan pins, in groups over the ring channels
 
 The east end of the south band needs 2 x 683.1 + 479.8 + 3 x 35 = 1,951 um for
-the three macros outside the lanes. As placed, with 60 um between them and 44 um
-at the east end, they start at 1,679 um, and the west part holds the interfaces
-and their 224 stream pins. The core is 3,679.5 um wide, so the ring channels are
-(3,679.5 - 5 x 683.1) / 6 = 44.0 um and a lane slice is 727.1 um. The rings
-(416.5 um) end 43.7 um below the core's north edge, at 1,795.0 um. The plane
-memories (446.5 um) stand on the loader strip from 858.6 to 1,305.1 um. Every
-SRAM has its top edge 1 um above a line of the 6.9 um routing grid. The lane
-logic has a band of 73.4 um of full slice width between the plane memory and the
-ring, and a column of 271.8 um (the ring channel and the 227.8 um by which the
-ring is wider) beside the plane memory.
+the three macros outside the lanes. As placed, with 60 um between them and 50.7
+um at the east end, they start at 1,712 um, and the west part holds the
+interfaces and their 224 stream pins. The core is 3,719.6 um wide, so the ring
+channels are (3,719.6 - 5 x 683.1) / 6 = 50.7 um and a lane slice is 733.8 um.
+The rings (416.5 um) end 42.1 um below the core's north edge, at 1,815.7 um.
+The plane memories (446.5 um) stand on the loader strip from 882.2 to 1,328.7
+um. The rings and the completion banks have their top edge 1 um above a line of
+the 6.9 um routing grid, and the plane memories, whose port 0 pins lie on the
+bottom edge, have their bottom edge 1 um below one. The lane logic has a band of
+70.5 um of full slice width between the plane memory and the ring, and a column
+of 278.5 um (the ring channel and the 227.8 um by which the ring is wider)
+beside the plane memory.
 
 With this order only the ring's write bus, its read address and the north pins
 cross the ring row. Each channel between rings carries one lane's write bus (42

@@ -73,3 +73,21 @@ macros excluded). "Not run" means the stage had not been reached.
      - 24 edges over
      - 0 (scratch)
      - 1.152
+   * - 007
+     - 7a23194
+     - routed and filled in the committed flow
+     - +0.865 routed (flow's extraction)
+     - 0
+     - +0.074 routed (flow's extraction)
+     - 3 edges into the held-back share, 0 over the full track count
+     - 0
+     - 1.113
+   * - 008
+     - 7a23194
+     - clock report of the routed layout, three tree trials
+     - as 007
+     - 0
+     - as 007
+     - as 007
+     - as 007
+     - 1.113
