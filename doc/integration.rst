@@ -1,7 +1,7 @@
 Bullhead-RPD integration notes
 ==============================
 
-Bullhead-RPD is one hard block of about 3,700 x 1,850 um with its long side
+Bullhead-RPD is one hard block of 3,740 x 1,870 um with its long side
 south. It abuts the cleanup decoder array, which drives its input stream, and
 the coefficient merge block, which takes its output stream. These notes give
 what you need to place it on the chip. The ports, registers and reset behaviour
@@ -70,9 +70,12 @@ Pins and layers
 
 Signals inside the block use met1 to met4. The power grid uses met4 straps
 running north to south and met5 straps running east to west, so do not route
-chip signals over the block. The static drop inside the block is held within 3%
-per rail with each macro taken at 6 mW. The chip's own drop adds to this, so
-share out the chip's limit with that in mind.
+chip signals over the block. The met5 straps are the block's supply pins over
+their whole length (67 of VDD and 68 of VSS, 3.2 um wide at a 27.2 um pitch,
+from x = 10.12 to 3,729.68 um). Feed every strap at both its west and its east
+end. The static drop inside the block is held within 3% per rail with each
+macro taken at 6 mW and the straps fed at their ends only. The chip's own drop
+adds to this, so share out the chip's limit with that in mind.
 
 Timing budgets
 --------------
