@@ -91,3 +91,12 @@ macros excluded). "Not run" means the stage had not been reached.
      - as 007
      - as 007
      - 1.113
+   * - 009
+     - e0c2ea4
+     - whole sign-off run: SIGNOFF PASS (the first, on 7a23194, failed drc)
+     - +1.095 (sign-off, both modes, three corners)
+     - 0
+     - +0.059 (sign-off)
+     - 3 edges into the held-back share, 0 over the full track count
+     - 0 (router), 0 (KLayout deck)
+     - 1.113
