@@ -96,20 +96,21 @@ met4). Lowering the queue blocked its port 0 pins and made things far worse.
 More capacity did not remove the last edges either. With 0.40 in place of 0.45
 on met1, the router filled the extra tracks and again stopped with 3 to 6 edges
 one track over. It ends its rounds once every edge left over its reduced
-capacity still has free tracks (its own message says so), and more rounds
-changed nothing. The gate in stage 7 now reads the congestion report itself:
-an edge whose use passes its full track count (the reduced capacity C plus at
-least C x 0.1 / 0.9, since every layer holds back at least 10%) stops the flow,
-and up to 10 edges may lie one or more tracks into the held-back share. This is
-a departure from a gate of zero edges over the reduced capacity, and it is
-listed as open in the README.
+capacity still has free tracks (its own message says so, in
+tools/logs/run007_route.txt), and more rounds changed nothing. The gate in stage
+7 now reads the congestion report itself: an edge whose use passes its full
+track count (the reduced capacity C plus at least C x 0.1 / 0.9, since every
+layer holds back at least 10%) stops the flow, and up to 10 edges may lie one or
+more tracks into the held-back share. This is a departure from a gate of zero
+edges over the reduced capacity, and it is listed as open in the README.
 
-Stage 6 and 7's setup repair also reported its worst path as scan_en to the
-SCE pin of a pclk register, -1.10 ns (LPN-0116), and then treated the whole
-clock as out of reach (RSZ-9960) and took fewer steps. scan_en switches only in
-the shift mode, where pclk's registers run on clk at 40 ns and sign-off times
-them. The layout SDC now cuts setup on that path; hold stays. With the cut,
-setup on global routes rose from about +0.1 to +0.8 ns at every seed.
+Stage 6 and 7's setup repair also reported its worst path as scan_en to the SCE
+pin of a pclk register, -1.10 ns, and then treated the whole clock as out of
+reach and took fewer steps (the router's lines are in
+tools/logs/run007_route.txt). scan_en switches only in the shift mode, where
+pclk's registers run on clk at 40 ns and sign-off times them. The layout SDC now
+cuts setup on that path; hold stays. With the cut, setup on global routes rose
+from about +0.1 to +0.8 ns at every seed.
 
 Commit 7a23194 routed with seed 1:
 
@@ -138,4 +139,5 @@ Commit 7a23194 routed with seed 1:
      - 2.3 minutes; GDS merge 15 s
 
 The ECO stage found nothing to repair in this layout: setup and hold were the
-same before and after it. Its figures stand in build/flow/reports/8_eco_summary.rpt.
+same before and after it (its summary is build/flow/reports/8_eco_summary.rpt).
+Run 009 later gave it the swap of and2_0 for and2_1.

@@ -54,9 +54,10 @@ copies, each from the placed design of run 007:
      - Its round reached 0.272 ns and was undone; 0.219 ns by its own measure
        stayed.
 
-None was kept. Setup and hold pass in every mode at every corner in sign-off
-(run 009), so the miss costs no slack. It stays listed in ``signoff/pending``
-as ``clock-tree/func-slow-clk/register-skew`` and its shift twin, and the clock
-report passes in CI only while the listed misses are exactly the ones that
-fail. Not tried: a tree with the lane gates' branches built apart and balanced
-by hand.
+The router's own lines for these are in tools/logs/run008_tree.txt. None was
+kept. Setup and hold pass in every mode at every corner in sign-off (run 009),
+so the miss costs no slack. It stays listed in ``signoff/pending`` as
+``clock-tree/func-slow-clk/register-skew`` and its shift twin, and the clock
+report passes in CI only while the listed misses are exactly the ones that fail.
+Not tried: a tree with the lane gates' branches built apart and balanced by
+hand.
