@@ -1,9 +1,9 @@
 Run 009: whole sign-off runs of the routed layout
 =================================================
 
-Two whole runs of ``signoff run signoff/bullhead_rpd.toml -j 4 --record`` were
-made on the routed layout, one at a time, each in about 53 minutes with at most
-11.7 GB resident.
+Three whole runs of ``signoff run signoff/bullhead_rpd.toml -j 4 --record``
+were made on the routed layout, one at a time, each in 49 to 53 minutes with at
+most 11.7 GB resident.
 
 The first, on commit 7a23194 (run 007's layout), passed 28 checks and failed
 one:
@@ -90,6 +90,13 @@ The drop is now 0.59% (10.6 mV) on VDD and 0.57% (10.3 mV) on VSS, at plane
 memory 2 near the middle of the die, against the limit of 3%. Power on the
 workload is 306.9 mW at the typical corner (clock 51.9 mW, macros 140.3 mW,
 leakage 0.2 mW).
+
+The third whole run, on commit 147575d with the feed points in the
+configuration, gave the same result: SIGNOFF PASS, 29 checks passed, the same
+figures as the second (``runs/signoff.csv`` was written again, unchanged), and
+an IR drop of 0.59% on VDD and 0.57% on VSS. Coverage was 100% of the RTL's 997
+lines and 491 branches, and the mutant check caught 28 of 30 and 19 of 20 in
+control logic.
 
 Checked by the sign-off command and not by this project: every figure above.
 Not checked by it, and run by the project instead: the scan shift through the

@@ -92,8 +92,9 @@ macros excluded). "Not run" means the stage had not been reached.
      - as 007
      - 1.113
    * - 009
-     - e0c2ea4
-     - whole sign-off run: SIGNOFF PASS (the first, on 7a23194, failed drc)
+     - 147575d
+     - whole sign-off run: SIGNOFF PASS (also on e0c2ea4; the first, on
+       7a23194, failed drc)
      - +1.095 (sign-off, both modes, three corners)
      - 0
      - +0.059 (sign-off)
