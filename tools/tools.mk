@@ -26,7 +26,7 @@ SIM_RUN = env SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) tools/simulate.sh
 
 # equivalence of a netlist with the RTL
 EQCHECK_THREADS ?= 4
-EQCHECK_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_THREADS) tools/equivalence.sh
+EQUIVALENCE_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_THREADS) tools/equivalence.sh
 
 # versions, for the records of runs
 TOOL_VERSIONS = $(SYNTH) --version && $(PNR) -version && $(SIM) --version && $(EQCHECK) --version
