@@ -8,6 +8,8 @@ FLOW_PYTHON ?= python3
 OPENROAD ?= openroad
 FLOW_SRAMS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 FLOW_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_DIR)/views/$(sram).lib)
+FLOW_PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)
 FLOW_COMMON := flow/load.tcl flow/constraints.tcl flow/settings/design.tcl
@@ -80,10 +82,9 @@ flow-congestion: $(FLOW_DIR)/5_detail.odb
 	@sed -n '/Final congestion report/,/^Total/p' $(FLOW_DIR)/logs/congestion.log
 
 # picture of the placed layout
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def scripts/layout_picture.tcl
-	FLOW_DEF=$(FLOW_DIR)/placed.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/placed_picture.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/placed_picture.log; exit 1; }
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def scripts/layout_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(FLOW_PICTURE_LEFS)) --out $@ \
+	  > $(FLOW_DIR)/logs/placed_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/placed_picture.log; exit 1; }
 	@test -s $@ && echo "flow: picture in $@"
 
 # floorplan and scan targets
@@ -159,10 +160,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_LEF_VIE
 	@tail -n 1 $(FLOW_DIR)/logs/gds.log
 
 # picture of the routed layout
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
-	FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/final_picture.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/final_picture.log; exit 1; }
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(FLOW_PICTURE_LEFS)) --out $@ \
+	  > $(FLOW_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/final_picture.log; exit 1; }
 	@test -s $@ && echo "flow: picture in $@"
 
 # masters of the routed layout against the cell list
