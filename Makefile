@@ -24,9 +24,9 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 # bench passed; CI_MUTANTS = no leaves them out of a quick local run.
 CI_MUTANTS ?= yes
 comma := ,
-CI_SIGNOFF_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence four-state four-state-selftest \
-	flow-finish flow-gds scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
+	flow-finish flow-gds early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest flow-clock-report flow-clock-report-selftest signoff-layout
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
@@ -153,13 +153,41 @@ signoff-layout: views $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 floorplan-check: check-floorplan
 
-signoff: views $(SYNTH_NETLIST)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+# A whole run rebuilds the layout from committed files, judges it, then runs the
+# project's own checks on the same layout. Each own check passes only where it
+# passes outright or fails on rows that signoff/pending lists.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OWN_CHECKS := scan-shift four-state equivalence-final flow-clock-report check-final-masters check-floorplan
+# --record renews runs/signoff.csv; a release run sets it
+SIGNOFF_RECORD ?=
+
+signoff: views $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: judging $(FLOW_DIR)/final.def, log in build/signoff/run.log"
+	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o build/signoff/run.time \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
+	  echo $$? > build/signoff/run.status; \
+	  grep -E "^(PASS|FAIL|PENDING|N/A|ERROR) " build/signoff/run.log; cat build/signoff/run.time
+	@passed=0; failed=0; results=""; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1; then \
+	    result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+	  tail -n 3 build/signoff/own_$$check.log; results="$$results\n  $$check $$result"; \
+	done; \
+	verdict=$$(grep -m 1 "^SIGNOFF " build/signoff/run.log); status=$$(cat build/signoff/run.status); \
+	echo "signoff: summary"; \
+	echo "  sign-off command: $${verdict:-no verdict line} (exit $$status)"; \
+	echo -e "$$results"; \
+	case "$$verdict" in "SIGNOFF PASS "*) [ "$$status" -eq 0 ] && passed=$$((passed + 1)) || failed=$$((failed + 1));; \
+	  *) failed=$$((failed + 1));; esac; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # equivalence
 
 equivalence: $(SYNTH_NETLIST)
-	$(EQCHECK_RUN) $(SYNTH_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
+	$(EQUIVALENCE_RUN) $(SYNTH_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
 
 # CI runs every step, then fails if any failed.
 ci:
