@@ -49,6 +49,8 @@ help:
 	@echo "  early            sign-off constraints and taps on the placed DEF"
 	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
 	@echo "  four-state       no control output unknown after reset, from an unknown start"
+	@echo "  reset-test       each reset at its minimum length across every transfer between the clocks"
+	@echo "  reset-test-selftest  the reset bench on two faulty copies of the RTL"
 	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
 	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
 	@echo "  scan-shift       scan chains of the routed netlist traced and shifted in the simulator"
@@ -63,6 +65,7 @@ include flow/flow.mk
 include flow/clock.mk
 include tools/equivalence.mk
 include tb/four_state.mk
+include tb/reset.mk
 include flow/scan.mk
 
 # cell list
@@ -208,7 +211,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/scan
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan
 
 $(CI_DIR):
 	@mkdir -p $@

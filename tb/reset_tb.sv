@@ -1,0 +1,1212 @@
+// Reset and crossing testbench
+`timescale 1ns / 1ps
+
+module reset_tb;
+
+  localparam int LANES = 5;
+  localparam realtime CLK_PERIOD_NS = 9.523;
+  localparam realtime CLK_HIGH_NS = 4.761;
+  localparam realtime PCLK_PERIOD_NS = 20.0;
+  localparam realtime PCLK_OFFSET_NS = 3.3;
+  localparam realtime APB_DRIVE_NS = 1.0;
+  // Hold each reset for 34 clk cycles, the longer of the two figures given for
+  // the minimum (320 ns is 33.6 clk cycles).
+  localparam realtime RESET_NS = 34 * CLK_PERIOD_NS;
+  // A read shows a snapshot at most 320 ns old. The margin covers the cycles
+  // from an output handshake or an accepted beat to the register that counts it.
+  localparam realtime SNAPSHOT_AGE_NS = 360.0;
+  localparam realtime CLEAR_FLIGHT_NS = 640.0;
+  localparam int SETTLE_PCLK = 17;
+  localparam int APB_HANG_CYCLES = 20;
+  localparam int BLOCK_GAP = 8;
+  localparam int HISTORY = 256;
+  localparam int FAIL_LINES_PER_CASE = 4;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0100 + LANES;
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_BLOCKS = 12'h00C;
+  localparam logic [31:0] BAD_KIND_BIT = 32'h20;
+
+  // reset kinds
+  localparam int RESET_CLK = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+
+  // transfers between the clocks
+  localparam int TRANSFER_CTRL = 0;
+  localparam int TRANSFER_CLEAR = 1;
+  localparam int TRANSFER_BLOCKS = 2;
+  localparam int TRANSFER_STATUS = 3;
+
+  // APB accesses of the clk_side_alive test
+  localparam int ACCESS_KINDS = 5;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic [127:0] s_axis_tdata;
+  logic [15:0] s_axis_tkeep;
+  logic [1:0] s_axis_tuser;
+  logic [2:0] s_axis_tdest;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [LANES-1:0] s_axis_lane_ready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic pready;
+  logic pslverr;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  bullhead_rpd dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tkeep      (s_axis_tkeep),
+    .s_axis_tuser      (s_axis_tuser),
+    .s_axis_tdest      (s_axis_tdest),
+    .s_axis_tlast      (s_axis_tlast),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_lane_ready (s_axis_lane_ready),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tlast      (m_axis_tlast),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .paddr             (paddr),
+    .pwdata            (pwdata),
+    .prdata            (prdata),
+    .psel              (psel),
+    .penable           (penable),
+    .pwrite            (pwrite),
+    .pready            (pready),
+    .pslverr           (pslverr),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Crossing requests, watched only to place the reset times
+  wire control_request = dut.u_control_crossing.request;
+  wire snapshot_request = dut.u_status_crossing.request;
+  wire control_idle = !dut.u_control_crossing.request && !dut.u_control_crossing.acknowledge_synced;
+  wire snapshot_idle = !dut.u_status_crossing.request && !dut.u_status_crossing.acknowledge_synced;
+
+  // run options
+  int seed;
+  int stride;
+  int stride_offset;
+  int alive_steps;
+  realtime phase_ns;
+  bit run_sweep;
+  int only_transfer;
+  bit verbose;
+  bit run_alive;
+
+  // results
+  int cases_passed;
+  int cases_failed;
+  int group_passed;
+  int group_failed;
+  string case_name;
+  int case_fail_lines;
+  bit case_failed;
+  int checks_failed_outside;
+
+  // reset times
+  bit started;
+  realtime clk_assert_ns;
+  realtime clk_release_ns;
+  realtime apb_assert_ns;
+  realtime apb_release_ns;
+  realtime last_release_ns;
+
+  // register model
+  bit apb_enable;
+  realtime raise_ns [6];
+  bit raised [6];
+  realtime clear_ns [6];
+  bit cleared [6];
+
+  // stream sender
+  bit traffic_on;
+  bit beat_on_bus;
+  bit bad_kind_pending;
+  bit bus_bad_kind;
+  int next_block;
+  int next_part;
+  int blocks_sent;
+  int gap_left;
+  bit segment_bit [4096];
+  logic [31:0] draw_state;
+  bit accept_watch;
+
+  // output side
+  int blocks_out;
+  int edges_since_clk_release;
+  bit no_start;
+  realtime no_start_from_ns;
+  realtime history_ns [HISTORY];
+  int history_count [HISTORY];
+  int history_pointer;
+  realtime last_block_ns;
+  int first_block_edge;
+
+  task automatic wait_until(realtime until_ns);
+    if (until_ns > $realtime)
+      #(until_ns - $realtime);
+  endtask
+
+  // Failure report
+
+  function automatic void fail(string reason);
+    if (case_name == "") begin
+      checks_failed_outside++;
+      $display("FAIL (outside a case): %s at %0.3f ns", reason, $realtime);
+      return;
+    end
+    if (!case_failed)
+      cases_failed++;
+    case_failed = 1'b1;
+    if (case_fail_lines < FAIL_LINES_PER_CASE)
+      $display("FAIL %s: %s at %0.3f ns", case_name, reason, $realtime);
+    case_fail_lines++;
+  endfunction
+
+  function automatic logic [31:0] next_draw();
+    draw_state = draw_state ^ (draw_state << 13);
+    draw_state = draw_state ^ (draw_state >> 17);
+    draw_state = draw_state ^ (draw_state << 5);
+    return draw_state;
+  endfunction
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      RESET_CLK: return "rst_n";
+      RESET_APB: return "presetn";
+      default: return "both";
+    endcase
+  endfunction
+
+  function automatic string transfer_name(int transfer);
+    case (transfer)
+      TRANSFER_CTRL: return "CTRL write 1 then 0";
+      TRANSFER_CLEAR: return "STATUS clear";
+      TRANSFER_BLOCKS: return "BLOCKS snapshot";
+      default: return "STATUS snapshot";
+    endcase
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDRESS_ID: return "ID";
+      ADDRESS_CTRL: return "CTRL";
+      ADDRESS_STATUS: return "STATUS";
+      ADDRESS_BLOCKS: return "BLOCKS";
+      default: return $sformatf("offset %h", address);
+    endcase
+  endfunction
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(CLK_PERIOD_NS - CLK_HIGH_NS);
+      clk = 1'b1;
+      #(CLK_HIGH_NS);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_OFFSET_NS);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Stream sender
+
+  // A block is 1 x 1 with MagRef present and L = 1. The significant sample
+  // outputs bit 0 of the segment byte as its refinement bit.
+  function automatic logic [149:0] block_beat(int block, int part);
+    logic [127:0] data;
+    logic [15:0] keep;
+    logic [1:0] kind;
+    logic last;
+    data = '0;
+    keep = '0;
+    last = 1'b1;
+    case (part)
+      0: begin
+        data[47:0] = {16'd1, 14'd0, 2'b01, 8'd1, 8'd1};
+        kind = 2'd0;
+        last = 1'b0;
+      end
+      1: begin
+        data[0] = 1'b1;
+        kind = 2'd1;
+      end
+      default: begin
+        data[7:0] = {7'd0, segment_bit[block % 4096]};
+        keep = 16'h0001;
+        kind = 2'd2;
+      end
+    endcase
+    return {last, kind, 3'(block % LANES), keep, data};
+  endfunction
+
+  function automatic void put_beat(logic [149:0] beat);
+    s_axis_tdata = beat[127:0];
+    s_axis_tkeep = beat[143:128];
+    s_axis_tdest = beat[146:144];
+    s_axis_tuser = beat[148:147];
+    s_axis_tlast = beat[149];
+    s_axis_tvalid = 1'b1;
+    beat_on_bus = 1'b1;
+  endfunction
+
+  // Restart the sender at block 0, as the clk domain does on rst_n.
+  function automatic void restart_sender();
+    beat_on_bus = 1'b0;
+    bus_bad_kind = 1'b0;
+    s_axis_tvalid = 1'b0;
+    next_block = 0;
+    next_part = 0;
+    blocks_sent = 0;
+    gap_left = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (!beat_on_bus) begin
+      if (bad_kind_pending) begin
+        put_beat({1'b1, 2'd3, 3'(next_draw()), 16'hFFFF, {4{next_draw()}}});
+        bus_bad_kind = 1'b1;
+      end else if (traffic_on && (next_part != 0 || gap_left == 0)) begin
+        if (next_part == 0 || s_axis_lane_ready[next_block % LANES] === 1'b1) begin
+          if (next_part == 0)
+            segment_bit[next_block % 4096] = next_draw() & 1;
+          put_beat(block_beat(next_block, next_part));
+          bus_bad_kind = 1'b0;
+        end
+      end
+    end
+    if (!beat_on_bus)
+      s_axis_tvalid = 1'b0;
+    if (gap_left > 0)
+      gap_left--;
+  end
+
+  // Sample at the rising edge of clk
+
+  always @(posedge clk) begin
+    // count edges after the clk reset ends
+    if (rst_n === 1'b1)
+      edges_since_clk_release++;
+    else
+      edges_since_clk_release = 0;
+
+    // no transfer while the clk domain is in reset or its synchronizer holds it
+    if (started && (rst_n !== 1'b1 || edges_since_clk_release <= 2)) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready %b at clk edge %0d after rst_n release", s_axis_tready,
+                       edges_since_clk_release));
+      if (s_axis_lane_ready !== '0)
+        fail($sformatf("s_axis_lane_ready %b at clk edge %0d after rst_n release", s_axis_lane_ready,
+                       edges_since_clk_release));
+      if (rst_n !== 1'b1 && m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid high during rst_n");
+    end
+    if (started && ($isunknown(s_axis_tready) || $isunknown(s_axis_lane_ready) || $isunknown(m_axis_tvalid) ||
+                    $isunknown(scan_out) || (m_axis_tvalid === 1'b1 &&
+                    ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast)))))
+      fail($sformatf("unknown output: tready %b lane_ready %b m_axis_tvalid %b tlast %b tdata %h scan_out %b",
+                     s_axis_tready, s_axis_lane_ready, m_axis_tvalid, m_axis_tlast, m_axis_tdata, scan_out));
+
+    // take input beats
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_n === 1'b1) begin
+      accept_watch = 1'b0;
+      beat_on_bus = 1'b0;
+      if (bus_bad_kind) begin
+        bad_kind_pending = 1'b0;
+        bus_bad_kind = 1'b0;
+        raised[5] = 1'b1;
+        raise_ns[5] = $realtime;
+      end else if (next_part == 2) begin
+        next_part = 0;
+        next_block++;
+        blocks_sent++;
+        gap_left = BLOCK_GAP;
+      end else begin
+        next_part++;
+      end
+    end
+
+    // check output beats
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && rst_n === 1'b1) begin
+      if (blocks_out >= blocks_sent)
+        fail($sformatf("output beat for block %0d after rst_n, but only %0d blocks were sent since", blocks_out,
+                       blocks_sent));
+      else if (m_axis_tdata !== {63'h0, segment_bit[blocks_out % 4096]} || m_axis_tlast !== 1'b1)
+        fail($sformatf("block %0d: data %h last %b, expected %h last 1", blocks_out, m_axis_tdata, m_axis_tlast,
+                       {63'h0, segment_bit[blocks_out % 4096]}));
+      if (no_start)
+        fail($sformatf("block %0d left m_axis %0.1f ns after release while CTRL.enable reads 0 (started on a stale enable)",
+                       blocks_out, $realtime - no_start_from_ns));
+      if (first_block_edge < 0)
+        first_block_edge = edges_since_clk_release;
+      blocks_out++;
+      last_block_ns = $realtime;
+    end
+
+    // keep the count history for BLOCKS reads
+    history_pointer = (history_pointer + 1) % HISTORY;
+    history_ns[history_pointer] = $realtime;
+    history_count[history_pointer] = blocks_out;
+  end
+
+  always @(posedge pclk) begin
+    if (started && presetn !== 1'b1 && pready !== 1'b0)
+      fail($sformatf("pready %b during presetn", pready));
+    if (started && ($isunknown(pready) || $isunknown(pslverr)))
+      fail($sformatf("unknown APB output: pready %b pslverr %b", pready, pslverr));
+  end
+
+  // Register model
+
+  // BLOCKS may read any count the output side held within the snapshot age,
+  // and only counts from after the last rst_n assertion.
+  function automatic void blocks_allowed(realtime response_ns, output int bounds [2], output string range);
+    int low;
+    int high;
+    int pointer;
+    low = 1 << 30;
+    high = -1;
+    for (int i = 0; i < HISTORY; i++) begin
+      pointer = (history_pointer - i + HISTORY) % HISTORY;
+      if (history_ns[pointer] > response_ns)
+        continue;
+      if (history_ns[pointer] < response_ns - SNAPSHOT_AGE_NS || history_ns[pointer] < clk_assert_ns)
+        break;
+      if (history_count[pointer] < low)
+        low = history_count[pointer];
+      if (history_count[pointer] > high)
+        high = history_count[pointer];
+    end
+    // a read right after the reset edge may show the cleared count
+    if (clk_assert_ns > response_ns - SNAPSHOT_AGE_NS && clk_assert_ns <= response_ns)
+      low = 0;
+    if (high < 0)
+      high = 0;
+    if (low > high)
+      low = high;
+    range = $sformatf("%0d to %0d", low, high);
+    bounds[0] = low;
+    bounds[1] = high;
+  endfunction
+
+  // A bit must read 1 once its error is older than the snapshot age, unless a
+  // clear was written after it, or shortly before it with no reset between.
+  function automatic logic [31:0] status_required(realtime response_ns);
+    logic [31:0] bits;
+    bits = '0;
+    for (int b = 0; b < 6; b++) begin
+      if (!raised[b] || raise_ns[b] > response_ns - SNAPSHOT_AGE_NS)
+        continue;
+      if (cleared[b] && clear_ns[b] >= raise_ns[b])
+        continue;
+      if (cleared[b] && raise_ns[b] < clear_ns[b] + CLEAR_FLIGHT_NS &&
+          !(clk_assert_ns > clear_ns[b] && clk_assert_ns < raise_ns[b]) &&
+          !(apb_assert_ns > clear_ns[b] && apb_assert_ns < raise_ns[b]))
+        continue;
+      bits[b] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [31:0] status_allowed();
+    logic [31:0] bits;
+    bits = '0;
+    for (int b = 0; b < 6; b++)
+      bits[b] = raised[b];
+    return bits;
+  endfunction
+
+  // Take what a read may return at its response edge, before a reset that
+  // falls later in the access changes the model.
+  function automatic void take_model(realtime response_ns, output logic [31:0] allowed, output logic [31:0] required,
+                                     output int bounds [2], output string range);
+    allowed = status_allowed();
+    required = status_required(response_ns);
+    blocks_allowed(response_ns, bounds, range);
+  endfunction
+
+  // APB master
+
+  // The master idles while presetn is low, as a master on the same reset
+  // would, so an access in flight at the assertion is dropped unchecked.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit dropped);
+    realtime setup_ns;
+    realtime response_ns;
+    realtime done_ns;
+    int waits;
+    int allowed_waits;
+    string what;
+    string range;
+    logic [31:0] allowed;
+    logic [31:0] required;
+    int blocks_ok [2];
+
+    what = $sformatf("%s %s", write ? "write of" : "read of", register_name(address));
+    dropped = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    @(posedge pclk);
+    setup_ns = $realtime;
+    if (presetn !== 1'b1) begin
+      dropped = 1'b1;
+      return;
+    end
+    // A setup phase in the synchronizer's two cycles may wait two cycles.
+    allowed_waits = (apb_release_ns > setup_ns - 2.0 * PCLK_PERIOD_NS) ? 2 : 0;
+    #(APB_DRIVE_NS);
+    paddr = address;
+    pwrite = write;
+    pwdata = data;
+    psel = 1'b1;
+    penable = 1'b0;
+    // Take the model just before the response edge, so that an rst_n edge in
+    // the same time step may go either way.
+    #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.01);
+    take_model(setup_ns + PCLK_PERIOD_NS, allowed, required, blocks_ok, range);
+    @(posedge pclk);
+    response_ns = $realtime;
+    #(APB_DRIVE_NS);
+    penable = 1'b1;
+    waits = 0;
+    @(posedge pclk);
+    while (pready !== 1'b1 && presetn === 1'b1 && waits < APB_HANG_CYCLES) begin
+      waits++;
+      response_ns = $realtime;
+      take_model(response_ns, allowed, required, blocks_ok, range);
+      @(posedge pclk);
+    end
+    done_ns = $realtime;
+    if (presetn !== 1'b1 || apb_assert_ns > setup_ns) begin
+      dropped = 1'b1;
+    end else if (pready !== 1'b1) begin
+      fail($sformatf("APB %s hung: pready low for %0d cycles from %0.1f ns", what, waits, setup_ns));
+      dropped = 1'b1;
+    end else begin
+      read_data = prdata;
+      error = pslverr;
+      if (waits > allowed_waits)
+        fail($sformatf("APB %s took %0d wait states, allowed %0d (setup at %0.1f ns, %0.1f ns after presetn release)",
+                       what, waits, allowed_waits, setup_ns, setup_ns - apb_release_ns));
+      if ($isunknown(pslverr) || $isunknown(prdata))
+        fail($sformatf("APB %s: pslverr %b prdata %h unknown", what, pslverr, prdata));
+      check_access(write, address, data, read_data, error, what, setup_ns, response_ns, done_ns, allowed, required,
+                   blocks_ok, range);
+    end
+    #(APB_DRIVE_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+  endtask
+
+  // Check pslverr against the clk domain's state, then the value or the
+  // write's effect, at the completion edge.
+  function automatic void check_access(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] read_data,
+                                       bit error, string what, realtime setup_ns, realtime response_ns,
+                                       realtime done_ns, logic [31:0] allowed, logic [31:0] required,
+                                       int blocks_ok [2], string range);
+    bit clk_side;
+    bit in_reset;
+    bit may_error;
+    clk_side = address == ADDRESS_CTRL || address == ADDRESS_STATUS || address == ADDRESS_BLOCKS;
+    in_reset = clk_assert_ns < response_ns && (rst_n !== 1'b1 || clk_release_ns > response_ns);
+    may_error = in_reset || setup_ns < last_release_ns + SETTLE_PCLK * PCLK_PERIOD_NS ||
+                clk_assert_ns > response_ns - 0.001 && clk_assert_ns <= done_ns;
+    if (!clk_side && error)
+      fail($sformatf("APB %s completed with pslverr", what));
+    if (clk_side && in_reset && !error)
+      fail($sformatf("APB %s completed without pslverr while the clk domain was in reset (rst_n fell %0.1f ns before the access phase), read %h",
+                     what, response_ns - clk_assert_ns, read_data));
+    if (clk_side && error && !may_error)
+      fail($sformatf("APB %s completed with pslverr %0.1f ns after the last reset ended (setup at %0.1f ns)",
+                     what, setup_ns - last_release_ns, setup_ns));
+    if (error && read_data !== '0)
+      fail($sformatf("APB %s: pslverr with read data %h", what, read_data));
+    if (error)
+      return;
+    if (write) begin
+      if (address == ADDRESS_CTRL)
+        apb_enable = data[0];
+      if (address == ADDRESS_STATUS)
+        for (int b = 0; b < 6; b++)
+          if (data[b]) begin
+            cleared[b] = 1'b1;
+            clear_ns[b] = done_ns;
+          end
+      if (read_data !== '0)
+        fail($sformatf("APB %s read data %h, expected 0", what, read_data));
+      return;
+    end
+    case (address)
+      ADDRESS_ID:
+        if (read_data !== ID_VALUE)
+          fail($sformatf("APB read of ID: %h, expected %h", read_data, ID_VALUE));
+      ADDRESS_CTRL:
+        if (read_data !== {31'h0, apb_enable})
+          fail($sformatf("APB read of CTRL: %h, expected %h", read_data, {31'h0, apb_enable}));
+      ADDRESS_STATUS: begin
+        if ((read_data & ~allowed) != '0)
+          fail($sformatf("APB read of STATUS: %h, but only %h was raised since rst_n (stale)", read_data, allowed));
+        if ((read_data & required) != required)
+          fail($sformatf("APB read of STATUS: %h, expected bits %h set (error raised %0.1f ns before, after every clear and reset)",
+                         read_data, required, response_ns - raise_ns[5]));
+      end
+      ADDRESS_BLOCKS:
+        if (int'(read_data) < blocks_ok[0] || int'(read_data) > blocks_ok[1])
+          fail($sformatf("APB read of BLOCKS: %0d, expected %s (blocks out since rst_n within the snapshot age)",
+                         read_data, range));
+      default: ;
+    endcase
+  endfunction
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+    bit dropped;
+    apb_access(1'b0, address, 32'h0, value, error, dropped);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] value;
+    bit dropped;
+    apb_access(1'b1, address, data, value, error, dropped);
+  endtask
+
+  // Poll until an access completes without pslverr.
+  task automatic apb_read_settled(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(address, value, error);
+      tries++;
+    end while (error && tries < 30);
+    if (error)
+      fail($sformatf("APB read of %s: pslverr on 30 reads in a row", register_name(address)));
+  endtask
+
+  task automatic apb_write_settled(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    int tries;
+    tries = 0;
+    do begin
+      apb_write(address, data, error);
+      tries++;
+    end while (error && tries < 30);
+    if (error)
+      fail($sformatf("APB write of %s: pslverr on 30 writes in a row", register_name(address)));
+  endtask
+
+  // Resets
+
+  task automatic assert_reset(int kind);
+    if (kind != RESET_APB) begin
+      rst_n = 1'b0;
+      clk_assert_ns = $realtime;
+      restart_sender();
+      blocks_out = 0;
+      for (int b = 0; b < 6; b++) begin
+        raised[b] = 1'b0;
+        cleared[b] = 1'b0;
+      end
+      history_pointer = (history_pointer + 1) % HISTORY;
+      history_ns[history_pointer] = $realtime;
+      history_count[history_pointer] = 0;
+    end
+    if (kind != RESET_CLK) begin
+      presetn = 1'b0;
+      apb_assert_ns = $realtime;
+      apb_enable = 1'b1;
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+    end
+  endtask
+
+  task automatic release_reset(int kind);
+    if (kind != RESET_APB) begin
+      rst_n = 1'b1;
+      clk_release_ns = $realtime;
+      first_block_edge = -1;
+    end
+    if (kind != RESET_CLK) begin
+      presetn = 1'b1;
+      apb_release_ns = $realtime;
+    end
+    last_release_ns = $realtime;
+  endtask
+
+  // One access during rst_n alone, which must complete with pslverr.
+  task automatic access_in_reset(int step);
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    repeat (6) @(posedge pclk);
+    case (step % 4)
+      0: apb_read(ADDRESS_CTRL, value, error);
+      1: apb_read(ADDRESS_STATUS, value, error);
+      2: apb_read(ADDRESS_BLOCKS, value, error);
+      default: apb_access(1'b1, ADDRESS_CTRL, {31'h0, !apb_enable}, value, error, dropped);
+    endcase
+  endtask
+
+  // Case steps
+
+  task automatic start_case(string name);
+    case_name = name;
+    case_failed = 1'b0;
+    case_fail_lines = 0;
+  endtask
+
+  task automatic end_case();
+    if (case_fail_lines > FAIL_LINES_PER_CASE)
+      $display("FAIL %s: %0d more failures", case_name, case_fail_lines - FAIL_LINES_PER_CASE);
+    if (!case_failed) begin
+      cases_passed++;
+      group_passed++;
+    end else begin
+      group_failed++;
+    end
+    case_name = "";
+  endtask
+
+  task automatic wait_for_bad_kind();
+    int waited;
+    bad_kind_pending = 1'b1;
+    waited = 0;
+    while (bad_kind_pending && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bad_kind_pending) begin
+      fail("TUSER = 3 beat not taken within 400 clk cycles");
+      bad_kind_pending = 1'b0;
+      beat_on_bus = 1'b0;
+    end
+  endtask
+
+  // Wait for a count of blocks out, for at most 2,000 clk cycles.
+  task automatic wait_blocks(int count);
+    int waited;
+    waited = 0;
+    while (blocks_out < count && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (blocks_out < count)
+      fail($sformatf("%0d blocks out after 2,000 clk cycles, waited for %0d", blocks_out, count));
+  endtask
+
+  // Reset both domains again after a case that left the registers refusing
+  // every access. It is no case of its own.
+  task automatic recover();
+    $display("[reset] registers still refuse access after %s, both resets applied to go on", case_name);
+    assert_reset(RESET_BOTH);
+    #(RESET_NS);
+    release_reset(RESET_BOTH);
+    repeat (SETTLE_PCLK + 20) @(posedge pclk);
+  endtask
+
+  // Bring the registers to CTRL = 1, STATUS = 0 and idle crossings.
+  task automatic restore();
+    logic [31:0] value;
+    bit error;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(ADDRESS_CTRL, value, error);
+      tries++;
+    end while (error && tries < 40);
+    if (error)
+      recover();
+    if (apb_enable !== 1'b1)
+      apb_write_settled(ADDRESS_CTRL, 32'h1);
+    if (status_allowed() != '0) begin
+      apb_write_settled(ADDRESS_STATUS, 32'h3F);
+      repeat (36) @(posedge pclk);
+      for (int b = 0; b < 6; b++)
+        raised[b] = 1'b0;
+    end
+    tries = 0;
+    while (!control_idle && tries < 100) begin
+      @(posedge pclk);
+      tries++;
+    end
+    if (!control_idle)
+      fail("CTRL crossing still busy 100 pclk cycles after the last write");
+    apb_read_settled(ADDRESS_STATUS, value);
+    if (value !== '0)
+      fail($sformatf("STATUS %h after a clear of every bit", value));
+  endtask
+
+  // Set the stage for a transfer and launch it. Returns once the launch has
+  // begun; the caller places the reset from the crossing's request.
+  task automatic launch_transfer(int transfer);
+    bit error;
+    case (transfer)
+      TRANSFER_CTRL: begin
+        apb_write(ADDRESS_CTRL, 32'h1, error);
+        apb_write(ADDRESS_CTRL, 32'h0, error);
+      end
+      TRANSFER_CLEAR: begin
+        apb_write(ADDRESS_STATUS, BAD_KIND_BIT, error);
+      end
+      TRANSFER_BLOCKS: wait_blocks(blocks_out + 1);
+      default: begin
+        wait_for_bad_kind();
+        repeat (2) @(posedge clk);
+      end
+    endcase
+  endtask
+
+  task automatic prepare_transfer(int transfer);
+    logic [31:0] value;
+    case (transfer)
+      TRANSFER_CLEAR: begin
+        wait_for_bad_kind();
+        #(SNAPSHOT_AGE_NS);
+        apb_read_settled(ADDRESS_STATUS, value);
+      end
+      TRANSFER_BLOCKS: wait_blocks(3);
+      default: ;
+    endcase
+  endtask
+
+  // Wait for the request that starts the transfer, then for the step's delay.
+  task automatic wait_launch(int transfer, realtime delay, output realtime launch_ns, output bit found);
+    found = 1'b0;
+    fork
+      begin
+        if (transfer == TRANSFER_CTRL || transfer == TRANSFER_CLEAR)
+          @(posedge control_request);
+        else
+          @(posedge snapshot_request);
+        found = 1'b1;
+      end
+      begin
+        #(2000.0);
+      end
+    join_any
+    disable fork;
+    launch_ns = $realtime;
+    if (found)
+      #(delay);
+  endtask
+
+  // One reset of one kind at one step of one transfer
+  task automatic run_case(int kind, int transfer, int step);
+    logic [31:0] value;
+    bit error;
+    bit found;
+    realtime launch_ns;
+    realtime assert_ns;
+    logic [11:0] first_address;
+
+    start_case($sformatf("%s during %s, step %0d", reset_name(kind), transfer_name(transfer), step));
+    prepare_transfer(transfer);
+
+    // launch, and place the reset from the request
+    fork
+      if (transfer == TRANSFER_CTRL)
+        launch_transfer(transfer);
+      begin
+        if (transfer != TRANSFER_CTRL)
+          launch_transfer(transfer);
+        wait_launch(transfer, step * CLK_PERIOD_NS + phase_ns, launch_ns, found);
+        if (!found)
+          fail("no request of the crossing within 2 us of the launch");
+        assert_reset(kind);
+        assert_ns = $realtime;
+      end
+    join
+
+    // hold the reset for its minimum length, offering the first beat at once
+    if (kind != RESET_APB && transfer == TRANSFER_CLEAR)
+      bad_kind_pending = 1'b1;
+    accept_watch = kind != RESET_APB;
+    if (kind == RESET_CLK)
+      access_in_reset(step);
+    wait_until(assert_ns + RESET_NS);
+    release_reset(kind);
+    if (verbose)
+      $display("[case] %s: request at %0.2f ns, reset %0.2f to %0.2f ns", case_name, launch_ns, assert_ns, $realtime);
+    if (kind == RESET_APB && transfer == TRANSFER_CLEAR)
+      bad_kind_pending = 1'b1;
+    no_start = apb_enable == 1'b0;
+    no_start_from_ns = $realtime;
+
+    // first access in the first pclk cycle after release
+    case ((step + kind) % 4)
+      0: first_address = ADDRESS_ID;
+      1: first_address = ADDRESS_CTRL;
+      2: first_address = ADDRESS_STATUS;
+      default: first_address = ADDRESS_BLOCKS;
+    endcase
+    apb_read(first_address, value, error);
+
+    // poll the transfer's register until it answers
+    case (transfer)
+      TRANSFER_CTRL: apb_read_settled(ADDRESS_CTRL, value);
+      TRANSFER_BLOCKS: apb_read_settled(ADDRESS_BLOCKS, value);
+      default: apb_read_settled(ADDRESS_STATUS, value);
+    endcase
+    if (kind != RESET_APB && accept_watch)
+      fail("first beat offered at release not taken by the time the registers answered");
+
+    // The clk copy of enable must match CTRL, so no block starts while it reads 0.
+    if (no_start) begin
+      wait_until(no_start_from_ns + 1500.0);
+      no_start = 1'b0;
+      apb_write_settled(ADDRESS_CTRL, 32'h1);
+    end
+    if (kind != RESET_APB) begin
+      repeat (400) begin
+        if (first_block_edge >= 0)
+          break;
+        @(posedge clk);
+      end
+      if (first_block_edge < 0)
+        fail("no block left m_axis within 400 clk cycles of CTRL.enable = 1 after rst_n");
+    end else begin
+      value = blocks_out;
+      repeat (400) begin
+        if (blocks_out != value)
+          break;
+        @(posedge clk);
+      end
+      if (blocks_out == value)
+        fail("no block left m_axis within 400 clk cycles after presetn");
+    end
+
+    // settled reads, the error raised at release now older than a clear's flight
+    if (raised[5] && $realtime < raise_ns[5] + CLEAR_FLIGHT_NS + 60.0)
+      wait_until(raise_ns[5] + CLEAR_FLIGHT_NS + 60.0);
+    apb_read(ADDRESS_STATUS, value, error);
+    if (transfer == TRANSFER_CLEAR && !error && value !== BAD_KIND_BIT)
+      fail($sformatf("STATUS %h, expected %h: the error raised %0.1f ns after release was cleared (clear launched %0.1f ns before the reset)",
+                     value, BAD_KIND_BIT, raise_ns[5] - last_release_ns, assert_ns - launch_ns));
+    apb_read(ADDRESS_BLOCKS, value, error);
+    apb_read(ADDRESS_CTRL, value, error);
+    apb_read(ADDRESS_ID, value, error);
+    restore();
+    end_case();
+  endtask
+
+  // Sweep one reset kind over every clk cycle of one transfer.
+  task automatic sweep(int kind, int transfer, int steps);
+    group_passed = 0;
+    group_failed = 0;
+    for (int step = 0; step < steps; step++)
+      if ((step + stride_offset) % stride == 0)
+        run_case(kind, transfer, step);
+    $display("[reset] %s during %s: %0d steps passed, %0d failed (at %0.1f us)", reset_name(kind),
+             transfer_name(transfer), group_passed, group_failed, $realtime / 1000.0);
+  endtask
+
+  // Time one transfer with no reset, from its request to an idle crossing.
+  task automatic measure(int transfer, output int steps);
+    realtime launch_ns;
+    realtime idle_ns;
+    bit found;
+    int idle_cycles;
+    prepare_transfer(transfer);
+    fork
+      if (transfer == TRANSFER_CTRL)
+        launch_transfer(transfer);
+      begin
+        if (transfer != TRANSFER_CTRL)
+          launch_transfer(transfer);
+        wait_launch(transfer, 0.0, launch_ns, found);
+      end
+    join
+    if (!found) begin
+      fail($sformatf("%s: no request of the crossing", transfer_name(transfer)));
+      steps = 34;
+      return;
+    end
+    // a second CTRL write follows the first once the crossing frees
+    @(posedge clk);
+    if (transfer == TRANSFER_CTRL || transfer == TRANSFER_CLEAR) begin
+      idle_cycles = 0;
+      idle_ns = $realtime;
+      while (idle_cycles < 4 && $realtime < launch_ns + 4000.0) begin
+        @(posedge pclk);
+        if (!control_idle)
+          idle_cycles = 0;
+        else if (idle_cycles++ == 0)
+          idle_ns = $realtime;
+      end
+    end else begin
+      while (!snapshot_idle && $realtime < launch_ns + 4000.0)
+        @(posedge clk);
+      idle_ns = $realtime;
+    end
+    if ($realtime >= launch_ns + 4000.0)
+      fail($sformatf("%s: crossing not idle 4 us after its request", transfer_name(transfer)));
+    steps = int'((idle_ns - launch_ns) / CLK_PERIOD_NS) + 3;
+    restore();
+    $display("[reset] %s: %0.1f ns from request to idle crossing, %0d steps of one clk cycle", transfer_name(transfer),
+             idle_ns - launch_ns, steps);
+  endtask
+
+  // The clk_side_alive test
+
+  // Place a rst_n edge 1 ns apart across the access, for each access kind.
+  task automatic alive_case(bit at_release, int access, int offset);
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    realtime edge_ns;
+
+    if (access == 2 || access == 3) begin
+      wait_for_bad_kind();
+      #(SNAPSHOT_AGE_NS);
+    end
+    start_case($sformatf("rst_n %s %0d ns from the setup edge of a %s", at_release ? "released" : "asserted", offset,
+                         access == 0 ? "CTRL read" : access == 1 ? "CTRL write" : access == 2 ? "STATUS read" :
+                         access == 3 ? "STATUS clear" : "BLOCKS read"));
+    // A release case holds rst_n for the minimum and up to 30 ns more, so that
+    // the release can fall at any offset from the access.
+    if (at_release) begin
+      assert_reset(RESET_CLK);
+      #(RESET_NS);
+    end
+    @(negedge pclk);
+    edge_ns = $realtime + PCLK_PERIOD_NS / 2.0;
+    fork
+      begin
+        wait_until(edge_ns + offset);
+        if (at_release)
+          release_reset(RESET_CLK);
+        else
+          assert_reset(RESET_CLK);
+      end
+      case (access)
+        0: apb_access(1'b0, ADDRESS_CTRL, 32'h0, value, error, dropped);
+        1: apb_access(1'b1, ADDRESS_CTRL, 32'h0, value, error, dropped);
+        2: apb_access(1'b0, ADDRESS_STATUS, 32'h0, value, error, dropped);
+        3: apb_access(1'b1, ADDRESS_STATUS, BAD_KIND_BIT, value, error, dropped);
+        default: apb_access(1'b0, ADDRESS_BLOCKS, 32'h0, value, error, dropped);
+      endcase
+    join
+    if (!at_release) begin
+      wait_until(clk_assert_ns + RESET_NS);
+      release_reset(RESET_CLK);
+    end
+    no_start = apb_enable == 1'b0;
+    no_start_from_ns = $realtime;
+
+    // answer again, with post-reset values
+    apb_read_settled(ADDRESS_CTRL, value);
+    apb_read(ADDRESS_STATUS, value, error);
+    apb_read(ADDRESS_BLOCKS, value, error);
+    if (no_start) begin
+      wait_until(no_start_from_ns + 1500.0);
+      no_start = 1'b0;
+      apb_write_settled(ADDRESS_CTRL, 32'h1);
+    end
+    repeat (400) begin
+      if (first_block_edge >= 0)
+        break;
+      @(posedge clk);
+    end
+    if (first_block_edge < 0)
+      fail("no block left m_axis within 400 clk cycles of CTRL.enable = 1 after rst_n");
+    apb_read(ADDRESS_STATUS, value, error);
+    apb_read(ADDRESS_BLOCKS, value, error);
+    restore();
+    end_case();
+  endtask
+
+  // Main sequence
+
+  initial begin
+    int steps;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tuser = '0;
+    s_axis_tdest = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b1;
+    paddr = '0;
+    pwdata = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    started = 1'b0;
+    cases_passed = 0;
+    cases_failed = 0;
+    checks_failed_outside = 0;
+    case_name = "";
+    clk_assert_ns = -1.0e9;
+    clk_release_ns = -1.0e9;
+    apb_assert_ns = -1.0e9;
+    apb_release_ns = -1.0e9;
+    last_release_ns = -1.0e9;
+    apb_enable = 1'b1;
+    traffic_on = 1'b0;
+    bad_kind_pending = 1'b0;
+    accept_watch = 1'b0;
+    blocks_out = 0;
+    edges_since_clk_release = 0;
+    no_start = 1'b0;
+    first_block_edge = -1;
+    history_pointer = 0;
+    for (int i = 0; i < HISTORY; i++) begin
+      history_ns[i] = -1.0e9;
+      history_count[i] = 0;
+    end
+    for (int b = 0; b < 6; b++) begin
+      raised[b] = 1'b0;
+      cleared[b] = 1'b0;
+      raise_ns[b] = 0.0;
+      clear_ns[b] = 0.0;
+    end
+    restart_sender();
+
+    // read options
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 0;
+    if (!$value$plusargs("stride=%d", stride))
+      stride = 1;
+    if (stride < 1)
+      stride = 1;
+    stride_offset = seed % stride;
+    if (!$value$plusargs("alive_steps=%d", alive_steps))
+      alive_steps = 40;
+    run_sweep = !$test$plusargs("alive_only");
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("transfer=%d", only_transfer))
+      only_transfer = -1;
+    run_alive = !$test$plusargs("sweep_only");
+    draw_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (draw_state == 0)
+      draw_state = 1;
+    // place the resets at a seed-dependent point of the clk cycle
+    phase_ns = (0.15 + 0.7 * real'(seed % 7) / 7.0) * CLK_PERIOD_NS;
+    $display("[reset] seed %0d, stride %0d from %0d, resets held %0.1f ns, placed %0.2f ns into the clk cycle",
+             seed, stride, stride_offset, RESET_NS, phase_ns);
+
+    // both resets from the start state, at the minimum length
+    #(1.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_assert_ns = $realtime;
+    apb_assert_ns = $realtime;
+    // From a random start the reset nets may already be low, with no edge to
+    // clear the registers, so check the ports from one clock edge later.
+    #(PCLK_PERIOD_NS);
+    started = 1'b1;
+    wait_until(clk_assert_ns + RESET_NS);
+    release_reset(RESET_BOTH);
+    traffic_on = 1'b1;
+    start_case("power-on reset of both domains");
+    begin
+      logic [31:0] value;
+      bit error;
+      apb_read(ADDRESS_ID, value, error);
+      apb_read_settled(ADDRESS_CTRL, value);
+      apb_read(ADDRESS_STATUS, value, error);
+      apb_read(ADDRESS_BLOCKS, value, error);
+      repeat (400) begin
+        if (first_block_edge >= 0)
+          break;
+        @(posedge clk);
+      end
+      if (first_block_edge < 0)
+        fail("no block left m_axis within 400 clk cycles of the first reset");
+      restore();
+    end
+    end_case();
+    $display("[reset] power-on reset done at %0.1f ns, first block out at clk edge %0d after release",
+             $realtime, first_block_edge);
+
+    if (run_sweep) begin
+      for (int transfer = 0; transfer < 4; transfer++) begin
+        if (only_transfer >= 0 && transfer != only_transfer)
+          continue;
+        measure(transfer, steps);
+        for (int kind = 0; kind < 3; kind++)
+          sweep(kind, transfer, steps);
+      end
+    end
+
+    if (run_alive) begin
+      group_passed = 0;
+      group_failed = 0;
+      for (int access = 0; access < ACCESS_KINDS; access++)
+        for (int offset = 0; offset < alive_steps; offset++)
+          if ((offset + stride_offset) % stride == 0)
+            alive_case(1'b0, access, offset);
+      $display("[reset] rst_n asserted across APB accesses: %0d passed, %0d failed (at %0.1f us)", group_passed,
+               group_failed, $realtime / 1000.0);
+      group_passed = 0;
+      group_failed = 0;
+      for (int access = 0; access < ACCESS_KINDS; access++)
+        for (int offset = 0; offset < alive_steps; offset++)
+          if ((offset + stride_offset) % stride == 0)
+            alive_case(1'b1, access, offset);
+      $display("[reset] rst_n released across APB accesses: %0d passed, %0d failed (at %0.1f us)", group_passed,
+               group_failed, $realtime / 1000.0);
+    end
+
+    if (checks_failed_outside > 0)
+      $display("[reset] %0d failures outside a case", checks_failed_outside);
+    $display("RESET %s: %0d passed, %0d failed", cases_failed == 0 && checks_failed_outside == 0 ? "PASS" : "FAIL",
+             cases_passed, cases_failed + checks_failed_outside);
+    if (cases_failed != 0 || checks_failed_outside != 0)
+      $error("reset bench failed");
+    $finish;
+  end
+
+  // Stop a run that hangs in a wait of its own.
+  initial begin
+    #(20.0e6);
+    $display("RESET FAIL: 0 passed, 1 failed (time limit of 20 ms reached in %s)", case_name);
+    $error("time limit");
+    $finish;
+  end
+
+endmodule
