@@ -390,7 +390,12 @@ is ignored and completes without ``pslverr``.
 
 CTRL, STATUS and BLOCKS live on the ``clk`` side. While the ``clk`` domain is in
 reset, or has left it but not yet received CTRL again, an access to them
-completes with ``pslverr``, has no effect and reads 0.
+completes with ``pslverr``, has no effect and reads 0. The ``pclk`` domain sees
+``rst_n`` through a 2-flop synchronizer, so this starts with the access answered
+at the fourth ``pclk`` edge after ``rst_n`` is asserted. An access answered
+before that completes normally with the values from before the reset. A CTRL
+write answered then takes effect when CTRL is sent again after release, and a
+STATUS clear answered then is lost.
 
 CTRL is held in the ``pclk`` domain and sent to ``clk`` through a handshake. It
 is sent again whenever either domain leaves reset. Clearing enable stops new
@@ -420,15 +425,26 @@ domain accepts a transfer.
      - All ``clk`` domain state is cleared. Blocks in flight are lost, block
        numbers restart at 0, STATUS and BLOCKS clear. ``s_axis_tready``, every
        ``s_axis_lane_ready`` bit and ``m_axis_tvalid`` are low during the reset.
-       APB accesses to CTRL, STATUS and BLOCKS complete with ``pslverr``. CTRL
-       keeps its APB value. After release the ``clk`` copy of enable stays 0
-       until CTRL has been sent again, at most 320 ns later, so no block starts
-       on a stale value.
+       APB accesses to CTRL, STATUS and BLOCKS complete with ``pslverr`` from
+       the fourth ``pclk`` edge after assertion. CTRL keeps its APB value.
+       After release the ``clk`` copy of enable stays 0 until CTRL has been
+       sent again, at most 320 ns later, so no block starts on a stale value.
    * - ``presetn``
      - The APB registers return to their reset values (CTRL enable = 1) and
        ``pready`` is low. Traffic on ``clk`` continues with the last enable
-       value it received. A STATUS clear that had not yet crossed is lost.
-       After release CTRL is sent to ``clk`` again.
+       value it received. A CTRL write or STATUS clear that is still crossing
+       is either applied during the reset or lost. After release CTRL is sent
+       to ``clk`` again.
+
+A transfer between the clocks never lands after the reset that it met is
+released. The receiving half of each handshake takes only a request raised
+after its own reset ended, and acknowledges without delivering one that was
+already up. So a CTRL write or STATUS clear in flight when ``rst_n`` is asserted
+does not reach the ``clk`` domain after release. CTRL is sent again with its
+current value instead, and the clear is lost with the STATUS bits that the
+reset clears. A snapshot in flight when ``presetn`` is asserted is dropped, and
+the next one is taken. A transfer whose sending side is reset either arrives
+within that reset or is lost.
 
 Minimum length
 ~~~~~~~~~~~~~~

@@ -553,6 +553,14 @@ synchronizer in its own domain. In test mode both internal resets follow
 ``rst_n`` directly. The interface document gives what each reset does and its
 minimum length.
 
+Every register of the ``pclk`` domain is reset by ``presetn`` alone. The APB
+registers learn of ``rst_n`` through a 2-flop synchronizer that takes it as
+data, so no register samples a signal that the other domain's reset clears
+asynchronously. The receiving half of each handshake is reset with its own
+domain and delivers only a request that rose after that reset ended. A request
+still up from before is acknowledged and dropped, so nothing crosses from
+before a reset to after it.
+
 .. list-table:: Modes
    :header-rows: 1
    :widths: 12 14 14 60

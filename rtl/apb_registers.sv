@@ -5,7 +5,7 @@ module apb_registers #(
 ) (
     input  logic        pclk,
     input  logic        rst_n,
-    input  logic        clk_side_rst_n,
+    input  logic        clk_side_up,
     input  logic [11:0] paddr,
     input  logic [31:0] pwdata,
     output logic [31:0] prdata,
@@ -47,11 +47,13 @@ module apb_registers #(
   logic        write_ctrl;
   logic        write_status;
 
-  // This flag is cleared by rst_n through its own synchronizer on pclk, so APB
-  // refuses the clk side as soon as rst_n falls. It is set by the first snapshot
-  // after the clk domain is released.
-  always_ff @(posedge pclk or negedge clk_side_rst_n) begin
-    if (!clk_side_rst_n) begin
+  // rst_n reaches this flag only as a synchronized level, so no register of the
+  // APB reset domain samples a signal that rst_n clears asynchronously. The
+  // first snapshot after the clk domain is released sets it again.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      clk_side_alive <= 1'b0;
+    end else if (!clk_side_up) begin
       clk_side_alive <= 1'b0;
     end else if (snapshot_valid) begin
       clk_side_alive <= 1'b1;
@@ -124,9 +126,9 @@ module apb_registers #(
       end else if (write_status) begin
         clear_mask <= clear_mask | pwdata[5:0];
       end
-      // A request still up when the clk side leaves reset is captured there
-      // afresh, so only an idle crossing needs a new send.
-      if (write_ctrl || write_status || (alive_rise && control_ready && !send_pending)) begin
+      // The clk side drops a request that was up at its reset, so CTRL is sent
+      // again each time that side comes back, once the crossing is idle.
+      if (write_ctrl || write_status || alive_rise) begin
         send_pending <= 1'b1;
       end else if (sent) begin
         send_pending <= 1'b0;

@@ -40,7 +40,7 @@ module bullhead_rpd #(
   logic apb_clk;
   logic clk_rst_n;
   logic apb_rst_n;
-  logic apb_clk_side_rst_n;
+  logic apb_clk_side_up;
 
   clock_mux u_apb_clock (
       .functional_clk(pclk),
@@ -65,13 +65,12 @@ module bullhead_rpd #(
       .rst_n     (apb_rst_n)
   );
 
-  // clk domain reset as seen by the APB side's snapshot registers
-  reset_sync u_apb_clk_side_reset (
-      .clk       (apb_clk),
-      .arst_n    (rst_n),
-      .test_mode (test_mode),
-      .test_rst_n(rst_n),
-      .rst_n     (apb_clk_side_rst_n)
+  // clk domain reset as a level in the APB reset domain
+  sync_bit u_apb_clk_side_sync (
+      .clk  (apb_clk),
+      .rst_n(apb_rst_n),
+      .d    (rst_n),
+      .q    (apb_clk_side_up)
   );
 
   // input stream
@@ -306,7 +305,7 @@ module bullhead_rpd #(
       .source_ready     (snapshot_ready),
       .source_done      (snapshot_done),
       .destination_clk  (apb_clk),
-      .destination_rst_n(apb_clk_side_rst_n),
+      .destination_rst_n(apb_rst_n),
       .destination_valid(apb_snapshot_valid),
       .destination_data (apb_snapshot)
   );
@@ -316,7 +315,7 @@ module bullhead_rpd #(
   ) u_apb (
       .pclk          (apb_clk),
       .rst_n         (apb_rst_n),
-      .clk_side_rst_n(apb_clk_side_rst_n),
+      .clk_side_up   (apb_clk_side_up),
       .paddr         (paddr),
       .pwdata        (pwdata),
       .prdata        (prdata),

@@ -19,6 +19,7 @@ module handshake_crossing #(
   logic             request_synced;
   logic             acknowledge;
   logic             acknowledge_synced;
+  logic             armed;
   logic [WIDTH-1:0] held_data;
 
   // raise the request once both halves are idle
@@ -56,20 +57,25 @@ module handshake_crossing #(
       .q    (request_synced)
   );
 
-  // acknowledge by following the request
+  // A request that was already up when this half left reset is acknowledged but
+  // not delivered, so a transfer in flight at a reset never lands after release.
   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
       acknowledge <= 1'b0;
       destination_valid <= 1'b0;
+      armed <= 1'b0;
     end else begin
       acknowledge <= request_synced;
-      destination_valid <= request_synced && !acknowledge;
+      destination_valid <= request_synced && !acknowledge && armed;
+      if (!request_synced) begin
+        armed <= 1'b1;
+      end
     end
   end
 
   // capture the held data on the request edge
   always_ff @(posedge destination_clk) begin
-    if (request_synced && !acknowledge) begin
+    if (request_synced && !acknowledge && armed) begin
       destination_data <= held_data;
     end
   end
