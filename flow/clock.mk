@@ -72,6 +72,18 @@ $(CLOCK_REPORT_DIR)/clock_shift_typical.rpt: $(CLOCK_INPUTS) $(CLOCK_TYPICAL_SPE
 CLOCK_BAD_CASE := tests/cases/bad_clock
 # Each entry is the place and the start of the reason of one failure line.
 CLOCK_BAD_CHECKS := func slow clk: register skew|func slow pclk: 3 sinks have no arrival|func typical: unparsed line in insertion|func typical clk: memory|func fast pclk: no sinks|func fast pclk: clock is not propagated|shift slow clk: transition limit broken|shift typical: section transition is missing|shift typical clk: no transition row|shift fast: no report
+CLOCK_BAD_CHECKS := $(CLOCK_BAD_CHECKS)|func slow clk: clock tree inverts at|func slow: no clock at 1 of 3 SRAM clock pins|func typical clk: clock sense unknown at|func fast: section sram_clocks is missing|func fast clk: no SRAM clock row|func fast pclk: no SRAM clock row|func fast pclk: no sense row|shift slow clk: SRAM clock spread|shift typical: no SRAM clock pins in Liberty|shift typical clk: 0 SRAM clock pins of Liberty take the clock
+
+# bad layout
+# One session loads the routed layout with an inverter in place of the leaf buffer of
+# an SRAM clock pin and with another SRAM clock pin left open. The summary must fail on
+# both, whatever else the faults break.
+CLOCK_BAD_EDIT := tests/cases/bad_clock_tree/edit.tcl
+CLOCK_BAD_TREE_DIR := $(CLOCK_LOG_DIR)/bad_tree
+CLOCK_BAD_TREE_CHECKS := func fast clk: clock tree inverts at 1 sinks|func fast: no clock at 1 of
+
+flow-clock-report-selftest: PNR_CPUS = $(CLOCK_CPUS)
+flow-clock-report-selftest: PNR_THREADS = $(CLOCK_THREADS)
 
 flow-clock-report-selftest:
 	@mkdir -p $(CLOCK_LOG_DIR)
@@ -90,3 +102,19 @@ flow-clock-report-selftest:
 	    --prefix clock-tree > $(CLOCK_LOG_DIR)/clock_selftest_pending.log 2>&1; then \
 	    cat $(CLOCK_LOG_DIR)/clock_selftest_pending.log; echo "clock summary: the bad case's failures passed as listed"; exit 1; fi; \
 	  echo "clock summary: the bad case's failures are not listed in $(CLOCK_PENDING), as they must not be"
+	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_fast.spef; do \
+	  test -s $$file || { echo "clock report: no $$file for the bad layout"; exit 1; }; done
+	@mkdir -p $(CLOCK_BAD_TREE_DIR)
+	@echo "clock report: bad layout at func fast running, log in $(CLOCK_BAD_TREE_DIR)/clock_func_fast.log"
+	@env FLOW_DIR=$(FLOW_DIR) CLOCK_MODE=func CLOCK_CORNER=fast CLOCK_SPEF=$(FLOW_DIR)/final_fast.spef CLOCK_EXTRACT=0 \
+	  CLOCK_REPORT=$(CLOCK_BAD_TREE_DIR)/clock_func_fast.rpt CLOCK_EDIT=$(CLOCK_BAD_EDIT) \
+	  timeout $(CLOCK_TIMEOUT) $(PNR_RUN) flow/clock_report.tcl > $(CLOCK_BAD_TREE_DIR)/clock_func_fast.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_BAD_TREE_DIR)/clock_func_fast.log; echo "clock report: the bad layout gave no report"; exit 1; }
+	@grep "^bad clock tree:" $(CLOCK_BAD_TREE_DIR)/clock_func_fast.log
+	@$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_BAD_TREE_DIR) -summary $(CLOCK_BAD_TREE_DIR)/clock_summary.rpt \
+	  -modes func -corners fast > $(CLOCK_BAD_TREE_DIR)/summary.log 2>&1; status=$$?; grep "FAIL" $(CLOCK_BAD_TREE_DIR)/summary.log; \
+	  if [ $$status -ne 1 ]; then echo "clock summary: bad layout gave exit code $$status, expected 1"; exit 1; fi; \
+	  checks="$(CLOCK_BAD_TREE_CHECKS)"; IFS="|"; set -f; for check in $$checks; do \
+	    grep -q "^FAIL $$check" $(CLOCK_BAD_TREE_DIR)/clock_summary.rpt \
+	    || { echo "clock summary: bad layout passed '$$check'"; exit 1; }; \
+	  done; echo "clock summary: bad layout failed as it must, on the inverter and the open SRAM clock pin"

@@ -32,6 +32,11 @@ foreach master $sram_masters {
 }
 read_db $flow_dir/final.odb
 
+# The self-test plants its faults in the loaded layout here.
+if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+  source $::env(CLOCK_EDIT)
+}
+
 # The sign-off constraints propagate the clocks only once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -75,6 +80,49 @@ proc spread {pairs} {
     [format %.3f $late_skew] [format %.3f $early_skew]]
 }
 
+# SRAM clock pins and ports
+# A macro's clock pins are those that its Liberty marks clock : true. Each data pin
+# belongs to the clock pin that its setup, hold or clock-to-output arcs start from.
+set sram_clock_pins [dict create]
+set sram_instances [dict create]
+foreach master $sram_masters {
+  set instances [get_cells -quiet -filter "ref_name==$master" *]
+  if {[llength $instances] == 0} {
+    continue
+  }
+  set lib_cell [get_lib_cells -of_objects [lindex $instances 0]]
+  set sram_clock_names [lmap lib_pin [get_lib_pins -quiet -of_objects $lib_cell -filter "is_clock==1"] {get_property $lib_pin name}]
+  if {[llength $sram_clock_names] == 0} {
+    error "clock report: $master has no clock pin in its Liberty"
+  }
+  set port_of [dict create]
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    set from [[$arc_set from] name]
+    set to [[$arc_set to] name]
+    if {$from in $sram_clock_names && $to ni $sram_clock_names} {
+      dict set port_of $to $from
+    }
+  }
+  foreach instance $instances {
+    dict set sram_instances [get_full_name $instance] 1
+    foreach clock_name $sram_clock_names {
+      set data_pins {}
+      foreach pin [get_pins -of_objects $instance] {
+        set lib_name [get_property $pin lib_pin_name]
+        set bus [regsub {\[[0-9]+\]$} $lib_name {}]
+        foreach key [list $lib_name $bus] {
+          if {[dict exists $port_of $key] && [dict get $port_of $key] eq $clock_name} {
+            lappend data_pins $pin
+            break
+          }
+        }
+      }
+      dict set sram_clock_pins [get_full_name $instance]/$clock_name $data_pins
+    }
+  }
+}
+puts "clock report: [dict size $sram_clock_pins] SRAM clock pins from Liberty"
+
 # collect the sinks of each clock
 set clock_names {}
 foreach clock [all_clocks] {
@@ -91,7 +139,7 @@ foreach clock [all_clocks] {
     set pin_name [get_full_name $pin]
     # Memories launch on the falling edge and capture on the rising one, so the timer
     # counts them as fall-triggered. They are measured at the rising edge.
-    set memory [get_property [get_cells -of_objects $pin] is_memory]
+    set memory [dict exists $sram_clock_pins $pin_name]
     set edge [expr {!$memory && [dict exists $falling $pin_name] ? "fall" : "rise"}]
     set pair [list [arrival $pin arrival_max_$edge] [arrival $pin arrival_min_$edge]]
     if {[lsearch -exact $pair {}] >= 0} {
@@ -121,20 +169,36 @@ foreach line $clock_lines {
   puts $report $line
 }
 
+# Returns 0 where the arcs from one pin to another keep the sense of a clock, 1 where
+# they invert it, and unknown where they do both or there is no arc.
+proc arc_sense {from to} {
+  if {[catch {get_timing_edges -from $from -to $to} edges]} {
+    return unknown
+  }
+  set senses [lsort -unique [lmap edge $edges {get_property $edge sense}]]
+  switch -- $senses {
+    positive_unate {return 0}
+    negative_unate {return 1}
+    default {return unknown}
+  }
+}
+
 # walk each tree from its source
 # Sinks behind buffers and inverters belong to the group of the cell above them that
 # is neither, a clock gate or the test clock mux, or else to the root. The walk stops
-# at register pins and at outputs that the clock does not reach.
+# at register pins and at outputs that the clock does not reach, and carries the sense
+# of the clock from arc to arc.
+set sense_of [dict create]
 foreach name $clock_names {
   set clock [get_clocks $name]
   set queue {}
   foreach source [get_property $clock sources] {
-    lappend queue [list $source root]
+    lappend queue [list $source root 0]
   }
   set seen [dict create]
   set tree_pins {}
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] driver group
+    lassign [lindex $queue 0] driver group sense
     set queue [lrange $queue 1 end]
     # Antenna repair can hang a buffer with an open output on a clock net.
     set net [get_nets -quiet -of_objects $driver]
@@ -147,10 +211,11 @@ foreach name $clock_names {
       lappend tree_pins $pin
       if {[get_property $pin is_register_clock]} {
         dict set group_of $name $pin_name $group
+        dict set sense_of $name $pin_name $sense
         continue
       }
       set inst [get_cells -of_objects $pin]
-      if {[get_property $inst is_memory] || ([get_property $inst is_sequential] && ![get_property $inst is_clock_gate])} {
+      if {[dict exists $sram_instances [get_full_name $inst]] || ([get_property $inst is_sequential] && ![get_property $inst is_clock_gate])} {
         continue
       }
       if {[get_property $inst is_buffer] || [get_property $inst is_inverter]} {
@@ -160,13 +225,37 @@ foreach name $clock_names {
       }
       foreach output [get_pins -of_objects $inst -filter "direction==output"] {
         if {$name in [lmap carried [get_property $output clocks] {get_property $carried name}]} {
+          set arc [arc_sense $pin $output]
+          set next_sense [expr {$sense eq "unknown" || $arc eq "unknown" ? "unknown" : $sense ^ $arc}]
           lappend tree_pins $output
-          lappend queue [list $output $next]
+          lappend queue [list $output $next $next_sense]
         }
       }
     }
   }
   dict set trees $name $tree_pins
+}
+
+# sense at the sinks
+# A sink behind an odd number of inverting arcs takes the other edge of its clock, so
+# the arrivals of this report would mix the two edges there.
+puts $report "\n== sense"
+puts $report [format "%-8s %9s %9s %8s %s" clock sinks inverted unknown first_pin]
+foreach name $clock_names {
+  set counts [dict create 0 0 1 0 unknown 0]
+  set first -
+  if {[dict exists $sense_of $name]} {
+    dict for {pin_name sense} [dict get $sense_of $name] {
+      dict incr counts $sense
+      if {$sense ne "0" && $first eq "-"} {
+        set first $pin_name
+      }
+    }
+  }
+  set reached [expr {[dict get $counts 0] + [dict get $counts 1] + [dict get $counts unknown]}]
+  set line [format "%-8s %9d %9d %8d %s" $name $reached [dict get $counts 1] [dict get $counts unknown] $first]
+  puts $report $line
+  puts "clock report: sense $line"
 }
 
 # insertion delay and skew by group
@@ -189,17 +278,12 @@ foreach name $clock_names {
   }
 }
 
-# Returns the clock pins of the registers that feed a memory port or take its data.
-# Memory pin names end in their port number (addr0, dout1).
-proc port_registers {memory port} {
-  set pattern [format {^[a-z_]+%s(\[[0-9]+\])?$} $port]
+# Returns the clock pins of the registers that feed the port of an SRAM clock pin or
+# take its data.
+proc port_registers {clock_pin} {
   set inputs {}
   set outputs {}
-  foreach pin [get_pins -of_objects $memory] {
-    set port_name [get_property $pin name]
-    if {![regexp $pattern $port_name] || [string match clk* $port_name]} {
-      continue
-    }
+  foreach pin [dict get $::sram_clock_pins $clock_pin] {
     if {[get_property $pin direction] eq "input"} {
       lappend inputs $pin
     } else {
@@ -209,14 +293,14 @@ proc port_registers {memory port} {
   set registers {}
   if {[llength $inputs] > 0} {
     foreach pin [get_fanin -to $inputs -startpoints_only] {
-      if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_memory]} {
+      if {[get_property $pin is_register_clock] && ![dict exists $::sram_instances [get_full_name [get_cells -of_objects $pin]]]} {
         lappend registers [get_full_name $pin]
       }
     }
   }
   if {[llength $outputs] > 0} {
     foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
-      if {[get_property $cell is_memory]} {
+      if {[dict exists $::sram_instances [get_full_name $cell]]} {
         continue
       }
       foreach pin [get_pins -of_objects $cell -filter "is_register_clock==1"] {
@@ -234,10 +318,8 @@ puts $report "\n== memories"
 puts $report [format "%-52s %-8s %9s %8s %8s %8s %8s %8s %8s %7s" pin clock registers pin_late reg_min reg_max pin_early reg_min reg_max skew]
 foreach name $clock_names {
   foreach pin_name [dict get $sinks $name memories] {
-    set pin [get_pins $pin_name]
-    set port [string index [get_property $pin name] end]
     set registers {}
-    foreach register [port_registers [get_cells -of_objects $pin] $port] {
+    foreach register [port_registers $pin_name] {
       if {[dict exists $arrivals $name $register]} {
         lappend registers [dict get $arrivals $name $register]
       }
@@ -258,6 +340,32 @@ foreach name $clock_names {
     puts $report $line
     puts "clock report: $line"
   }
+}
+
+# spread among the SRAM clock pins
+# The pins are those of Liberty, not the timer's registers. A pin with no clock or no
+# arrival counts as unclocked.
+puts $report "\n== sram_clocks"
+puts $report [format "%-8s %12s %6s %9s %9s %9s %11s %12s" clock liberty_pins sinks unclocked early_min late_max spread_late spread_early]
+set unclocked 0
+set sram_pairs [dict create]
+foreach pin_name [dict keys $sram_clock_pins] {
+  set pin [get_pins $pin_name]
+  set carried [lmap clock [get_property $pin clocks] {get_property $clock name}]
+  set pair [list [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise]]
+  if {[llength $carried] == 0 || [lsearch -exact $pair {}] >= 0} {
+    incr unclocked
+    continue
+  }
+  foreach name $carried {
+    dict lappend sram_pairs $name $pair
+  }
+}
+foreach name $clock_names {
+  set pairs [expr {[dict exists $sram_pairs $name] ? [dict get $sram_pairs $name] : {}}]
+  set line [format "%-8s %12d %6s %9d %9s %9s %11s %12s" $name [dict size $sram_clock_pins] [lindex [spread $pairs] 0] $unclocked {*}[lrange [spread $pairs] 1 end]]
+  puts $report $line
+  puts "clock report: SRAM $line"
 }
 
 # Returns the pin, limit and slack of the worst transition check on a net, or an empty

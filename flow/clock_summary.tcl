@@ -34,12 +34,14 @@ proc fail {where reason} {
 # Columns of each section, those that hold numbers, and those that hold a number or a dash.
 set layouts {
   clocks {{clock period propagated sinks registers memories no_arrival} {1 3 4 5 6} {}}
+  sense {{clock sinks inverted unknown first_pin} {1 2 3} {}}
   insertion {{clock group sinks early_min late_max skew_late skew_early} {2} {3 4 5 6}}
   memories {{pin clock registers pin_late reg_min reg_max pin_early reg_min reg_max skew} {2 3 6} {4 5 7 8 9}}
+  sram_clocks {{clock liberty_pins sinks unclocked early_min late_max spread_late spread_early} {1 2 3} {4 5 6 7}}
   transition {{clock tree_pins worst_slew worst_pin limit slack slack_pin failing_nets} {1 2 7} {4 5}}
   utilization {{part instances area_um2 of_core of_free_core} {2 3} {1 4}}
 }
-set section_order {clocks insertion memories transition utilization end}
+set section_order {clocks sense insertion memories sram_clocks transition utilization end}
 
 # Returns the sections of a report as a dictionary of row lists. Every line that fits
 # no section layout is a failure.
@@ -146,6 +148,22 @@ foreach mode $modes {
       fail $where "no clocks"
     }
 
+    # SRAM clock pins from Liberty
+    set sram_rows [dict create]
+    if {[dict exists $sections sram_clocks]} {
+      foreach row [dict get $sections sram_clocks] {
+        dict set sram_rows [lindex $row 0] $row
+      }
+    }
+    if {[dict size $sram_rows] > 0} {
+      lassign [lindex [dict values $sram_rows] 0] - liberty_pins - unclocked
+      if {$liberty_pins == 0} {
+        fail $where "no SRAM clock pins in Liberty"
+      } elseif {$unclocked > 0} {
+        fail $where "no clock at $unclocked of $liberty_pins SRAM clock pins"
+      }
+    }
+
     foreach clock_row $clocks {
       lassign $clock_row clock period propagated sinks registers memories missing
       set place "$where $clock"
@@ -208,6 +226,44 @@ foreach mode $modes {
         fail $place "$memories memory pins but $memory_rows rows in the memories section"
       }
 
+      # spread among the SRAM clock pins
+      set sram_spread -
+      if {![dict exists $sram_rows $clock]} {
+        fail $place "no SRAM clock row"
+      } else {
+        lassign [dict get $sram_rows $clock] - - sram_sinks - - - spread_late spread_early
+        set sram_spread [larger $spread_late $spread_early]
+        if {$sram_sinks != $memories} {
+          fail $place "$sram_sinks SRAM clock pins of Liberty take the clock but $memories memory pins are sinks"
+        }
+        if {$sram_sinks > 0 && $sram_spread eq "-"} {
+          fail $place "SRAM clock pins have no spread"
+        } elseif {$sram_spread ne "-" && $sram_spread > $skew_limit} {
+          fail $place "SRAM clock spread $sram_spread ns is over $skew_limit ns"
+        }
+      }
+
+      # sense of the tree
+      set sense {}
+      if {[dict exists $sections sense]} {
+        foreach row [dict get $sections sense] {
+          if {[lindex $row 0] eq $clock} {
+            set sense $row
+          }
+        }
+      }
+      if {[llength $sense] == 0} {
+        fail $place "no sense row"
+      } else {
+        lassign $sense - reached inverted unknown first_pin
+        if {$inverted > 0} {
+          fail $place "clock tree inverts at $inverted sinks, first $first_pin"
+        }
+        if {$unknown > 0} {
+          fail $place "clock sense unknown at $unknown sinks, first $first_pin"
+        }
+      }
+
       # transition
       set transition {}
       if {[dict exists $sections transition]} {
@@ -230,7 +286,7 @@ foreach mode $modes {
       }
 
       set status [expr {[lsearch -glob $::failures "FAIL $place:*"] >= 0 ? "FAIL" : "pass"}]
-      set times [lmap value [list $register_min $register_max $memory_min $memory_max $register_skew $memory_skew $worst_slew $limit $slack] {show $value}]
+      set times [lmap value [list $register_min $register_max $memory_min $memory_max $register_skew $memory_skew $sram_spread $worst_slew $limit $slack] {show $value}]
       lappend rows [list $mode $corner $clock $sinks {*}$times $status]
     }
   }
@@ -243,10 +299,11 @@ puts $summary ""
 puts $summary "Insertion delay is the earliest early and the latest late arrival at the sink clock pins, in ns."
 puts $summary "Register skew is the larger spread of the late and of the early arrivals over the registers."
 puts $summary "Memory skew is the largest gap between a memory clock pin and a register on that port's paths."
+puts $summary "SRAM spread is the larger spread of the late and of the early arrivals over the SRAM clock pins."
 puts $summary "Transition is the worst at any pin of the tree, against the timer's limit at the pin of least slack."
 puts $summary ""
-set format "%-6s %-8s %-6s %6s %8s %8s %8s %8s %8s %8s %10s %6s %6s %s"
-puts $summary [format $format mode corner clock sinks reg_min reg_max mem_min mem_max reg_skew mem_skew transition limit slack result]
+set format "%-6s %-8s %-6s %6s %8s %8s %8s %8s %8s %8s %11s %10s %6s %6s %s"
+puts $summary [format $format mode corner clock sinks reg_min reg_max mem_min mem_max reg_skew mem_skew sram_spread transition limit slack result]
 foreach row $rows {
   puts $summary [format $format {*}$row]
 }

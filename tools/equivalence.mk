@@ -10,6 +10,12 @@ EQCHECK_FINAL_CPUS ?= 4-6
 EQCHECK_FINAL_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_FINAL_THREADS) \
 	taskset -c $(EQCHECK_FINAL_CPUS) tools/equivalence.sh --routed
 
+# The checker drops cells with no connection and lets off cells with inputs only,
+# and gives their counts alone. Only taps, fill, decap and diodes may be among them,
+# and only buffers may have an open output. The scan outputs are off the copy but are
+# read outside the block.
+EQCHECK_DROPPED_RUN = $(PYTHON) tools/dropped_cells.py --removed-port scan_out
+
 .PHONY: equivalence-final equivalence-final-selftest
 
 # The routed netlist is taken as it is. A missing one fails rather than
@@ -20,6 +26,8 @@ equivalence-final:
 	@/usr/bin/time -f "equivalence-final: took %e s, peak memory %M kB" -o $(EQCHECK_FINAL_DIR)/run.time \
 	  $(EQCHECK_FINAL_RUN) $(FINAL_NETLIST) $(EQCHECK_FINAL_DIR); status=$$?; \
 	  cat $(EQCHECK_FINAL_DIR)/run.time; exit $$status
+	@$(EQCHECK_DROPPED_RUN) --dir $(EQCHECK_FINAL_DIR) > $(EQCHECK_FINAL_DIR)/dropped.log 2>&1; status=$$?; \
+	  cat $(EQCHECK_FINAL_DIR)/dropped.log; exit $$status
 
 # One NAND on a functional path turned into an AND. The check must end in
 # exit 1 and name that cell, since a time-out or a refused input proves nothing.
@@ -40,3 +48,48 @@ equivalence-final-selftest:
 	  else \
 	    echo "equivalence-final-selftest: FAIL (exit $$status, expected 1 with $$instance as suspect)"; exit 1; \
 	  fi
+
+EQCHECK_DROPPED_SELFTEST_DIR ?= build/ci/equivalence_final_dropped
+
+.PHONY: equivalence-final-dropped-selftest
+
+# A spare NAND with an open output passes the checker unseen, so the check must name
+# it. Copies of the good run's report and log must fail where one more cell is
+# dropped, where the counts are gone from the report and where the verdict line is
+# gone from the log. Each entry is the case and the start of its reason.
+EQCHECK_DROPPED_BAD_CASES := extra: the checker dropped|counts:, no dropped and let-off counts|verdict:, 0 verdict lines
+
+equivalence-final-dropped-selftest:
+	@test -s $(FINAL_NETLIST) || { echo "equivalence-final-dropped-selftest: FAIL (no routed netlist $(FINAL_NETLIST))"; exit 1; }
+	@test -s $(EQCHECK_FINAL_DIR)/report.json || { echo "equivalence-final-dropped-selftest: FAIL (no good run in $(EQCHECK_FINAL_DIR))"; exit 1; }
+	@mkdir -p $(EQCHECK_DROPPED_SELFTEST_DIR)
+	@$(EQCHECK_DROPPED_RUN) --dir $(EQCHECK_FINAL_DIR) > $(EQCHECK_DROPPED_SELFTEST_DIR)/good.log 2>&1 \
+	  || { cat $(EQCHECK_DROPPED_SELFTEST_DIR)/good.log; echo "equivalence-final-dropped-selftest: FAIL (the good run does not pass)"; exit 1; }
+	@echo "equivalence-final-dropped-selftest: the good run passes"
+
+	@$(PYTHON) scripts/netlist_spare_cell.py $(FINAL_NETLIST) $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.v \
+	  > $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log 2>&1; status=$$?; cat $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log; \
+	  [ $$status -eq 0 ] || { echo "equivalence-final-dropped-selftest: FAIL (no spare cell)"; exit 1; }
+	@rm -rf $(EQCHECK_DROPPED_SELFTEST_DIR)/check
+	@instance=$$(sed -n 's/^netlist_spare_cell: \(.*\) added, .*/\1/p' $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log); \
+	  $(EQCHECK_FINAL_RUN) $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.v $(EQCHECK_DROPPED_SELFTEST_DIR)/check \
+	  || { echo "equivalence-final-dropped-selftest: FAIL (the checker did not pass the spare copy, so the case shows nothing)"; exit 1; }; \
+	  $(EQCHECK_DROPPED_RUN) --dir $(EQCHECK_DROPPED_SELFTEST_DIR)/check > $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log 2>&1; status=$$?; \
+	  grep "FAIL" $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log; \
+	  if [ $$status -eq 1 ] && grep -q "^dropped cells: FAIL $$instance " $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log; then \
+	    echo "equivalence-final-dropped-selftest: the spare copy fails on $$instance, as it must"; \
+	  else echo "equivalence-final-dropped-selftest: FAIL (exit $$status, expected 1 naming $$instance)"; exit 1; fi
+
+	@good=$(EQCHECK_FINAL_DIR); bad=$(EQCHECK_DROPPED_SELFTEST_DIR); \
+	  perl -pe 's/("instances_dropped":\[\d+,)(\d+)/$$1.($$2+1)/e' $$good/report.json > $$bad/extra.json; \
+	  perl -pe 's/(\d+)( in the candidate;)/($$1+1).$$2/e' $$good/eqcheck.log > $$bad/extra.log; \
+	  sed 's/"counted"/"tallied"/' $$good/report.json > $$bad/counts.json; cp $$good/eqcheck.log $$bad/counts.log; \
+	  cp $$good/report.json $$bad/verdict.json; grep -v "Verdict:" $$good/eqcheck.log > $$bad/verdict.log; \
+	  cases="$(EQCHECK_DROPPED_BAD_CASES)"; IFS="|"; for entry in $$cases; do \
+	    case=$${entry%%:*}; reason=$${entry#*:}; \
+	    $(EQCHECK_DROPPED_RUN) --dir $$good --report $$bad/$$case.json --log $$bad/$$case.log > $$bad/$$case.out 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -qF "dropped cells: FAIL$$reason" $$bad/$$case.out; then \
+	      echo "equivalence-final-dropped-selftest: case $$case fails as it must: $$(grep -m1 'FAIL' $$bad/$$case.out)"; \
+	    else cat $$bad/$$case.out; echo "equivalence-final-dropped-selftest: FAIL (case $$case gave exit $$status, expected 1 on '$$reason')"; exit 1; fi; \
+	  done
+	@echo "equivalence-final-dropped-selftest: PASS"
