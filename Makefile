@@ -27,7 +27,8 @@ comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence four-state four-state-selftest \
 	flow-finish flow-gds early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
-	equivalence-final equivalence-final-selftest flow-clock-report flow-clock-report-selftest signoff-layout
+	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
+	flow-sram-paths flow-sram-paths-selftest signoff-layout
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
@@ -53,6 +54,7 @@ help:
 	@echo "  reset-test-selftest  the reset bench on two faulty copies of the RTL"
 	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
 	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
+	@echo "  flow-sram-paths  worst setup and hold paths at the SRAM pins, slow and fast corners"
 	@echo "  scan-shift       scan chains of the routed netlist traced and shifted in the simulator"
 	@echo "  floorplan-check  placed design against the floorplan and scan targets"
 	@echo "  equivalence      synthesized netlist against the RTL"
@@ -63,6 +65,7 @@ help:
 FLOW_DIR ?= build/flow
 include flow/flow.mk
 include flow/clock.mk
+include flow/sram_paths.mk
 include tools/equivalence.mk
 include tb/four_state.mk
 include tb/reset.mk
@@ -160,7 +163,8 @@ floorplan-check: check-floorplan
 # project's own checks on the same layout. Each own check passes only where it
 # passes outright or fails on rows that signoff/pending lists.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_OWN_CHECKS := scan-shift four-state equivalence-final flow-clock-report check-final-masters check-floorplan
+SIGNOFF_OWN_CHECKS := scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
+  check-floorplan
 # --record renews runs/signoff.csv; a release run sets it
 SIGNOFF_RECORD ?=
 
