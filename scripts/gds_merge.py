@@ -83,7 +83,11 @@ def main():
     result.dbu = layout.dbu
     result_top = result.create_cell(top.name)
     result_top.copy_tree(top)
-    result.write(args.out)
+
+    # write no time stamps, so that the same layout gives the same bytes
+    options = kdb.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds merge: wrote {args.out}, {result.cells()} cells")
     return 0
 
