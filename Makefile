@@ -28,7 +28,7 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$
 CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence four-state four-state-selftest \
 	flow-finish flow-gds early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
-	flow-sram-paths flow-sram-paths-selftest signoff-layout
+	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
@@ -58,6 +58,9 @@ help:
 	@echo "  scan-shift       scan chains of the routed netlist traced and shifted in the simulator"
 	@echo "  floorplan-check  placed design against the floorplan and scan targets"
 	@echo "  equivalence      synthesized netlist against the RTL"
+	@echo "  handoff          hand-off views of the signed-off layout ($(HANDOFF_DIR))"
+	@echo "  handoff-selftest the views' read-back checks on good and bad inputs"
+	@echo "  pin-table        doc/pin_table.rst from the routed DEF"
 	@echo "  ci               what CI runs"
 	@echo "  signoff          a whole sign-off run"
 	@echo "  clean            remove what these targets build"
@@ -70,6 +73,7 @@ include tools/equivalence.mk
 include tb/four_state.mk
 include tb/reset.mk
 include flow/scan.mk
+include flow/handoff.mk
 
 # cell list
 
@@ -149,7 +153,7 @@ validate:
 	$(SIGNOFF) validate $(CONFIG)
 
 signoff-ci: views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
 
 early: views $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def
@@ -215,7 +219,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest
 
 $(CI_DIR):
 	@mkdir -p $@

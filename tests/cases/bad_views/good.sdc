@@ -1,0 +1,10 @@
+# Constraints of block.v as written out
+create_clock -name clk -period 10.000000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 2.000000 -clock [get_clocks {clk}] -max -add_delay [get_ports {d[0]}]
+set_input_delay 2.000000 -clock [get_clocks {clk}] -max -add_delay [get_ports {d[1]}]
+set_input_delay 2.000000 -clock [get_clocks {clk}] -max -add_delay [get_ports {en}]
+set_output_delay 2.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_flop/CLK}] [get_ports {q}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin {X} [get_ports {d[0]}]
+set_load -pin_load 0.010000 [get_ports {q}]
+set_max_transition 0.500000 [current_design]
