@@ -25,7 +25,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
-CI_STEPS := cells model-test check-scripts signoff-ci synth equivalence four-state four-state-selftest \
+CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest \
 	flow-finish flow-gds early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
 	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
@@ -47,6 +47,8 @@ help:
 	@echo "  master-check     masters of the synthesized netlist and the placed DEF against the cell list"
 	@echo "  bench            testbench in the simulator and in Verilator"
 	@echo "  model-test       reference model tests"
+	@echo "  bench-lanes      bench at LANES = 3 and 6 in Verilator"
+	@echo "  bench-stall-selftest  stall check on a copy with late lane ready bits"
 	@echo "  early            sign-off constraints and taps on the placed DEF"
 	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
 	@echo "  four-state       no control output unknown after reset, from an unknown start"
@@ -72,6 +74,7 @@ include flow/sram_paths.mk
 include tools/equivalence.mk
 include tb/four_state.mk
 include tb/reset.mk
+include tb/lanes.mk
 include flow/scan.mk
 include flow/handoff.mk
 

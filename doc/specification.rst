@@ -779,3 +779,8 @@ kind up to the next TLAST.
    * - ``segments``
      - 30 blocks whose segments hold 1,536 to 2,048 bytes, so that each lane's
        ring fills and wraps.
+
+The cases in ``tests/cases/`` are for five lanes. To write them for another lane
+count, give ``--lanes N`` (3 to 6) and an ``--output`` folder. The blocks are the
+same, and block n is sent to lane n mod N. The bench's runs at three and six
+lanes write their cases this way into the build folder each time they run.

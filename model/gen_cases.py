@@ -86,15 +86,15 @@ def faulty_block(generator, width, height, fault, length=None, plane_beats=None)
 
 # Beat lists
 
-def descriptor_beat(spec, sequence):
-    dest = sequence % LANES if spec.descriptor_dest is None else spec.descriptor_dest
+def descriptor_beat(spec, sequence, lanes=LANES):
+    dest = sequence % lanes if spec.descriptor_dest is None else spec.descriptor_dest
     data = descriptor_word(spec.width, spec.height, spec.magref, spec.causal, spec.length,
                            spec.reserved_low, spec.reserved_high)
     return Beat(data, spec.side_keep, dest, KIND_DESCRIPTOR, spec.descriptor_last, sequence)
 
 
-def data_beats(spec, sequence, generator):
-    lane = sequence % LANES
+def data_beats(spec, sequence, generator, lanes=LANES):
+    lane = sequence % lanes
     beats = list(spec.before_data)
     if spec.plane_words is not None:
         words = spec.plane_words
@@ -119,7 +119,7 @@ def data_beats(spec, sequence, generator):
     return beats
 
 
-def sending_order(specs, generator, run_ahead):
+def sending_order(specs, generator, run_ahead, lanes=LANES):
     """List beats with descriptors up to run_ahead blocks ahead of the data.
 
     A run-ahead of at most 63 keeps sender rule 4, because every block older
@@ -131,9 +131,9 @@ def sending_order(specs, generator, run_ahead):
     next_descriptor = 0
     for sequence, spec in enumerate(specs):
         while next_descriptor < len(specs) and next_descriptor <= sequence + run_ahead:
-            beats.append(descriptor_beat(specs[next_descriptor], next_descriptor))
+            beats.append(descriptor_beat(specs[next_descriptor], next_descriptor, lanes))
             next_descriptor += 1
-        beats.extend(data_beats(spec, sequence, generator))
+        beats.extend(data_beats(spec, sequence, generator, lanes))
     return beats
 
 
@@ -147,9 +147,9 @@ def expected_output(spec):
     return spec.expected
 
 
-def write_case(root, name, specs, generator, run_ahead, extra_status=0):
-    beats = sending_order(specs, generator, run_ahead)
-    model = StreamModel(LANES)
+def write_case(root, name, specs, generator, run_ahead, extra_status=0, lanes=LANES):
+    beats = sending_order(specs, generator, run_ahead, lanes)
+    model = StreamModel(lanes)
     outputs = model.run(beats)
 
     # cross-check the stream model against the generator
@@ -296,7 +296,7 @@ def directed_case(generator):
     return specs, 0
 
 
-def errors_case(generator):
+def errors_case(generator, lanes=LANES):
     specs = []
     extra_status = 0
 
@@ -322,7 +322,7 @@ def errors_case(generator):
     # rotation
     sequence = len(specs)
     spec = encoded_block(generator, 16, 8, 0.3)
-    spec.descriptor_dest = (sequence + 1) % LANES
+    spec.descriptor_dest = (sequence + 1) % lanes
     spec.fault = ROTATION
     specs.append(spec)
     good(5)
@@ -330,7 +330,7 @@ def errors_case(generator):
     # data beat with TDEST 7, then two more plane beats up to TLAST
     good(1)
     sequence = len(specs) - 1
-    lane = sequence % LANES
+    lane = sequence % lanes
     stray = [Beat(generator.getrandbits(128), 0xFFFF, 7, KIND_PLANE, 0, sequence),
              Beat(generator.getrandbits(128), 0xFFFF, lane, KIND_PLANE, 0, sequence),
              Beat(generator.getrandbits(128), 0xFFFF, lane, KIND_PLANE, 1, sequence)]
@@ -341,7 +341,7 @@ def errors_case(generator):
     # reserved kind
     good(1)
     sequence = len(specs) - 1
-    specs[-1].before_data = [Beat(generator.getrandbits(128), 0xFFFF, sequence % LANES,
+    specs[-1].before_data = [Beat(generator.getrandbits(128), 0xFFFF, sequence % lanes,
                                   KIND_RESERVED, 1, sequence)]
     extra_status |= BAD_KIND
     good(5)
@@ -378,7 +378,7 @@ def errors_case(generator):
     # segment beat with TDEST 6, then two more segment beats up to TLAST
     good(1)
     sequence = len(specs) - 1
-    lane = sequence % LANES
+    lane = sequence % lanes
     stray = [Beat(generator.getrandbits(128), 0xFFFF, 6, KIND_SEGMENT, 0, sequence),
              Beat(generator.getrandbits(128), 0xFFFF, lane, KIND_SEGMENT, 0, sequence),
              Beat(generator.getrandbits(128), 0x00FF, lane, KIND_SEGMENT, 1, sequence)]
@@ -459,7 +459,7 @@ def segments_case(generator):
     return specs, 5
 
 
-def build(name):
+def build(name, lanes=LANES):
     generator = random.Random(f"bullhead-rpd-{name}")
     extra_status = 0
     if name == "workload":
@@ -471,7 +471,7 @@ def build(name):
     elif name == "directed":
         specs, run_ahead = directed_case(generator)
     elif name == "errors":
-        specs, run_ahead, extra_status = errors_case(generator)
+        specs, run_ahead, extra_status = errors_case(generator, lanes)
     elif name == "mixed":
         specs, run_ahead = mixed_case(generator)
     elif name == "small":
@@ -509,6 +509,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the standard test cases.")
     parser.add_argument("names", nargs="*", default=list(CASE_NAMES))
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--lanes", type=int, choices=range(3, 7), default=LANES,
+                        help="lanes of the array the cases are sent to")
     arguments = parser.parse_args()
     for name in arguments.names:
         if name not in CASE_NAMES:
@@ -517,8 +519,8 @@ def main():
     with open(os.path.join(arguments.output, "README.rst"), "w") as handle:
         handle.write(README)
     for name in arguments.names:
-        specs, generator, run_ahead, extra_status = build(name)
-        write_case(arguments.output, name, specs, generator, run_ahead, extra_status)
+        specs, generator, run_ahead, extra_status = build(name, arguments.lanes)
+        write_case(arguments.output, name, specs, generator, run_ahead, extra_status, arguments.lanes)
     return 0
 
 

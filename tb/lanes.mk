@@ -1,0 +1,30 @@
+# Bench at other lane counts
+
+LANES_DIR := $(CI_DIR)/lanes
+BENCH_LANES ?= 3 6
+LANES_CPUS ?= 0-3
+LANES_JOBS ?= 4
+LANES_RUN = env BENCH_JOBS=$(LANES_JOBS) taskset -c $(LANES_CPUS) scripts/verilate_lanes.sh
+STALL_DIR := $(CI_DIR)/stall_selftest
+
+.PHONY: bench-lanes bench-stall-selftest
+
+bench-lanes:
+	@failed=""; \
+	for lanes in $(BENCH_LANES); do \
+	  $(LANES_RUN) $(LANES_DIR)/$$lanes $$lanes || failed="$$failed $$lanes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-lanes: failed at LANES =$$failed"; exit 1; fi; \
+	echo "bench-lanes: passed at LANES = $(BENCH_LANES)"
+
+# A copy of the RTL whose lane ready bits come four cycles late must fail the
+# small-block run, and the failure must name a beat held with its lane bit high.
+bench-stall-selftest:
+	@rm -rf $(STALL_DIR) && mkdir -p $(STALL_DIR)
+	@$(PYTHON) scripts/lane_ready_mutant.py rtl $(STALL_DIR)/rtl --cycles 4
+	@if env BENCH_RTL=$(STALL_DIR)/rtl $(LANES_RUN) $(STALL_DIR) 5 +test=small > $(STALL_DIR)/run.log 2>&1; then \
+	  cat $(STALL_DIR)/run.log; echo "bench-stall-selftest: FAILED, the bench passed a design with late lane ready bits"; exit 1; fi
+	@if grep -q "^BENCH FAIL small: data beat for lane [0-9] held with its lane ready bit high" "$(STALL_DIR)/test=small.log"; then \
+	  grep -m 1 "^BENCH FAIL" "$(STALL_DIR)/test=small.log"; \
+	  echo "bench-stall-selftest: passed, the bench fails on the stalled beat as it must"; \
+	else cat $(STALL_DIR)/run.log; echo "bench-stall-selftest: FAILED, the bench failed but not on a beat held with its lane bit high"; exit 1; fi
