@@ -12,35 +12,72 @@ RESET_MUTANT := $(RESET_DIR)/selftest/design
 reset-test:
 	$(RESET_RUN) $(RESET_DIR)/rtl . $(RESET_SEEDS)
 
-# Two copies of the RTL must fail the bench, each with its own message. The
-# first applies every STATUS clear two cycles late, so that a clear still in
-# flight at rst_n lands after the first error. It also sends CTRL again
-# whenever the clk side comes back, or the registers would refuse every access
-# after such a reset and the clear could not be read. The second answers CTRL,
-# STATUS and BLOCKS while the clk domain is in reset.
+# Copies of the RTL that must fail the bench, each with its own message
+RESET_COPIES := stale late open early slow zero linger
+RESET_STALE_FAILURE := ^FAIL rst_n during STATUS clear, step [0-9]*: control word [01]*, requested [0-9.]* ns before rst_n was released, reached the clk domain
+RESET_LATE_FAILURE := ^FAIL rst_n during STATUS clear, step [0-9]*: STATUS 00000000, expected 00000020: the error raised
+RESET_OPEN_FAILURE := ^FAIL rst_n during STATUS snapshot, step [0-9]*: APB read of [A-Z]* completed without pslverr while the clk domain was in reset
+RESET_EARLY_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a [A-Z]* [a-z]*: APB [a-z]* of [A-Z]* completed with pslverr, answered at pclk edge 3 after rst_n fell
+RESET_SLOW_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a [A-Z]* [a-z]*: APB [a-z]* of [A-Z]* completed without pslverr while the clk domain was in reset (answered at pclk edge 4 after
+RESET_ZERO_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a STATUS read: APB read of STATUS: 00000000, expected bits 00000020 set
+RESET_LINGER_FAILURE := ^FAIL power-on reset of both domains: APB read of CTRL completed with pslverr [0-9.]* ns after the last reset ended
+RESET_WINDOW_ARGS := +alive_only +alive_steps=0 +window_steps=80
+
+# Check that a sed changed exactly the expected number of lines of one file.
+# Arguments: copy, file, line count, what was changed
+define reset_changed
+	@test "$$(diff rtl/$(2) $(RESET_MUTANT)/$(1)/rtl/$(2) | grep -c '^<')" -eq $(3) \
+	  || { echo "reset-test-selftest: $(4) in $(1)/rtl/$(2) did not change exactly $(3) lines"; exit 1; }
+endef
+
+# Run the bench on one copy, which must fail with the message in a variable.
+# Arguments: copy, bench options, name of the message variable, the fault
+define reset_expect_failure
+	@if env RESET_ARGS="$(2)" $(RESET_RUN) $(RESET_DIR)/selftest/$(1) $(RESET_MUTANT)/$(1); then \
+	  echo "reset-test-selftest: FAILED, the bench passed a design that $(4)"; exit 1; fi
+	@grep -q "$($(3))" $(RESET_DIR)/selftest/$(1)/seed0.log \
+	  || { echo "reset-test-selftest: FAILED, the bench did not report a design that $(4)"; exit 1; }
+	@echo "reset-test-selftest: the bench fails on a design that $(4), as it must"
+endef
+
+# The stale copy drops the armed gate from every crossing, so that a CTRL word
+# or STATUS clear in flight at rst_n is delivered after release. The late copy
+# also delays every STATUS clear by two cycles, so that the stale clear lands
+# after the first error and the ports show it. The open copy answers CTRL,
+# STATUS and BLOCKS while the clk domain is in reset. The early and slow copies
+# start refusal one pclk edge before and after the fourth, and the zero copy
+# reads STATUS as 0 from the second edge after rst_n. The linger copy keeps
+# refusing for 16 pclk cycles after CTRL is delivered, which ends refusal past
+# the 32 cycles allowed after a reset.
 reset-test-selftest:
-	@rm -rf $(RESET_MUTANT) && mkdir -p $(RESET_MUTANT)/late/rtl $(RESET_MUTANT)/open/rtl
-	cp $(RTL_FILES) $(RESET_MUTANT)/late/rtl/
-	cp $(RTL_FILES) $(RESET_MUTANT)/open/rtl/
+	@rm -rf $(RESET_MUTANT)
+	@for copy in $(RESET_COPIES); do mkdir -p $(RESET_MUTANT)/$$copy/rtl && cp $(RTL_FILES) $(RESET_MUTANT)/$$copy/rtl/ || exit 1; done
+	sed -i "s/ && armed;$$/;/; s/ && armed) begin$$/) begin/" \
+	  $(RESET_MUTANT)/stale/rtl/handshake_crossing.sv $(RESET_MUTANT)/late/rtl/handshake_crossing.sv
 	sed -i "s/^  assign cleared = control_valid ? control_data\[6:1\] : '0;$$/  logic [5:0] late [2];\n  always_ff @(posedge clk) late <= '{control_valid ? control_data[6:1] : '0, late[0]};\n  assign cleared = late[1];/" \
 	  $(RESET_MUTANT)/late/rtl/clk_registers.sv
-	sed -i "s/(alive_rise && control_ready && !send_pending)/(alive_rise \&\& !send_pending)/" $(RESET_MUTANT)/late/rtl/apb_registers.sv
 	sed -i "s/^  assign error = .*;$$/  assign error = !(is_id || clk_side);/" $(RESET_MUTANT)/open/rtl/apb_registers.sv
-	@test "$$(diff rtl/clk_registers.sv $(RESET_MUTANT)/late/rtl/clk_registers.sv | grep -c '^<')" -eq 1 \
-	  || { echo "reset-test-selftest: the STATUS clear was not delayed exactly once"; exit 1; }
-	@test "$$(diff rtl/apb_registers.sv $(RESET_MUTANT)/late/rtl/apb_registers.sv | grep -c '^<')" -eq 1 \
-	  || { echo "reset-test-selftest: the CTRL resend was not changed exactly once"; exit 1; }
-	@test "$$(diff rtl/apb_registers.sv $(RESET_MUTANT)/open/rtl/apb_registers.sv | grep -c '^<')" -eq 1 \
-	  || { echo "reset-test-selftest: the APB error term was not replaced exactly once"; exit 1; }
-	@if env RESET_ARGS="+sweep_only +transfer=1" $(RESET_RUN) $(RESET_DIR)/selftest/late $(RESET_MUTANT)/late; then \
-	  echo "reset-test-selftest: FAILED, the bench passed a design that applies a stale STATUS clear"; exit 1; fi
-	@grep -q "^FAIL rst_n during STATUS clear, step [0-9]*: STATUS 00000000, expected 00000020: the error raised" \
-	  $(RESET_DIR)/selftest/late/seed0.log \
-	  || { echo "reset-test-selftest: FAILED, the bench did not report the cleared error"; exit 1; }
-	@echo "reset-test-selftest: the bench fails on a late STATUS clear as it must"
-	@if env RESET_ARGS="+sweep_only +transfer=3" $(RESET_RUN) $(RESET_DIR)/selftest/open $(RESET_MUTANT)/open; then \
-	  echo "reset-test-selftest: FAILED, the bench passed a design that answers during rst_n"; exit 1; fi
-	@grep -q "^FAIL rst_n during STATUS snapshot, step [0-9]*: APB read of [A-Z]* completed without pslverr while the clk domain was in reset" \
-	  $(RESET_DIR)/selftest/open/seed0.log \
-	  || { echo "reset-test-selftest: FAILED, the bench did not report the access answered in reset"; exit 1; }
-	@echo "reset-test-selftest: passed, the bench fails on both faulty designs as it must"
+	sed -i "s/(clk_side && !(clk_side_alive && delivered))/(clk_side \&\& !(clk_side_alive \&\& delivered \&\& clk_side_up))/" \
+	  $(RESET_MUTANT)/early/rtl/apb_registers.sv
+	sed -i "s/^  logic        clk_side_alive;$$/&\n  logic        up_late;\n  always_ff @(posedge pclk) up_late <= clk_side_up;/; s/^    end else if (!clk_side_up) begin$$/    end else if (!up_late) begin/" \
+	  $(RESET_MUTANT)/slow/rtl/apb_registers.sv
+	sed -i "s/^      read_value = {26'b0, snapshot\[5:0\]};$$/      read_value = {26'b0, clk_side_up ? snapshot[5:0] : 6'b0};/" \
+	  $(RESET_MUTANT)/zero/rtl/apb_registers.sv
+	sed -i "s/^  logic        delivered;$$/&\n  logic [15:0] delivered_late;\n  always_ff @(posedge pclk) delivered_late <= {delivered_late[14:0], delivered};/; s/(clk_side && !(clk_side_alive && delivered))/(clk_side \&\& !(clk_side_alive \&\& delivered_late[15]))/" \
+	  $(RESET_MUTANT)/linger/rtl/apb_registers.sv
+	$(call reset_changed,stale,handshake_crossing.sv,2,removing the armed gate)
+	$(call reset_changed,late,handshake_crossing.sv,2,removing the armed gate)
+	$(call reset_changed,late,clk_registers.sv,1,delaying the STATUS clear)
+	$(call reset_changed,open,apb_registers.sv,1,replacing the APB error term)
+	$(call reset_changed,early,apb_registers.sv,1,gating the APB error term)
+	$(call reset_changed,slow,apb_registers.sv,1,delaying the clk side flag)
+	$(call reset_changed,zero,apb_registers.sv,1,gating the STATUS read)
+	$(call reset_changed,linger,apb_registers.sv,1,delaying the end of refusal)
+	$(call reset_expect_failure,stale,+sweep_only +transfer=1,RESET_STALE_FAILURE,delivers a transfer after the reset it met)
+	$(call reset_expect_failure,late,+sweep_only +transfer=1,RESET_LATE_FAILURE,applies a stale STATUS clear)
+	$(call reset_expect_failure,open,+sweep_only +transfer=3,RESET_OPEN_FAILURE,answers during rst_n)
+	$(call reset_expect_failure,early,$(RESET_WINDOW_ARGS),RESET_EARLY_FAILURE,refuses from the third pclk edge after rst_n)
+	$(call reset_expect_failure,slow,$(RESET_WINDOW_ARGS),RESET_SLOW_FAILURE,refuses only from the fifth pclk edge after rst_n)
+	$(call reset_expect_failure,zero,$(RESET_WINDOW_ARGS),RESET_ZERO_FAILURE,reads STATUS as 0 before refusal starts)
+	$(call reset_expect_failure,linger,+alive_only +alive_steps=0 +window_steps=0,RESET_LINGER_FAILURE,refuses for more than 32 pclk cycles after a reset)
+	@echo "reset-test-selftest: passed, the bench fails on all $(words $(RESET_COPIES)) faulty designs as it must"

@@ -16,7 +16,11 @@ module reset_tb;
   // from an output handshake or an accepted beat to the register that counts it.
   localparam realtime SNAPSHOT_AGE_NS = 360.0;
   localparam realtime CLEAR_FLIGHT_NS = 640.0;
-  localparam int SETTLE_PCLK = 17;
+  localparam int SETTLE_PCLK = 32;
+  // The APB side takes rst_n through a 2-flop synchronizer, so refusal starts
+  // with the access answered at this pclk edge after the assertion.
+  localparam int REFUSAL_EDGE = 4;
+  localparam realtime SAME_TIME_NS = 0.001;
   localparam int APB_HANG_CYCLES = 20;
   localparam int BLOCK_GAP = 8;
   localparam int HISTORY = 256;
@@ -109,11 +113,19 @@ module reset_tb;
   wire control_idle = !dut.u_control_crossing.request && !dut.u_control_crossing.acknowledge_synced;
   wire snapshot_idle = !dut.u_status_crossing.request && !dut.u_status_crossing.acknowledge_synced;
 
+  // Crossing deliveries, watched for a transfer that lands after the reset it
+  // met is released. Neither can show at the ports, because a stale clear lands
+  // in the same clk cycle as the earliest error after release, and a stale
+  // enable is replaced before any block can start.
+  wire control_landed = dut.clk_control_valid;
+  wire snapshot_landed = dut.apb_snapshot_valid;
+
   // run options
   int seed;
   int stride;
   int stride_offset;
   int alive_steps;
+  int window_steps;
   realtime phase_ns;
   bit run_sweep;
   int only_transfer;
@@ -137,6 +149,9 @@ module reset_tb;
   realtime apb_assert_ns;
   realtime apb_release_ns;
   realtime last_release_ns;
+  realtime previous_clk_assert_ns;
+  realtime control_raised_ns;
+  realtime snapshot_raised_ns;
 
   // register model
   bit apb_enable;
@@ -144,6 +159,10 @@ module reset_tb;
   bit raised [6];
   realtime clear_ns [6];
   bit cleared [6];
+  bit raised_before [6];
+  realtime raise_ns_before [6];
+  bit cleared_before [6];
+  realtime clear_ns_before [6];
 
   // stream sender
   bit traffic_on;
@@ -173,6 +192,30 @@ module reset_tb;
     if (until_ns > $realtime)
       #(until_ns - $realtime);
   endtask
+
+  // Count the pclk edges after from_ns up to to_ns, on the clock's fixed grid
+  // and up to 8. An edge at from_ns itself is flagged and not counted, because
+  // the synchronizer may take a reset that falls at its edge either way.
+  function automatic int pclk_edges_after(realtime from_ns, realtime to_ns, output bit at_edge);
+    longint index;
+    realtime edge_ns;
+    int count;
+    at_edge = 1'b0;
+    if (to_ns > from_ns + 8.0 * PCLK_PERIOD_NS)
+      return 8;
+    count = 0;
+    index = longint'($floor((from_ns - PCLK_OFFSET_NS) / PCLK_PERIOD_NS)) - 1;
+    edge_ns = PCLK_OFFSET_NS + PCLK_PERIOD_NS * index;
+    while (edge_ns <= to_ns + SAME_TIME_NS) begin
+      if (edge_ns > from_ns + SAME_TIME_NS)
+        count++;
+      else if (edge_ns >= from_ns - SAME_TIME_NS)
+        at_edge = 1'b1;
+      index++;
+      edge_ns = PCLK_OFFSET_NS + PCLK_PERIOD_NS * index;
+    end
+    return count;
+  endfunction
 
   // Failure report
 
@@ -328,8 +371,11 @@ module reset_tb;
     else
       edges_since_clk_release = 0;
 
-    // no transfer while the clk domain is in reset or its synchronizer holds it
-    if (started && (rst_n !== 1'b1 || edges_since_clk_release <= 2)) begin
+    // No transfer while the clk domain is in reset or its synchronizer holds
+    // it. Skip an edge in the same time step as the assertion, where the ports
+    // may not yet show the reset.
+    if (started && (rst_n !== 1'b1 || edges_since_clk_release <= 2) &&
+        !(rst_n !== 1'b1 && $realtime < clk_assert_ns + SAME_TIME_NS)) begin
       if (s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready %b at clk edge %0d after rst_n release", s_axis_tready,
                        edges_since_clk_release));
@@ -387,6 +433,43 @@ module reset_tb;
     history_count[history_pointer] = blocks_out;
   end
 
+  // Transfers that met a reset
+
+  always @(posedge control_request)
+    control_raised_ns = $realtime;
+
+  always @(posedge snapshot_request)
+    snapshot_raised_ns = $realtime;
+
+  // Name the reset released between a request and now, if any.
+  function automatic string reset_met(realtime raised_ns);
+    if (clk_release_ns > raised_ns && clk_release_ns <= $realtime)
+      return "rst_n";
+    if (apb_release_ns > raised_ns && apb_release_ns <= $realtime)
+      return "presetn";
+    return "";
+  endfunction
+
+  // Sample the one-cycle delivery pulses at the falling edges, away from the
+  // edges that change them.
+  always @(negedge clk) begin
+    string met;
+    met = reset_met(control_raised_ns);
+    if (started && rst_n === 1'b1 && control_landed === 1'b1 && met != "")
+      fail($sformatf("control word %b, requested %0.1f ns before %s was released, reached the clk domain %0.1f ns after the release",
+                     dut.clk_control_data, (met == "rst_n" ? clk_release_ns : apb_release_ns) - control_raised_ns,
+                     met, $realtime - (met == "rst_n" ? clk_release_ns : apb_release_ns)));
+  end
+
+  always @(negedge pclk) begin
+    string met;
+    met = reset_met(snapshot_raised_ns);
+    if (started && presetn === 1'b1 && snapshot_landed === 1'b1 && met != "")
+      fail($sformatf("snapshot %h, requested %0.1f ns before %s was released, reached the pclk domain %0.1f ns after the release",
+                     dut.apb_snapshot, (met == "rst_n" ? clk_release_ns : apb_release_ns) - snapshot_raised_ns,
+                     met, $realtime - (met == "rst_n" ? clk_release_ns : apb_release_ns)));
+  end
+
   always @(posedge pclk) begin
     if (started && presetn !== 1'b1 && pready !== 1'b0)
       fail($sformatf("pready %b during presetn", pready));
@@ -397,18 +480,24 @@ module reset_tb;
   // Register model
 
   // BLOCKS may read any count the output side held within the snapshot age,
-  // and only counts from after the last rst_n assertion.
-  function automatic void blocks_allowed(realtime response_ns, output int bounds [2], output string range);
+  // and only counts from after the last rst_n assertion. Before that reset
+  // takes effect in the pclk domain, only counts from before it are allowed.
+  function automatic void blocks_allowed(realtime response_ns, bit before_reset, output int bounds [2],
+                                         output string range);
     int low;
     int high;
     int pointer;
+    realtime newest_ns;
+    realtime reset_ns;
+    newest_ns = before_reset ? clk_assert_ns - SAME_TIME_NS : response_ns;
+    reset_ns = before_reset ? previous_clk_assert_ns : clk_assert_ns;
     low = 1 << 30;
     high = -1;
     for (int i = 0; i < HISTORY; i++) begin
       pointer = (history_pointer - i + HISTORY) % HISTORY;
-      if (history_ns[pointer] > response_ns)
+      if (history_ns[pointer] > newest_ns)
         continue;
-      if (history_ns[pointer] < response_ns - SNAPSHOT_AGE_NS || history_ns[pointer] < clk_assert_ns)
+      if (history_ns[pointer] < response_ns - SNAPSHOT_AGE_NS || history_ns[pointer] < reset_ns)
         break;
       if (history_count[pointer] < low)
         low = history_count[pointer];
@@ -416,7 +505,7 @@ module reset_tb;
         high = history_count[pointer];
     end
     // a read right after the reset edge may show the cleared count
-    if (clk_assert_ns > response_ns - SNAPSHOT_AGE_NS && clk_assert_ns <= response_ns)
+    if (reset_ns > response_ns - SNAPSHOT_AGE_NS && reset_ns <= response_ns)
       low = 0;
     if (high < 0)
       high = 0;
@@ -429,38 +518,49 @@ module reset_tb;
 
   // A bit must read 1 once its error is older than the snapshot age, unless a
   // clear was written after it, or shortly before it with no reset between.
-  function automatic logic [31:0] status_required(realtime response_ns);
+  function automatic logic [31:0] status_required(realtime response_ns, bit before_reset);
     logic [31:0] bits;
+    bit was_raised;
+    bit was_cleared;
+    realtime raised_ns;
+    realtime cleared_ns;
+    realtime reset_ns;
     bits = '0;
+    reset_ns = before_reset ? previous_clk_assert_ns : clk_assert_ns;
     for (int b = 0; b < 6; b++) begin
-      if (!raised[b] || raise_ns[b] > response_ns - SNAPSHOT_AGE_NS)
+      was_raised = before_reset ? raised_before[b] : raised[b];
+      was_cleared = before_reset ? cleared_before[b] : cleared[b];
+      raised_ns = before_reset ? raise_ns_before[b] : raise_ns[b];
+      cleared_ns = before_reset ? clear_ns_before[b] : clear_ns[b];
+      if (!was_raised || raised_ns > response_ns - SNAPSHOT_AGE_NS)
         continue;
-      if (cleared[b] && clear_ns[b] >= raise_ns[b])
+      if (was_cleared && cleared_ns >= raised_ns)
         continue;
-      if (cleared[b] && raise_ns[b] < clear_ns[b] + CLEAR_FLIGHT_NS &&
-          !(clk_assert_ns > clear_ns[b] && clk_assert_ns < raise_ns[b]) &&
-          !(apb_assert_ns > clear_ns[b] && apb_assert_ns < raise_ns[b]))
+      if (was_cleared && raised_ns < cleared_ns + CLEAR_FLIGHT_NS &&
+          !(reset_ns > cleared_ns && reset_ns < raised_ns) &&
+          !(apb_assert_ns > cleared_ns && apb_assert_ns < raised_ns))
         continue;
       bits[b] = 1'b1;
     end
     return bits;
   endfunction
 
-  function automatic logic [31:0] status_allowed();
+  function automatic logic [31:0] status_allowed(bit before_reset);
     logic [31:0] bits;
     bits = '0;
     for (int b = 0; b < 6; b++)
-      bits[b] = raised[b];
+      bits[b] = before_reset ? raised_before[b] : raised[b];
     return bits;
   endfunction
 
   // Take what a read may return at its response edge, before a reset that
-  // falls later in the access changes the model.
-  function automatic void take_model(realtime response_ns, output logic [31:0] allowed, output logic [31:0] required,
-                                     output int bounds [2], output string range);
-    allowed = status_allowed();
-    required = status_required(response_ns);
-    blocks_allowed(response_ns, bounds, range);
+  // falls later in the access changes the model. With before_reset, take it
+  // from the state the last rst_n assertion cleared.
+  function automatic void take_model(realtime response_ns, bit before_reset, output logic [31:0] allowed,
+                                     output logic [31:0] required, output int bounds [2], output string range);
+    allowed = status_allowed(before_reset);
+    required = status_required(response_ns, before_reset);
+    blocks_allowed(response_ns, before_reset, bounds, range);
   endfunction
 
   // APB master
@@ -501,7 +601,7 @@ module reset_tb;
     // Take the model just before the response edge, so that an rst_n edge in
     // the same time step may go either way.
     #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.01);
-    take_model(setup_ns + PCLK_PERIOD_NS, allowed, required, blocks_ok, range);
+    take_model(setup_ns + PCLK_PERIOD_NS, 1'b0, allowed, required, blocks_ok, range);
     @(posedge pclk);
     response_ns = $realtime;
     #(APB_DRIVE_NS);
@@ -511,7 +611,7 @@ module reset_tb;
     while (pready !== 1'b1 && presetn === 1'b1 && waits < APB_HANG_CYCLES) begin
       waits++;
       response_ns = $realtime;
-      take_model(response_ns, allowed, required, blocks_ok, range);
+      take_model(response_ns, 1'b0, allowed, required, blocks_ok, range);
       @(posedge pclk);
     end
     done_ns = $realtime;
@@ -538,34 +638,58 @@ module reset_tb;
   endtask
 
   // Check pslverr against the clk domain's state, then the value or the
-  // write's effect, at the completion edge.
+  // write's effect, at the completion edge. The access is answered at
+  // response_ns, the edge that registers pready and pslverr.
   function automatic void check_access(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] read_data,
                                        bit error, string what, realtime setup_ns, realtime response_ns,
                                        realtime done_ns, logic [31:0] allowed, logic [31:0] required,
                                        int blocks_ok [2], string range);
     bit clk_side;
     bit in_reset;
+    bit refused;
+    bit in_window;
+    bit at_edge;
     bit may_error;
+    int edges;
+    string since;
     clk_side = address == ADDRESS_CTRL || address == ADDRESS_STATUS || address == ADDRESS_BLOCKS;
-    in_reset = clk_assert_ns < response_ns && (rst_n !== 1'b1 || clk_release_ns > response_ns);
-    may_error = in_reset || setup_ns < last_release_ns + SETTLE_PCLK * PCLK_PERIOD_NS ||
-                clk_assert_ns > response_ns - 0.001 && clk_assert_ns <= done_ns;
+    in_reset = clk_assert_ns <= response_ns + SAME_TIME_NS && (rst_n !== 1'b1 || clk_release_ns > response_ns);
+    edges = pclk_edges_after(clk_assert_ns, response_ns, at_edge);
+    refused = in_reset && edges >= REFUSAL_EDGE;
+    in_window = in_reset && !refused;
+
+    // An edge at the assertion itself may count as the first. A setup edge
+    // within a picosecond of the settling time counts as at it, so that access
+    // must complete normally.
+    may_error = refused || in_window && at_edge && edges == REFUSAL_EDGE - 1 ||
+                setup_ns < last_release_ns + SETTLE_PCLK * PCLK_PERIOD_NS - SAME_TIME_NS;
     if (!clk_side && error)
       fail($sformatf("APB %s completed with pslverr", what));
-    if (clk_side && in_reset && !error)
-      fail($sformatf("APB %s completed without pslverr while the clk domain was in reset (rst_n fell %0.1f ns before the access phase), read %h",
-                     what, response_ns - clk_assert_ns, read_data));
-    if (clk_side && error && !may_error)
+    if (clk_side && refused && !error)
+      fail($sformatf("APB %s completed without pslverr while the clk domain was in reset (answered at pclk edge %0d after rst_n fell, %0.1f ns after it), read %h",
+                     what, edges, response_ns - clk_assert_ns, read_data));
+    if (clk_side && error && !may_error && in_window)
+      fail($sformatf("APB %s completed with pslverr, answered at pclk edge %0d after rst_n fell (%0.1f ns after it), before edge %0d",
+                     what, edges, response_ns - clk_assert_ns, REFUSAL_EDGE));
+    else if (clk_side && error && !may_error)
       fail($sformatf("APB %s completed with pslverr %0.1f ns after the last reset ended (setup at %0.1f ns)",
                      what, setup_ns - last_release_ns, setup_ns));
     if (error && read_data !== '0)
       fail($sformatf("APB %s: pslverr with read data %h", what, read_data));
     if (error)
       return;
+
+    // answered before the APB side saw rst_n, so with the values from before it
+    since = "since rst_n";
+    if (in_window && clk_assert_ns < response_ns - SAME_TIME_NS) begin
+      take_model(response_ns, 1'b1, allowed, required, blocks_ok, range);
+      since = "before rst_n";
+    end
     if (write) begin
       if (address == ADDRESS_CTRL)
         apb_enable = data[0];
-      if (address == ADDRESS_STATUS)
+      // A clear completed after rst_n fell is lost with the bits the reset clears.
+      if (address == ADDRESS_STATUS && rst_n === 1'b1)
         for (int b = 0; b < 6; b++)
           if (data[b]) begin
             cleared[b] = 1'b1;
@@ -584,15 +708,15 @@ module reset_tb;
           fail($sformatf("APB read of CTRL: %h, expected %h", read_data, {31'h0, apb_enable}));
       ADDRESS_STATUS: begin
         if ((read_data & ~allowed) != '0)
-          fail($sformatf("APB read of STATUS: %h, but only %h was raised since rst_n (stale)", read_data, allowed));
+          fail($sformatf("APB read of STATUS: %h, but only %h was raised %s (stale)", read_data, allowed, since));
         if ((read_data & required) != required)
           fail($sformatf("APB read of STATUS: %h, expected bits %h set (error raised %0.1f ns before, after every clear and reset)",
                          read_data, required, response_ns - raise_ns[5]));
       end
       ADDRESS_BLOCKS:
         if (int'(read_data) < blocks_ok[0] || int'(read_data) > blocks_ok[1])
-          fail($sformatf("APB read of BLOCKS: %0d, expected %s (blocks out since rst_n within the snapshot age)",
-                         read_data, range));
+          fail($sformatf("APB read of BLOCKS: %0d, expected %s (blocks out %s within the snapshot age)",
+                         read_data, range, since));
       default: ;
     endcase
   endfunction
@@ -638,10 +762,15 @@ module reset_tb;
   task automatic assert_reset(int kind);
     if (kind != RESET_APB) begin
       rst_n = 1'b0;
+      previous_clk_assert_ns = clk_assert_ns;
       clk_assert_ns = $realtime;
       restart_sender();
       blocks_out = 0;
       for (int b = 0; b < 6; b++) begin
+        raised_before[b] = raised[b];
+        raise_ns_before[b] = raise_ns[b];
+        cleared_before[b] = cleared[b];
+        clear_ns_before[b] = clear_ns[b];
         raised[b] = 1'b0;
         cleared[b] = 1'b0;
       end
@@ -683,6 +812,23 @@ module reset_tb;
       1: apb_read(ADDRESS_STATUS, value, error);
       2: apb_read(ADDRESS_BLOCKS, value, error);
       default: apb_access(1'b1, ADDRESS_CTRL, {31'h0, !apb_enable}, value, error, dropped);
+    endcase
+  endtask
+
+  // One access answered at the second or third pclk edge after rst_n falls,
+  // which must complete normally. In the STATUS clear sweep it writes CTRL 0
+  // while the clear, which carries enable 1, may still be crossing, so that
+  // the write must take effect after release against a stale enable.
+  task automatic access_in_window(int transfer, int step);
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    if (step % 2 == 1)
+      @(posedge pclk);
+    case (transfer)
+      TRANSFER_CLEAR: apb_access(1'b1, ADDRESS_CTRL, 32'h0, value, error, dropped);
+      TRANSFER_BLOCKS: apb_read(ADDRESS_BLOCKS, value, error);
+      default: apb_read(ADDRESS_STATUS, value, error);
     endcase
   endtask
 
@@ -757,7 +903,7 @@ module reset_tb;
       recover();
     if (apb_enable !== 1'b1)
       apb_write_settled(ADDRESS_CTRL, 32'h1);
-    if (status_allowed() != '0) begin
+    if (status_allowed(1'b0) != '0) begin
       apb_write_settled(ADDRESS_STATUS, 32'h3F);
       repeat (36) @(posedge pclk);
       for (int b = 0; b < 6; b++)
@@ -860,6 +1006,8 @@ module reset_tb;
     if (kind != RESET_APB && transfer == TRANSFER_CLEAR)
       bad_kind_pending = 1'b1;
     accept_watch = kind != RESET_APB;
+    if (kind == RESET_CLK && transfer != TRANSFER_CTRL)
+      access_in_window(transfer, step);
     if (kind == RESET_CLK)
       access_in_reset(step);
     wait_until(assert_ns + RESET_NS);
@@ -987,28 +1135,39 @@ module reset_tb;
 
   // The clk_side_alive test
 
-  // Place a rst_n edge 1 ns apart across the access, for each access kind.
+  // Place a rst_n edge 1 ns apart across the access, for each access kind. A
+  // negative offset puts the edge before the setup edge, up to four pclk
+  // cycles. Odd offsets of a CTRL write first clear enable and then write 1.
   task automatic alive_case(bit at_release, int access, int offset);
     logic [31:0] value;
     bit error;
     bit dropped;
     realtime edge_ns;
+    int lead;
+    logic [31:0] written;
 
     if (access == 2 || access == 3) begin
       wait_for_bad_kind();
       #(SNAPSHOT_AGE_NS);
     end
-    start_case($sformatf("rst_n %s %0d ns from the setup edge of a %s", at_release ? "released" : "asserted", offset,
+    start_case($sformatf("rst_n %s %0d ns %s the setup edge of a %s", at_release ? "released" : "asserted",
+                         offset < 0 ? -offset : offset, offset < 0 ? "before" : "from",
                          access == 0 ? "CTRL read" : access == 1 ? "CTRL write" : access == 2 ? "STATUS read" :
                          access == 3 ? "STATUS clear" : "BLOCKS read"));
+    written = 32'h0;
+    if (access == 1 && offset % 2 != 0) begin
+      apb_write_settled(ADDRESS_CTRL, 32'h0);
+      written = 32'h1;
+    end
     // A release case holds rst_n for the minimum and up to 30 ns more, so that
     // the release can fall at any offset from the access.
     if (at_release) begin
       assert_reset(RESET_CLK);
       #(RESET_NS);
     end
+    lead = offset < 0 ? 4 : 0;
     @(negedge pclk);
-    edge_ns = $realtime + PCLK_PERIOD_NS / 2.0;
+    edge_ns = $realtime + PCLK_PERIOD_NS / 2.0 + lead * PCLK_PERIOD_NS;
     fork
       begin
         wait_until(edge_ns + offset);
@@ -1017,13 +1176,16 @@ module reset_tb;
         else
           assert_reset(RESET_CLK);
       end
-      case (access)
-        0: apb_access(1'b0, ADDRESS_CTRL, 32'h0, value, error, dropped);
-        1: apb_access(1'b1, ADDRESS_CTRL, 32'h0, value, error, dropped);
-        2: apb_access(1'b0, ADDRESS_STATUS, 32'h0, value, error, dropped);
-        3: apb_access(1'b1, ADDRESS_STATUS, BAD_KIND_BIT, value, error, dropped);
-        default: apb_access(1'b0, ADDRESS_BLOCKS, 32'h0, value, error, dropped);
-      endcase
+      begin
+        repeat (lead) @(posedge pclk);
+        case (access)
+          0: apb_access(1'b0, ADDRESS_CTRL, 32'h0, value, error, dropped);
+          1: apb_access(1'b1, ADDRESS_CTRL, written, value, error, dropped);
+          2: apb_access(1'b0, ADDRESS_STATUS, 32'h0, value, error, dropped);
+          3: apb_access(1'b1, ADDRESS_STATUS, BAD_KIND_BIT, value, error, dropped);
+          default: apb_access(1'b0, ADDRESS_BLOCKS, 32'h0, value, error, dropped);
+        endcase
+      end
     join
     if (!at_release) begin
       wait_until(clk_assert_ns + RESET_NS);
@@ -1085,6 +1247,9 @@ module reset_tb;
     apb_assert_ns = -1.0e9;
     apb_release_ns = -1.0e9;
     last_release_ns = -1.0e9;
+    previous_clk_assert_ns = -1.0e9;
+    control_raised_ns = -1.0e9;
+    snapshot_raised_ns = -1.0e9;
     apb_enable = 1'b1;
     traffic_on = 1'b0;
     bad_kind_pending = 1'b0;
@@ -1103,6 +1268,10 @@ module reset_tb;
       cleared[b] = 1'b0;
       raise_ns[b] = 0.0;
       clear_ns[b] = 0.0;
+      raised_before[b] = 1'b0;
+      cleared_before[b] = 1'b0;
+      raise_ns_before[b] = 0.0;
+      clear_ns_before[b] = 0.0;
     end
     restart_sender();
 
@@ -1116,6 +1285,8 @@ module reset_tb;
     stride_offset = seed % stride;
     if (!$value$plusargs("alive_steps=%d", alive_steps))
       alive_steps = 40;
+    if (!$value$plusargs("window_steps=%d", window_steps))
+      window_steps = 80;
     run_sweep = !$test$plusargs("alive_only");
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("transfer=%d", only_transfer))
@@ -1182,6 +1353,14 @@ module reset_tb;
             alive_case(1'b0, access, offset);
       $display("[reset] rst_n asserted across APB accesses: %0d passed, %0d failed (at %0.1f us)", group_passed,
                group_failed, $realtime / 1000.0);
+      group_passed = 0;
+      group_failed = 0;
+      for (int access = 0; access < ACCESS_KINDS; access++)
+        for (int step = 0; step < window_steps; step++)
+          if ((step + stride_offset) % stride == 0)
+            alive_case(1'b0, access, -(step + 1));
+      $display("[reset] rst_n asserted up to %0d ns before APB accesses: %0d passed, %0d failed (at %0.1f us)",
+               window_steps, group_passed, group_failed, $realtime / 1000.0);
       group_passed = 0;
       group_failed = 0;
       for (int access = 0; access < ACCESS_KINDS; access++)
