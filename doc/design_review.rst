@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Each row below
 is a case that the plan failed, the fix that the plan now carries, and the test
 or run that covers the fix. Rows R14 to R18 come from a second review of the
-fixed plan. A test named here covers the row once it passes. The table does not
+fixed plan. Rows R20 to R22 come from the reset and crossing bench, which was
+written after the RTL. A test named here covers the row once it passes. The table does not
 record results.
 
 .. list-table::
@@ -185,3 +186,43 @@ record results.
        ring row.
      - the congestion estimate (global route of the placed layout), the
        floorplan check
+   * - R20
+     - High
+     - ``rst_n`` asserted while a CTRL write or STATUS clear was crossing: the
+       ``clk`` side took the request after release, the APB side never sent
+       CTRL again, and CTRL, STATUS and BLOCKS answered with ``pslverr`` until
+       ``presetn`` (35 of 2,753 cases of the reset bench). The old clear also
+       reached the ``clk`` domain after release, hidden only because an error
+       raised at the same edge wins.
+     - The receiving half of each handshake delivers only a request that rose
+       after its own reset ended, counting its synchronizer from the second
+       edge after release. The sending half takes no data while in reset. The
+       APB side sends CTRL again whenever the ``clk`` side comes back.
+     - ``make reset-test`` (every cycle of each transfer between the clocks,
+       each reset alone and both, from random start states, with a watch on
+       both crossing outputs) and ``make reset-test-selftest``
+   * - R21
+     - Medium
+     - ``u_apb.clk_side_alive`` was cleared asynchronously by ``rst_n``'s own
+       synchronizer in ``pclk`` and sampled by registers that only ``presetn``
+       resets (``pslverr``, ``prdata``, ``delivered``). An assertion of
+       ``rst_n`` near a ``pclk`` edge could leave them metastable, and a read
+       could return neither 0 with ``pslverr`` nor the value. RTL simulation
+       has no metastability: 400 cases stepping ``rst_n``'s edges by 1 ns
+       across accesses passed before and after the fix.
+     - ``rst_n`` reaches the ``pclk`` domain as data through a 2-flop
+       synchronizer, and every ``pclk`` register is reset by ``presetn`` alone.
+       Refusal starts with the access answered at the fourth ``pclk`` edge
+       after ``rst_n`` is asserted, as the interface document now states.
+     - the reset bench's window cases (``rst_n`` 1 to 80 ns before an access,
+       and one access in the window in every sweep case), the sign-off
+       crossings check
+   * - R22
+     - Medium
+     - With R20's fix, ``presetn`` released while a snapshot request is up
+       takes up to 582.8 ns before CTRL, STATUS and BLOCKS answer, beyond the
+       16 ``pclk`` cycles that the interface document allowed (the bench saw
+       up to 520 ns).
+     - The window is 32 cycles of the APB clock (640 ns), derived step by step
+       in the interface document.
+     - ``make reset-test``, bench run test=resets

@@ -490,8 +490,33 @@ released the domain. A beat that you offer earlier waits with TVALID high.
 After ``presetn`` is released, an access that starts before the synchronizer
 has released the domain waits with ``pready`` low for at most two ``pclk``
 cycles, and then completes normally. ID reads its constant and CTRL reads 1. An
-access to CTRL, STATUS or BLOCKS in the first 16 ``pclk`` cycles after either
-reset ends may complete with ``pslverr``. From then on it completes normally.
+access to CTRL, STATUS or BLOCKS in the first 32 cycles of the APB clock after
+either reset ends (640 ns in functional use) may complete with ``pslverr``. From
+then on it completes normally.
+
+The longest case is ``presetn`` released while a snapshot request is up. With
+the crossing times given under "Minimum length", it takes up to 582.8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - ``presetn`` through its synchronizer, 3 ``pclk`` cycles
+     - 60.0
+   * - Receiving half settles, 2 ``pclk`` cycles
+     - 40.0
+   * - Old snapshot request acknowledged and dropped (acknowledge up, request
+       down, acknowledge down)
+     - 58.1 + 89.5 + 58.1
+   * - New snapshot crosses, and the clk side is seen alive one cycle later
+     - 89.5 + 20.0
+   * - CTRL sent and acknowledged, and the registers opened one cycle later
+     - 58.1 + 89.5 + 20.0
+
+582.8 ns rounds up to 30 ``pclk`` cycles, and two more cover the assertion
+spread, giving 32.
 
 Test mode
 ---------

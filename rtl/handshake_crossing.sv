@@ -19,20 +19,27 @@ module handshake_crossing #(
   logic             request_synced;
   logic             acknowledge;
   logic             acknowledge_synced;
+  logic             running;
   logic             armed;
+  logic [1:0]       settled;
   logic [WIDTH-1:0] held_data;
 
-  // raise the request once both halves are idle
-  assign source_ready = !request && !acknowledge_synced;
+  // Take no data while in reset, so that a request still crossing at the reset
+  // delivers the data from before it.
+  assign source_ready = running && !request && !acknowledge_synced;
   assign source_done = request && acknowledge_synced;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
+      running <= 1'b0;
       request <= 1'b0;
-    end else if (source_valid && source_ready) begin
-      request <= 1'b1;
-    end else if (acknowledge_synced) begin
-      request <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (source_valid && source_ready) begin
+        request <= 1'b1;
+      end else if (acknowledge_synced) begin
+        request <= 1'b0;
+      end
     end
   end
 
@@ -59,15 +66,19 @@ module handshake_crossing #(
 
   // A request that was already up when this half left reset is acknowledged but
   // not delivered, so a transfer in flight at a reset never lands after release.
+  // The synchronizer is reset with this half, so its output counts only from the
+  // second edge after release.
   always_ff @(posedge destination_clk or negedge destination_rst_n) begin
     if (!destination_rst_n) begin
       acknowledge <= 1'b0;
       destination_valid <= 1'b0;
+      settled <= '0;
       armed <= 1'b0;
     end else begin
       acknowledge <= request_synced;
       destination_valid <= request_synced && !acknowledge && armed;
-      if (!request_synced) begin
+      settled <= {settled[0], 1'b1};
+      if (settled[1] && !request_synced) begin
         armed <= 1'b1;
       end
     end
