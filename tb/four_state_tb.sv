@@ -10,6 +10,10 @@ module four_state_tb;
   localparam realtime PCLK_OFFSET_NS = 3.3;
   localparam realtime APB_DRIVE_NS = 1.0;
   localparam realtime RESET_NS = 34 * CLK_PERIOD_NS;
+  // The APB side takes rst_n through a 2-flop synchronizer, so CTRL, STATUS
+  // and BLOCKS refuse from the access answered at this pclk edge after rst_n.
+  localparam int REFUSAL_EDGE = 4;
+  localparam int SETTLE_CYCLES = 32;
   localparam int IDLE_CYCLES = 300;
   // One block a lane, so that the case can be sent again without a reset and
   // still match the lane rotation.
@@ -136,6 +140,7 @@ module four_state_tb;
   longint prdata_checks;
   int apb_accesses;
   realtime reset_start_ns;
+  realtime release_ns;
 
   // case contents
   string case_root;
@@ -386,6 +391,18 @@ module four_state_tb;
     do @(at_pclk); while (pclk !== 1'b1);
   endtask
 
+  // Skip a pclk edge in the same time step as start_ns, which the
+  // synchronizer may take either way.
+  task automatic wait_pclk_after(realtime start_ns, int edges);
+    int seen;
+    seen = 0;
+    while (seen < edges) begin
+      pclk_rise();
+      if ($realtime > start_ns)
+        seen++;
+    end
+  endtask
+
   // Drive each phase a clock-to-output delay after the edge and take the
   // response as sampled at the edge.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -430,7 +447,13 @@ module four_state_tb;
       fail($sformatf("APB read of %s: %h, expected %h", name, value, expected));
   endtask
 
+  // Start no earlier than 32 APB clock cycles after the last release, before
+  // which CTRL, STATUS and BLOCKS may still answer with pslverr.
   task automatic read_every_register(logic [31:0] status, logic [31:0] blocks);
+    if ($realtime < release_ns + SETTLE_CYCLES * PCLK_PERIOD_NS)
+      #(release_ns + SETTLE_CYCLES * PCLK_PERIOD_NS - $realtime);
+    $display("[four-state] cycle %0d: register reads start %0.1f ns after the last release", cycle,
+             $realtime - release_ns);
     read_register(ADDRESS_ID, ID_VALUE, 1'b0, "ID");
     read_register(ADDRESS_CTRL, 32'h1, 1'b0, "CTRL");
     read_register(ADDRESS_STATUS, status, 1'b0, "STATUS");
@@ -463,6 +486,7 @@ module four_state_tb;
       #(reset_start_ns + RESET_NS - $realtime);
     rst_n = 1'b1;
     presetn = 1'b1;
+    release_ns = $realtime;
     phase = {"after ", name};
     $display("[four-state] cycle %0d: %s released after %0.1f ns", cycle, name, $realtime - reset_start_ns);
   endtask
@@ -527,7 +551,11 @@ module four_state_tb;
     start_traffic();
     wait_blocks(2, 10000);
     assert_resets(1'b1, 1'b0, "rst_n alone");
-    repeat (2) @(negedge pclk);
+
+    // Answer the read at the first edge that must refuse. The read drives its
+    // setup phase after the next pclk edge and is answered at the one after.
+    wait_pclk_after(reset_start_ns, REFUSAL_EDGE - 2);
+    $display("[four-state] cycle %0d: CTRL read to be answered at pclk edge %0d after rst_n", cycle, REFUSAL_EDGE);
     read_register(ADDRESS_CTRL, 32'h0, 1'b1, "CTRL in clk reset");
     release_resets("rst_n alone");
     repeat (IDLE_CYCLES) @(negedge clk);
