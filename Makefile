@@ -53,7 +53,7 @@ help:
 	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
 	@echo "  four-state       no control output unknown after reset, from an unknown start"
 	@echo "  reset-test       each reset at its minimum length across every transfer between the clocks"
-	@echo "  reset-test-selftest  the reset bench on seven faulty copies of the RTL"
+	@echo "  reset-test-selftest  the reset bench on twelve faulty copies of the RTL"
 	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
 	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
 	@echo "  flow-sram-paths  worst setup and hold paths at the SRAM pins, slow and fast corners"

@@ -13,7 +13,7 @@ reset-test:
 	$(RESET_RUN) $(RESET_DIR)/rtl . $(RESET_SEEDS)
 
 # Copies of the RTL that must fail the bench, each with its own message
-RESET_COPIES := stale late open early slow zero linger
+RESET_COPIES := stale late open early slow zero linger drop load rise twice stray
 RESET_STALE_FAILURE := ^FAIL rst_n during STATUS clear, step [0-9]*: control word [01]*, requested [0-9.]* ns before rst_n was released, reached the clk domain
 RESET_LATE_FAILURE := ^FAIL rst_n during STATUS clear, step [0-9]*: STATUS 00000000, expected 00000020: the error raised
 RESET_OPEN_FAILURE := ^FAIL rst_n during STATUS snapshot, step [0-9]*: APB read of [A-Z]* completed without pslverr while the clk domain was in reset
@@ -21,7 +21,13 @@ RESET_EARLY_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a
 RESET_SLOW_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a [A-Z]* [a-z]*: APB [a-z]* of [A-Z]* completed without pslverr while the clk domain was in reset (answered at pclk edge 4 after
 RESET_ZERO_FAILURE := ^FAIL rst_n asserted [0-9]* ns before the setup edge of a STATUS read: APB read of STATUS: 00000000, expected bits 00000020 set
 RESET_LINGER_FAILURE := ^FAIL power-on reset of both domains: APB read of CTRL completed with pslverr [0-9.]* ns after the last reset ended
+RESET_DROP_FAILURE := ^FAIL power-on reset of both domains: u_[a-z]*_crossing: request fell to 0 while acknowledge_synced was low at
+RESET_LOAD_FAILURE := ^FAIL power-on reset of both domains: u_[a-z]*_crossing: held_data changed from [0-9a-f]* to [0-9a-f]* while the request was high at
+RESET_RISE_FAILURE := ^FAIL power-on reset of both domains: u_[a-z]*_crossing: request rose to 1 while acknowledge_synced was still high at
+RESET_TWICE_FAILURE := ^FAIL power-on reset of both domains: u_[a-z]*_crossing: destination_valid 1, delivery [0-9]* since request_synced rose at
+RESET_STRAY_FAILURE := ^FAIL power-on reset of both domains: u_[a-z]*_crossing: destination_valid 1 with no request up (request_synced low one edge earlier) at
 RESET_WINDOW_ARGS := +alive_only +alive_steps=0 +window_steps=80
+RESET_POWER_ON_ARGS := +alive_only +alive_steps=0 +window_steps=0
 
 # Check that a sed changed exactly the expected number of lines of one file.
 # Arguments: copy, file, line count, what was changed
@@ -49,6 +55,13 @@ endef
 # reads STATUS as 0 from the second edge after rst_n. The linger copy keeps
 # refusing for 16 pclk cycles after CTRL is delivered, which ends refusal past
 # the 32 cycles allowed after a reset.
+#
+# Each of the last five copies breaks one handshake rule in the crossing
+# module. The drop copy lets the request fall one cycle after it rises, and the
+# load copy takes new data into the held register while the request is up. The
+# rise copy raises a new request while the synchronized acknowledge is still
+# high. The twice copy repeats destination_valid for as long as the request is
+# seen, and the stray copy pulses it as the request falls instead of as it rises.
 reset-test-selftest:
 	@rm -rf $(RESET_MUTANT)
 	@for copy in $(RESET_COPIES); do mkdir -p $(RESET_MUTANT)/$$copy/rtl && cp $(RTL_FILES) $(RESET_MUTANT)/$$copy/rtl/ || exit 1; done
@@ -65,6 +78,14 @@ reset-test-selftest:
 	  $(RESET_MUTANT)/zero/rtl/apb_registers.sv
 	sed -i "s/^  logic        delivered;$$/&\n  logic [15:0] delivered_late;\n  always_ff @(posedge pclk) delivered_late <= {delivered_late[14:0], delivered};/; s/(clk_side && !(clk_side_alive && delivered))/(clk_side \&\& !(clk_side_alive \&\& delivered_late[15]))/" \
 	  $(RESET_MUTANT)/linger/rtl/apb_registers.sv
+	sed -i "s/^      end else if (acknowledge_synced) begin$$/      end else begin/" $(RESET_MUTANT)/drop/rtl/handshake_crossing.sv
+	sed -i "s/^    if (source_valid && source_ready) begin$$/    if (source_valid) begin/" $(RESET_MUTANT)/load/rtl/handshake_crossing.sv
+	sed -i "s/^  assign source_ready = running && !request && !acknowledge_synced;$$/  assign source_ready = running \&\& !request;/" \
+	  $(RESET_MUTANT)/rise/rtl/handshake_crossing.sv
+	sed -i "s/^      destination_valid <= request_synced && !acknowledge && armed;$$/      destination_valid <= request_synced \&\& armed;/" \
+	  $(RESET_MUTANT)/twice/rtl/handshake_crossing.sv
+	sed -i "s/^      destination_valid <= request_synced && !acknowledge && armed;$$/      destination_valid <= !request_synced \&\& acknowledge \&\& armed;/" \
+	  $(RESET_MUTANT)/stray/rtl/handshake_crossing.sv
 	$(call reset_changed,stale,handshake_crossing.sv,2,removing the armed gate)
 	$(call reset_changed,late,handshake_crossing.sv,2,removing the armed gate)
 	$(call reset_changed,late,clk_registers.sv,1,delaying the STATUS clear)
@@ -73,11 +94,21 @@ reset-test-selftest:
 	$(call reset_changed,slow,apb_registers.sv,1,delaying the clk side flag)
 	$(call reset_changed,zero,apb_registers.sv,1,gating the STATUS read)
 	$(call reset_changed,linger,apb_registers.sv,1,delaying the end of refusal)
+	$(call reset_changed,drop,handshake_crossing.sv,1,dropping the request hold)
+	$(call reset_changed,load,handshake_crossing.sv,1,loading the held data while busy)
+	$(call reset_changed,rise,handshake_crossing.sv,1,ungating the request from the acknowledge)
+	$(call reset_changed,twice,handshake_crossing.sv,1,repeating the delivery)
+	$(call reset_changed,stray,handshake_crossing.sv,1,moving the delivery to the fall)
 	$(call reset_expect_failure,stale,+sweep_only +transfer=1,RESET_STALE_FAILURE,delivers a transfer after the reset it met)
 	$(call reset_expect_failure,late,+sweep_only +transfer=1,RESET_LATE_FAILURE,applies a stale STATUS clear)
 	$(call reset_expect_failure,open,+sweep_only +transfer=3,RESET_OPEN_FAILURE,answers during rst_n)
 	$(call reset_expect_failure,early,$(RESET_WINDOW_ARGS),RESET_EARLY_FAILURE,refuses from the third pclk edge after rst_n)
 	$(call reset_expect_failure,slow,$(RESET_WINDOW_ARGS),RESET_SLOW_FAILURE,refuses only from the fifth pclk edge after rst_n)
 	$(call reset_expect_failure,zero,$(RESET_WINDOW_ARGS),RESET_ZERO_FAILURE,reads STATUS as 0 before refusal starts)
-	$(call reset_expect_failure,linger,+alive_only +alive_steps=0 +window_steps=0,RESET_LINGER_FAILURE,refuses for more than 32 pclk cycles after a reset)
+	$(call reset_expect_failure,linger,$(RESET_POWER_ON_ARGS),RESET_LINGER_FAILURE,refuses for more than 32 pclk cycles after a reset)
+	$(call reset_expect_failure,drop,$(RESET_POWER_ON_ARGS),RESET_DROP_FAILURE,drops a request before its acknowledge)
+	$(call reset_expect_failure,load,$(RESET_POWER_ON_ARGS),RESET_LOAD_FAILURE,changes the held data while the request is up)
+	$(call reset_expect_failure,rise,$(RESET_POWER_ON_ARGS),RESET_RISE_FAILURE,raises a request while the acknowledge is up)
+	$(call reset_expect_failure,twice,$(RESET_POWER_ON_ARGS),RESET_TWICE_FAILURE,delivers one request more than once)
+	$(call reset_expect_failure,stray,$(RESET_POWER_ON_ARGS),RESET_STRAY_FAILURE,delivers with no request up)
 	@echo "reset-test-selftest: passed, the bench fails on all $(words $(RESET_COPIES)) faulty designs as it must"

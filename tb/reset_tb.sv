@@ -470,6 +470,88 @@ module reset_tb;
                      met, $realtime - (met == "rst_n" ? clk_release_ns : apb_release_ns)));
   end
 
+  // Handshake rules
+
+  // Each check runs at an edge of the crossing's own clock and reads the values
+  // from before that edge, so a rule over two edges judges the update at the
+  // first of them.
+  localparam int CONTROL_CROSSING = 0;
+  localparam int STATUS_CROSSING = 1;
+  bit sender_ran [2];
+  logic request_was [2];
+  logic acknowledge_was [2];
+  logic [63:0] held_was [2];
+  logic synced_was [2];
+  int deliveries [2];
+
+  function automatic string crossing_name(int crossing);
+    return crossing == CONTROL_CROSSING ? "u_control_crossing" : "u_status_crossing";
+  endfunction
+
+  // The sending half may drop the request only at the edge that sees the
+  // synchronized acknowledge, or in reset, and raise it only after that
+  // acknowledge has fallen. The held data must not change at an edge where the
+  // request was high, in reset or not, since the receiving half may still be
+  // taking it.
+  function automatic void check_sender(int crossing, logic reset_n, logic request, logic acknowledge,
+                                       logic [63:0] held);
+    bit running;
+    if (!started)
+      return;
+    running = reset_n === 1'b1;
+    if (request_was[crossing] === 1'b1 && held !== held_was[crossing])
+      fail($sformatf("%s: held_data changed from %h to %h while the request was high", crossing_name(crossing),
+                     held_was[crossing], held));
+    if (running && sender_ran[crossing]) begin
+      if (request_was[crossing] === 1'b1 && acknowledge_was[crossing] === 1'b0 && request !== 1'b1)
+        fail($sformatf("%s: request fell to %b while acknowledge_synced was low", crossing_name(crossing), request));
+      if (request_was[crossing] === 1'b0 && acknowledge_was[crossing] === 1'b1 && request !== 1'b0)
+        fail($sformatf("%s: request rose to %b while acknowledge_synced was still high", crossing_name(crossing),
+                       request));
+    end
+    sender_ran[crossing] = running;
+    request_was[crossing] = request;
+    acknowledge_was[crossing] = acknowledge;
+    held_was[crossing] = held;
+  endfunction
+
+  // A destination_valid pulse belongs to the request that request_synced showed
+  // one edge earlier. Count the pulses from each rise of request_synced, and
+  // start again at every reset of the receiving half. A delivery of a request
+  // that was up at the release is left to the watch above.
+  function automatic void check_receiver(int crossing, logic reset_n, logic synced, logic valid);
+    if (!started || reset_n !== 1'b1) begin
+      synced_was[crossing] = 1'b0;
+      deliveries[crossing] = 0;
+      return;
+    end
+    if (valid !== 1'b0 && synced_was[crossing] !== 1'b1)
+      fail($sformatf("%s: destination_valid %b with no request up (request_synced low one edge earlier)",
+                     crossing_name(crossing), valid));
+    else if (valid !== 1'b0 && ++deliveries[crossing] > 1)
+      fail($sformatf("%s: destination_valid %b, delivery %0d since request_synced rose", crossing_name(crossing),
+                     valid, deliveries[crossing]));
+    if (synced === 1'b1 && synced_was[crossing] !== 1'b1)
+      deliveries[crossing] = 0;
+    synced_was[crossing] = synced;
+  endfunction
+
+  always @(posedge dut.u_control_crossing.source_clk)
+    check_sender(CONTROL_CROSSING, dut.u_control_crossing.source_rst_n, dut.u_control_crossing.request,
+                 dut.u_control_crossing.acknowledge_synced, 64'(dut.u_control_crossing.held_data));
+
+  always @(posedge dut.u_control_crossing.destination_clk)
+    check_receiver(CONTROL_CROSSING, dut.u_control_crossing.destination_rst_n, dut.u_control_crossing.request_synced,
+                   dut.u_control_crossing.destination_valid);
+
+  always @(posedge dut.u_status_crossing.source_clk)
+    check_sender(STATUS_CROSSING, dut.u_status_crossing.source_rst_n, dut.u_status_crossing.request,
+                 dut.u_status_crossing.acknowledge_synced, 64'(dut.u_status_crossing.held_data));
+
+  always @(posedge dut.u_status_crossing.destination_clk)
+    check_receiver(STATUS_CROSSING, dut.u_status_crossing.destination_rst_n, dut.u_status_crossing.request_synced,
+                   dut.u_status_crossing.destination_valid);
+
   always @(posedge pclk) begin
     if (started && presetn !== 1'b1 && pready !== 1'b0)
       fail($sformatf("pready %b during presetn", pready));
