@@ -126,7 +126,10 @@ set tree_options {}
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
   source $::env(FLOW_HOOKS)/cts.tcl
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
+# Build the tree without non-default rules. Its estimate prices every wire by the
+# default rule, and the widely spaced root nets of run 008 arrived up to 0.06 ns early
+# once routed.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
 set_dont_use $clock_only
 
 # constraints behind the tree

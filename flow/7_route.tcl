@@ -12,6 +12,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Options that only the router takes come from its hook in the folder that FLOW_HOOKS
+# names, if any.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/route.tcl]} {
+  source $::env(FLOW_HOOKS)/route.tcl
+}
+
 set block [ord::get_db_block]
 set report_dir $flow_dir/reports
 file mkdir $report_dir

@@ -17,7 +17,9 @@ set hold_margin 0.1
 
 # gcell edges into the held-back share that detailed routing accepts
 # The router stops with 3 to 8 such edges, each one track over, at every seed and
-# density cap tried (run 007). No edge may pass its full track count.
+# density cap tried (run 007). They recur at the queue's north-west corner, at the
+# plane memories' west corners and under their port 0 pins (run 010). No edge may pass
+# its full track count.
 set overflow_limit 10
 
 # ECO swaps
