@@ -11,8 +11,9 @@ from pathlib import Path
 
 DEFAULT_EMPTY = r"^sky130_fd_sc_hd__(tapvpwrvgnd_1|decap_[0-9]+|fill_[0-9]+)$"
 DEFAULT_SINK = r"^sky130_fd_sc_hd__diode_2$"
-# The router leaves buffers with no output connection as antenna loads (antload*).
-DEFAULT_OPEN = r"^sky130_fd_sc_hd__(clk)?buf_[0-9]+$"
+# The router leaves buffers and inverters with no output connection as antenna loads
+# (antload*).
+DEFAULT_OPEN = r"^sky130_fd_sc_hd__((clk)?buf|(clk)?inv)_[0-9]+$"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\)[ \t]*;", re.M | re.S)
@@ -219,7 +220,7 @@ def main():
         print(f"dropped cells: FAIL, {len(problems)} {'problem' if len(problems) == 1 else 'problems'}")
         return 1
     print(f"dropped cells: PASS, {dropped} taps, fill and decap cells dropped, {let_off} diodes let off "
-          f"and {totals['output open']} buffers with an open output, nothing else")
+          f"and {totals['output open']} buffers and inverters with an open output, nothing else")
     return 0
 
 

@@ -12,7 +12,7 @@ EQCHECK_FINAL_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCH
 
 # The checker drops cells with no connection and lets off cells with inputs only,
 # and gives their counts alone. Only taps, fill, decap and diodes may be among them,
-# and only buffers may have an open output. The scan outputs are off the copy but are
+# and only buffers and inverters may have an open output. The scan outputs are off the copy but are
 # read outside the block.
 EQCHECK_DROPPED_RUN = $(PYTHON) tools/dropped_cells.py --removed-port scan_out
 
