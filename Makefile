@@ -26,7 +26,7 @@ CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest \
-	flow-finish flow-gds early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
+	flow-finish flow-gds flow-route-gate flow-route-gate-selftest early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
 	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
 
@@ -56,6 +56,7 @@ help:
 	@echo "  reset-test-selftest  the reset bench on twelve faulty copies of the RTL"
 	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
 	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
+	@echo "  flow-route-gate  the routing gate's result against signoff/pending"
 	@echo "  flow-sram-paths  worst setup and hold paths at the SRAM pins, slow and fast corners"
 	@echo "  scan-shift       scan chains of the routed netlist traced and shifted in the simulator"
 	@echo "  floorplan-check  placed design against the floorplan and scan targets"
@@ -170,7 +171,7 @@ floorplan-check: check-floorplan
 # project's own checks on the same layout. Each own check passes only where it
 # passes outright or fails on rows that signoff/pending lists.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_OWN_CHECKS := scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
+SIGNOFF_OWN_CHECKS := flow-route-gate scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
   check-floorplan
 # --record renews runs/signoff.csv; a release run sets it
 SIGNOFF_RECORD ?=

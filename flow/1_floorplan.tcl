@@ -73,10 +73,13 @@ if {$channel < $channel_min} {
   error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
 }
 puts [format "flow: %d lane slices of %.1f um, ring channels %.1f um" $lanes [expr {$width(ring) + $channel}] $channel]
-# Port 0's pins lie on the plane memory's bottom edge, so that edge, not the top, sits
-# just off a 6.9 um line. With the top 1 um above one, the bottom covered 56% of a
-# gcell row, and global routing overflowed at the memories' south-west corners.
-set plane_y [expr {[snap_up [expr {$south_band_height + $loader_strip_height + $sram_top_offset}] $sram_top_step] - $sram_top_offset}]
+# The plane memory is 446.5 um tall, 4.9 um over a whole number of 6.9 um gcell rows, so
+# one of its edges covers part of a row. With the top 1 um above a line the bottom
+# covered 56% of a row and global routing overflowed at the south-west corners (run
+# 007); with the bottom 1 um below one the top covered 56% and it overflowed at the
+# north-west corners (run 010). The bottom now sits plane_edge_offset below a line, so
+# that both edges cover 35% of a row.
+set plane_y [expr {[snap_up [expr {$south_band_height + $loader_strip_height + $plane_edge_offset}] $sram_top_step] - $plane_edge_offset}]
 set ring_y [sram_bottom [expr {$core_y1 - $north_channel - $height(ring)}] $height(ring) down]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]

@@ -148,6 +148,31 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/s
 	@rm -f $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v
 	$(call flow_stage,9_finish)
 
+# The routing gate's result, held to signoff/pending. A failure passes only where a
+# row routing-gate/WHERE/WHAT lists it, and a listed row that no longer fails is a
+# failure too.
+ROUTE_GATE_BAD_CASE := tests/cases/bad_route_gate
+
+.PHONY: flow-route-gate flow-route-gate-selftest
+
+flow-route-gate: $(FLOW_DIR)/7_route.odb
+	@test -s $(FLOW_DIR)/reports/7_route_gate.rpt || { echo "route gate: no report $(FLOW_DIR)/reports/7_route_gate.rpt"; exit 1; }
+	@cat $(FLOW_DIR)/reports/7_route_gate.rpt
+	@test "$$(grep -c '^\(PASS\|FAIL\) ' $(FLOW_DIR)/reports/7_route_gate.rpt)" -eq 2 \
+	  || { echo "route gate: the report does not hold both results"; exit 1; }
+	$(FLOW_PYTHON) scripts/own_pending.py --summary $(FLOW_DIR)/reports/7_route_gate.rpt --pending signoff/pending --prefix routing-gate
+
+# The bad report fails both results, and its own pending list names only the first.
+flow-route-gate-selftest:
+	@mkdir -p $(FLOW_DIR)/logs
+	@if $(FLOW_PYTHON) scripts/own_pending.py --summary $(ROUTE_GATE_BAD_CASE)/7_route_gate.rpt --pending $(ROUTE_GATE_BAD_CASE)/pending \
+	  --prefix routing-gate > $(FLOW_DIR)/logs/route_gate_selftest.log 2>&1; then \
+	  cat $(FLOW_DIR)/logs/route_gate_selftest.log; echo "route gate: the bad report passed"; exit 1; fi
+	@grep "FAIL" $(FLOW_DIR)/logs/route_gate_selftest.log
+	@grep -q "routing-gate/before-detailed-routing/edges-over-the-full-track-count fails and is not listed" $(FLOW_DIR)/logs/route_gate_selftest.log \
+	  || { echo "route gate: the bad report did not fail on the full track count"; exit 1; }
+	@echo "route gate: the bad report failed as it must"
+
 # GDS of the routed layout
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_LEF_VIEWS)
 	@echo "flow: GDS merge running, log in $(FLOW_DIR)/logs/gds.log"

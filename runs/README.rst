@@ -101,3 +101,15 @@ macros excluded). "Not run" means the stage had not been reached.
      - 3 edges into the held-back share, 0 over the full track count
      - 0 (router), 0 (KLayout deck)
      - 1.113
+   * - 010
+     - bcad681 with this run's flow changes; then the RTL of c4f81ee
+     - clock tree and routing gate trials, routed to GDS
+     - +0.922 routed (flow's extraction), +1.178 (sign-off) on bcad681;
+       +1.212 (flow's extraction) after the reset fix
+     - 0
+     - +0.076 (flow), +0.059 (sign-off) on bcad681; +0.068 (flow) after the
+       reset fix
+     - 4 edges into the held-back share, 0 over the full track count, on
+       bcad681; 71 and 5 after the reset fix
+     - 0
+     - 1.115

@@ -15,7 +15,7 @@ set utilization_limit 70
 # strip below each plane memory was 55% full and overflowed horizontally by up to 4
 # tracks a cell edge, and at 330 um (46%) by one track at the plane memories' corners.
 # It takes the 20 um that the outline at RTL freeze added, and the plane memory's
-# bottom edge then rounds up to sit 1 um below a 6.9 um line, so the strip is about
+# bottom edge then rounds up to sit 2.45 um below a 6.9 um line, so the strip is about
 # 357 um tall (43%). The lane logic keeps the column beside the plane memory and a
 # band of about 70 um below the ring.
 set south_band_height 525
@@ -31,6 +31,9 @@ set macro_halo 4
 # The router reached SRAM pins best with each top edge about 1 um above a multiple of 6.9 um.
 set sram_top_step 6.9
 set sram_top_offset 1.0
+# A plane memory's bottom edge sits this far below a 6.9 um line, and its top as far
+# above one, since 446.5 um is 4.9 um over whole rows.
+set plane_edge_offset 2.45
 
 # taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

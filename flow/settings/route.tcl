@@ -15,12 +15,11 @@ set slew_margin 20
 set cap_margin 20
 set hold_margin 0.1
 
-# gcell edges into the held-back share that detailed routing accepts
-# The router stops with 3 to 8 such edges, each one track over, at every seed and
-# density cap tried (run 007). They recur at the queue's north-west corner, at the
-# plane memories' west corners and under their port 0 pins (run 010). No edge may pass
-# its full track count.
-set overflow_limit 10
+# gcell edges into the held-back share that the routing gate accepts
+# The router stopped with 3 to 8 such edges at every seed of run 007. They recur at
+# the queue's north-west corner, at the plane memories' west corners and under their
+# port 0 pins (run 010). The gate's aim is none.
+set overflow_limit 0
 
 # ECO swaps
 # Every npc.2 violation of run 009 (20) was an and2_0 beside a decap or an o21ai cell.
