@@ -42,13 +42,38 @@ block, so you may release them at any time. Each must be asserted for at least
 ``rst_n`` the block numbers restart at 0, so the cleanup array must restart its
 own block count with the same reset.
 
+A power-on sequence is:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, start both clocks, and assert both
+   resets for at least 320 ns.
+#. Release both resets in any order.
+#. Wait 32 ``pclk`` cycles (640 ns) before the first access to CTRL, STATUS or
+   BLOCKS. ID answers at once. An earlier access may end with ``pslverr``.
+#. Start the streams. ``s_axis_tready`` and the lane ready bits rise by
+   themselves.
+
+Accesses to CTRL, STATUS and BLOCKS end with ``pslverr`` from the fourth
+``pclk`` edge after ``rst_n`` is asserted, and a transfer between the clocks
+that meets a reset never lands after its release. The interface document
+gives the details.
+
 Test mode
 ---------
 
 Drive ``test_mode`` from a static test control and change it only while both
 resets are asserted. In functional use ``test_mode`` and ``scan_en`` are 0.
 ``scan_en`` may be 1 only while ``test_mode`` is 1. There are 8 scan chains, on
-``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge, clocked by ``clk``.
+``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge, clocked by ``clk``
+(2,434 or 2,435 flops each). A scan test runs as follows:
+
+#. Assert both resets, set ``test_mode`` to 1, and run ``clk`` at up to 25 MHz.
+   The ``pclk`` domain then runs on ``clk`` and ``presetn`` has no effect.
+#. Release ``rst_n``, set ``scan_en`` to 1 and shift 2,435 cycles.
+#. Set ``scan_en`` to 0 for the capture cycles, then shift out again.
+#. Assert both resets before ``test_mode`` returns to 0.
+
+The hand-off Liberty has a model of the shift mode at each corner, so the
+chip's test timing can use the block's own arcs.
 
 Pins and layers
 ---------------
@@ -68,14 +93,77 @@ Pins and layers
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``test_mode``,
        ``scan_en``, ``scan_in`` and ``scan_out``
 
-Signals inside the block use met1 to met4. The power grid uses met4 straps
-running north to south and met5 straps running east to west, so do not route
-chip signals over the block. The met5 straps are the block's supply pins over
-their whole length (67 of VDD and 68 of VSS, 3.2 um wide at a 27.2 um pitch,
-from x = 10.12 to 3,729.68 um). Feed every strap at both its west and its east
-end. The static drop inside the block is held within 3% per rail with each
-macro taken at 6 mW and the straps fed at their ends only. The chip's own drop
-adds to this, so share out the chip's limit with that in mind.
+Every signal pin is on met2 at the die edge. The pin table at the end of these
+notes gives each pin's position. It is generated from the routed DEF by
+``scripts/pin_table.py`` (``make pin-table``), and ``make handoff`` fails if
+the committed table no longer matches the layout.
+
+Signals inside the block use met1 to met4, and the block's LEF obstructs met1
+to met4. The power grid uses met4 straps running north to
+south and met5 straps running east to west, so route no chip signal over the
+block. Keep chip cells and wires 10 um clear of the outline, the width of the
+block's own core margin, except for the nets that meet the pins. The macros sit
+at least 10 um inside the outline, so nothing of theirs reaches the edge.
+
+Supply
+------
+
+The met5 straps are the block's supply pins over their whole length: 67 of VDD
+and 68 of VSS, 3.2 um wide at a 27.2 um pitch, from x = 10.12 to 3,729.68 um.
+Feed every strap at both its west and its east end. The block was signed off
+with ideal supplies at those 270 points only (``[power]`` in
+``signoff/bullhead_rpd.toml``, written by ``scripts/power_sources.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value (run 011)
+   * - Power on the workload, typical corner
+     - 306.1 mW
+   * - Mean current per VDD strap, half from each end
+     - 2.5 mA
+   * - Static drop inside the block, VDD and VSS
+     - 0.59% and 0.55% of 1.8 V
+   * - Share of the 3% limit that the block takes
+     - 1%, so 2% is left for the chip's grid up to the strap ends
+
+The block's drop adds to the chip's, so hold the chip's own drop to the strap
+ends within 2%.
+
+Clock insertion delay
+---------------------
+
+Balance the chip's tree to these arrivals at the block's registers, measured
+from the ``clk`` pin on the routed layout with extracted wires (``make
+flow-clock-report``, run 011). The spread between the earliest and the latest
+register is the block's own skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ss_100C_1v60
+     - 4.016
+     - 4.703
+     - 0.264
+   * - tt_025C_1v80
+     - 2.215
+     - 2.599
+     - 0.150
+   * - ff_n40C_1v95
+     - 1.481
+     - 1.739
+     - 0.102
+
+The port budgets below already count from the mean arrival at the registers.
+``pclk`` reaches its 105 registers 2.91 to 3.35 ns after its pin at the slow
+corner.
 
 Timing budgets
 --------------
@@ -135,3 +223,5 @@ The coefficient merge block must:
 The APB master must follow APB3, accept ``pslverr`` on accesses to the ``clk``
 side while that domain is in reset, and wait at least 640 ns after a STATUS
 clear before it relies on a read of STATUS.
+
+.. include:: pin_table.rst

@@ -370,6 +370,41 @@ an estimate.
 
 With five lanes the 13 macros cover 5 x 0.2033 + 7 x 0.2845 + 0.1907 = 3.20 mm2.
 
+The macros are timed with their typical Liberty at every corner. The constraints
+derate their clock-to-output delays by 10% (0.90 early, 1.10 late), but not their
+setup and hold times. ``make flow-sram-paths`` reports the worst paths out of and
+into the macros at the slow and fast corners in both modes. On the layout of the
+release run these margins remain beyond the derate (func mode, the shift mode has
+more):
+
+.. list-table:: Macro path margins, flow extraction
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Path
+     - Corner
+     - Slack (ns)
+     - What the macro may lose before it fails
+   * - Out of a macro, setup (completion bank read data)
+     - slow
+     - +1.377
+     - its 0.462 ns clock-to-output may grow to 1.84 ns
+   * - Into a macro, setup (ring write data)
+     - slow
+     - +1.367
+     - its 0.103 ns setup time may grow to 1.47 ns
+   * - Into a macro, hold (plane write data)
+     - fast
+     - +0.204
+     - its hold time of -0.056 ns may rise to +0.148 ns
+   * - Out of a macro, hold
+     - fast
+     - +5.070
+     - read data launches at the falling edge
+
+The block's worst hold path at the fast corner (+0.068 ns) touches no macro pin,
+so no hold margin was added at the macros.
+
 Plane memory
 ~~~~~~~~~~~~
 

@@ -113,3 +113,12 @@ macros excluded). "Not run" means the stage had not been reached.
        bcad681; 71 and 5 after the reset fix
      - 0
      - 1.115
+   * - 011
+     - 28e638a
+     - release sign-off from a fresh clone: SIGNOFF PASS, own checks pass
+     - +1.413 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 71 edges into the held-back share, 5 over the full track count
+     - 0
+     - 1.110
