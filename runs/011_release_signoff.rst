@@ -17,7 +17,6 @@ Sign-off
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s
     PASS  structure    7 of 7 items passed, 52 s
@@ -51,8 +50,8 @@ Sign-off
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bullhead_rpd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock check reads not applicable because a fresh clone has no locked limits
-beside it. In the working checkout ``signoff run --only lock`` passes.
+The lock check's line is left out of the excerpt above. It reads not applicable,
+because a fresh clone has no locked limits beside it. In the working checkout ``signoff run --only lock`` passes.
 
 Own checks and summary
 ----------------------
