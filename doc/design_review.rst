@@ -6,7 +6,9 @@ working concrete cases through it and recomputing its budgets. Each row below
 is a case that the plan failed, the fix that the plan now carries, and the test
 or run that covers the fix. Rows R14 to R18 come from a second review of the
 fixed plan. Rows R20 to R22 come from the reset and crossing bench, which was
-written after the RTL. A test named here covers the row once it passes. The table does not
+written after the RTL. Rows F1 to F4 come from the review of the release 1.1
+floorplan direction, and rows V1 to V9 from a review of the new floorplan
+section of the specification, held before any layout run of it. A test named here covers the row once it passes. The table does not
 record results.
 
 .. list-table::
@@ -226,3 +228,111 @@ record results.
      - The window is 32 cycles of the APB clock (640 ns), derived step by step
        in the interface document.
      - ``make reset-test``, bench run test=resets
+   * - F1
+     - High
+     - Moving ``clk`` and ``pclk`` to the middle of the south edge breaks the
+       pin sides of the requirements and leaves each lane a clock branch of
+       about 890 um up its column past the plane memory's south-west corner,
+       where run 010 found gate edges in every trial.
+     - Clock pins stay north. A root buffer under the pin, a trunk down ring
+       channel 2 and a spine buffer in the loader strip are placed by the
+       floorplan and kept; the builder grows the tree from the spine. The
+       plane memory hangs under its ring, so no lane logic wraps its corners.
+     - clock report at the slow corner in both modes on the routed layout,
+       floorplan check (run 012)
+   * - F2
+     - Medium
+     - A non-default rule on the trunk that the builder does not price made
+       registers arrive up to 0.06 ns early (run 010, T0), and double width and
+       spacing gave 0.321 ns (T2). The shift mode adds the spread of the
+       ``pclk`` registers behind the test clock mux (0.320 against 0.264 ns in
+       run 011).
+     - No non-default rule on the trunk. The builder balances the test clock
+       mux's ``clk`` input against the ``pclk`` subtree behind it.
+     - clock report in the shift mode at the slow corner, register skew
+       within 0.2 ns in both modes (run 012)
+   * - F3
+     - High
+     - Plain or reset spare flops kept out of the chains stop the scan swap,
+       fail the scan shift and floorplan checks, and a used spare would be a
+       functional flop on no chain.
+     - Spare flops are scan flops on ``clk`` with their data input tied,
+       stitched like every other flop. The integration notes give the new
+       chain lengths.
+     - ``make scan-shift``, floorplan check, master check, the equivalence's
+       dropped-cell check naming ``spare_*`` (run 012)
+   * - F4
+     - High
+     - Moving the ``m_axis`` pins about 1,137 um east under the banks would
+       leave each of the 67 nets more than 1.1 mm of chip wire across the
+       abutment, where the outputs are signed off at 10 fF.
+     - Stream pins stay where release 1.0 put them. The banks move west to
+       the ``m_axis`` pins with their read ports facing them.
+     - routing gate at placement seeds 1 to 3, pin table against release
+       1.0's, output port budget in the sign-off run (run 012)
+   * - V1
+     - Medium
+     - The pin table counted 150 ``s_axis`` inputs where the interface has
+       151 (128 + 16 + 2 + 3 + 1 + 1), so the edge totals did not add up.
+     - Pin table corrected to 151 inputs.
+     - floorplan check (pins placed and on their edges), ``make pin-table``
+   * - V2
+     - Medium
+     - The loaders "under the plane memory" had 455 x 386 um, 63% full before
+       repair and about 80% after, while the lane column stood at 47%.
+     - The loader region spans the whole slice (733.8 x 361 um, about 42%).
+       The specification gives each region's size.
+     - global placement and routing gate at seeds 1 to 3 (run 012)
+   * - V3
+     - Medium
+     - The band under the banks, 56.6 um, carried 82 nets on 166 tracks
+       (49%) before the output registers and their repair buffers, against the
+       stated 40%.
+     - Banks raised to 70 um off the edge and the south band to 545 um, so
+       the band is 70.4 um (207 tracks, 40%).
+     - routing gate at seeds 1 to 3 (run 012)
+   * - V4
+     - Low
+     - Pins missing from the channel table: the queue's read address bits 1
+       to 3 and read select on its east face and bits 4 to 7 on its south face,
+       ten write pins on the even bank's west face, three plane read address
+       bits on the plane memory's north face.
+     - Channel table completed. Strips of 35 um along the queue's east face
+       and the even bank's west face are kept free of logic.
+     - routing gate at seeds 1 to 3 (run 012)
+   * - V5
+     - Low
+     - On one 141 um grid the lane columns, bounded by skipped grid points
+       over the memories and channels, have points 133 um from any group, and
+       about 37 groups fell into the empty east end of the south band.
+     - The east end is kept free of logic, so no group stands there. The
+       coverage is measured on the placed layout and stated.
+     - spare coverage figure of run 012
+   * - V6
+     - Low
+     - Ring channel 2 was said to carry no plane memory pins, but plane 2's
+       port 0 pins (``clk0``, ``csb0``, ``web0`` among them) face it.
+     - Text corrected. The trunk is one net among the 67 of the channel.
+     - routing gate, clock report (run 012)
+   * - V7
+     - Low
+     - The plane memory's top edge covered 71% of a grid row in the channel
+       to the ring, where the read data of both memories turns into the lane
+       column, leaving 5 full rows.
+     - The plane memory's top edge sits on a grid line. Its bottom edge,
+       beside the open loader strip, covers part of a row instead.
+     - routing gate at seeds 1 to 3 (run 012)
+   * - V8
+     - Low
+     - The utilization figures predated RTL freeze (58% to 61%) where release
+       1.0 measured 62.8%.
+     - Figures restated from release 1.0's routed layout.
+     - sign-off utilization figure (run 012)
+   * - V9
+     - Low
+     - Spare cells have open outputs although every RTL cell serves the
+       function, the tie wording contradicted the stitched spare flops, and
+       the plane memories' and the queue's orientations were not stated.
+     - The specification names the spares as layout cells outside the RTL
+       with their reason, corrects the wording and states every orientation.
+     - structure check's allow list, dropped-cell check (run 012)

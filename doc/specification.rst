@@ -631,6 +631,11 @@ would need 7.2 mm2 (4.04 mm2 of cells, taps and macros at the floorplan). It is
 wide enough for five segment rings of 683.1 um with channels on both pin sides
 (5 x 683.1 + 6 x 35 = 3,625.5 um). The first outline was 3,700 x 1,850 um.
 
+Release 1.1 keeps the outline, the RTL and the stream pins of release 1.0,
+and arranges the macros and the logic along the data flow. Input enters at the
+west end of the south edge, output leaves next to it, and every memory faces
+the logic that reads or writes it.
+
 .. list-table:: Regions
    :header-rows: 1
    :widths: 18 24 58
@@ -638,52 +643,185 @@ wide enough for five segment rings of 683.1 um with channels on both pin sides
    * - Region
      - Place
      - Contents
-   * - South band
-     - y from 0 to 525 um
-     - Input interface over the ``s_axis`` pins at the west end, output
-       interface over the ``m_axis`` pins next to it, dispatch, completion and
-       APB logic. The completion banks and the descriptor queue stand at the
-       east, raised about 50 um off the edge so both ports have room.
+   * - South band, west
+     - x up to 800 um, y up to 545 um
+     - Descriptor queue (R0), raised 62 um so that the input interface writes
+       port 0 from below and dispatch reads port 1 from above. Input
+       interface, APB registers and the crossings around it.
+   * - South band, middle
+     - x from 800 to 2,226 um
+     - Both completion banks (MX), the even bank (``m_axis_tdata[31:0]``) to
+       the west, so that port 1 faces the ``m_axis`` pins and port 0 faces the
+       lanes. Output interface and the banks' read side in the band under
+       them, the write side above them.
+   * - South band, east
+     - x from 2,286 um
+     - Nothing. It is kept free of logic during placement, and no lane
+       needs it.
    * - Loader strip
-     - 357 um above the south band
+     - 361 um above the south band, a slice wide
      - The input bus, with one pipeline stage per lane slice, and each lane's
-       FIFOs and loaders
-   * - Lane slices
-     - five columns of 727 um, lane 0 at the west
-     - Plane memory on the loader strip with port 0 facing the loaders and
-       port 1 facing the lane logic. Lane logic in the column west of the plane
-       memory and in the band above it. Segment ring at the north edge,
-       mirrored so that port 1 faces the lane logic and port 0 the north
-       channel.
+       FIFOs and loaders, over the full width of its slice
+   * - Lane column
+     - 227.8 um east of each plane memory, up to its ring
+     - The lane's readers, column decoder and plane reader, facing port 1 of
+       both memories
+   * - Lane memories
+     - five slices of 733.8 um, lane 0 at the west
+     - Segment ring (MX) at the north, with port 0 facing the north channel
+       and port 1 facing the plane memory and the column. Plane memory (R0)
+       under the ring at the slice's west edge, with port 0 facing the
+       loaders and the ring channel, and port 1 facing the column.
    * - North channel
-     - 40 um above the rings
-     - The segment loader's write bus, brought up the ring channel west of
-       each ring to port 0 on its north face
+     - 42 um above the rings
+     - The ring's write bus, brought up the ring channel west of each ring to
+       port 0 on its north face
    * - North edge
      -
      - ``clk``, ``pclk``, APB and scan pins, in groups over the ring channels
 
-The east end of the south band needs 2 x 683.1 + 479.8 + 3 x 35 = 1,951 um for
-the three macros outside the lanes. As placed, with 60 um between them and 50.7
-um at the east end, they start at 1,712 um, and the west part holds the
-interfaces and their 224 stream pins. The core is 3,719.6 um wide, so the ring
-channels are (3,719.6 - 5 x 683.1) / 6 = 50.7 um and a lane slice is 733.8 um.
-The rings (416.5 um) end 42.1 um below the core's north edge, at 1,815.7 um.
-The plane memories (446.5 um) stand on the loader strip from 882.2 to 1,328.7
-um. The rings and the completion banks have their top edge 1 um above a line of
-the 6.9 um routing grid, and the plane memories, whose port 0 pins lie on the
-bottom edge, have their bottom edge 1 um below one. The lane logic has a band of
-70.5 um of full slice width between the plane memory and the ring, and a column
-of 278.5 um (the ring channel and the 227.8 um by which the ring is wider)
-beside the plane memory.
+The core is 3,719.6 um wide, so the ring channels are (3,719.6 - 5 x 683.1) /
+6 = 50.7 um and a slice is 733.8 um. The rings (416.5 um) end 42.1 um below the
+core's north edge, at 1,815.7 um, with their top edge 1 um above a line of the
+6.9 um routing grid. Each plane memory (446.5 um) stands 46.8 um under its ring,
+from 905.9 to 1,352.4 um, with its top edge on a grid line, where the read data
+of both memories turns into the lane column. Its bottom edge covers part of a
+grid row next to the open loader strip, which the wires cross without turning.
+The completion banks stand from 81.3 to 497.8 um, from 800 um east with 60 um
+between them, and the queue from 72.7 to 470.2 um, 50 um from the core's west
+edge.
 
-With this order only the ring's write bus, its read address and the north pins
-cross the ring row. Each channel between rings carries one lane's write bus (42
-nets) and its western neighbour's read address and select (10 nets). The APB
-pins therefore take the two western channels, whose logic lies at the west end
-of the south band. During global placement each part of the design is held to
-its region, so that no shared logic is drawn over the rings and then legalized
-into their channels.
+Each part of a lane is one rectangle that meets a memory along one face only:
+the loaders under the plane memory's port 0 face, and the lane column beside
+its port 1 face and under the ring's port 1 face. In release 1.0 the lane logic
+also filled a 70.5 um band between the plane memory and the ring, so its wires
+turned round the plane memory's north-west corner over a grid row that the
+memory covers in part. That band is now a channel, kept free of logic during
+placement, and only memory pins are reached through it. The wires between the
+loaders and the column are the few control nets of a block's start and end.
+
+The completion banks' read data (64 nets) now drops straight into the band
+under the banks and runs at most 972 um west to the output registers at the
+``m_axis`` pins, where in release 1.0 94 read-data nets of the banks and the
+queue crossed a 62 um channel above the queue. The queue's write data comes
+from the input registers under it, and dispatch reads it from above and sends
+the start of each block east along the loader strip to every lane.
+
+During global placement each part of the design is held to its region, and the
+channels between macros are kept free of logic. Repair and legalization may
+still put buffers there.
+
+Channels
+~~~~~~~~
+
+A channel's capacity is counted on met1 to met4 less the share that global
+routing holds back (45% on met1, 35% on met2 and 10% on met3 and met4). A
+vertical channel of width w offers 0.65 w / 0.46 + 0.9 w / 0.92 tracks and a
+horizontal one of height h offers 0.55 h / 0.34 + 0.9 h / 0.68 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Channel
+     - Size (um)
+     - Tracks
+     - Nets that cross it
+   * - Ring channel, in the ring rows
+     - 50.7
+     - 121
+     - Ring port 0 (48), the western ring's port 1 address and select (10),
+       and the pins over it. Channel 1 takes 25 APB nets (83 in all) and
+       channel 2 the clock trunk, resets, test pins and two scan pairs (67).
+   * - North channel
+     - 42.1
+     - 124
+     - Ring port 0 data and mask (36 a ring) from the ring channel to the
+       ring's north face
+   * - Ring to plane memory
+     - 46.8
+     - 137
+     - Ring port 1 read data (32), plane port 1 read data (8) and three plane
+       read address bits to the lane column
+   * - Under the banks
+     - 70.4
+     - 207
+     - Bank read data (64), read addresses (18), and the output registers
+       and their repair buffers
+   * - Between the banks
+     - 60
+     - 143
+     - The western bank's read address and the eastern bank's write address
+       and controls (24)
+   * - West of the queue
+     - 49.7
+     - 119
+     - The queue's write address and controls (11)
+   * - East of the queue
+     - 35
+     - 84
+     - Three bits of the queue's read address and its read select, from
+       dispatch above. Four more read address bits sit on the queue's south
+       face at its east corner and are reached round it.
+   * - West of the even bank
+     - 35
+     - 84
+     - Ten write address and control pins of the even bank, from the write
+       side above
+
+The ring channels are the fullest, at 83 of 121 tracks (69%) in channel 1,
+as in release 1.0. Every other channel is at 40% or less, which leaves room for the
+repair buffers that release 1.0 put on such nets (168 nets through the queue's
+mouth for 94 read-data nets). Below the ring rows each ring channel is also
+kept free of logic, beside the plane memory's port 0 pins on its west face.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin stands on the north edge over ring channel 2. A root buffer
+(``clkbuf_16``) sits under the pin in the north channel, and a trunk of two
+``clkbuf_16`` runs down ring channel 2, which has about 50 free tracks, to a
+spine buffer in the middle of the loader strip. The trunk passes plane memory
+2's port 0 pins on the channel's east side, one net among the 67 that the
+channel carries. The
+tree builder grows the tree from the spine buffer over every ``clk`` sink,
+including the lane clock gates, the test clock mux and the SRAM clock pins. The
+root, the trunk and the spine buffer are placed by the floorplan and kept by
+the builder, so they add the same delay to every sink. The trunk has no
+non-default rule, because the builder would not price it (run 010).
+
+No data buffer stands on a clock net. A port buffer on ``clk`` or ``pclk``
+would add a stage that the builder does not size, so the clock ports are left
+out of port buffering.
+
+In the shift mode the ``pclk`` registers take ``clk`` through the test clock
+mux. The builder balances the mux's ``clk`` input against the rest of the tree
+with the delay of the ``pclk`` subtree behind it. The targets are 0.2 ns of
+register skew and 0.2 ns of spread over the 26 SRAM clock pins, at the slow
+corner in both modes.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cell groups let a later fix be made in metal only. They are layout
+cells that serve no function until a fix uses them, and stand outside the RTL.
+A group contains two
+``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, two ``buf_2`` and
+two ``sdfrtp_1``, with one ``conb_1`` that ties every logic input (the flops'
+reset high, the rest low). Every output but the flops' is open. The flops are
+scan flops on the
+ungated ``clk`` with their data input tied, stitched into the chains like
+every other flop, so that a spare flop that a fix later uses is already on a
+chain. A group is about 125 um2.
+
+The groups stand on a square grid of 141 um, so that every point of the logic
+has a group within 100 um (141 / sqrt 2). The grid points over macros, their
+halos, the channels and the free east end of the south band are skipped. The
+regions that hold logic cover about 2.4 mm2, which leaves about 120 groups,
+0.015 mm2 or 1.4% of the standard-cell area. Each spare cell is named ``spare_*`` and fixed at
+the floorplan. The two flops of each group add about 30 flops to each of the 8
+chains. The master check, the structure check of the sign-off and the
+equivalence's dropped-cell check each name the spares.
 
 Macros stay in R0 or mirrored orientations, with channels of at least 35 um on
 every side that has pins, and pins facing the logic that uses them.
@@ -710,7 +848,7 @@ north ends of its chain.
      - Contents
    * - South, west part
      - 157
-     - ``s_axis`` (150 in, tready, 5 lane ready)
+     - ``s_axis`` (151 in, tready, 5 lane ready)
    * - South, next to it
      - 67
      - ``m_axis``
@@ -732,11 +870,11 @@ Utilization
 Utilization counts standard cells, taps and macros over the core area. The
 macros alone are 3.20 mm2 and the outline is capped under 7 mm2. A core of about
 6.73 mm2 (the first outline less about 10 um on each side) at 56% holds 3.77
-mm2, which leaves about 0.57 mm2 for cells and taps. About 82,000 instances are
-estimated at 0.7 to 0.9 mm2, so 56% does not fit under the cap. At RTL freeze
-the outline is recomputed as a 2:1 rectangle just under 7 mm2, and the starting
-utilization is reported as measured (about 58% to 61% at 0.7 to 0.9 mm2 of
-cells). Six lanes do not fit under 7 mm2 in this arrangement.
+mm2, which leaves about 0.57 mm2 for cells and taps. About 82,000 instances were
+estimated at 0.7 to 0.9 mm2, so 56% does not fit under the cap, and the outline
+was fixed at RTL freeze as the 2:1 rectangle just under 7 mm2. Release 1.0
+measured 1.115 mm2 of cells and taps after routing, so the core of 6.87 mm2 is
+62.8% full. Six lanes do not fit under 7 mm2 in this arrangement.
 
 Reference model and test cases
 ------------------------------
