@@ -72,7 +72,7 @@ $(CLOCK_REPORT_DIR)/clock_shift_typical.rpt: $(CLOCK_INPUTS) $(CLOCK_TYPICAL_SPE
 CLOCK_BAD_CASE := tests/cases/bad_clock
 # Each entry is the place and the start of the reason of one failure line.
 CLOCK_BAD_CHECKS := func slow clk: register skew|func slow pclk: 3 sinks have no arrival|func typical: unparsed line in insertion|func typical clk: memory|func fast pclk: no sinks|func fast pclk: clock is not propagated|shift slow clk: transition limit broken|shift typical: section transition is missing|shift typical clk: no transition row|shift fast: no report
-CLOCK_BAD_CHECKS := $(CLOCK_BAD_CHECKS)|func slow clk: clock tree inverts at|func slow: no clock at 1 of 3 SRAM clock pins|func typical clk: clock sense unknown at|func fast: section sram_clocks is missing|func fast clk: no SRAM clock row|func fast pclk: no SRAM clock row|func fast pclk: no sense row|shift slow clk: SRAM clock spread|shift typical: no SRAM clock pins in Liberty|shift typical clk: 0 SRAM clock pins of Liberty take the clock
+CLOCK_BAD_CHECKS := $(CLOCK_BAD_CHECKS)|func typical clk: 2 registers not reached|func slow clk: clock tree inverts at|func slow: no clock at 1 of 3 SRAM clock pins|func typical clk: clock sense unknown at|func fast: section sram_clocks is missing|func fast clk: no SRAM clock row|func fast pclk: no SRAM clock row|func fast pclk: no sense row|shift slow clk: SRAM clock spread|shift typical: no SRAM clock pins in Liberty|shift typical clk: 0 SRAM clock pins of Liberty take the clock
 
 # bad layout
 # One session loads the routed layout with an inverter in place of the leaf buffer of

@@ -278,6 +278,64 @@ foreach name $clock_names {
   }
 }
 
+# tree depth
+# Counts the cells between a clock's port and each register clock pin, through the inputs
+# that carry the clock: a cell's Liberty clock pin where it has one, else its A inputs.
+proc net_levels {net port} {
+  global levels_of
+  set key $port/[get_full_name $net]
+  if {[info exists levels_of($key)]} {
+    return $levels_of($key)
+  }
+  set levels_of($key) -1
+  set depth -1
+  if {$port in [lmap net_port [get_ports -quiet -of_objects $net] {get_full_name $net_port}]} {
+    set depth 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input&&is_clock==1"]
+    if {[llength $inputs] == 0} {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        if {[regexp {^A[0-9]?$} [get_property $pin lib_pin_name]]} {
+          lappend inputs $pin
+        }
+      }
+    }
+    foreach input $inputs {
+      set input_net [get_nets -quiet -of_objects $input]
+      if {$input_net ne ""} {
+        set upstream [net_levels $input_net $port]
+        if {$upstream >= 0} {
+          set depth [expr {max($depth, $upstream + 1)}]
+        }
+      }
+    }
+  }
+  set levels_of($key) $depth
+  return $depth
+}
+
+puts $report "\n== levels"
+puts $report [format "%-8s %9s %9s %9s %10s" clock registers fewest most unreached]
+foreach name $clock_names {
+  set counts {}
+  set unreached 0
+  set port [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
+  foreach pin_name [dict get $sinks $name registers] {
+    set depth [net_levels [get_nets -of_objects [get_pins $pin_name]] $port]
+    if {$depth < 0} {
+      incr unreached
+    } else {
+      lappend counts $depth
+    }
+  }
+  set counts [lsort -integer $counts]
+  set line [format "%-8s %9d %9s %9s %10d" $name [llength $counts] [lindex $counts 0] [lindex $counts end] $unreached]
+  puts $report $line
+  puts "clock report: levels $line"
+}
+
 # Returns the clock pins of the registers that feed the port of an SRAM clock pin or
 # take its data.
 proc port_registers {clock_pin} {

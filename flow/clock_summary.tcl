@@ -36,12 +36,13 @@ set layouts {
   clocks {{clock period propagated sinks registers memories no_arrival} {1 3 4 5 6} {}}
   sense {{clock sinks inverted unknown first_pin} {1 2 3} {}}
   insertion {{clock group sinks early_min late_max skew_late skew_early} {2} {3 4 5 6}}
+  levels {{clock registers fewest most unreached} {1 4} {2 3}}
   memories {{pin clock registers pin_late reg_min reg_max pin_early reg_min reg_max skew} {2 3 6} {4 5 7 8 9}}
   sram_clocks {{clock liberty_pins sinks unclocked early_min late_max spread_late spread_early} {1 2 3} {4 5 6 7}}
   transition {{clock tree_pins worst_slew worst_pin limit slack slack_pin failing_nets} {1 2 7} {4 5}}
   utilization {{part instances area_um2 of_core of_free_core} {2 3} {1 4}}
 }
-set section_order {clocks sense insertion memories sram_clocks transition utilization end}
+set section_order {clocks sense insertion levels memories sram_clocks transition utilization end}
 
 # Returns the sections of a report as a dictionary of row lists. Every line that fits
 # no section layout is a failure.
@@ -129,6 +130,7 @@ proc show {value} {
 # check each report
 set rows {}
 set group_rows {}
+set level_rows {}
 set utilization {}
 foreach mode $modes {
   foreach corner $corners {
@@ -203,6 +205,27 @@ foreach mode $modes {
       dict for {group row} $insertion {
         if {$group ni {registers memories}} {
           lappend group_rows [list $mode $corner {*}$row]
+        }
+      }
+
+      # depth of the tree
+      set depth {}
+      if {[dict exists $sections levels]} {
+        foreach row [dict get $sections levels] {
+          if {[lindex $row 0] eq $clock} {
+            set depth $row
+          }
+        }
+      }
+      if {[llength $depth] == 0} {
+        fail $place "no levels row"
+      } else {
+        lassign $depth - counted fewest most unreached
+        if {$unreached > 0} {
+          fail $place "$unreached registers not reached from the clock's port"
+        }
+        if {$corner eq "slow"} {
+          lappend level_rows [list $mode $clock $counted $fewest $most]
         }
       }
 
@@ -312,6 +335,13 @@ puts $summary "Tree groups below a clock gate, the test clock mux or the root"
 set format "%-6s %-8s %-6s %-34s %6s %8s %8s %9s %10s"
 puts $summary [format $format mode corner clock group sinks min max skew_late skew_early]
 foreach row $group_rows {
+  puts $summary [format $format {*}$row]
+}
+puts $summary ""
+puts $summary "Cells between the clock port and the registers"
+set format "%-6s %-6s %9s %7s %7s"
+puts $summary [format $format mode clock registers fewest most]
+foreach row $level_rows {
   puts $summary [format $format {*}$row]
 }
 puts $summary ""
