@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Dropped cells of a routed-netlist equivalence run
-"""Check that eqcheck dropped only taps, fill, decap and diodes."""
+"""Check that eqcheck dropped only taps, fill, decap and diodes, and passed unseen only
+open-output buffers and inverters and spare cells."""
 
 import argparse
 import json
@@ -14,6 +15,9 @@ DEFAULT_SINK = r"^sky130_fd_sc_hd__diode_2$"
 # The router leaves buffers and inverters with no output connection as antenna loads
 # (antload*).
 DEFAULT_OPEN = r"^sky130_fd_sc_hd__((clk)?buf|(clk)?inv)_[0-9]+$"
+# Spare cells for metal-only ECOs (spare_<group>_<kind>_<n>) are placed with their outputs
+# open, so that a later fix can wire them up without new cells.
+DEFAULT_SPARE = r"^spare_[0-9]{3}_[a-z0-9]+_[0-9]+$"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\)[ \t]*;", re.M | re.S)
@@ -141,6 +145,7 @@ def main():
     parser.add_argument("--empty", default=DEFAULT_EMPTY, help="masters that may be dropped")
     parser.add_argument("--sink", default=DEFAULT_SINK, help="masters that may be let off as sink-only cells")
     parser.add_argument("--open", default=DEFAULT_OPEN, help="masters that may have no output connection at all")
+    parser.add_argument("--spare", default=DEFAULT_SPARE, help="instance names of spare cells, whose outputs may drive nothing")
     parser.add_argument("--removed-port", action="append", default=[], help="output port taken off the copy, still read outside")
     args = parser.parse_args()
     report = args.report or args.dir / "report.json"
@@ -149,6 +154,7 @@ def main():
     empty_masters = re.compile(args.empty)
     sink_masters = re.compile(args.sink)
     open_masters = re.compile(args.open)
+    spare_names = re.compile(args.spare)
 
     problems = []
     try:
@@ -197,9 +203,13 @@ def main():
                 groups["let off", master] += 1
             else:
                 problems.append(f"{plain(name)} ({master}) has inputs only, so it is let off")
+        elif any(term in loaded or base(term) in loaded for term in driven):
+            continue
+        elif spare_names.match(plain(name)):
+            groups["spare, output open", master] += 1
         elif not driven and open_masters.match(master):
             groups["output open", master] += 1
-        elif not any(term in loaded or base(term) in loaded for term in driven):
+        else:
             problems.append(f"{plain(name)} ({master}) drives no load, so it is dropped unseen")
 
     # tie the checker's counts to the netlist
@@ -219,8 +229,9 @@ def main():
     if problems:
         print(f"dropped cells: FAIL, {len(problems)} {'problem' if len(problems) == 1 else 'problems'}")
         return 1
-    print(f"dropped cells: PASS, {dropped} taps, fill and decap cells dropped, {let_off} diodes let off "
-          f"and {totals['output open']} buffers and inverters with an open output, nothing else")
+    print(f"dropped cells: PASS, {dropped} taps, fill and decap cells dropped, {let_off} diodes let off, "
+          f"{totals['output open']} buffers and inverters with an open output and {totals['spare, output open']} "
+          f"spare cells driving nothing, nothing else")
     return 0
 
 

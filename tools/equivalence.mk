@@ -12,8 +12,8 @@ EQCHECK_FINAL_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCH
 
 # The checker drops cells with no connection and lets off cells with inputs only,
 # and gives their counts alone. Only taps, fill, decap and diodes may be among them,
-# and only buffers and inverters may have an open output. The scan outputs are off the copy but are
-# read outside the block.
+# and only buffers, inverters and the spare cells (spare_*) may have an open output. The scan
+# outputs are off the copy but are read outside the block.
 EQCHECK_DROPPED_RUN = $(PYTHON) tools/dropped_cells.py --removed-port scan_out
 
 .PHONY: equivalence-final equivalence-final-selftest
@@ -53,11 +53,16 @@ EQCHECK_DROPPED_SELFTEST_DIR ?= build/ci/equivalence_final_dropped
 
 .PHONY: equivalence-final-dropped-selftest
 
-# A spare NAND with an open output passes the checker unseen, so the check must name
+# An extra NAND with an open output passes the checker unseen, so the check must name
 # it. Copies of the good run's report and log must fail where one more cell is
 # dropped, where the counts are gone from the report and where the verdict line is
 # gone from the log. Each entry is the case and the start of its reason.
 EQCHECK_DROPPED_BAD_CASES := extra: the checker dropped|counts:, no dropped and let-off counts|verdict:, 0 verdict lines
+
+# The same NAND with a spare's name must pass, and with another name must fail, on the
+# good run's report and log. The checker passes such a cell without a count, so its run
+# is not repeated for these cases. Each entry is the instance name and the result.
+EQCHECK_DROPPED_SPARE_CASES := spare_999_nand2_1:pass extra_nand_probe:fail
 
 equivalence-final-dropped-selftest:
 	@test -s $(FINAL_NETLIST) || { echo "equivalence-final-dropped-selftest: FAIL (no routed netlist $(FINAL_NETLIST))"; exit 1; }
@@ -69,15 +74,15 @@ equivalence-final-dropped-selftest:
 
 	@$(PYTHON) scripts/netlist_spare_cell.py $(FINAL_NETLIST) $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.v \
 	  > $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log 2>&1; status=$$?; cat $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log; \
-	  [ $$status -eq 0 ] || { echo "equivalence-final-dropped-selftest: FAIL (no spare cell)"; exit 1; }
+	  [ $$status -eq 0 ] || { echo "equivalence-final-dropped-selftest: FAIL (no probe cell)"; exit 1; }
 	@rm -rf $(EQCHECK_DROPPED_SELFTEST_DIR)/check
 	@instance=$$(sed -n 's/^netlist_spare_cell: \(.*\) added, .*/\1/p' $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.log); \
 	  $(EQCHECK_FINAL_RUN) $(EQCHECK_DROPPED_SELFTEST_DIR)/spare.v $(EQCHECK_DROPPED_SELFTEST_DIR)/check \
-	  || { echo "equivalence-final-dropped-selftest: FAIL (the checker did not pass the spare copy, so the case shows nothing)"; exit 1; }; \
+	  || { echo "equivalence-final-dropped-selftest: FAIL (the checker did not pass the probe copy, so the case shows nothing)"; exit 1; }; \
 	  $(EQCHECK_DROPPED_RUN) --dir $(EQCHECK_DROPPED_SELFTEST_DIR)/check > $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log 2>&1; status=$$?; \
 	  grep "FAIL" $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log; \
 	  if [ $$status -eq 1 ] && grep -q "^dropped cells: FAIL $$instance " $(EQCHECK_DROPPED_SELFTEST_DIR)/spare_check.log; then \
-	    echo "equivalence-final-dropped-selftest: the spare copy fails on $$instance, as it must"; \
+	    echo "equivalence-final-dropped-selftest: the probe copy fails on $$instance, as it must"; \
 	  else echo "equivalence-final-dropped-selftest: FAIL (exit $$status, expected 1 naming $$instance)"; exit 1; fi
 
 	@good=$(EQCHECK_FINAL_DIR); bad=$(EQCHECK_DROPPED_SELFTEST_DIR); \
@@ -92,4 +97,15 @@ equivalence-final-dropped-selftest:
 	      echo "equivalence-final-dropped-selftest: case $$case fails as it must: $$(grep -m1 'FAIL' $$bad/$$case.out)"; \
 	    else cat $$bad/$$case.out; echo "equivalence-final-dropped-selftest: FAIL (case $$case gave exit $$status, expected 1 on '$$reason')"; exit 1; fi; \
 	  done
+	@for entry in $(EQCHECK_DROPPED_SPARE_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry##*:}; bad=$(EQCHECK_DROPPED_SELFTEST_DIR); \
+	  $(PYTHON) scripts/netlist_spare_cell.py $(FINAL_NETLIST) $$bad/$$name.v --name $$name > $$bad/$$name.log 2>&1 \
+	    || { cat $$bad/$$name.log; echo "equivalence-final-dropped-selftest: FAIL (no copy with $$name)"; exit 1; }; \
+	  $(EQCHECK_DROPPED_RUN) --dir $(EQCHECK_FINAL_DIR) --netlist $$bad/$$name.v > $$bad/$$name.out 2>&1; status=$$?; \
+	  if [ $$expected = pass ] && [ $$status -eq 0 ] && grep -q "sky130_fd_sc_hd__nand2_1, spare, output open" $$bad/$$name.out; then \
+	    echo "equivalence-final-dropped-selftest: $$name passes as a spare, as it must"; \
+	  elif [ $$expected = fail ] && [ $$status -eq 1 ] && grep -q "^dropped cells: FAIL $$name " $$bad/$$name.out; then \
+	    echo "equivalence-final-dropped-selftest: $$name fails, as it must: $$(grep -m1 "FAIL $$name" $$bad/$$name.out)"; \
+	  else cat $$bad/$$name.out; echo "equivalence-final-dropped-selftest: FAIL ($$name gave exit $$status, expected to $$expected)"; exit 1; fi; \
+	done
 	@echo "equivalence-final-dropped-selftest: PASS"
