@@ -118,7 +118,7 @@ check-scripts: $(CELLS_DIR)/allowed.txt | $(CI_DIR)
 	@$(PYTHON) scripts/master_check.py $(BAD_MASTER)/good.v $(BAD_MASTER)/good.def > $(CI_DIR)/master_good.log 2>&1 \
 	  || { cat $(CI_DIR)/master_good.log; echo "check-scripts: good inputs did not pass"; exit 1; }
 	@echo "check-scripts: good inputs pass"
-	@for case in off_list.v:sky130_fd_sc_hd__a2111o_1 data_buf16.def:u_data_buffer; do \
+	@for case in off_list.v:sky130_fd_sc_hd__a2111o_1 data_buf16.def:u_data_buffer spare_off_list.def:spare_000_sdfrtp_1; do \
 	  file=$${case%%:*}; culprit=$${case##*:}; \
 	  $(PYTHON) scripts/master_check.py $(BAD_MASTER)/$$file > $(CI_DIR)/master_$$file.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "$$culprit" $(CI_DIR)/master_$$file.log && tail -n 1 $(CI_DIR)/master_$$file.log | grep -q FAIL; then \

@@ -280,7 +280,7 @@ record results.
      - Medium
      - The loaders "under the plane memory" had 455 x 386 um, 63% full before
        repair and about 80% after, while the lane column stood at 47%.
-     - The loader region spans the whole slice (733.8 x 361 um, about 42%).
+     - The loader region spans the whole slice (733.8 x 366 um, about 41%).
        The specification gives each region's size.
      - global placement and routing gate at seeds 1 to 3 (run 012)
    * - V3
@@ -288,8 +288,10 @@ record results.
      - The band under the banks, 56.6 um, carried 82 nets on 166 tracks
        (49%) before the output registers and their repair buffers, against the
        stated 40%.
-     - Banks raised to 70 um off the edge and the south band to 545 um, so
-       the band is 70.4 um (207 tracks, 40%).
+     - Tried: banks raised to 70 um, band 70.4 um (run 012, trial T1). The
+       congestion of that trial lay over the banks, not under them, and the
+       committed floorplan keeps the banks 50 um up (band 56.6 um, 49%). No
+       gcell edge under the banks overflowed at seeds 1 to 3.
      - routing gate at seeds 1 to 3 (run 012)
    * - V4
      - Low
@@ -297,16 +299,19 @@ record results.
        to 3 and read select on its east face and bits 4 to 7 on its south face,
        ten write pins on the even bank's west face, three plane read address
        bits on the plane memory's north face.
-     - Channel table completed. Strips of 35 um along the queue's east face
-       and the even bank's west face are kept free of logic.
+     - Channel table completed. A strip of 35 um along the queue's east face
+       is kept free of logic. The even bank is now turned, so its write pins
+       face the gap between the banks.
      - routing gate at seeds 1 to 3 (run 012)
    * - V5
      - Low
      - On one 141 um grid the lane columns, bounded by skipped grid points
        over the memories and channels, have points 133 um from any group, and
        about 37 groups fell into the empty east end of the south band.
-     - The east end is kept free of logic, so no group stands there. The
-       coverage is measured on the placed layout and stated.
+     - The east end is kept free of logic, so no group stands there. A grid
+       point on a macro or channel moves up to 60 um to a clear place. The
+       floorplan check reports the share of logic cells within 100 um of a
+       group.
      - spare coverage figure of run 012
    * - V6
      - Low
@@ -319,8 +324,12 @@ record results.
      - The plane memory's top edge covered 71% of a grid row in the channel
        to the ring, where the read data of both memories turns into the lane
        column, leaving 5 full rows.
-     - The plane memory's top edge sits on a grid line. Its bottom edge,
-       beside the open loader strip, covers part of a row instead.
+     - Tried: the top edge on a grid line (run 012, trial T1). The bottom
+       edge then covered 70% of a row beside the loaders' dense rows, so the
+       committed floorplan keeps the bottom edge on a grid line and the
+       channel to the ring keeps 5 full rows (about 100 tracks) for its 43
+       nets. Both choices leave a few vertical edges at the plane memories'
+       south-east corners at some seeds.
      - routing gate at seeds 1 to 3 (run 012)
    * - V8
      - Low

@@ -649,13 +649,14 @@ the logic that reads or writes it.
        port 0 from below and dispatch reads port 1 from above. Input
        interface, APB registers and the crossings around it.
    * - South band, middle
-     - x from 800 to 2,226 um
-     - Both completion banks (MX), the even bank (``m_axis_tdata[31:0]``) to
-       the west, so that port 1 faces the ``m_axis`` pins and port 0 faces the
-       lanes. Output interface and the banks' read side in the band under
-       them, the write side above them.
+     - x from 800 to 2,286 um
+     - Both completion banks, the even bank (``m_axis_tdata[31:0]``) to the
+       west, so that port 1 faces the ``m_axis`` pins. The even bank is
+       turned (R180) and the odd bank mirrored (MX), so that both write ports
+       face the 120 um gap between them, where the completion logic stands.
+       Output interface and the banks' read side in the band under them.
    * - South band, east
-     - x from 2,286 um
+     - x from 2,406 um
      - Nothing. It is kept free of logic during placement, and no lane
        needs it.
    * - Loader strip
@@ -683,11 +684,11 @@ the logic that reads or writes it.
 The core is 3,719.6 um wide, so the ring channels are (3,719.6 - 5 x 683.1) /
 6 = 50.7 um and a slice is 733.8 um. The rings (416.5 um) end 42.1 um below the
 core's north edge, at 1,815.7 um, with their top edge 1 um above a line of the
-6.9 um routing grid. Each plane memory (446.5 um) stands 46.8 um under its ring,
-from 905.9 to 1,352.4 um, with its top edge on a grid line, where the read data
-of both memories turns into the lane column. Its bottom edge covers part of a
-grid row next to the open loader strip, which the wires cross without turning.
-The completion banks stand from 81.3 to 497.8 um, from 800 um east with 60 um
+6.9 um routing grid. Each plane memory (446.5 um) stands 41.9 um under its ring,
+from 910.8 to 1,357.3 um, with its bottom edge on a grid line beside the
+loaders and the turn into the lane column. Its top edge covers part of a grid
+row in the channel to the ring, which carries only the memories' read data.
+The completion banks stand from 67.5 to 484.0 um, from 800 um east with 120 um
 between them, and the queue from 72.7 to 470.2 um, 50 um from the core's west
 edge.
 
@@ -701,9 +702,11 @@ placement, and only memory pins are reached through it. The wires between the
 loaders and the column are the few control nets of a block's start and end.
 
 The completion banks' read data (64 nets) now drops straight into the band
-under the banks and runs at most 972 um west to the output registers at the
-``m_axis`` pins, where in release 1.0 94 read-data nets of the banks and the
-queue crossed a 62 um channel above the queue. The queue's write data comes
+under the banks and runs at most about 1,100 um west to the output registers at
+the ``m_axis`` pins, where in release 1.0 94 read-data nets of the banks and the
+queue crossed a 62 um channel above the queue. The lanes' words come down from
+the loader strip to the completion logic in the gap, which writes both banks
+through the ports that face it. The queue's write data comes
 from the input registers under it, and dispatch reads it from above and sends
 the start of each block east along the loader strip to every lane.
 
@@ -739,20 +742,20 @@ horizontal one of height h offers 0.55 h / 0.34 + 0.9 h / 0.68 tracks.
      - Ring port 0 data and mask (36 a ring) from the ring channel to the
        ring's north face
    * - Ring to plane memory
-     - 46.8
-     - 137
+     - 41.9
+     - 123
      - Ring port 1 read data (32), plane port 1 read data (8) and three plane
        read address bits to the lane column
    * - Under the banks
-     - 70.4
-     - 207
+     - 56.6
+     - 166
      - Bank read data (64), read addresses (18), and the output registers
        and their repair buffers
    * - Between the banks
-     - 60
-     - 143
-     - The western bank's read address and the eastern bank's write address
-       and controls (24)
+     - 120
+     - 286
+     - Both banks' write addresses and controls (24) and the completion
+       logic, which stands here
    * - West of the queue
      - 49.7
      - 119
@@ -764,13 +767,14 @@ horizontal one of height h offers 0.55 h / 0.34 + 0.9 h / 0.68 tracks.
        dispatch above. Four more read address bits sit on the queue's south
        face at its east corner and are reached round it.
    * - West of the even bank
-     - 35
-     - 84
-     - Ten write address and control pins of the even bank, from the write
-       side above
+     - 260
+     - 622
+     - The even bank's read address and select (10) on its west face, from
+       the read side under the banks, beside the input logic
 
 The ring channels are the fullest, at 83 of 121 tracks (69%) in channel 1,
-as in release 1.0. Every other channel is at 40% or less, which leaves room for the
+as in release 1.0. The band under the banks carries 82 nets on 166 tracks
+(49%), and every other channel is under 40%, which leaves room for the
 repair buffers that release 1.0 put on such nets (168 nets through the queue's
 mouth for 94 read-data nets). Below the ring rows each ring channel is also
 kept free of logic, beside the plane memory's port 0 pins on its west face.
@@ -780,15 +784,19 @@ Clock tree
 
 The ``clk`` pin stands on the north edge over ring channel 2. A root buffer
 (``clkbuf_16``) sits under the pin in the north channel, and a trunk of two
-``clkbuf_16`` runs down ring channel 2, which has about 50 free tracks, to a
-spine buffer in the middle of the loader strip. The trunk passes plane memory
-2's port 0 pins on the channel's east side, one net among the 67 that the
-channel carries. The
-tree builder grows the tree from the spine buffer over every ``clk`` sink,
+``clkbuf_16`` runs straight down ring channel 2, which has about 50 free tracks,
+to the loader strip and along it to a spine buffer in the middle of the die and
+of the strip. The trunk passes plane memory 2's port 0 pins on the channel's
+east side, one net among the 67 that the channel carries. The clock stage
+places the root, the trunk and the spine buffer at these points before the tree
+is built, and the builder keeps them, so they add the same delay to every sink.
+The builder then grows the tree from the spine buffer over every ``clk`` sink,
 including the lane clock gates, the test clock mux and the SRAM clock pins. The
-root, the trunk and the spine buffer are placed by the floorplan and kept by
-the builder, so they add the same delay to every sink. The trunk has no
-non-default rule, because the builder would not price it (run 010).
+trunk has no non-default rule, because the builder would not price it (run
+010). The rings' clock pins are fed by the tree's own leaves in the ring
+channels, which run straight up beside the ring's west face. A separate branch
+along the north channel would reach them several nanoseconds ahead of the
+registers, which no hand-made delay would match across corners.
 
 No data buffer stands on a clock net. A port buffer on ``clk`` or ``pclk``
 would add a stage that the builder does not size, so the clock ports are left
@@ -803,28 +811,61 @@ corner in both modes.
 Spare cells
 ~~~~~~~~~~~
 
-Spare cell groups let a later fix be made in metal only. They are layout
-cells that serve no function until a fix uses them, and stand outside the RTL.
-A group contains two
-``inv_2``, two ``nand2_2``, two ``nor2_2``, one ``mux2_2``, two ``buf_2`` and
-two ``sdfrtp_1``, with one ``conb_1`` that ties every logic input (the flops'
-reset high, the rest low). Every output but the flops' is open. The flops are
-scan flops on the
-ungated ``clk`` with their data input tied, stitched into the chains like
-every other flop, so that a spare flop that a fix later uses is already on a
-chain. A group is about 125 um2.
+Spare cell groups let a later fix be made in metal only. They are layout cells
+that serve no function until a fix uses them, and they stand outside the RTL.
+Every group holds the cells below, all from the cell list.
 
-The groups stand on a square grid of 141 um, so that every point of the logic
-has a group within 100 um (141 / sqrt 2). The grid points over macros, their
-halos, the channels and the free east end of the south band are skipped. The
-regions that hold logic cover about 2.4 mm2, which leaves about 120 groups,
-0.015 mm2 or 1.4% of the standard-cell area. Each spare cell is named ``spare_*`` and fixed at
-the floorplan. The two flops of each group add about 30 flops to each of the 8
-chains. The master check, the structure check of the sign-off and the
-equivalence's dropped-cell check each name the spares.
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 30 15 55
 
-Macros stay in R0 or mirrored orientations, with channels of at least 35 um on
-every side that has pins, and pins facing the logic that uses them.
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``, ``buf_2``
+     - 2 each
+     - an inversion, a buffer or a delay
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - any small gate, alone or in pairs
+   * - ``mux2_2``
+     - 1
+     - a select or a hold
+   * - ``sdfrtp_1``
+     - 2
+     - a register with reset, clocked by ``clk``
+   * - ``conb_1``
+     - 1
+     - the group's low and high ties
+
+Logic inputs and the flops' D are tied to the tie cell's low output, and the
+flops' reset to its high output. Every output but the flops' Q is open. The
+flops are scan flops on the ungated ``clk`` with SCE on ``scan_en``, and the
+stitching puts them into the 8 chains like every other scan flop, so that a
+spare flop that a fix later uses is already on a chain. When you use a spare
+flop, keep its SCD and SCE connections, or its chain is cut. A group is about
+120 um2 on two rows.
+
+The groups stand on a square grid of 141 um, so that every point of the core is
+within 141 / sqrt 2 = 99.7 um of a grid point. A point whose group would meet a
+macro (with its 4 um halo and 20 um more) or a channel moves to the nearest
+clear place up to 60 um away, in 10 um steps, or is skipped. The 20 um keep the
+groups out of the rows where the memories' pins are reached. The free east end
+of the south band is a channel in this sense, so no group stands there. Each
+spare cell is named ``spare_<group>_<kind>_<n>`` (``spare_017_nand2_1``), the tie
+nets ``spare_<group>_lo`` and ``spare_<group>_hi``, and every spare cell is
+fixed at the floorplan. The floorplan check holds each group complete, fixed,
+off the macro halos and with its flops on a chain, and reports the share of
+the logic cells within 100 um of a group. The master check and the
+equivalence's dropped-cell check name the spares. The sign-off's structure
+check raises no finding on them, since every input is tied, so its allow list
+has no entry for them (an entry that matches nothing fails).
+
+The committed floorplan holds 166 groups, 19,939 um2 or about 1.8% of the
+standard-cell area, and 98.7% of the logic cells stand within 100 um of a
+group. The cells farther away are repair buffers in the north channel and the
+ring channels. The 332 spare flops make each of the 8 chains 2,476 flops long
+(run 012).
 
 Pins
 ~~~~

@@ -73,36 +73,35 @@ if {$channel < $channel_min} {
   error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
 }
 puts [format "flow: %d lane slices of %.1f um, ring channels %.1f um" $lanes [expr {$width(ring) + $channel}] $channel]
-# The plane memory is 446.5 um tall, 4.9 um over a whole number of 6.9 um gcell rows, so
-# one of its edges covers part of a row. With the top 1 um above a line the bottom
-# covered 56% of a row and global routing overflowed at the south-west corners (run
-# 007); with the bottom 1 um below one the top covered 56% and it overflowed at the
-# north-west corners (run 010). The bottom now sits plane_edge_offset below a line, so
-# that both edges cover 35% of a row.
-set plane_y [expr {[snap_up [expr {$south_band_height + $loader_strip_height + $plane_edge_offset}] $sram_top_step] - $plane_edge_offset}]
 set ring_y [sram_bottom [expr {$core_y1 - $north_channel - $height(ring)}] $height(ring) down]
+
+# The plane memory hangs under its ring with its bottom edge on a grid line, beside the
+# loaders and the turn into the lane column. Its top edge covers part of a grid row in
+# the channel to the ring, which carries only the memories' read data.
+set plane_y [snap_down [expr {$ring_y - $ring_plane_channel - $height(plane)}] $sram_top_step]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]
 
-  # Mirrored, so that port 1 faces the lane logic below and port 0 the north channel. The
-  # channel to the west carries the write bus up from the loaders.
+  # Mirrored, so that port 1 faces the plane memory and the lane column below and port 0
+  # the north channel.
   set box(ring,$lane) [place_sram [lindex $lane_rings $lane 1] $ring_x $ring_y MX]
 
-  # Port 0 faces the loader strip and port 1 the lane logic. The column to the west joins
-  # the two.
-  set plane_x [snap_down [expr {$ring_x + $width(ring) - $width(plane)}] $site_width]
-  set box(plane,$lane) [place_sram [lindex $lane_planes $lane 1] $plane_x $plane_y R0]
+  # Port 0 faces the loaders below and the ring channel to the west, port 1 the lane
+  # column to the east.
+  set box(plane,$lane) [place_sram [lindex $lane_planes $lane 1] $ring_x $plane_y R0]
 }
 
 # queue and completion banks
-# Raised off the south edge so that port 0 has room below and port 1 above.
-set shared_y [sram_bottom [expr {$core_y0 + $shared_raise}] $height(ring) up]
-set queue_y [sram_bottom [expr {$core_y0 + $shared_raise}] $height(queue) up]
-set odd_x [snap_down [expr {$core_x1 - $channel - $width(ring)}] $site_width]
-set even_x [snap_down [expr {$odd_x - $shared_gap - $width(ring)}] $site_width]
-set queue_x [snap_down [expr {$even_x - $shared_gap - $width(queue)}] $site_width]
-set box(bank,1) [place_sram [lindex $banks 1] $odd_x $shared_y R0]
-set box(bank,0) [place_sram [lindex $banks 0] $even_x $shared_y R0]
+# Port 1 of both banks faces the m_axis pins below. The even bank is turned and the odd
+# bank mirrored, so that both write ports face the gap between them. The queue stands
+# over the input registers, which write port 0 from below.
+set bank_y [sram_bottom [expr {$core_y0 + $bank_raise}] $height(ring) up]
+set queue_y [sram_bottom [expr {$core_y0 + $queue_raise}] $height(queue) up]
+set even_x [snap_down $bank_west $site_width]
+set odd_x [snap_down [expr {$even_x + $width(ring) + $bank_gap}] $site_width]
+set queue_x [snap_down [expr {$core_x0 + $queue_west}] $site_width]
+set box(bank,0) [place_sram [lindex $banks 0] $even_x $bank_y R180]
+set box(bank,1) [place_sram [lindex $banks 1] $odd_x $bank_y MX]
 set box(queue) [place_sram $queue $queue_x $queue_y R0]
 
 # taps and row cuts
@@ -119,10 +118,19 @@ proc soft_blockage {x0 y0 x1 y1} {
 }
 
 # ring channels
+# West of each plane memory the channel goes on down to the loader strip, beside port 0's
+# address pins.
 for {set lane 0} {$lane <= $lanes} {incr lane} {
   set west [expr {$lane == 0 ? $core_x0 : [lindex $box(ring,[expr {$lane - 1}]) 2]}]
   set east [expr {$lane == $lanes ? $core_x1 : [lindex $box(ring,$lane) 0]}]
-  soft_blockage $west $ring_y $east [lindex $box(ring,0) 3]
+  set bottom [expr {$lane == $lanes ? $ring_y : $plane_y}]
+  soft_blockage $west $bottom $east [lindex $box(ring,0) 3]
+}
+
+# channels over the plane memories
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign $box(plane,$lane) plane_x0 plane_y0 plane_x1 plane_y1
+  soft_blockage $plane_x0 $plane_y1 $plane_x1 $ring_y
 }
 
 # north channel
@@ -132,14 +140,13 @@ soft_blockage $core_x0 [lindex $box(ring,0) 3] $core_x1 $core_y1
 lassign $box(queue) queue_x0 queue_y0 queue_x1 queue_y1
 lassign $box(bank,0) even_x0 even_y0 even_x1 even_y1
 lassign $box(bank,1) odd_x0 odd_y0 odd_x1 odd_y1
-soft_blockage $queue_x1 $even_y0 $even_x0 $even_y1
-soft_blockage $even_x1 $even_y0 $odd_x0 $even_y1
-soft_blockage $odd_x1 $odd_y0 $core_x1 $odd_y1
-soft_blockage $queue_x0 $core_y0 $core_x1 [expr {min($queue_y0, $even_y0)}]
-soft_blockage $queue_x0 [expr {min($queue_y1, $even_y1)}] $core_x1 $south_band_height
+soft_blockage $core_x0 $queue_y0 $queue_x0 $queue_y1
 
-# The completion logic gathers at the queue's north-west corner, where the bank buses turn.
-soft_blockage [expr {$queue_x0 - $channel_min}] $core_y0 $queue_x0 $south_band_height
+# Keeps the read address pins on the queue's east face clear.
+soft_blockage $queue_x1 $queue_y0 [expr {$queue_x1 + $channel_min}] $queue_y1
+
+# No logic belongs east of the banks in the south band.
+soft_blockage [expr {$odd_x1 + $bank_gap}] $core_y0 $core_x1 $south_band_height
 
 # pins
 # A bus name stands for its bits in ascending order.
@@ -196,6 +203,8 @@ foreach bterm [$block getBTerms] {
 if {$unplaced ne ""} {
   error "flow: ports without a place: $unplaced"
 }
+
+source flow/spares.tcl
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VPWR$} -power

@@ -12,6 +12,25 @@ if {$enable_net eq "NULL"} {
   error "flow: no net $scan_enable"
 }
 
+# check the spare flops
+# They come in as scan flops from the floorplan and are stitched with the swapped ones,
+# so any other scan flop here would join the chains unchecked.
+set spares 0
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL"} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
+    error "flow: [$inst getName] is a scan flop before the swap, and no spare"
+  }
+  if {[[$inst findITerm SCE] getNet] ne $enable_net || [$scan_data getNet] eq "NULL" || [$scan_data getNet] ne [[$inst findITerm Q] getNet]} {
+    error "flow: spare [$inst getName] lacks $scan_enable on SCE or its own Q on SCD"
+  }
+  incr spares
+}
+puts "flow: $spares spare scan flops already in place"
+
 # collect plain flops
 set flops {}
 foreach inst [$block getInsts] {

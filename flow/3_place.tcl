@@ -12,8 +12,8 @@ source flow/macros.tcl
 
 # sort named cells into lane parts
 # A lane's loaders and FIFOs and its stage of the input bus go south of its plane memory,
-# and the rest of the lane between the plane memory and the ring and in the column beside
-# the plane memory. Other named cells are shared and stay in the south band.
+# and the rest of the lane into the column beside it. Other named cells are shared and
+# stay in the south band.
 set movable {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
@@ -107,16 +107,19 @@ foreach chosen [lsort [array names area]] {
 # lane and shared regions
 # They steer global placement only and are removed after it, so that repair and
 # legalization may put cells anywhere. Shared logic drawn north by its pins would land
-# over the rings and be legalized into the ring channels, so it is held to the south band.
+# over the rings and be legalized into the ring channels, so it is held to the west and
+# middle of the south band. A lane's loaders stand under its plane memory and the rest
+# of the lane in the column east of it, so neither wraps a memory corner.
 set core [$block getCoreArea]
-set boxes(shared) [list [list [$core xMin] [$core yMin] [$core xMax] [expr {round($south_band_height * $dbu)}]]]
+set shared_east [expr {[[[lindex $banks 1] getBBox] xMax] + round($bank_gap * $dbu)}]
+set boxes(shared) [list [list [$core xMin] [$core yMin] $shared_east [expr {round($south_band_height * $dbu)}]]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring [[lindex $lane_rings $lane 1] getBBox]
   set west [expr {$lane == 0 ? [$core xMin] : ([[[lindex $lane_rings [expr {$lane - 1}] 1] getBBox] xMax] + [$ring xMin]) / 2}]
   set east [expr {$lane == $lanes - 1 ? [$core xMax] : ([$ring xMax] + [[[lindex $lane_rings [expr {$lane + 1}] 1] getBBox] xMin]) / 2}]
   set plane [[lindex $lane_planes $lane 1] getBBox]
   set boxes(loader_$lane) [list [list $west [expr {round($south_band_height * $dbu)}] $east [$plane yMin]]]
-  set boxes(logic_$lane) [list [list $west [$plane yMax] $east [$ring yMin]] [list $west [$plane yMin] [$plane xMin] [$plane yMax]]]
+  set boxes(logic_$lane) [list [list [$plane xMax] [$plane yMin] $east [$ring yMin]]]
 }
 foreach chosen [lsort [array names boxes]] {
   set region [odb::dbRegion_create $block $chosen]
@@ -141,7 +144,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 global_placement -timing_driven -routability_driven -routability_max_density $routability_max_density \
-  -density $place_density -keep_resize_below_overflow 0
+  -density $place_density -keep_resize_below_overflow 0 -random_seed $place_seed
 
 # drop the regions
 foreach chosen [lsort [array names boxes]] {

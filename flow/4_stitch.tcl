@@ -346,7 +346,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [port_net "$scan_in_port\[$chain\]"]
   set length 0.0
   set last_x {}
+  set spares 0
   foreach flop $flops_in_chain {
+    if {[string match spare_* [$flop getName]]} {
+      incr spares
+    }
     set scan_data [$flop findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
@@ -373,7 +377,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm X] connect $output_net
   $buffer setLocation $last_x $last_y
   $buffer setPlacementStatus PLACED
-  puts [format "flow: chain %d has %d flops, %.0f um from flop to flop" $chain [llength $flops_in_chain] [expr {$length / $dbu}]]
+  puts [format "flow: chain %d has %d flops, %d of them spares, %.0f um from flop to flop" $chain [llength $flops_in_chain] $spares [expr {$length / $dbu}]]
 }
 global_connect
 

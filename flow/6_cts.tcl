@@ -36,11 +36,19 @@ proc repeater {inst} {
 # Setup repair takes out buffers where that gains, the ones at the ports too, and
 # earlier repair left a few ports without one. Sign-off asks for a buffer at each
 # port that switches, so the missing ones are put back and all are kept.
+# The clock ports are left out: a data buffer there would stand ahead of the tree, unsized
+# by the builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set kept 0
 set added 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
     continue
   }
   set iterms [$net getITerms]
@@ -105,6 +113,65 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   detailed_placement
   puts "flow: $moved clock gates moved to their registers"
+}
+
+# clock trunk
+# The root buffer stands under the clk pin, and the trunk runs straight down that ring
+# channel to the loader strip and along it to a spine buffer in the middle of the die,
+# from which the builder grows the tree. The trunk is placed by hand and kept, so it adds the same delay to
+# every sink and never detours round a memory.
+source flow/settings/floorplan.tcl
+source flow/macros.tcl
+set clock_bterm [$block findBTerm $trunk_clock]
+set clock_net [$clock_bterm getNet]
+set pin_box [$clock_bterm getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set spine_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set ring_top [[[lindex $lane_rings 0 1] getBBox] yMax]
+set plane_bottom [[[lindex $lane_planes 0 1] getBBox] yMin]
+set root_y [expr {([[$block getCoreArea] yMax] + $ring_top) / 2}]
+set spine_y [expr {(round($south_band_height * $dbu) + $plane_bottom) / 2}]
+set trunk_cells {}
+set stops [list [list clock_root $root_y]]
+for {set repeater 1} {$repeater <= $trunk_repeaters} {incr repeater} {
+  lappend stops [list clock_trunk_$repeater [expr {$root_y + ($spine_y - $root_y) * $repeater / ($trunk_repeaters + 1)}]]
+}
+lappend stops [list clock_spine $spine_y]
+
+# Moves every load of the clock port to the spine's net, then chains the trunk from the port.
+set spine_net [odb::dbNet_create $block clock_spine]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $spine_net
+}
+set trunk_master_cell [[ord::get_db] findMaster $trunk_master]
+set upstream $clock_net
+foreach stop $stops {
+  lassign $stop name y
+  set cell [odb::dbInst_create $block $trunk_master_cell $name]
+  set half_width [expr {[$trunk_master_cell getWidth] / 2}]
+  set x [expr {$name eq "clock_spine" ? $spine_x : $trunk_x}]
+  $cell setLocation [expr {$x - $half_width}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $upstream
+  if {$name eq "clock_spine"} {
+    set output $spine_net
+  } else {
+    set output [odb::dbNet_create $block ${name}_net]
+  }
+  [$cell findITerm X] connect $output
+  $output setSigType CLOCK
+  lappend trunk_cells $cell
+  set upstream $output
+}
+$clock_net setSigType CLOCK
+global_connect
+detailed_placement
+foreach cell $trunk_cells {
+  $cell setPlacementStatus FIRM
+  $cell setDoNotTouch 1
+  lassign [$cell getLocation] x y
+  puts [format "flow: trunk cell %-13s at %8.2f %8.2f" [$cell getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # tree cells

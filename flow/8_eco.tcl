@@ -35,13 +35,14 @@ corner_summary "routed"
 # A detailed route can run far longer than its global route, as round an SRAM to a pin on
 # its far edge (0.77 ns of slew against 0.5 at a ring's data input). Limits and setup
 # are repaired on the extracted wires and the touched nets routed again. Hold is
-# repaired only where it fails, because hold cells added here once broke setup.
+# repaired only where it is under eco_hold_floor, because hold cells added here once
+# broke setup.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 set hold_worst [worst_slack -min -corner fast]
 puts $summary "hold before the repair round: [format %.3f $hold_worst] ns"
-if {$hold_worst < 0} {
+if {$hold_worst < $eco_hold_floor} {
   repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -241,7 +241,7 @@ foreach mode $modes {
           incr memory_rows
           set memory_skew [larger $memory_skew $skew]
           if {$skew ne "-" && $skew > $skew_limit} {
-            fail $place "memory $pin is $skew ns from a register that talks to it, over $skew_limit ns"
+            fail $place "memory skew $skew ns at $pin from a register that talks to it, over $skew_limit ns"
           }
         }
       }

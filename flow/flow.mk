@@ -30,7 +30,7 @@ $(FLOW_DIR)/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_T
 
 # content stamps
 # Each stage redoes when the content of its inputs or of an earlier stage's inputs changes.
-FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS)
+FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl flow/spares.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS)
 FLOW_INPUTS_2_scan = $(FLOW_DIR)/stamps/1_floorplan.sum flow/2_scan.tcl flow/settings/scan.tcl
 FLOW_INPUTS_3_place = $(FLOW_DIR)/stamps/2_scan.sum flow/3_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/macros.tcl
 FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/settings/scan.tcl
@@ -92,7 +92,7 @@ check-floorplan: $(FLOW_DIR)/placed.def
 	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings
 
 # The bad case must fail on each of these checks, and on nothing that stops the check itself.
-FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains
+FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains:spare cells
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)/logs
@@ -123,7 +123,7 @@ flow-finish: $(FLOW_DIR)/final.def
 flow-gds: $(FLOW_DIR)/final.gds
 flow-final-picture: $(FLOW_DIR)/final.png
 
-FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
+FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
 FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/settings/route.tcl
 FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl flow/settings/place.tcl flow/settings/route.tcl
 FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl

@@ -14,6 +14,7 @@ MIN_CHANNEL = 35.0
 NORTH_CHANNEL = 40.0
 NORTH_PIN_REACH = 40.0
 SCAN_CHAINS = 8
+SPARE_REACH = 100.0
 TOP_SIGNAL_LAYER = "met4"
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
 SOUTH_PREFIXES = ("s_axis_", "m_axis_")
@@ -23,6 +24,7 @@ NORTH_PORTS = re.compile(
 )
 METAL_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 UNCOUNTED = re.compile(r"__(fill|decap)\w*_\d+$")
+SPARE_NAME = re.compile(r"^spare_(\d{3})_([a-z0-9]+)_(\d+)$")
 
 
 class Report:
@@ -136,6 +138,7 @@ def read_def(path):
         design["components"][clean(words[1])] = {
             "master": words[2],
             "place": (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4)) if place else None,
+            "status": place.group(1) if place else None,
         }
     for statement in def_statements(lines, "PINS"):
         words = statement.split()
@@ -514,9 +517,82 @@ def check_scan(report, design, repeaters):
     if len(flops) != len(covered):
         problems.append(f"{len(flops) - len(covered)} of {len(flops)} scan flops in no chain")
     balanced = lengths and max(lengths) - min(lengths) <= 1
+    spares = sum(1 for flop in flops if flop.startswith("spare_"))
     report.check("scan chains", not problems and balanced and len(lengths) == SCAN_CHAINS and flops,
                  f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
-                 f"{len(flops)} scan flops" + (f"; {problems[:4]}" if problems else ""))
+                 f"{len(flops)} scan flops, {spares} of them spares" + (f"; {problems[:4]}" if problems else ""))
+    return covered
+
+
+def check_spares(report, design, settings, sizes, macro_boxes, chained):
+    """Every spare group complete, fixed, off the macro halos and with its flops on a chain."""
+    words = settings["spare_cells"].split()
+    if len(words) % 3:
+        raise ValueError(f"spare_cells is not a list of kind, master and count: {settings['spare_cells']}")
+    content = {}
+    for kind, master, count in zip(words[0::3], words[1::3], words[2::3]):
+        for index in range(1, int(count) + 1):
+            content[f"{kind}_{index}"] = master
+    content[f"{settings['spare_tie_kind']}_1"] = settings["spare_tie_master"]
+    halo = float(settings["macro_halo"])
+
+    problems = []
+    groups = {}
+    area = 0.0
+    for name, component in sorted(design["components"].items()):
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            problems.append(f"{name} is not a spare name")
+            continue
+        group, member = match.group(1), f"{match.group(2)}_{match.group(3)}"
+        groups.setdefault(group, set()).add(member)
+        master = component["master"]
+        if content.get(member) != master:
+            problems.append(f"{name} is a {master}, expected {content.get(member, 'no such member')}")
+        if component["status"] != "FIXED":
+            problems.append(f"{name} is {component['status'] or 'unplaced'}, not fixed")
+            continue
+        if master not in sizes:
+            problems.append(f"{name} is a {master}, which has no LEF size")
+            continue
+        x, y, _ = component["place"]
+        width, height = sizes[master]
+        area += width * height
+        for macro, (x0, y0, x1, y1) in macro_boxes.items():
+            if x < x1 + halo and x0 - halo < x + width and y < y1 + halo and y0 - halo < y + height:
+                problems.append(f"{name} is within {halo:g} um of {macro}")
+        if re.search(r"__sdf\w+_\d+$", master) and name not in chained:
+            problems.append(f"{name} is on no scan chain")
+    for group, members in sorted(groups.items()):
+        missing = sorted(set(content) - members)
+        if missing:
+            problems.append(f"group {group} lacks {', '.join(missing)}")
+    # reach of the groups from the logic
+    centres = {}
+    for name, component in design["components"].items():
+        match = SPARE_NAME.match(name)
+        if match and component["place"]:
+            centres.setdefault(match.group(1), []).append(component["place"][:2])
+    centres = [(sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+               for places in centres.values()]
+    distances = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if (name.startswith("spare_") or component["place"] is None or master not in sizes
+                or master in settings.get("sram_masters", "").split() or UNCOUNTED.search(master)
+                or "tapvpwrvgnd" in master):
+            continue
+        x, y = component["place"][:2]
+        distances.append(min(((x - u) ** 2 + (y - v) ** 2) ** 0.5 for u, v in centres) if centres else float("inf"))
+    distances.sort()
+    within = sum(1 for d in distances if d <= SPARE_REACH) / len(distances) if distances else 0.0
+    reach = (f"; {100 * within:.1f}% of {len(distances)} logic cells within {SPARE_REACH:.0f} um of a group, "
+             f"the farthest {distances[-1]:.0f} um" if distances else "; no logic cells")
+    report.check("spare cells", groups and not problems,
+                 f"{len(groups)} groups of {len(content)} cells, {area:.0f} um2" + reach
+                 + (f"; {len(problems)} problems: {problems[:4]}" if problems else ""))
 
 
 def main():
@@ -542,7 +618,8 @@ def main():
         check_outline(report, design, core, settings, sizes)
         boxes, rings = check_macros(report, design, core, settings, sizes, pins)
         check_pins(report, design, core, boxes, rings)
-        check_scan(report, design, repeaters)
+        chained = check_scan(report, design, repeaters)
+        check_spares(report, design, settings, sizes, boxes, chained)
     except (OSError, RuntimeError, KeyError, ValueError, IndexError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
         print("FAIL")

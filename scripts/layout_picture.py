@@ -26,6 +26,9 @@ UNITS = [
     ("registers and crossings", r"u_apb|u_clk_registers|u_control_crossing|u_status_crossing|u_.*reset", 0xbab0ac),
 ]
 OTHER_COLOUR = 0x808080
+SPARE = re.compile(r"^spare_(\d{3})_")
+SPARE_COLOUR = 0xffffff
+SPARE_MARK_UM = 14.0
 PHYSICAL = re.compile(r"tapvpwrvgnd|__fill_|__decap_|__tap")
 
 # pin colours by interface
@@ -132,12 +135,16 @@ def main():
     area = collections.defaultdict(float)
     votes = collections.defaultdict(collections.Counter)
     macros = []
+    spares = collections.defaultdict(list)
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
             missing.add(master)
             continue
         width, height = sizes[master]
+        spare = SPARE.match(name)
+        if spare:
+            spares[spare.group(1)].append((x, y, x + width, y + height))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         if width > 50 and height > 50:
@@ -204,6 +211,15 @@ def main():
         top.shapes(layer_for(0xffffff, "text")).insert(
             db.DText(label, x + width / 2 - len(label) * CHAR_PIXELS / 2 * scale, y + height / 2 - 6 * scale))
 
+    # Each spare group gets a mark larger than itself, since a group is about a pixel tall.
+    for boxes in spares.values():
+        middle_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        middle_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        half = SPARE_MARK_UM / 2
+        top.shapes(layer_for(SPARE_COLOUR, "spare")).insert(
+            db.DBox(middle_x - half, middle_y - half, middle_x + half, middle_y + half))
+    print(f"layout picture: {len(spares)} spare groups marked")
+
     pin_length = 40.0
     for pin in pins:
         if pin["special"] or "at" not in pin:
@@ -230,6 +246,8 @@ def main():
     legend_y = y0 - 120
     entries = [(label, colour) for label, _, colour in UNITS if any(
         votes[tile] and UNITS[votes[tile].most_common(1)[0][0]][0] == label for tile in votes)]
+    if spares:
+        entries.append(("spare cell groups", SPARE_COLOUR))
     entries += [(f"pins: {label}", colour) for label, _, colour in PIN_GROUPS]
     step = (x1 - x0) / 4
     for index, (label, colour) in enumerate(entries):

@@ -2,10 +2,11 @@
 # Master check against the cell list
 """List every master of a netlist (.v), a DEF or a GDS and hold it to the cell list.
 
-Fails on any master that is not on allowed.txt (the three SRAM macros aside) and,
-for a DEF or a netlist, on any drive 12 or 16 cell (clock_only.txt) whose output net
-is not a clock net: a net marked USE CLOCK, or one whose loads are all clock pins,
-reached directly or through buffers, inverters and clock mux inputs.
+Fails on any master that is not on allowed.txt (the three SRAM macros aside), naming
+each spare cell (spare_*) that has one, and, for a DEF or a netlist, on any drive 12
+or 16 cell (clock_only.txt) whose output net is not a clock net: a net marked USE
+CLOCK, or one whose loads are all clock pins, reached directly or through buffers,
+inverters and clock mux inputs.
 """
 
 import argparse
@@ -407,6 +408,7 @@ def main():
                 if len(designs) > 1:
                     print(f"master_check: module {module}")
                 failures += judge_masters(path, Counter(leaf.values()), allowed)
+                failures += judge_spares(path, leaf, allowed)
                 failures += judge_clock_only(path, design, pin_facts, clock_only)
     except CheckError as error:
         print(f"master_check: cannot check: {error}")
@@ -458,6 +460,18 @@ def judge_masters(path, counts, allowed, gds=False):
         print(f"  {count:8d}  {master}  {state}")
     if vias:
         print(f"master_check: {vias} via instances left aside")
+    for failure in failures:
+        print(f"master_check: {failure}")
+    return failures
+
+
+def judge_spares(path, masters, allowed):
+    """Names the spare cells (spare_*) and fails on each one whose master is off the list."""
+    spares = {instance: master for instance, master in masters.items() if instance.lstrip("\\").startswith("spare_")}
+    failures = [f"{path}: spare {instance} is a {master}, which is off the list"
+                for instance, master in sorted(spares.items()) if master not in allowed]
+    kinds = ", ".join(f"{count} {master}" for master, count in sorted(Counter(spares.values()).items()))
+    print(f"master_check: {len(spares)} spare cells" + (f": {kinds}" if kinds else ""))
     for failure in failures:
         print(f"master_check: {failure}")
     return failures

@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("copy", type=Path)
-    parser.add_argument("--name", default="spare_nand_probe", help="instance name of the extra cell")
+    parser.add_argument("--name", default="open_nand_probe", help="instance name of the extra cell")
     args = parser.parse_args()
 
     try:

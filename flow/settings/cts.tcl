@@ -8,6 +8,12 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # the clock report on the routed tree at every corner.
 set clock_skew_limit 0.2
 
+# clock trunk
+# One repeater halves the 1,100 um from the root to the spine.
+set trunk_clock clk
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set trunk_repeaters 1
+
 # lane clock gates
 # A gate further than this from the middle of its registers is moved there before the tree.
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4

@@ -10,30 +10,30 @@ set place_site unithd
 set utilization_limit 70
 
 # bands from the south edge
-# The south band ends a channel above the raised completion banks. A lane's loaders and
-# FIFOs (2,100 FIFO flops) take about 0.11 mm2 after the scan swap. At 280 um the loader
-# strip below each plane memory was 55% full and overflowed horizontally by up to 4
-# tracks a cell edge, and at 330 um (46%) by one track at the plane memories' corners.
-# It takes the 20 um that the outline at RTL freeze added, and the plane memory's
-# bottom edge then rounds up to sit 2.45 um below a 6.9 um line, so the strip is about
-# 357 um tall (43%). The lane logic keeps the column beside the plane memory and a
-# band of about 70 um below the ring.
-set south_band_height 525
-set loader_strip_height 357
+# The south band holds the queue, the banks and the shared logic. The lane loaders fill
+# the strip between it and the plane memories, 366 um tall (about 41% full).
+set south_band_height 545
 
 # macro channels
 set channel_min 35
 set north_channel 40
-set shared_raise 50
-set shared_gap 60
+set ring_plane_channel 40
 set macro_halo 4
+
+# shared macros
+# The banks start over the m_axis pins with their read ports facing them, and both write
+# ports face the 120 um gap between them, where the completion logic stands. With a 60 um
+# gap kept free, that logic spread along the banks' top edges and global routing
+# overflowed there (run 012). The queue stands over the input registers, 60 um up.
+set bank_west 800
+set bank_gap 120
+set bank_raise 50
+set queue_west 50
+set queue_raise 60
 
 # The router reached SRAM pins best with each top edge about 1 um above a multiple of 6.9 um.
 set sram_top_step 6.9
 set sram_top_offset 1.0
-# A plane memory's bottom edge sits this far below a 6.9 um line, and its top as far
-# above one, since 446.5 um is 4.9 um over whole rows.
-set plane_edge_offset 2.45
 
 # taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

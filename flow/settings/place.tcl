@@ -6,6 +6,12 @@
 # overflowed more.
 set place_density 0.48
 
+# The floorplan is judged at placement seeds 1 to 3. FLOW_SEED picks another for such a run.
+set place_seed 1
+if {[info exists ::env(FLOW_SEED)]} {
+  set place_seed $::env(FLOW_SEED)
+}
+
 # Cells swell where global routes crowd, up to this density. Without it the edges over
 # capacity after the tree came to 21 to 247 as the floorplan moved by a few microns;
 # with it, 6 to 9 over three seeds.
@@ -17,7 +23,7 @@ set tie_padding 1
 
 # lane parts
 # Cells whose path starts with a lane's path, or with these, belong to that lane. Its
-# loaders and FIFOs go between the south band and its ring, the rest above the ring.
+# loaders and FIFOs go under its plane memory, the rest into the column beside it.
 set slice_members {u_input.g_stage[%d].}
 set loader_members {u_plane_fifo u_segment_fifo u_plane_loader u_segment_loader}
 

@@ -15,6 +15,10 @@ set slew_margin 20
 set cap_margin 20
 set hold_margin 0.1
 
+# The ECO stage repairs hold below this slack at the fast corner. The sign-off's own
+# extraction read hold 0.015 ns lower than the flow's in run 011.
+set eco_hold_floor 0.05
+
 # gcell edges into the held-back share that the routing gate accepts
 # The router stopped with 3 to 8 such edges at every seed of run 007. They recur at
 # the queue's north-west corner, at the plane memories' west corners and under their

@@ -7,11 +7,12 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 4000000 1850000 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 8673 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 10120 1836000 FS DO 8673 BY 1 STEP 460 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
 - g_lane\[0\].u_lane.u_plane.u_sram sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 281520 1348540 ) FS ;
 - g_lane\[0\].u_lane.u_ring.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 53820 605660 ) W ;
 - u_bank_even.u_sram sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 490000 605660 ) N ;
 - u_queue.u_sram sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1679000 65800 ) N ;
+- spare_000_nand2_1 sky130_fd_sc_hd__inv_2 + PLACED ( 1000040 100640 ) N ;
 END COMPONENTS
 PINS 4 ;
 - s_axis_tdata[0] + NET s_axis_tdata[0] + DIRECTION INPUT + USE SIGNAL
