@@ -139,7 +139,9 @@ for {set repeater 1} {$repeater <= $trunk_repeaters} {incr repeater} {
 lappend stops [list clock_spine $spine_y]
 
 # Moves every load of the clock port to the spine's net, then chains the trunk from the port.
-set spine_net [odb::dbNet_create $block clock_spine]
+# Each net takes its driver's name with _net, since a netlist may not give a wire and a
+# cell one name.
+set spine_net [odb::dbNet_create $block clock_spine_net]
 foreach iterm [$clock_net getITerms] {
   $iterm disconnect
   $iterm connect $spine_net
