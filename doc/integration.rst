@@ -7,6 +7,25 @@ the coefficient merge block, which takes its output stream. These notes give
 what you need to place it on the chip. The ports, registers and reset behaviour
 are given in the interface document.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes the inside of the block only where the chip can see it as
+follows.
+
+- Every pin keeps its release 1.0 position, edge and layer (the pin table at
+  the end of these notes is the release 1.1 layout's, and it was compared with
+  release 1.0's).
+- The clock insertion delay is about 1.2 ns longer at the slow corner (table
+  below), because the tree starts from a designed trunk and is deeper. Balance
+  the chip's tree to the new figures.
+- The scan chains hold 2,476 flops each, where they held 2,434 or 2,435.
+  Regenerate the scan patterns and shift 2,476 cycles.
+- The block holds 166 groups of spare cells (``spare_*``) for fixes in metal.
+  They are tied off and cost nothing in function. Their flops are on the chains.
+- The LEF's obstructions follow the new macro positions. Its supply straps and
+  port budgets are unchanged.
+
 Clocks
 ------
 
@@ -64,11 +83,12 @@ Drive ``test_mode`` from a static test control and change it only while both
 resets are asserted. In functional use ``test_mode`` and ``scan_en`` are 0.
 ``scan_en`` may be 1 only while ``test_mode`` is 1. There are 8 scan chains, on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge, clocked by ``clk``
-(2,434 or 2,435 flops each). A scan test runs as follows:
+(2,476 flops each, the spare cells' flops among them). A scan test runs as
+follows:
 
 #. Assert both resets, set ``test_mode`` to 1, and run ``clk`` at up to 25 MHz.
    The ``pclk`` domain then runs on ``clk`` and ``presetn`` has no effect.
-#. Release ``rst_n``, set ``scan_en`` to 1 and shift 2,435 cycles.
+#. Release ``rst_n``, set ``scan_en`` to 1 and shift 2,476 cycles.
 #. Set ``scan_en`` to 0 for the capture cycles, then shift out again.
 #. Assert both resets before ``test_mode`` returns to 0.
 
@@ -137,7 +157,7 @@ Clock insertion delay
 
 Balance the chip's tree to these arrivals at the block's registers, measured
 from the ``clk`` pin on the routed layout with extracted wires (``make
-flow-clock-report``, run 011). The spread between the earliest and the latest
+flow-clock-report``, run 013). The spread between the earliest and the latest
 register is the block's own skew.
 
 .. list-table::
@@ -149,20 +169,20 @@ register is the block's own skew.
      - Latest (ns)
      - Spread (ns)
    * - ss_100C_1v60
-     - 4.016
-     - 4.703
-     - 0.264
+     - 5.208
+     - 6.038
+     - 0.282
    * - tt_025C_1v80
-     - 2.215
-     - 2.599
-     - 0.150
+     - 2.887
+     - 3.316
+     - 0.125
    * - ff_n40C_1v95
-     - 1.481
-     - 1.739
-     - 0.102
+     - 1.922
+     - 2.204
+     - 0.080
 
 The port budgets below already count from the mean arrival at the registers.
-``pclk`` reaches its 105 registers 2.91 to 3.35 ns after its pin at the slow
+``pclk`` reaches its 105 registers 2.46 to 2.75 ns after its pin at the slow
 corner.
 
 Timing budgets

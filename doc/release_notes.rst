@@ -1,6 +1,225 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit b0cdb19, as ``make signoff`` rebuilt and
+judged it from a fresh clone with an empty ``build/`` (run 013). It keeps the
+RTL, the outline and the stream pins of release 1.0 and changes the floorplan,
+the clock trunk and the ECO stage, and it adds spare cells. The sign-off
+command gave SIGNOFF PASS on it with the locked limits beside the clone, and
+every own check passed or failed only on a listed row, so release 1.1 is signed
+off. The routing gate and the clock tree's skew, the project's own targets, are
+still missed and stay open below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Commit of the layout
+     - b0cdb19
+   * - Sign-off run
+     - run 013, ``SIGNOFF PASS bullhead_rpd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+   * - RTL
+     - unchanged since release 1.0 (commit c4f81ee)
+   * - Outline
+     - 3,740 x 1,870 um, 6.994 mm2, unchanged
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The completion banks moved west to the ``m_axis`` pins, with their read
+  ports facing them, so their read data no longer crosses the block. The even
+  bank is turned, so that both write ports face the 120 um gap between the
+  banks, where the completion logic stands. Release 1.0's 94 read-data nets
+  through a 62 um channel above the queue are gone.
+- The queue stands at the west end over the input registers, which write it
+  from below, and dispatch reads it from above.
+- Each plane memory hangs under its ring, so each lane's loaders stand under
+  it and the rest of the lane in the column beside it. No lane region wraps a
+  memory corner.
+- The clock stage places a root buffer under the ``clk`` pin, a trunk down
+  ring channel 2 and a spine buffer in the middle of the loader strip, and the
+  builder grows the tree from the spine. The clock ports no longer get a data
+  buffer ahead of the tree.
+- 166 groups of spare cells (19,939 um2) are fixed at the floorplan for fixes
+  in metal. Their 332 flops are scan flops on ``clk``, stitched into the
+  chains, which grow from 2,434 or 2,435 to 2,476 flops each.
+- The ECO stage repairs hold below 0.05 ns, not only below zero.
+
+The stream pins, the APB, clock and scan pins, the supply straps and the
+port budgets are unchanged. The integration notes give what changed for the
+chip.
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 013)
+     - Release 1.0 (run 011)
+   * - Setup, sign-off, both modes, three corners
+     - +0.731 ns
+     - +1.413 ns
+   * - Hold, sign-off
+     - +0.152 ns
+     - +0.053 ns
+   * - Power on the workload
+     - 299.2 mW
+     - 306.1 mW
+   * - Static IR drop, VDD and VSS
+     - 0.59%, 0.57%
+     - 0.59%, 0.55%
+   * - Routing gate, edges into the held-back share (over the full count)
+     - 81 (13); 85 (10) and 20 (3) at placement seeds 2 and 3
+     - 71 (5); 91 and 369 at seeds 2 and 3 (run 010)
+   * - Register skew at the slow corner, func and shift
+     - 0.282, 0.282 ns; 0.254 and 0.211 ns at seeds 2 and 3
+     - 0.264, 0.320 ns
+   * - SRAM clock spread at the slow corner
+     - 0.276 ns; 0.192 and 0.202 ns at seeds 2 and 3
+     - 0.261 ns
+   * - Insertion delay at the slow corner, cells from the pin
+     - 5.208 to 6.038 ns, 15 to 16 cells
+     - 4.016 to 4.703 ns, 13 to 15 cells
+   * - Scan chains
+     - 8 of 2,476 flops
+     - 8 of 2,434 or 2,435 flops
+   * - Standard-cell area, utilization
+     - 1.110 mm2, 63.6%
+     - 1.110 mm2, 63.3%
+   * - Block time and throughput
+     - 1,033 cycles, 2,081.9 Msamples/s
+     - 1,033 cycles, 2,081.9 Msamples/s
+
+The setup margin is lower because the worst paths now end at registers whose
+clock arrives early (the ``s_axis_tvalid`` fanout into the skid registers and
+the plane loaders' writes), and the port delays count from the mean arrival.
+The tree is one to two cells deeper than release 1.0's (15 to 16 cells from
+the pin to a register, against 13 to 15), and the insertion delay at the slow
+corner is about 1.2 ns longer.
+
+Open items
+~~~~~~~~~~
+
+Neither the routing gate nor the clock skew target is met, after sixteen
+floorplan trials at up to three placement seeds each (run 012). Both rows stay
+in ``signoff/pending`` with the committed layout's figures, together with the
+memory skew of two read clocks, which release 1.0 met. Every other row of
+``signoff/pending`` is a weakness of the project's checks, as in release 1.0,
+and the file gives each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Figure and reason
+   * - ``flat-timing``
+     - the design is flat, so no timing across a hierarchy is needed; the flow
+       times the routed layout at both corners in its finishing stage
+   * - ``master-check-netlist``
+     - read as a netlist, the master check cannot tell a drive-16 clock buffer
+       behind a lane gate from a data buffer; the DEF form, which marks clock
+       nets, is the binding one
+   * - ``mutant-survivors``
+     - ring_arbiter.sv:27 (reader service order), apb_registers.sv:97 (pslverr
+       outside the access phase) and segment_loader.sv:72 (ring start word)
+       survive; the specification leaves each free
+   * - ``t814-clause-numbers``
+     - the specification cites the T.814 SigProp and MagRef procedures by
+       clause title; the clause numbers were not checked against a copy of the
+       standard
+   * - ``clock-tree/func-slow-clk/register-skew``
+     - the routed tree spreads clk's registers over 0.282 ns at the slow
+       corner, over the 0.2 ns target (0.254 and 0.211 ns at placement seeds 2
+       and 3, run 012); the builder balances its own estimate to about 0.15 ns
+       and reports that routing may add 0.18 to 0.26 ns, and the latest
+       registers sit where the routes crowd; the designed trunk, the spine
+       under the pin or in the middle, a higher slew aim, the router's repair
+       of the routed tree and delays on early leaves did not bring every seed
+       under 0.2 ns; setup and hold pass in every mode and corner
+   * - ``clock-tree/shift-slow-clk/register-skew``
+     - 0.282 ns at the slow corner in the shift mode, the same as the
+       functional mode, since the pclk registers behind the test clock mux now
+       arrive within the clk registers' range; cause as clock-tree/func-slow-
+       clk/register-skew
+   * - ``four-state-netlist-selftest``
+     - the four-state self-test removes a reset in the RTL only; the same
+       fault made by hand in a copy of the netlist passed, because the gate
+       logic clears that flop at the first clock during reset
+   * - ``scan-shift-race``
+     - the scan shift simulation puts a unit delay on flop outputs to keep a
+       zero-delay clock tree from racing; the race never showed on this
+       netlist, so the remedy was not seen curing a failure
+   * - ``routing-gate/before-detailed-routing/edges-into-the-held-back-share``
+     - global routing ends with 81 gcell edges into the router's held-back
+       share (85 and 20 at placement seeds 2 and 3, run 012); at seed 1 they
+       gather at the mouth of the gap between the completion banks, where the
+       completion logic stands, over the odd bank and in lane 2's loader strip
+       above it (about 45), by the queue's east face (about 12), and at the
+       plane memories' south-east corners; sixteen floorplan trials moved them
+       between these places and between seeds without reaching zero at every
+       seed. Detailed routing then ends with no violation
+   * - ``routing-gate/before-detailed-routing/edges-over-the-full-track-count``
+     - 13 of those edges are over the full track count by the gate's count,
+       which takes every layer's held-back share as the least one (10%);
+       detailed routing ends with no violation (run 012)
+   * - ``clock-tree/func-slow-clk/SRAM-clock-spread``
+     - the 26 SRAM clock pins spread over 0.276 ns at the slow corner, over
+       the 0.2 ns tree target (0.192 and 0.202 ns at seeds 2 and 3, run 012);
+       every path into and out of the macros passes (make flow-sram-paths)
+   * - ``clock-tree/shift-slow-clk/SRAM-clock-spread``
+     - as clock-tree/func-slow-clk/SRAM-clock-spread: the shift mode runs the
+       same tree
+   * - ``equivalence-open-buffers``
+     - the routed-netlist equivalence lets 52 buffers with no output
+       connection pass, the loads that antenna repair hangs on long nets; the
+       checker ignores a cell with an open output, so the dropped-cell check
+       names them and allows only buffers and the spare cells (spare_*) there
+   * - ``bench-stall-reach``
+     - the bench fails on a data beat held while its lane ready bit is high,
+       but stops checking after any beat is taken with its lane bit low until
+       the next clk reset, checks no descriptor beat held while the queue has
+       room, and excuses a full queue by a count that can only over-excuse;
+       lane ready bits up to 2 cycles late break no rule and are not caught
+   * - ``bench-lanes-outside-signoff``
+     - the LANES = 3 and 6 runs (runahead, random twice, small, errors) run in
+       Verilator outside the sign-off command, so its coverage and mutant
+       checks do not count them; LANES = 4 is not run
+   * - ``reset-domain-unchecked``
+     - no check here judges reset-domain crossings; the pclk domain was
+       rebuilt so that presetn alone resets its registers and rst_n reaches it
+       as synchronized data (review finding R21), which was read in the RTL,
+       not proved by a tool
+   * - ``reset-window-selftest``
+     - the reset benches poll every 3 APB clock cycles, so no self-test sits
+       at the 640 ns edge of the first-access window, and only the reset
+       bench, not test=resets, has a permanent self-test for it
+   * - ``clock-tree/func-slow-clk/memory-skew``
+     - the read clocks of the even completion bank and the queue (clk1) arrive
+       0.231 and 0.250 ns from registers that talk to them at the slow corner,
+       over the 0.2 ns tree target (run 012, seed 1); the pins sit at the even
+       bank's south-west corner and on the queue's north face; every path into
+       and out of the macros passes (make flow-sram-paths)
+   * - ``clock-tree/shift-slow-clk/memory-skew``
+     - as clock-tree/func-slow-clk/memory-skew: the shift mode runs the same
+       tree
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays reproducible from its commit. In a fresh clone, run
+``git checkout 28e638a`` and then ``make signoff`` and ``make handoff`` with an
+empty ``build/``. Run 011 showed that a fresh clone of that commit rebuilds
+the same layout byte for byte, with its own chains and figures.
+
 Release 1.0
 -----------
 
@@ -63,8 +282,8 @@ layout that the sign-off run did not judge.
    * - Manifest
      - the commit, the sign-off verdict line and a checksum of each file
 
-What is closed
---------------
+Release 1.0: what was closed
+----------------------------
 
 Sign-off: SIGNOFF PASS, 28 checks passed, with setup +1.413 ns and hold
 +0.053 ns over both modes at the three corners, 306.1 mW on the workload, IR drop
@@ -84,11 +303,11 @@ Liberty models and the six SDC files without a failure. Its manifest marks the
 commit as changed, because ``--record`` had rewritten ``runs/signoff.csv`` in
 the clone; that file is committed after the run.
 
-Open items
-----------
+Release 1.0: open items
+-----------------------
 
-Every row of ``signoff/pending`` stands below with its figure and reason, as
-the file gives them on commit 28e638a. None of them is a sign-off check. The first six are the project's own targets that the layout misses; the rest are weaknesses of the project's checks.
+Every row of ``signoff/pending`` stood as below on commit 28e638a, with its
+figure and reason. None of them is a sign-off check. The first six are the project's own targets that the layout misses; the rest are weaknesses of the project's checks.
 
 .. list-table::
    :header-rows: 1

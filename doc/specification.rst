@@ -660,7 +660,7 @@ the logic that reads or writes it.
      - Nothing. It is kept free of logic during placement, and no lane
        needs it.
    * - Loader strip
-     - 361 um above the south band, a slice wide
+     - 366 um above the south band, a slice wide
      - The input bus, with one pipeline stage per lane slice, and each lane's
        FIFOs and loaders, over the full width of its slice
    * - Lane column
@@ -702,7 +702,7 @@ placement, and only memory pins are reached through it. The wires between the
 loaders and the column are the few control nets of a block's start and end.
 
 The completion banks' read data (64 nets) now drops straight into the band
-under the banks and runs at most about 1,100 um west to the output registers at
+under the banks and runs at most about 1,300 um west to the output registers at
 the ``m_axis`` pins, where in release 1.0 94 read-data nets of the banks and the
 queue crossed a 62 um channel above the queue. The lanes' words come down from
 the loader strip to the completion logic in the gap, which writes both banks
@@ -861,11 +861,11 @@ equivalence's dropped-cell check name the spares. The sign-off's structure
 check raises no finding on them, since every input is tied, so its allow list
 has no entry for them (an entry that matches nothing fails).
 
-The committed floorplan holds 166 groups, 19,939 um2 or about 1.8% of the
+The committed floorplan holds 166 groups, 19,939 um2 or 1.8% of the
 standard-cell area, and 98.7% of the logic cells stand within 100 um of a
 group. The cells farther away are repair buffers in the north channel and the
 ring channels. The 332 spare flops make each of the 8 chains 2,476 flops long
-(run 012).
+(runs 012 and 013).
 
 Pins
 ~~~~

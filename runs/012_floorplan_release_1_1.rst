@@ -174,7 +174,8 @@ from the mean arrival, so the margin is lower than release 1.0's at every seed.
 Committed configuration
 -----------------------
 
-T7 is committed (commit of this record): the even bank turned and 120 um from
+T7 is committed (commit 3451da0, and b0cdb19 after a net was renamed, run
+013): the even bank turned and 120 um from
 the odd bank, the queue 60 um up, the spares shifted up to 60 um and kept 20 um
 clear of the macros, the spine in the middle of the die, and the ECO stage's
 hold repair below 0.05 ns. It was run again at seeds 1 to 3 as committed:
@@ -225,9 +226,10 @@ hold repair below 0.05 ns. It was run again at seeds 1 to 3 as committed:
 
 The spares are fixed at the floorplan, so they are the same at every seed: 166
 groups of 12 cells, 19,939 um2 (about 1.8% of the routed standard-cell area), with
-98.7% of the 101,708 logic cells within 100 um of a group (seed 3's floorplan
-check). The farthest cells, up to 749 um, are repair buffers in the north
-channel and the ring channels, which hold no group. The 8 chains hold 2,476 flops each, 332 of them spares
+98.7% of the 104,700 logic cells within 100 um of a group (seed 1's floorplan
+check in run 013). The farthest cells, up to 745 um, are repair buffers in the
+north channel and the ring channels, which hold no group (read on seed 3's
+placement). The 8 chains hold 2,476 flops each, 332 of them spares
 in all.
 
 The seed changes the builder's tree depth, and with it the insertion delay by

@@ -122,3 +122,24 @@ macros excluded). "Not run" means the stage had not been reached.
      - 71 edges into the held-back share, 5 over the full track count
      - 0
      - 1.110
+   * - 012
+     - 3451da0
+     - sixteen floorplan trials for release 1.1, each routed to GDS, most at
+       placement seeds 1 to 3
+     - +0.681 routed (flow's extraction, committed floorplan, seed 1); +0.735
+       and +0.931 at seeds 2 and 3
+     - 0
+     - +0.158 (flow), seed 1
+     - 81, 85 and 20 edges into the held-back share at seeds 1 to 3 (13, 10
+       and 3 over the full track count)
+     - 0
+     - 1.110
+   * - 013
+     - b0cdb19
+     - release 1.1 sign-off from a fresh clone: SIGNOFF PASS, own checks pass
+     - +0.731 (sign-off)
+     - 0
+     - +0.152 (sign-off)
+     - 81 edges into the held-back share, 13 over the full track count
+     - 0
+     - 1.110

@@ -2,17 +2,17 @@ name,figure,value
 bullhead_rpd,bench_block_cycles,1033
 bullhead_rpd,bench_cycles,14179
 bullhead_rpd,bench_msamples_per_s,2081.9
-bullhead_rpd,cell_area_um2,1.11026e+06
+bullhead_rpd,cell_area_um2,1.11007e+06
 bullhead_rpd,core_area_um2,6.86958e+06
 bullhead_rpd,die_area_um2,6.9938e+06
 bullhead_rpd,die_aspect_ratio,2
-bullhead_rpd,excepted_endpoints,192
+bullhead_rpd,excepted_endpoints,200
 bullhead_rpd,exceptions,11
-bullhead_rpd,hold_slack_ns,0.053268
+bullhead_rpd,hold_slack_ns,0.152254
 bullhead_rpd,max_delays_ns,9.523
 bullhead_rpd,period_ns,9.523
-bullhead_rpd,power_mw,306.117
-bullhead_rpd,setup_slack_ns,1.41306
+bullhead_rpd,power_mw,299.223
+bullhead_rpd,setup_slack_ns,0.731316
 bullhead_rpd,synth_cells,79177
-bullhead_rpd,timed_endpoints,102055
-bullhead_rpd,wire_length_um,5.81749e+06
+bullhead_rpd,timed_endpoints,103051
+bullhead_rpd,wire_length_um,5.0689e+06
