@@ -11,6 +11,7 @@ sim=${SIM:-poppy}
 threads=${SIM_THREADS:-2}
 limit=${RESET_TIMEOUT:-300}
 extra=${RESET_ARGS:-}
+bench=${RESET_BENCH:-tb/reset_tb.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out_dir"
 
@@ -21,7 +22,7 @@ if [ ${#sources[@]} -eq 0 ]; then
     echo "reset-test: no design sources"
     exit 1
 fi
-for source in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/reset_tb.sv; do
+for source in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$bench"; do
     if [ ! -f "$source" ]; then
         echo "reset-test: $source missing"
         exit 1
@@ -34,7 +35,7 @@ done
     echo "$cells/sky130_fd_sc_hd.v"
     printf '%s\n' "${sources[@]}"
     ls tb/models/*.sv
-    echo tb/reset_tb.sv
+    echo "$bench"
 } > "$out_dir/files.f"
 
 # Run from an unknown start, then from a random two-state start per seed

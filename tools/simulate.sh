@@ -5,24 +5,25 @@ set -u
 out_dir=${1:?usage: tools/simulate.sh OUT_DIR}
 sim=${SIM:-poppy}
 threads=${SIM_THREADS:-4}
+design=${DESIGN:-design.json}
 mkdir -p "$out_dir"
 
 # Gather the sources from the design description
-top=$(python3 scripts/design_json.py bench-top) || exit 1
-period=$(python3 scripts/design_json.py period) || exit 1
+top=$(python3 scripts/design_json.py --design "$design" bench-top) || exit 1
+period=$(python3 scripts/design_json.py --design "$design" period) || exit 1
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
     echo "$cells/primitives.v"
     echo "$cells/sky130_fd_sc_hd.v"
-    python3 scripts/design_json.py rtl
+    python3 scripts/design_json.py --design "$design" rtl
     ls tb/models/*.sv
-    python3 scripts/design_json.py bench
+    python3 scripts/design_json.py --design "$design" bench
 } > "$out_dir/files.f" || exit 1
-mapfile -t runs < <(python3 scripts/design_json.py plusargs)
+mapfile -t runs < <(python3 scripts/design_json.py --design "$design" plusargs)
 if [ ${#runs[@]} -eq 0 ]; then
-    echo "simulate: no runs in design.json"
+    echo "simulate: no runs in $design"
     exit 1
 fi
 
