@@ -28,7 +28,8 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$
 CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest \
 	flow-finish flow-gds flow-route-gate flow-route-gate-selftest early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
-	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
+	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout \
+	eco-synth eco-fingerprint eco-fingerprint-selftest eco-layout eco-wiring-selftest eco-equivalence-final eco-signoff-ci
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
@@ -65,7 +66,8 @@ help:
 	@echo "  handoff-selftest the views' read-back checks on good and bad inputs"
 	@echo "  pin-table        doc/pin_table.rst from the routed DEF"
 	@echo "  ci               what CI runs"
-	@echo "  signoff          a whole sign-off run"
+	@echo "  signoff          a whole sign-off run of release 1.2 (RELEASE=1.1 for the base layout alone)"
+	@echo "  eco-layout       the release 1.2 ECO on release 1.1's routed layout ($(ECO_DIR))"
 	@echo "  clean            remove what these targets build"
 
 FLOW_DIR ?= build/flow
@@ -78,6 +80,7 @@ include tb/reset.mk
 include tb/lanes.mk
 include flow/scan.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # cell list
 
@@ -169,18 +172,33 @@ floorplan-check: check-floorplan
 
 # A whole run rebuilds the layout from committed files, judges it, then runs the
 # project's own checks on the same layout. Each own check passes only where it
-# passes outright or fails on rows that signoff/pending lists.
+# passes outright or fails on rows that signoff/pending lists. RELEASE = 1.2 signs off
+# the ECO on release 1.1's layout, and RELEASE = 1.1 that layout alone.
+RELEASE ?= 1.2
 SIGNOFF_OUT := build/signoff/$(TOP)
+ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG := $(CONFIG)
+SIGNOFF_LAYOUT := $(FLOW_DIR)
+SIGNOFF_INPUTS := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 SIGNOFF_OWN_CHECKS := flow-route-gate scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
   check-floorplan
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_CONFIG := $(ECO_CONFIG)
+SIGNOFF_LAYOUT := $(ECO_DIR)
+SIGNOFF_INPUTS := eco-src $(ECO_SYNTH_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+SIGNOFF_OWN_CHECKS := flow-route-gate eco-scan-shift eco-four-state eco-reset-test eco-equivalence-final eco-clock-report eco-sram-paths \
+  eco-final-masters eco-floorplan-check
+else
+$(error RELEASE must be 1.1 or 1.2)
+endif
 # --record renews runs/signoff.csv; a release run sets it
 SIGNOFF_RECORD ?=
 
-signoff: views $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: views $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: judging $(FLOW_DIR)/final.def, log in build/signoff/run.log"
+	@echo "signoff: release $(RELEASE), judging $(SIGNOFF_LAYOUT)/final.def with $(SIGNOFF_CONFIG), log in build/signoff/run.log"
 	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o build/signoff/run.time \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
 	  echo $$? > build/signoff/run.status; \
 	  grep -E "^(PASS|FAIL|PENDING|N/A|ERROR) " build/signoff/run.log; cat build/signoff/run.time
 	@passed=0; failed=0; results=""; \

@@ -1,8 +1,9 @@
 # Hand-off views of the signed-off layout
 
 HANDOFF_DIR ?= build/handoff
-# the folder that make signoff writes
+# the folder that make signoff writes, and the layout that it judged
 HANDOFF_RUN ?= build/signoff/bullhead_rpd
+HANDOFF_LAYOUT ?= $(SIGNOFF_LAYOUT)
 HANDOFF_PYTHON ?= python3
 # timer of the read-back checks
 HANDOFF_TIMER ?= sta
@@ -57,7 +58,7 @@ $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_MODELS): PNR_THREAD
 handoff:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
-	@echo "handoff: views of $(FLOW_DIR)/final.def and the sign-off run $(HANDOFF_RUN) into $(HANDOFF_DIR)"
+	@echo "handoff: views of $(HANDOFF_LAYOUT)/final.def and the sign-off run $(HANDOFF_RUN) into $(HANDOFF_DIR)"
 	@/usr/bin/time -f "handoff: took %e s, peak memory %M kB" -o $(HANDOFF_DIR)/logs/handoff.time \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_MANIFEST)
 	@cat $(HANDOFF_DIR)/logs/handoff.time
@@ -65,12 +66,12 @@ handoff:
 # copies of the layout and the sign-off run
 $(HANDOFF_COPIES) &:
 	@test -f $(HANDOFF_RUN)/report.json || { echo "handoff: no sign-off run in $(HANDOFF_RUN), run make signoff first"; exit 1; }
-	@for file in $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds; do \
+	@for file in $(HANDOFF_LAYOUT)/final.def $(HANDOFF_LAYOUT)/final.gds; do \
 	  test -f $$file || { echo "handoff: $$file is missing"; exit 1; }; done
 	@mkdir -p $(HANDOFF_DIR)/database $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports/ir
 	@echo "handoff: copying the layout and the sign-off run's database, parasitics and reports"
-	@cp $(FLOW_DIR)/final.def $(HANDOFF_DEF)
-	@cp $(FLOW_DIR)/final.gds $(HANDOFF_GDS)
+	@cp $(HANDOFF_LAYOUT)/final.def $(HANDOFF_DEF)
+	@cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_GDS)
 	@cp $(HANDOFF_RUN)/layout/final.odb $(HANDOFF_DIR)/database/$(TOP).odb
 	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_RUN)/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$(TOP).$$corner.spef || exit 1; done
 	@for report in $(HANDOFF_TIMING); do \
@@ -82,7 +83,7 @@ $(HANDOFF_COPIES) &:
 # must be unchanged in the checkout.
 $(HANDOFF_VERDICT): $(HANDOFF_COPIES)
 	@$(HANDOFF_PYTHON) scripts/handoff_check.py run --run $(HANDOFF_RUN) \
-	  --require $(FLOW_DIR)/final.def=$(HANDOFF_DEF) --require $(FLOW_DIR)/final.gds=$(HANDOFF_GDS) \
+	  --require $(HANDOFF_LAYOUT)/final.def=$(HANDOFF_DEF) --require $(HANDOFF_LAYOUT)/final.gds=$(HANDOFF_GDS) \
 	  --verdict-out $@ > $(HANDOFF_DIR)/logs/run_check.log 2>&1 \
 	  || { cat $(HANDOFF_DIR)/logs/run_check.log; rm -f $@; echo "handoff: the sign-off run does not match the layout"; exit 1; }
 	@grep "^run check: SIGNOFF\|not signed off" $(HANDOFF_DIR)/logs/run_check.log
@@ -165,7 +166,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VERDICT) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HAN
 
 # pin table of the integration notes, from the routed DEF
 pin-table:
-	$(HANDOFF_PYTHON) scripts/pin_table.py --def $(FLOW_DIR)/final.def --out doc/pin_table.rst
+	$(HANDOFF_PYTHON) scripts/pin_table.py --def $(HANDOFF_LAYOUT)/final.def --out doc/pin_table.rst
 
 # self-test
 # Each check must pass its good case and fail each bad one with exit 1, naming the

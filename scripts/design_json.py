@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -21,7 +22,7 @@ FIELDS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("field", choices=sorted(FIELDS))
-    parser.add_argument("--design", type=Path, default=Path("design.json"))
+    parser.add_argument("--design", type=Path, default=Path(os.environ.get("DESIGN") or "design.json"))
     args = parser.parse_args()
     try:
         design = json.loads(args.design.read_text())

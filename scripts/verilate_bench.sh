@@ -4,17 +4,19 @@ set -u
 
 out_dir=${1:?usage: scripts/verilate_bench.sh OUT_DIR}
 jobs=${BENCH_JOBS:-4}
+design=${DESIGN:-design.json}
 mkdir -p "$out_dir"
 
 # Gather the sources from the design description
-top=$(python3 scripts/design_json.py bench-top) || exit 1
-period=$(python3 scripts/design_json.py period) || exit 1
+top=$(python3 scripts/design_json.py --design "$design" bench-top) || exit 1
+period=$(python3 scripts/design_json.py --design "$design" period) || exit 1
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mapfile -t sources < <(echo "$cells/primitives.v"; echo "$cells/sky130_fd_sc_hd.v"
-    python3 scripts/design_json.py rtl; ls tb/models/*.sv; python3 scripts/design_json.py bench)
-mapfile -t runs < <(python3 scripts/design_json.py plusargs)
+    python3 scripts/design_json.py --design "$design" rtl; ls tb/models/*.sv
+    python3 scripts/design_json.py --design "$design" bench)
+mapfile -t runs < <(python3 scripts/design_json.py --design "$design" plusargs)
 if [ ${#runs[@]} -eq 0 ]; then
-    echo "verilate: no runs in design.json"
+    echo "verilate: no runs in $design"
     exit 1
 fi
 
