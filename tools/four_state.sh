@@ -10,6 +10,7 @@ threads=${SIM_THREADS:-3}
 seed=${FOUR_STATE_SEED:-1}
 limit=${FOUR_STATE_TIMEOUT:-600}
 top=four_state_tb
+bench=${FOUR_STATE_BENCH:-tb/four_state_tb.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out_dir"
 
@@ -31,7 +32,7 @@ if [ ${#sources[@]} -eq 0 ]; then
     echo "four-state: no design sources"
     exit 1
 fi
-for source in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/four_state_tb.sv; do
+for source in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$bench"; do
     if [ ! -f "$source" ]; then
         echo "four-state: $source missing"
         exit 1
@@ -46,7 +47,7 @@ done
     echo "$cells/sky130_fd_sc_hd.v"
     printf '%s\n' "${sources[@]}"
     ls tb/models/*.sv
-    echo tb/four_state_tb.sv
+    echo "$bench"
 } > "$out_dir/files.f"
 
 # Run from an unknown state: no start value for registers, specify blocks off
