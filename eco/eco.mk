@@ -184,7 +184,7 @@ eco-reset-test: eco-src
 	env RESET_BENCH=$(ECO_SRC)/tb/reset_tb.sv $(RESET_RUN) $(ECO_BUILD)/reset $(ECO_SRC) $(RESET_SEEDS)
 
 eco-four-state: eco-src
-	$(FOUR_STATE_RUN) $(ECO_BUILD)/fourstate/rtl rtl $(ECO_SRC)
+	env FOUR_STATE_BENCH=$(ECO_SRC)/tb/four_state_tb.sv $(FOUR_STATE_RUN) $(ECO_BUILD)/fourstate/rtl rtl $(ECO_SRC)
 
 eco-scan-shift:
 	@$(ECO_MAKE) SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(ECO_BUILD)/scan scan-shift

@@ -257,12 +257,13 @@ foreach function $eco_functions {
   set used([$inst getName]) 1
   set chosen($name) $inst
 
-  # A weak kind keeps a repeater of its own group for a run that leaves the group.
-  # Inverter pairs go first, so that the buffers stay for the taps of existing nets.
+  # A weak kind keeps a repeater of its group for a run that leaves the group: a flop,
+  # whose Q also drives its scan link, a buffer, and a nor2 the inverter pair, since the
+  # other buffer serves the taps of existing nets.
   if {$kind in $eco_weak_kinds} {
     regexp {^(spare_\d+)_} [$inst getName] -> group
-    foreach repeater [lsort -index 0 -decreasing $repeaters] {
-      if {[string match ${group}_* [[lindex $repeater 1 0] getName]] && [repeater_free $repeater]} {
+    foreach repeater $repeaters {
+      if {[lindex $repeater 0] eq [expr {$kind eq "sdfrtp" ? "buf" : "inv"}] && [string match ${group}_* [[lindex $repeater 1 0] getName]] && [repeater_free $repeater]} {
         set reserved([$inst getName]) $repeater
         foreach cell [lindex $repeater 1] {
           set used([$cell getName]) 1
@@ -479,12 +480,15 @@ proc weak_source {source} {
 # tap buffers
 # Each weak existing net whose new load stands farther than eco_tap gets the free buffer
 # nearest its driver, before any longer run takes the buffers, where that buffer stands
-# nearer the driver than the load does. The buffer then drives the run.
+# nearer the driver than the load does, and so does each source in eco_buffered_sources,
+# which take theirs first.
+# The buffer then drives the run.
+foreach pass {listed other} {
 foreach function $eco_functions {
   lassign $function name kind anchor pins output
   set inst $chosen($name)
   foreach {pin source} $pins {
-    if {![regexp {^(q|net):} $source]} {
+    if {![regexp {^(q|net):} $source] || ($source in $eco_buffered_sources) != ($pass eq "listed")} {
       continue
     }
     lassign [source_net $source $inst] net
@@ -496,7 +500,7 @@ foreach function $eco_functions {
     lassign [place_of [[$net getFirstOutput] getInst]] x0 y0
     lassign [place_of $inst] x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length <= round($eco_tap * 1000)} {
+    if {$length <= round($eco_tap * 1000) && $source ni $eco_buffered_sources} {
       continue
     }
     set best ""
@@ -511,11 +515,12 @@ foreach function $eco_functions {
         set best_reach $reach
       }
     }
-    if {$best ne "" && $best_reach < $length} {
+    if {$best ne "" && ($best_reach < $length || $source in $eco_buffered_sources)} {
       set tap_buffer([$inst getName]/$pin) $best
       set used([[lindex $best 1 0] getName]) 1
     }
   }
+}
 }
 
 # connect the inputs and the outputs

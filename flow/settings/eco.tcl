@@ -93,6 +93,8 @@ set eco_functions {
 set eco_capture_clock_of {^u_status_crossing\.destination_data\\?\[\d+\\?\]\$_DFFE_PP_$}
 
 # layers for the changed nets
+# A net that only gained a pin is routed anew below met4 too, which drops its met4
+# wires (five nets); that changes via3 and met4 by removal only.
 set eco_routing_layers met2-met3
 
 # longest run of new wire that one spare cell drives
@@ -106,3 +108,10 @@ set eco_weak_kinds {sdfrtp nor2}
 # A weak kind's output, and a weak existing net, go through a buffer beside the driver
 # when the load is farther than this (um).
 set eco_tap 60
+
+# Existing nets that had too little slew to spare for a direct tap in trial runs
+set eco_buffered_sources {
+  q:g_lane[1].u_lane.gate_enable$_DFF_PN1_
+  q:g_lane[1].u_lane.plane_full[1]$_DFFE_PN0P_
+  q:u_input.g_stage[3].valid$_DFFE_PN0P_
+}
