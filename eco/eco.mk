@@ -163,7 +163,8 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/gds_merge.py $(FLOW_LEF_VIEWS
 eco-picture: $(ECO_DIR)/final.png
 
 $(ECO_DIR)/final.png: $(ECO_DIR)/final.def scripts/layout_picture.py
-	$(FLOW_KLAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(FLOW_PICTURE_LEFS)) --out $@ \
+	$(FLOW_KLAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(FLOW_PICTURE_LEFS)) \
+	  --nets $(ECO_DIR)/reports/eco_nets.txt --out $@ \
 	  > $(ECO_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/final_picture.log; exit 1; }
 
 # checks of the patched copy and of the ECO layout

@@ -101,6 +101,43 @@ def parse_def(path):
     return die, components, pins
 
 
+def net_segments(path, names):
+    """Returns the straight wire segments of the named nets, in microns."""
+    units = 1000.0
+    segments = []
+    inside = False
+    current = None
+    point = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "NETS":
+                inside = True
+            elif inside and words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+                break
+            elif inside and words[0] == "-":
+                current = words[1].replace("\\", "") if words[1].replace("\\", "") in names else None
+            if not inside or current is None:
+                continue
+            for piece in re.split(r"(?:ROUTED|NEW) ", line)[1:]:
+                points = point.findall(piece)
+                last = None
+                for x, y in points:
+                    if last is not None:
+                        x = last[0] if x == "*" else float(x) / units
+                        y = last[1] if y == "*" else float(y) / units
+                    else:
+                        x, y = float(x) / units, float(y) / units
+                    if last is not None and (x, y) != last:
+                        segments.append((last[0], last[1], x, y))
+                    last = (x, y)
+    return segments
+
+
 def unit_of(name):
     for index, (_, pattern, _) in enumerate(UNITS):
         if re.match(pattern, name):
@@ -122,6 +159,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--nets", help="file of net names whose wires are drawn over the layout")
     args = parser.parse_args()
 
     sizes = parse_lef(args.lef)
@@ -242,12 +280,25 @@ def main():
 
     top.shapes(layer_for(0xffffff, "outline")).insert(db.DBox(x0, y0, x1, y1))
 
+    # The wires are drawn 4 um wide, so that they show at this scale.
+    drawn_nets = []
+    if args.nets:
+        with open(args.nets) as handle:
+            names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        segments = net_segments(args.def_file, names)
+        for sx0, sy0, sx1, sy1 in segments:
+            box = db.DBox(min(sx0, sx1) - 2, min(sy0, sy1) - 2, max(sx0, sx1) + 2, max(sy0, sy1) + 2)
+            top.shapes(layer_for(0xffff00, "wire")).insert(box)
+        drawn_nets = [("changed nets", 0xffff00)]
+        print(f"layout picture: {len(segments)} wire segments of {len(names)} nets drawn")
+
     # legend below the block
     legend_y = y0 - 120
     entries = [(label, colour) for label, _, colour in UNITS if any(
         votes[tile] and UNITS[votes[tile].most_common(1)[0][0]][0] == label for tile in votes)]
     if spares:
         entries.append(("spare cell groups", SPARE_COLOUR))
+    entries += drawn_nets
     entries += [(f"pins: {label}", colour) for label, _, colour in PIN_GROUPS]
     step = (x1 - x0) / 4
     for index, (label, colour) in enumerate(entries):
