@@ -8,7 +8,10 @@ or run that covers the fix. Rows R14 to R18 come from a second review of the
 fixed plan. Rows R20 to R22 come from the reset and crossing bench, which was
 written after the RTL. Rows F1 to F4 come from the review of the release 1.1
 floorplan direction, and rows V1 to V9 from a review of the new floorplan
-section of the specification, held before any layout run of it. A test named here covers the row once it passes. The table does not
+section of the specification, held before any layout run of it. Rows E1 to E5
+come from the review of the release 1.2 ECO plan in the architecture, and rows
+EC1 to EC12 from an independent review of the ECO plan as first written, before
+the ECO stage was run for the release. A test named here covers the row once it passes. The table does not
 record results.
 
 .. list-table::
@@ -345,3 +348,128 @@ record results.
      - The specification names the spares as layout cells outside the RTL
        with their reason, corrects the wording and states every orientation.
      - structure check's allow list, dropped-cell check (run 012)
+   * - E1
+     - High
+     - The holding bit is a spare flop that the 1.1 crossing entries do not
+       match, so the new crossing is unlisted, and the design file and the
+       equivalence read the unpatched RTL, so the 1.2 netlist is compared with
+       1.1's RTL.
+     - The ECO has its own design file on the patched copy, read by its sign-
+       off configuration and by the routed-netlist equivalence. Its crossing
+       table names both spare flops, whose names the fixed order of the ECO
+       stage keeps.
+     - ECO sign-off crossings, equiv and rtl; make eco-equivalence-final (CI)
+   * - E2
+     - High
+     - make signoff rebuilds 1.1 and takes the rebuild as the frozen start, so
+       a rebuild at another seed or thread count would pass against itself
+       while its masks no longer match the released ones.
+     - A committed fingerprint of release 1.1's layout is checked before any
+       edit; the rebuild runs at the committed seed and thread count.
+     - make eco-fingerprint (CI), eco-fingerprint-selftest (CI), the seed 2
+       start refused in run 014
+   * - E3
+     - Medium
+     - One snapshot, or the 320 ns figure, understates IDLE's lag when the last
+       descriptor is accepted just after a snapshot was taken.
+     - The interface derives the lag as IDLE's pipeline, the round trip and one
+       crossing, and gives 22 pclk cycles.
+     - reset bench worst-phase lag search, bench run test=resets,idle and its
+       passive check
+   * - E4
+     - Medium
+     - A BUSY bit would read 0, "safe to reset", on every read that completes
+       with pslverr and on release 1.1.
+     - The bit is IDLE, 1 only when the array is empty, so reads without a
+       value and release 1.1 read "not idle".
+     - reset bench IDLE polls across rst_n alone, presetn alone and the window
+       before CTRL is sent again
+   * - E5
+     - Medium
+     - The capture flop's chain links were timed with both ends on one clk
+       leaf, and its shift-mode clock through the test clock mux can land
+       anywhere in the register spread.
+     - The links are timed at the fast corner in the shift mode after the move.
+     - ECO sign-off slack, shift mode, fast corner; make eco-scan-shift
+   * - EC1
+     - High
+     - The combinational idle tree across the 3.74 mm die needed about 14 ns at
+       the slow corner against 9.5 ns, and unequal arrival of its terms could
+       let IDLE read 1 for a cycle with a block inside.
+     - Two register stages, the same for every part; the holding flop placed by
+       the ECO stage; spare buffers on every run over 150 um.
+     - ECO stage timing and limits reports, ECO sign-off slack and electrical
+       (run 014)
+   * - EC2
+     - High
+     - The fingerprint covered placement only, so a rebuild with other wiring
+       would pass.
+     - The fingerprint also hashes pins, connections and the wiring of each
+       layer. Two independent rebuilds of 1.1 gave byte-identical DEF.
+     - eco-fingerprint-selftest (a moved cell, a turned cell, a moved wire),
+       run 014
+   * - EC3
+     - High
+     - A plain incremental route rerouted 50 to 70 other nets, clock nets among
+       them, and the list of unchanged layers would follow the result.
+     - Only the changed nets are routed, on met1 to met3, with every other net
+       held as special wiring; the frozen layers are fixed beforehand (via4
+       and met5: five nets that gained a tap lose their via3 and met4 pieces).
+     - ECO wiring check and eco-wiring-selftest (CI), ECO sign-off frozen
+   * - EC4
+     - Medium
+     - No run had shown a bit-identical rebuild of 1.1.
+     - 1.1 was rebuilt from scratch in a second worktree at 8 threads and
+       compared with the CI rebuild.
+     - run 014 (identical DEF); the fingerprint in every ECO run
+   * - EC5
+     - Medium
+     - The plan named no mask list, and every spare output needs a new mcon
+       cut.
+     - The specification lists the changed masks (li1 landings, mcon, met1 to
+       met3 and their vias).
+     - ECO sign-off frozen with via4 and met5 held
+   * - EC6
+     - Medium
+     - The capture flop's functional D path crosses from clk leaves to the APB
+       tree, which needed hold repair in 1.1.
+     - Timed at the fast corner in both modes after the ECO.
+     - ECO sign-off slack (hold) in both modes
+   * - EC7
+     - Medium
+     - Long ECO nets into small gates risk antenna violations that only diodes
+       would cure.
+     - Runs are cut by spare buffers, and the router cures antennas with
+       jumpers only.
+     - ECO stage antenna check, ECO sign-off antenna and frozen base_layers
+   * - EC8
+     - Medium
+     - Mutants of the new lines survive unless a test holds work in one place
+       only.
+     - Bench cases with work in one place each, and a passive check on every
+       STATUS read.
+     - ECO sign-off mutants; survivors listed in signoff/pending
+   * - EC9
+     - Low
+     - CI was already at 30 minutes.
+     - The ECO adds about 6 minutes; both parts stay in CI.
+     - CI step times (run 014)
+   * - EC10
+     - Low
+     - The lag bound's terms and range were unstated.
+     - The interface gives each term, the stage count and the clock range.
+     - interface document, section Idle
+   * - EC11
+     - Low
+     - IDLE can stay 0 forever with stray data, a plane without TLAST, or
+       queued work with enable low.
+     - The interface lists these states and asks for a poll time-out.
+     - bench run test=resets,idle (stray data released by a descriptor or
+       rst_n)
+   * - EC12
+     - Low
+     - The mapping takes existing nets by generated names that nothing checks.
+     - The fingerprint's connection hash fixes every net's pins before the
+       edit, and the routed-netlist equivalence proves the result against the
+       patched RTL.
+     - make eco-fingerprint and eco-equivalence-final (CI)

@@ -7,6 +7,34 @@ the coefficient merge block, which takes its output stream. These notes give
 what you need to place it on the chip. The ports, registers and reset behaviour
 are given in the interface document.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a metal-only ECO on release 1.1: the same cells in the same
+places, and new wiring on met1 to met3 only.
+
+- STATUS bit 6 is IDLE, 1 while the array holds no work. Before you clear
+  CTRL.enable or assert ``rst_n``, stop the input stream, wait 22 ``pclk``
+  cycles (440 ns) after the last beat that you sent, and poll STATUS until
+  IDLE reads 1. A read that ends with ``pslverr`` reads IDLE as 0, and so does
+  every read of release 1.1, so firmware that waits for a 1 never resets a
+  release 1.1 block or a block whose registers are not yet open. Give the poll a
+  time-out of a few hundred microseconds: stray data for a lane without a
+  descriptor, or a plane without TLAST, keeps IDLE at 0 for good. The interface
+  document derives the 22 cycles and lists these states.
+- ID reads 0x5250_0205 (design revision 2, five lanes), where releases 1.0 and
+  1.1 read 0x5250_0105. Firmware can tell the releases apart by ID bits 15:8.
+- The masks that change are li1, mcon, met1, via, met2, via2 and met3, and via3
+  and met4, where five nets lose short pieces of wire. The diffusion, poly, well
+  and implant masks, via4 and met5 are release 1.1's, so a respin of release 1.1
+  wafers held before li1 serves.
+- The pins, the pin order, the outline, the supply straps, the scan chains
+  (8 chains of 2,476 flops, in the same order) and the port budgets are
+  unchanged. The clock tree's cells and most of its wiring are release 1.1's.
+  One spare flop, the capture bit of IDLE, moved from a ``clk`` leaf to an APB
+  clock leaf; in test mode that leaf carries ``clk`` like every ``pclk``
+  register.
+
 Changes since release 1.0
 -------------------------
 

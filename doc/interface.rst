@@ -365,8 +365,9 @@ phase. The whole 12-bit ``paddr`` is decoded.
    * - 0x000
      - ID
      - RO
-     - 0x5250_0100 + LANES
-     - Identification (0x5250_0105 for five lanes). Always accessible
+     - 0x5250_0200 + LANES
+     - Identification: bits 15:8 the design revision, bits 7:0 LANES
+       (0x5250_0205 for five lanes). Always accessible
    * - 0x004
      - CTRL
      - RW
@@ -377,12 +378,17 @@ phase. The whole 12-bit ``paddr`` is decoded.
      - RO, W1C
      - 0x0000_0000
      - Sticky error bits: 0 DESC_RANGE, 1 BAD_DEST, 2 ROTATION, 3
-       PLANE_LENGTH, 4 SEGMENT_LENGTH, 5 BAD_KIND. Bits 31:6 read 0
+       PLANE_LENGTH, 4 SEGMENT_LENGTH, 5 BAD_KIND. Bit 6 IDLE (read-only).
+       Bits 31:7 read 0
    * - 0x00C
      - BLOCKS
      - RO
      - 0x0000_0000
      - Count of blocks whose last beat has left ``m_axis``, wrapping at 2^32
+
+The design revision in ID is 1 in releases 1.0 and 1.1 (ID 0x5250_0105) and 2
+from release 1.2 (ID 0x5250_0205). STATUS bit 6 exists from release 1.2, and
+release 1.1 reads it as 0.
 
 An access to any other offset, unaligned ones included, completes with
 ``pslverr``. Its read data is 0 and a write is ignored. A write to ID or BLOCKS
@@ -407,6 +413,76 @@ same handshake as CTRL. STATUS and BLOCKS are read from a snapshot that the
 ``clk`` domain sends continuously through a second handshake, so a read returns a
 value that is at most 320 ns old. A read made 640 ns or more after a clear shows
 the clear, unless the error has happened again.
+
+Idle
+~~~~
+
+STATUS bit 6, IDLE, is 1 while the array holds no work: no descriptor in the
+queue or being decoded, no beat in the input registers, on the lane bus, in a
+lane FIFO or in a loaded lane memory half, and no beat of an accepted block still
+to leave ``m_axis``. Poll it before you clear CTRL.enable or assert ``rst_n``, so
+that no block is cut. A write to bit 6 is ignored, and writing 1 to bits 5:0
+clears them as before.
+
+A read that carries no value reads IDLE as 0, "not idle": one that completes
+with ``pslverr`` (during either reset, and after ``rst_n`` until CTRL has been
+sent again) and every read of release 1.1, where the bit does not exist. So a 1
+always comes from a snapshot of an empty array.
+
+IDLE rides the status snapshot as its 39th bit, so it lags the array. The
+worst case is a descriptor accepted on ``s_axis`` just after a snapshot was
+taken. With the crossing figures under "Minimum length" the lag is at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - IDLE's own pipeline in ``clk``: two registers
+     - 2 x 9.523 = 19.0
+   * - The snapshot in flight completes its round trip before the next is taken
+     - 295.2
+   * - The next snapshot crosses into ``pclk``
+     - 89.5
+   * - The read's setup phase begins after the capture edge
+     - 20.0
+   * - Total
+     - 423.8
+
+Round up to 22 ``pclk`` cycles (440 ns). A read of STATUS whose setup phase
+begins 22 ``pclk`` cycles or more after the ``clk`` edge that accepted a
+descriptor, or after the last beat of a block left ``m_axis``, shows that change
+in IDLE, unless the array has drained again in the meantime. The bound holds for
+``clk`` at 105 MHz or faster and ``pclk`` at 50 MHz or slower. Firmware that
+cannot see the acceptance edge should count from the moment its last descriptor
+beat was handed to the upstream stream.
+
+To drain the array before a reset, stop sending, wait 22 ``pclk`` cycles after
+the last beat that you sent, then poll STATUS until IDLE reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - State
+     - IDLE
+   * - Both resets released, CTRL sent, nothing sent since
+     - 1
+   * - Descriptors queued with CTRL.enable low
+     - 0 until enable is set and their blocks have left
+   * - Faulty blocks in flight
+     - 0 until their zero beats have left ``m_axis``
+   * - Data beats for a lane that has no descriptor, in its FIFO or loaded
+       into a memory half
+     - 0 until a descriptor uses them or ``rst_n`` clears them
+   * - A plane or segment without its TLAST
+     - 0 until the rest arrives or ``rst_n`` clears it
+
+The last three states never end on their own, so give the poll a time-out and
+reset the array anyway when it expires. A full array drains in about 160 us at
+105 MHz: 64 queued descriptors and two loaded blocks a lane make 15 blocks of
+at most 1,064 cycles on each of the five lanes.
 
 Resets
 ------

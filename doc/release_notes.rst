@@ -1,6 +1,131 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only ECO on release 1.1. It adds STATUS bit 6, IDLE,
+which reads 1 while the array holds no work, and puts the design revision 2 in
+ID bits 15:8 (ID 0x5250_0205), so that firmware can drain the array before a
+reset and tell the releases apart. The cells, their places and orientations, the
+fill, the pins and the outline are release 1.1's. ``make signoff`` rebuilt
+release 1.1 from a fresh clone with an empty ``build/``, checked it against the
+committed fingerprint of release 1.1's layout, applied the ECO and judged the
+result (run 015). The sign-off command gave SIGNOFF PASS on the ECO configuration
+with the locked limits beside the clone, including its frozen check (no cell
+added, removed, moved or resized), and every own check passed or failed only on
+a listed row, so release 1.2 is signed off. The routing gate and the clock tree's
+skew, the project's own targets, stay open as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Commit of the layout
+     - 1ad6761 (the ECO on release 1.1's layout of commit b0cdb19)
+   * - Sign-off run
+     - run 015, ``SIGNOFF PASS bullhead_rpd: 30 passed; not applicable: rebuilt, levels, faults, record``
+   * - RTL
+     - release 1.1's, with ``eco/rtl.patch`` applied to a copy
+   * - Changed masks
+     - li1, mcon, met1, via, met2, via2, met3; via3 and met4 by removal of
+       short pieces of five nets
+   * - Unchanged
+     - every base layer, via4, met5, the pins and their order, the outline,
+       the scan chains
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- IDLE is 1 while no descriptor is queued or decoding, no beat is held on the
+  input registers, the lane bus, a lane FIFO or a loaded memory half, and no beat
+  of an accepted block is still to leave ``m_axis``. Without it firmware could
+  only compare BLOCKS with its own count, and a reset in mid-block cut the block.
+  Every read without a value, and release 1.1, read it as 0, "not idle".
+- Each part of the die is registered twice on the way to the status crossing,
+  where IDLE rides the snapshot as its 39th bit. The lag is at most 22 ``pclk``
+  cycles (440 ns), derived in the interface document.
+- The ECO uses 62 spare cells for the function and 103 as repeaters, all from
+  release 1.1's 166 groups; no cell was added, removed, moved or resized. The
+  changed nets were routed on met2 and met3 with every other net held.
+- ``make signoff`` now signs off release 1.2; ``make signoff RELEASE=1.1``
+  signs off release 1.1's layout alone with its own configuration.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 015)
+     - Release 1.1 (run 013)
+   * - Setup, sign-off, both modes, three corners
+     - +0.323 ns
+     - +0.731 ns
+   * - Hold, sign-off
+     - +0.082 ns (shift mode, fast corner)
+     - +0.152 ns
+   * - Power on the workload
+     - 299.3 mW
+     - 299.2 mW
+   * - Static IR drop, VDD and VSS
+     - 0.59%, 0.57%
+     - 0.59%, 0.57%
+   * - Register skew at the slow corner, func and shift
+     - 0.287, 0.287 ns
+     - 0.282, 0.282 ns
+   * - SRAM clock spread at the slow corner
+     - 0.280 ns
+     - 0.276 ns
+   * - Insertion delay at the slow corner
+     - 5.211 to 6.046 ns
+     - 5.208 to 6.038 ns
+   * - Cells, places, fill, pins, outline
+     - release 1.1's (frozen check: 0 added, removed, moved or resized)
+     - 109,857 routed cells, 13 SRAMs
+   * - Spare cells in use
+     - 165 of 1,826 (62 for the function, 103 repeaters)
+     - none
+   * - Scan chains
+     - 8 of 2,476 flops, same order
+     - 8 of 2,476 flops
+   * - Block time and throughput
+     - 1,033 cycles, 2,081.9 Msamples/s
+     - 1,033 cycles, 2,081.9 Msamples/s
+   * - make signoff from a fresh clone; CI
+     - 62 minutes, 13.9 GB; 39 steps in 39 minutes
+     - 60 minutes, 10.4 GB; 32 steps in 30 minutes
+
+The setup margin is lower because the worst path is now an IDLE path from the
+east lanes' register to the holding flop, 1.6 mm across the die on size-2 spare
+cells. The shift mode's hold is lower because the moved capture flop's scan link
+runs between the ``clk`` tree and the APB tree. Both meet their limits.
+
+Open items
+~~~~~~~~~~
+
+The routing gate (release 1.1's global routing, unchanged by the ECO), the
+clock skew rows with their release 1.2 figures, and the weaknesses of release 1.1
+stay in ``signoff/pending``. Two rows are new: the six IDLE faults that only the
+reset bench's snapshot check catches (``idle-gaps-main-bench``), and the IDLE
+test's single lane count (``idle-lanes-outside-signoff``). The queue's write
+clock joins the memory-skew row at 0.202 ns.
+
+Rebuilding release 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff RELEASE=1.1 SIGNOFF_RECORD=--record`` in a fresh clone of this
+commit rebuilds release 1.1's layout and signs it off with its own configuration.
+Every rebuild so far, three of them, gave the layout that the committed
+fingerprint records. ``--record`` is needed because ``runs/signoff.csv`` now
+holds release 1.2's figures; do not commit the file that such a run writes.
+Release 1.1's documents are in commit 67bde8f. ``git checkout 28e638a`` and then
+``make signoff`` rebuild release 1.0.
+
 Release 1.1
 -----------
 

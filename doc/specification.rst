@@ -917,6 +917,327 @@ was fixed at RTL freeze as the 2:1 rectangle just under 7 mm2. Release 1.0
 measured 1.115 mm2 of cells and taps after routing, so the core of 6.87 mm2 is
 62.8% full. Six lanes do not fit under 7 mm2 in this arrangement.
 
+Metal-only ECO for release 1.2
+------------------------------
+
+Release 1.2 adds STATUS bit 6, IDLE, and the design revision in ID bits 15:8
+(see the interface document, section "Idle"). It is made in metal and vias on
+release 1.1's base layers. Release 1.1's RTL, bench and scripts stay as they are,
+so make still rebuilds its layout. The RTL and bench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of ``rtl/``
+and ``tb/`` in ``build/eco/src``. The copy has its own design file,
+``eco/design.json``, which the ECO's sign-off configuration, the bench, the
+mutants and the routed-netlist equivalence read. The copy is synthesized as the
+reference for equivalence only. It is never laid out.
+
+IDLE logic
+~~~~~~~~~~
+
+Each part of the die is registered once where it lies, and then once more on
+the way to the status crossing. Every part passes exactly two registers, so a
+move of work from one part to the next leaves no cycle in which neither shows
+it. The terms are:
+
+.. list-table:: Idle terms
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Part
+     - Work held while
+     - First register
+   * - Lane k, and lane bus stage k
+     - ``gate_enable``, a full plane half or segment slot, or a valid beat in
+       stage k
+     - ``lane_idle[k]``
+   * - Input and queue
+     - the input head register, the queue's write, read and fetch steps, its
+       head register, or dispatch's current descriptor
+     - ``input_queue_idle``
+   * - Completion and output
+     - a held lane word, a page taken from the pool (bit 5 of the free count
+       is set only with all 32 pages free), or a claimed output beat
+     - ``completion_idle``
+
+The second registers are ``east_idle`` (lanes 2 to 4) and ``west_idle`` (lanes 0
+and 1, input and queue, completion and output). An entry written into an empty
+queue shows in no queue register for the one cycle between its fill and the
+start of its fetch, so the input and queue part counts as idle only after two
+idle cycles in a row (``input_queue_steady``). The lane's gate enable covers
+every beat or word on the move and a block being decoded, and a beat that waits
+behind a loaded half shows in the slot records. IDLE is the AND of the two
+second registers and is loaded into the status crossing's holding register with
+the other 38 snapshot bits.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO stage maps the logic by hand onto the release 1.1 spare groups (section
+"Spare cells"). Its settings list each function with its kind, its inputs and
+its output. The inputs are existing registers, existing nets of the release 1.1
+netlist, other functions, or the group's tie nets. Functions are taken in a fixed
+order, and each takes the nearest free spare of its kind to its anchor, or to the
+middle of the inputs known so far, so the chosen names are stable for a given
+start.
+
+Spare cells are size 2 at most, and the design's slew limit is 0.5 ns at the
+slow corner. A spare buffer keeps to that over about 300 um of routed wire, and
+routed runs came out up to 2.5 times the straight distance, so every run longer
+than 150 um is cut by spare buffers, or pairs of spare inverters, chosen along
+the way. An existing net whose new load stands farther than 60 um is tapped by
+the spare buffer nearest its driver (an input of 1.7 fF against 4.4 fF for a
+gate), and at its buffered copy nearest the load where it has one. A nor2 or a
+flop keeps a repeater of its own group for a run that leaves the group.
+
+The existing nets used are the status read enable of prdata bits 1 to 5, the old
+D input nets of prdata bits 6 and 9, the inverted ID read enable, and the load
+and capture enables of the status crossing. The changes to the read path are:
+
+.. list-table:: Read path changes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Change
+   * - ``prdata[6]``
+     - A spare mux2 selects the capture flop's IDLE under a STATUS read and the
+       old D input otherwise
+   * - ``prdata[8]``
+     - The nand2 that sets bit 8 under an ID read takes a spare tie-high in
+       place of the ID read enable, so bit 8 reads 0
+   * - ``prdata[9]``
+     - A spare mux2 forces bit 9 to 1 under an ID read
+   * - holding bit
+     - A spare flop on ``clk`` loads IDLE through a spare mux2 on the existing
+       load enable
+   * - capture bit
+     - A spare flop, its clock pin moved to the nearest leaf of the APB clock
+       tree, captures the holding bit through a spare mux2 on the existing
+       capture enable
+
+The capture flop keeps its place in its scan chain. In the shift mode the test
+clock mux gives the APB tree ``clk``, as for every other ``pclk`` register, so
+its scan links are timed in the shift mode like the others. Release 1.2 uses 62
+spare cells for functions and 103 as repeaters (75 buffers and 14 inverter
+pairs), 165 of the 1,826. The functions, from the ECO stage's summary of run
+014:
+
+.. list-table:: Functions and the spare cells that carry them
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Function
+     - Kind
+     - Cell
+   * - ``lane4_planes``
+     - nor2
+     - ``spare_134_nor2_2``
+   * - ``lane4_segments``
+     - nor2
+     - ``spare_134_nor2_1``
+   * - ``lane4_moving``
+     - nor2
+     - ``spare_132_nor2_2``
+   * - ``lane4_loaded``
+     - nand2
+     - ``spare_134_nand2_2``
+   * - ``lane4_idle``
+     - mux2
+     - ``spare_133_mux2_1``
+   * - ``lane4_flop``
+     - sdfrtp
+     - ``spare_133_sdfrtp_1``
+   * - ``lane3_planes``
+     - nor2
+     - ``spare_129_nor2_2``
+   * - ``lane3_segments``
+     - nor2
+     - ``spare_129_nor2_1``
+   * - ``lane3_moving``
+     - nor2
+     - ``spare_127_nor2_2``
+   * - ``lane3_loaded``
+     - nand2
+     - ``spare_129_nand2_2``
+   * - ``lane3_idle``
+     - mux2
+     - ``spare_128_mux2_1``
+   * - ``lane3_flop``
+     - sdfrtp
+     - ``spare_128_sdfrtp_2``
+   * - ``lane2_planes``
+     - nor2
+     - ``spare_123_nor2_2``
+   * - ``lane2_segments``
+     - nor2
+     - ``spare_123_nor2_1``
+   * - ``lane2_moving``
+     - nor2
+     - ``spare_096_nor2_2``
+   * - ``lane2_loaded``
+     - nand2
+     - ``spare_123_nand2_2``
+   * - ``lane2_idle``
+     - mux2
+     - ``spare_123_mux2_1``
+   * - ``lane2_flop``
+     - sdfrtp
+     - ``spare_123_sdfrtp_1``
+   * - ``lane1_planes``
+     - nor2
+     - ``spare_118_nor2_2``
+   * - ``lane1_segments``
+     - nor2
+     - ``spare_118_nor2_1``
+   * - ``lane1_moving``
+     - nor2
+     - ``spare_119_nor2_1``
+   * - ``lane1_loaded``
+     - nand2
+     - ``spare_118_nand2_2``
+   * - ``lane1_idle``
+     - mux2
+     - ``spare_119_mux2_1``
+   * - ``lane1_flop``
+     - sdfrtp
+     - ``spare_119_sdfrtp_2``
+   * - ``lane0_planes``
+     - nor2
+     - ``spare_113_nor2_2``
+   * - ``lane0_segments``
+     - nor2
+     - ``spare_113_nor2_1``
+   * - ``lane0_moving``
+     - nor2
+     - ``spare_114_nor2_2``
+   * - ``lane0_loaded``
+     - nand2
+     - ``spare_113_nand2_2``
+   * - ``lane0_idle``
+     - mux2
+     - ``spare_114_mux2_1``
+   * - ``lane0_flop``
+     - sdfrtp
+     - ``spare_114_sdfrtp_2``
+   * - ``queue_read_fetch1``
+     - nor2
+     - ``spare_023_nor2_2``
+   * - ``queue_fetch2_head``
+     - nor2
+     - ``spare_023_nor2_1``
+   * - ``queue_write_current``
+     - nor2
+     - ``spare_032_nor2_2``
+   * - ``queue_fetch_busy``
+     - nand2
+     - ``spare_023_nand2_2``
+   * - ``queue_input_idle``
+     - nor2
+     - ``spare_018_nor2_2``
+   * - ``input_queue_idle``
+     - mux2
+     - ``spare_023_mux2_1``
+   * - ``input_queue_flop``
+     - sdfrtp
+     - ``spare_023_sdfrtp_2``
+   * - ``input_queue_steady_flop``
+     - sdfrtp
+     - ``spare_023_sdfrtp_1``
+   * - ``words_01``
+     - nor2
+     - ``spare_039_nor2_2``
+   * - ``words_23``
+     - nor2
+     - ``spare_040_nor2_1``
+   * - ``words_0123_busy``
+     - nand2
+     - ``spare_040_nand2_1``
+   * - ``words_idle``
+     - nor2
+     - ``spare_041_nor2_1``
+   * - ``claimed_12``
+     - mux2
+     - ``spare_020_mux2_1``
+   * - ``output_idle``
+     - nor2
+     - ``spare_020_nor2_1``
+   * - ``pages_output_busy``
+     - nand2
+     - ``spare_025_nand2_1``
+   * - ``completion_idle``
+     - mux2
+     - ``spare_040_mux2_1``
+   * - ``completion_flop``
+     - sdfrtp
+     - ``spare_040_sdfrtp_1``
+   * - ``lanes_43_busy``
+     - nand2
+     - ``spare_128_nand2_1``
+   * - ``east_idle``
+     - mux2
+     - ``spare_125_mux2_1``
+   * - ``east_flop``
+     - sdfrtp
+     - ``spare_122_sdfrtp_2``
+   * - ``lanes_10_busy``
+     - nand2
+     - ``spare_089_nand2_1``
+   * - ``queue_steady_busy``
+     - nand2
+     - ``spare_023_nand2_1``
+   * - ``lanes_queue_idle``
+     - nor2
+     - ``spare_062_nor2_1``
+   * - ``west_idle``
+     - mux2
+     - ``spare_062_mux2_1``
+   * - ``west_flop``
+     - sdfrtp
+     - ``spare_062_sdfrtp_2``
+   * - ``hold_flop``
+     - sdfrtp
+     - ``spare_057_sdfrtp_1``
+   * - ``idle``
+     - mux2
+     - ``spare_057_mux2_1``
+   * - ``hold_mux``
+     - mux2
+     - ``spare_056_mux2_1``
+   * - ``capture_flop``
+     - sdfrtp
+     - ``spare_029_sdfrtp_2``
+   * - ``capture_mux``
+     - mux2
+     - ``spare_029_mux2_1``
+   * - ``status_bit``
+     - mux2
+     - ``spare_030_mux2_1``
+   * - ``id_bit9``
+     - mux2
+     - ``spare_028_mux2_1``
+   * - ``id_bit8``
+     - tie
+     - ``spare_029_conb_1``
+
+Layout change
+~~~~~~~~~~~~~
+
+The ECO stage starts from release 1.1's final database, checked first against
+the committed fingerprint of release 1.1's layout (every instance's name, master,
+origin and orientation, fill included, and the pins, connections and wiring of
+each layer). A start that differs stops the stage before any edit, so a rebuild at
+another placement seed or thread count is refused. The stage reconnects the
+spares, removes the wires of the nets that lost a pin, and routes the changed
+nets on met1 to met3 in a session where every other net is held as special
+wiring, and splices their wiring into the reconnected layout. No cell is added,
+removed, moved or resized, and no diode is added: antenna violations are cured
+by metal jumpers. New wiring lies on li1 (landings of new pin vias), mcon, met1,
+via, met2, via2 and met3 only. Five existing nets that gained a tap had wires on
+met4, and the router lays a changed net anew below its top layer, so their via3
+and met4 shapes are removed. The masks that change are therefore li1 to met3 with
+their vias, and via3 and met4 by removal. Via4 and met5, the base layers, the
+pins and the outline are release 1.1's. A check after the stage holds every
+other net's wiring and the special wiring to the start.
+
 Reference model and test cases
 ------------------------------
 

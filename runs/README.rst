@@ -143,3 +143,23 @@ macros excluded). "Not run" means the stage had not been reached.
      - 81 edges into the held-back share, 13 over the full track count
      - 0
      - 1.110
+   * - 014
+     - 1ad6761
+     - release 1.2 metal-only ECO on release 1.1's layout, about 45 trials of
+       the ECO stage: a combinational IDLE tree (-6.07 ns) to two register
+       stages, slew closure with spare buffers, held routing
+     - +0.294 (flow's extraction); -6.073 for the first tree
+     - 0
+     - +0.104 (flow)
+     - release 1.1's (81 edges), the ECO routes 283 nets with no overflow
+     - 0
+     - 1.110
+   * - 015
+     - 1ad6761
+     - release 1.2 sign-off from a fresh clone: SIGNOFF PASS, own checks pass
+     - +0.323 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 81 edges into the held-back share (release 1.1's global route)
+     - 0
+     - 1.110
