@@ -19,14 +19,14 @@ module apb_registers #(
     input  logic        control_ready,
     input  logic        control_done,
     input  logic        snapshot_valid,
-    input  logic [37:0] snapshot
+    input  logic [38:0] snapshot
 );
 
   localparam logic [11:0] ID_OFFSET = 12'h000;
   localparam logic [11:0] CTRL_OFFSET = 12'h004;
   localparam logic [11:0] STATUS_OFFSET = 12'h008;
   localparam logic [11:0] BLOCKS_OFFSET = 12'h00C;
-  localparam logic [31:0] ID_VALUE = 32'h5250_0100 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0200 + LANES;
 
   logic        clk_side_alive;
   logic        alive_seen;
@@ -77,7 +77,7 @@ module apb_registers #(
       read_value = {31'b0, enable};
     end
     if (is_status) begin
-      read_value = {26'b0, snapshot[5:0]};
+      read_value = {25'b0, snapshot[38], snapshot[5:0]};
     end
     if (is_blocks) begin
       read_value = snapshot[37:6];

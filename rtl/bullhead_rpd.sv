@@ -88,6 +88,8 @@ module bullhead_rpd #(
   logic                    error_bad_dest;
   logic                    error_rotation;
   logic                    error_bad_kind;
+  logic                    head_holding;
+  logic [LANES-1:0]        stage_holding;
 
   input_interface #(
       .LANES(LANES)
@@ -115,7 +117,9 @@ module bullhead_rpd #(
       .error_desc_range (error_desc_range),
       .error_bad_dest   (error_bad_dest),
       .error_rotation   (error_rotation),
-      .error_bad_kind   (error_bad_kind)
+      .error_bad_kind   (error_bad_kind),
+      .head_holding     (head_holding),
+      .stage_holding    (stage_holding)
   );
 
   // descriptors and dispatch
@@ -133,6 +137,8 @@ module bullhead_rpd #(
   logic             start_causal;
   logic             start_faulty;
   logic [11:0]      start_length;
+  logic             queue_holding;
+  logic             dispatch_holding;
 
   descriptor_queue u_queue (
       .clk          (clk),
@@ -143,7 +149,8 @@ module bullhead_rpd #(
       .head_valid   (head_valid),
       .head_word    (head_word),
       .head_pop     (head_pop),
-      .entry_release(block_started)
+      .entry_release(block_started),
+      .holding      (queue_holding)
   );
 
   dispatch #(
@@ -164,7 +171,8 @@ module bullhead_rpd #(
       .start_causal(start_causal),
       .start_faulty(start_faulty),
       .start_length(start_length),
-      .started     (block_started)
+      .started     (block_started),
+      .holding     (dispatch_holding)
   );
 
   // lanes
@@ -174,6 +182,7 @@ module bullhead_rpd #(
   logic [LANES-1:0]       word_ready;
   logic [LANES-1:0]       error_plane_length;
   logic [LANES-1:0]       error_segment_length;
+  logic [LANES-1:0]       lane_holding;
 
   // Each lane counts its ready bit over the k + 3 cycles that a beat takes from
   // lane_ready to its input: the ready register, the pin register and k + 1 bus stages.
@@ -205,7 +214,8 @@ module bullhead_rpd #(
         .word_data           (word_data[k]),
         .word_last           (word_last[k]),
         .error_plane_length  (error_plane_length[k]),
-        .error_segment_length(error_segment_length[k])
+        .error_segment_length(error_segment_length[k]),
+        .holding             (lane_holding[k])
     );
   end
 
@@ -216,6 +226,8 @@ module bullhead_rpd #(
   logic [63:0] read_beat_data;
   logic        read_beat_last;
   logic        block_sent;
+  logic        completion_empty;
+  logic        output_empty;
 
   completion_buffer #(
       .LANES(LANES)
@@ -230,7 +242,8 @@ module bullhead_rpd #(
       .read_launch(read_launch),
       .beat_valid (read_beat_valid),
       .beat_data  (read_beat_data),
-      .beat_last  (read_beat_last)
+      .beat_last  (read_beat_last),
+      .empty      (completion_empty)
   );
 
   output_interface u_output (
@@ -245,7 +258,8 @@ module bullhead_rpd #(
       .m_axis_tlast (m_axis_tlast),
       .m_axis_tvalid(m_axis_tvalid),
       .m_axis_tready(m_axis_tready),
-      .block_sent   (block_sent)
+      .block_sent   (block_sent),
+      .empty        (output_empty)
   );
 
   // registers and crossings
@@ -255,11 +269,36 @@ module bullhead_rpd #(
   logic        control_done;
   logic        clk_control_valid;
   logic [6:0]  clk_control_data;
-  logic [37:0] snapshot;
+  logic        idle;
+  logic [38:0] snapshot;
   logic        snapshot_ready;
   logic        snapshot_done;
   logic        apb_snapshot_valid;
-  logic [37:0] apb_snapshot;
+  logic [38:0] apb_snapshot;
+
+  logic             input_queue_idle;
+  logic             input_queue_steady;
+  logic [LANES-1:0] lane_idle;
+  logic             completion_idle;
+  logic             east_idle;
+  logic             west_idle;
+
+  // No work held anywhere from the input pins to m_axis. Each part of the die is
+  // registered where it lies, then the east lanes and the rest are registered once
+  // more on the way to the status crossing. Every part passes exactly two registers,
+  // so the moves of work between parts leave no gap. The queue's part counts as idle
+  // only after two idle cycles in a row, which covers the one cycle after a fill that
+  // its holding term leaves open.
+  always_ff @(posedge clk) begin
+    input_queue_idle <= !head_holding && !queue_holding && !dispatch_holding;
+    input_queue_steady <= input_queue_idle;
+    lane_idle <= ~(lane_holding | stage_holding);
+    completion_idle <= completion_empty && output_empty;
+    east_idle <= &lane_idle[LANES-1:2];
+    west_idle <= &lane_idle[1:0] && input_queue_idle && input_queue_steady && completion_idle;
+  end
+
+  assign idle = east_idle && west_idle;
 
   clk_registers #(
       .LANES(LANES)
@@ -275,6 +314,7 @@ module bullhead_rpd #(
       .error_segment_length(error_segment_length),
       .error_bad_kind      (error_bad_kind),
       .block_sent          (block_sent),
+      .idle                (idle),
       .enable              (enable),
       .snapshot            (snapshot)
   );
@@ -296,7 +336,7 @@ module bullhead_rpd #(
 
   // refresh the snapshot continuously
   handshake_crossing #(
-      .WIDTH(38)
+      .WIDTH(39)
   ) u_status_crossing (
       .source_clk       (clk),
       .source_rst_n     (clk_rst_n),

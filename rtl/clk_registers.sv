@@ -14,8 +14,9 @@ module clk_registers #(
     input  logic [LANES-1:0] error_segment_length,
     input  logic             error_bad_kind,
     input  logic             block_sent,
+    input  logic             idle,
     output logic             enable,
-    output logic [37:0]      snapshot
+    output logic [38:0]      snapshot
 );
 
   logic [5:0]  status;
@@ -59,6 +60,6 @@ module clk_registers #(
     end
   end
 
-  assign snapshot = {blocks_high, blocks_low, status};
+  assign snapshot = {idle, blocks_high, blocks_low, status};
 
 endmodule

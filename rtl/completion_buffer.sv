@@ -13,7 +13,8 @@ module completion_buffer #(
     output logic                   read_launch,
     output logic                   beat_valid,
     output logic [63:0]            beat_data,
-    output logic                   beat_last
+    output logic                   beat_last,
+    output logic                   empty
 );
 
   localparam int PAGES = 32;
@@ -435,5 +436,8 @@ module completion_buffer #(
       next_page[link_page] <= new_page;
     end
   end
+
+  // Bit 5 of the free count is set only with all 32 pages free.
+  assign empty = free_count[5] && !(|hold_valid);
 
 endmodule

@@ -9,7 +9,8 @@ module descriptor_queue (
     output logic        head_valid,
     output logic [31:0] head_word,
     input  logic        head_pop,
-    input  logic        entry_release
+    input  logic        entry_release,
+    output logic        holding
 );
 
   logic        ram_write_enable;
@@ -100,5 +101,10 @@ module descriptor_queue (
       head_word <= ram_read_data;
     end
   end
+
+  // An entry shows here from its write until dispatch takes it from the head, but for
+  // the one cycle between its fill and the start of its fetch when the queue was empty.
+  // The read enable is the first fetch step under another name.
+  assign holding = ram_write_enable || ram_read_enable || |fetch_step[2:1] || head_valid;
 
 endmodule

@@ -18,7 +18,8 @@ module dispatch #(
     output logic             start_causal,
     output logic             start_faulty,
     output logic [11:0]      start_length,
-    output logic             started
+    output logic             started,
+    output logic             holding
 );
 
   localparam logic [11:0] STEP = 12'(LANES);
@@ -102,5 +103,8 @@ module dispatch #(
       end
     end
   end
+
+  // a descriptor taken from the queue and not yet started
+  assign holding = current_valid;
 
 endmodule

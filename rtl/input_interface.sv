@@ -26,7 +26,9 @@ module input_interface #(
     output logic                    error_desc_range,
     output logic                    error_bad_dest,
     output logic                    error_rotation,
-    output logic                    error_bad_kind
+    output logic                    error_bad_kind,
+    output logic                    head_holding,
+    output logic [LANES-1:0]        stage_holding
 );
 
   localparam logic [1:0] KIND_DESCRIPTOR = 2'd0;
@@ -182,6 +184,7 @@ module input_interface #(
     end
   end
 
+  logic [LANES-1:0]        stage_valid;
   logic [LANES-1:0]        in_valid;
   logic [LANES-1:0][2:0]   in_lane;
   logic [LANES-1:0]        in_kind;
@@ -278,11 +281,17 @@ module input_interface #(
     end
 
     assign stage_ready[k] = ready;
+    assign stage_valid[k] = valid;
     assign beat_valid[k] = valid && mine;
     assign beat_kind[k] = kind;
     assign beat_last[k] = last;
     assign beat_bytes[k] = bytes;
     assign beat_data[k] = data;
   end
+
+  // A skid entry is taken only behind a valid head, so the heads alone show
+  // whether a beat is held.
+  assign head_holding = head_valid;
+  assign stage_holding = stage_valid;
 
 endmodule

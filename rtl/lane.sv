@@ -35,7 +35,8 @@ module lane #(
     output logic         word_last,
 
     output logic         error_plane_length,
-    output logic         error_segment_length
+    output logic         error_segment_length,
+    output logic         holding
 );
 
   // Clock gate. The FIFO write sides, the ready bit and the start capture stay on clk,
@@ -523,5 +524,10 @@ module lane #(
                    | segment_loader_busy | segment_waiting | decoder_busy | busy_previous | word_head_valid;
     end
   end
+
+  // The gate enable covers every beat or word on the move and a block being
+  // decoded. A beat that waits behind a loaded half, and a loaded half itself,
+  // show only in the slot records.
+  assign holding = gate_enable | (|plane_full) | (|segment_full);
 
 endmodule

@@ -12,7 +12,8 @@ module output_interface (
     output logic        m_axis_tlast,
     output logic        m_axis_tvalid,
     input  logic        m_axis_tready,
-    output logic        block_sent
+    output logic        block_sent,
+    output logic        empty
 );
 
   // hold every read in flight in four queued beats and the output register
@@ -85,5 +86,8 @@ module output_interface (
       queue_last[queue_tail] <= beat_last;
     end
   end
+
+  // claimed counts reads in flight, queued beats and the output register
+  assign empty = claimed == 3'd0;
 
 endmodule

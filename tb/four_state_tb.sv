@@ -21,7 +21,7 @@ module four_state_tb;
   localparam int IN_DEPTH = 1024;
   localparam int OUT_DEPTH = 1024;
   localparam int WATCHDOG_CYCLES = 30000;
-  localparam logic [31:0] ID_VALUE = 32'h5250_0100 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0200 + LANES;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
@@ -456,7 +456,8 @@ module four_state_tb;
              $realtime - release_ns);
     read_register(ADDRESS_ID, ID_VALUE, 1'b0, "ID");
     read_register(ADDRESS_CTRL, 32'h1, 1'b0, "CTRL");
-    read_register(ADDRESS_STATUS, status, 1'b0, "STATUS");
+    // every call comes with the array drained, so IDLE reads 1
+    read_register(ADDRESS_STATUS, status | 32'h40, 1'b0, "STATUS");
     read_register(ADDRESS_BLOCKS, blocks, 1'b0, "BLOCKS");
     read_register(ADDRESS_UNMAPPED, 32'h0, 1'b1, "offset 010");
   endtask

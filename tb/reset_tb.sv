@@ -25,7 +25,8 @@ module reset_tb;
   localparam int BLOCK_GAP = 8;
   localparam int HISTORY = 256;
   localparam int FAIL_LINES_PER_CASE = 4;
-  localparam logic [31:0] ID_VALUE = 32'h5250_0100 + LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5250_0200 + LANES;
+  localparam logic [31:0] IDLE_BIT = 32'h40;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
@@ -45,6 +46,30 @@ module reset_tb;
 
   // APB accesses of the clk_side_alive test
   localparam int ACCESS_KINDS = 5;
+
+  // IDLE must show a change on a read set up 22 pclk cycles after it.
+  localparam realtime IDLE_LAG_NS = 440.0;
+  // The clk domain leaves rst_n at the third clk edge after release, and the
+  // lanes close their clock gates at the next. The model takes the array as
+  // empty from the sixth edge.
+  localparam realtime RELEASE_IDLE_NS = 6 * CLK_PERIOD_NS;
+  localparam realtime NEVER_NS = 1.0e18;
+  localparam int DESCRIPTORS = 256;
+  // more than the clk edges of one round trip of the status crossing
+  localparam int LAG_TRIALS = 26;
+
+  // what a STATUS read must show in IDLE
+  localparam int IDLE_EITHER = 0;
+  localparam int IDLE_ZERO = 1;
+  localparam int IDLE_ONE = 2;
+
+  // The snapshot check lets IDLE pass up to four clk registers before the
+  // status crossing loads it, so it judges a load by the five states before it.
+  localparam int SNAPSHOT_IDLE_BIT = 38;
+  localparam int IDLE_STATES = 5;
+  localparam int STATE_UNKNOWN = 0;
+  localparam int STATE_HELD = 1;
+  localparam int STATE_EMPTY = 2;
 
   // design ports
   logic clk;
@@ -188,6 +213,25 @@ module reset_tb;
   realtime last_block_ns;
   int first_block_edge;
 
+  // IDLE model
+  bit data_held;
+  realtime descriptor_ns [DESCRIPTORS];
+  realtime idle_from_ns;
+  realtime drop_until_ns;
+  realtime busy_from_before_ns;
+  realtime idle_from_before_ns;
+  realtime load_ns;
+  bit load_pending;
+  bit bus_stray;
+  bit stray_data;
+  longint clk_edges;
+  int held_history [8];
+  int snapshots_judged [3];
+  realtime last_setup_ns;
+  int idle_reads [3];
+  int refused_status_reads;
+  bit run_idle;
+
   task automatic wait_until(realtime until_ns);
     if (until_ns > $realtime)
       #(until_ns - $realtime);
@@ -321,6 +365,17 @@ module reset_tb;
     return {last, kind, 3'(block % LANES), keep, data};
   endfunction
 
+  // Whether the array holds work after this edge, as far as the sender knows.
+  // The clk domain leaves rst_n at the third edge after release, and the lanes
+  // hold their clock gates open until then.
+  function automatic int state_now();
+    if (!started || rst_n !== 1'b1 || edges_since_clk_release <= 5)
+      return STATE_UNKNOWN;
+    if (busy_from() != NEVER_NS || stray_data || drop_until_ns > $realtime + SAME_TIME_NS)
+      return STATE_HELD;
+    return STATE_EMPTY;
+  endfunction
+
   function automatic void put_beat(logic [149:0] beat);
     s_axis_tdata = beat[127:0];
     s_axis_tkeep = beat[143:128];
@@ -335,6 +390,7 @@ module reset_tb;
   function automatic void restart_sender();
     beat_on_bus = 1'b0;
     bus_bad_kind = 1'b0;
+    bus_stray = 1'b0;
     s_axis_tvalid = 1'b0;
     next_block = 0;
     next_part = 0;
@@ -347,7 +403,7 @@ module reset_tb;
       if (bad_kind_pending) begin
         put_beat({1'b1, 2'd3, 3'(next_draw()), 16'hFFFF, {4{next_draw()}}});
         bus_bad_kind = 1'b1;
-      end else if (traffic_on && (next_part != 0 || gap_left == 0)) begin
+      end else if (traffic_on && (next_part != 0 || gap_left == 0) && !(data_held && next_part != 0)) begin
         if (next_part == 0 || s_axis_lane_ready[next_block % LANES] === 1'b1) begin
           if (next_part == 0)
             segment_bit[next_block % 4096] = next_draw() & 1;
@@ -400,12 +456,24 @@ module reset_tb;
         bus_bad_kind = 1'b0;
         raised[5] = 1'b1;
         raise_ns[5] = $realtime;
+        // dropped from the input register at the next edge
+        drop_until_ns = $realtime + CLK_PERIOD_NS;
+        if (idle_from_ns < drop_until_ns)
+          idle_from_ns = drop_until_ns;
+      end else if (bus_stray) begin
+        bus_stray = 1'b0;
+        stray_data = 1'b1;
+        idle_from_ns = NEVER_NS;
       end else if (next_part == 2) begin
         next_part = 0;
         next_block++;
         blocks_sent++;
         gap_left = BLOCK_GAP;
       end else begin
+        if (next_part == 0) begin
+          descriptor_ns[next_block % DESCRIPTORS] = $realtime;
+          idle_from_ns = NEVER_NS;
+        end
         next_part++;
       end
     end
@@ -425,12 +493,18 @@ module reset_tb;
         first_block_edge = edges_since_clk_release;
       blocks_out++;
       last_block_ns = $realtime;
+      if (busy_from() == NEVER_NS)
+        idle_from_ns = $realtime > drop_until_ns ? $realtime : drop_until_ns;
     end
 
     // keep the count history for BLOCKS reads
     history_pointer = (history_pointer + 1) % HISTORY;
     history_ns[history_pointer] = $realtime;
     history_count[history_pointer] = blocks_out;
+
+    // keep whether the array held work after this edge, for the snapshot check
+    clk_edges++;
+    held_history[clk_edges % 8] = state_now();
   end
 
   // Transfers that met a reset
@@ -559,6 +633,32 @@ module reset_tb;
       fail($sformatf("unknown APB output: pready %b pslverr %b", pready, pslverr));
   end
 
+  // IDLE model
+
+  // Time the oldest block still in the array had its descriptor taken, or never.
+  function automatic realtime busy_from();
+    int accepted;
+    accepted = next_block + (next_part != 0 ? 1 : 0);
+    if (blocks_out >= accepted)
+      return NEVER_NS;
+    return descriptor_ns[blocks_out % DESCRIPTORS];
+  endfunction
+
+  // IDLE must read 0 on a read set up the lag after the descriptor of a block
+  // that is still in the array, and 1 on a read set up the lag after the array
+  // last held work.
+  function automatic int idle_rule(realtime setup_ns, bit before_reset);
+    realtime busy_ns;
+    realtime idle_ns;
+    busy_ns = before_reset ? busy_from_before_ns : busy_from();
+    idle_ns = before_reset ? idle_from_before_ns : idle_from_ns;
+    if (busy_ns <= setup_ns - IDLE_LAG_NS)
+      return IDLE_ZERO;
+    if (idle_ns <= setup_ns - IDLE_LAG_NS)
+      return IDLE_ONE;
+    return IDLE_EITHER;
+  endfunction
+
   // Register model
 
   // BLOCKS may read any count the output side held within the snapshot age,
@@ -638,8 +738,10 @@ module reset_tb;
   // Take what a read may return at its response edge, before a reset that
   // falls later in the access changes the model. With before_reset, take it
   // from the state the last rst_n assertion cleared.
-  function automatic void take_model(realtime response_ns, bit before_reset, output logic [31:0] allowed,
-                                     output logic [31:0] required, output int bounds [2], output string range);
+  function automatic void take_model(realtime setup_ns, realtime response_ns, bit before_reset,
+                                     output logic [31:0] allowed, output logic [31:0] required, output int bounds [2],
+                                     output string range, output int idle);
+    idle = idle_rule(setup_ns, before_reset);
     allowed = status_allowed(before_reset);
     required = status_required(response_ns, before_reset);
     blocks_allowed(response_ns, before_reset, bounds, range);
@@ -661,6 +763,7 @@ module reset_tb;
     logic [31:0] allowed;
     logic [31:0] required;
     int blocks_ok [2];
+    int idle;
 
     what = $sformatf("%s %s", write ? "write of" : "read of", register_name(address));
     dropped = 1'b0;
@@ -668,6 +771,7 @@ module reset_tb;
     read_data = '0;
     @(posedge pclk);
     setup_ns = $realtime;
+    last_setup_ns = setup_ns;
     if (presetn !== 1'b1) begin
       dropped = 1'b1;
       return;
@@ -683,7 +787,7 @@ module reset_tb;
     // Take the model just before the response edge, so that an rst_n edge in
     // the same time step may go either way.
     #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.01);
-    take_model(setup_ns + PCLK_PERIOD_NS, 1'b0, allowed, required, blocks_ok, range);
+    take_model(setup_ns, setup_ns + PCLK_PERIOD_NS, 1'b0, allowed, required, blocks_ok, range, idle);
     @(posedge pclk);
     response_ns = $realtime;
     #(APB_DRIVE_NS);
@@ -693,7 +797,7 @@ module reset_tb;
     while (pready !== 1'b1 && presetn === 1'b1 && waits < APB_HANG_CYCLES) begin
       waits++;
       response_ns = $realtime;
-      take_model(response_ns, 1'b0, allowed, required, blocks_ok, range);
+      take_model(setup_ns, response_ns, 1'b0, allowed, required, blocks_ok, range, idle);
       @(posedge pclk);
     end
     done_ns = $realtime;
@@ -711,7 +815,7 @@ module reset_tb;
       if ($isunknown(pslverr) || $isunknown(prdata))
         fail($sformatf("APB %s: pslverr %b prdata %h unknown", what, pslverr, prdata));
       check_access(write, address, data, read_data, error, what, setup_ns, response_ns, done_ns, allowed, required,
-                   blocks_ok, range);
+                   blocks_ok, range, idle);
     end
     #(APB_DRIVE_NS);
     psel = 1'b0;
@@ -725,7 +829,7 @@ module reset_tb;
   function automatic void check_access(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] read_data,
                                        bit error, string what, realtime setup_ns, realtime response_ns,
                                        realtime done_ns, logic [31:0] allowed, logic [31:0] required,
-                                       int blocks_ok [2], string range);
+                                       int blocks_ok [2], string range, int idle);
     bit clk_side;
     bit in_reset;
     bit refused;
@@ -758,13 +862,15 @@ module reset_tb;
                      what, setup_ns - last_release_ns, setup_ns));
     if (error && read_data !== '0)
       fail($sformatf("APB %s: pslverr with read data %h", what, read_data));
+    if (error && address == ADDRESS_STATUS && !write)
+      refused_status_reads++;
     if (error)
       return;
 
     // answered before the APB side saw rst_n, so with the values from before it
     since = "since rst_n";
     if (in_window && clk_assert_ns < response_ns - SAME_TIME_NS) begin
-      take_model(response_ns, 1'b1, allowed, required, blocks_ok, range);
+      take_model(setup_ns, response_ns, 1'b1, allowed, required, blocks_ok, range, idle);
       since = "before rst_n";
     end
     if (write) begin
@@ -789,7 +895,14 @@ module reset_tb;
         if (read_data !== {31'h0, apb_enable})
           fail($sformatf("APB read of CTRL: %h, expected %h", read_data, {31'h0, apb_enable}));
       ADDRESS_STATUS: begin
-        if ((read_data & ~allowed) != '0)
+        idle_reads[idle]++;
+        if (idle == IDLE_ZERO && read_data[6])
+          fail($sformatf("APB read of STATUS: %h, IDLE 1 with a block whose descriptor was taken %0.1f ns before the setup edge still in the array %s",
+                         read_data, setup_ns - (since == "since rst_n" ? busy_from() : busy_from_before_ns), since));
+        if (idle == IDLE_ONE && !read_data[6])
+          fail($sformatf("APB read of STATUS: %h, IDLE 0 with the array empty from %0.1f ns before the setup edge %s",
+                         read_data, setup_ns - (since == "since rst_n" ? idle_from_ns : idle_from_before_ns), since));
+        if ((read_data & ~(allowed | IDLE_BIT)) != '0)
           fail($sformatf("APB read of STATUS: %h, but only %h was raised %s (stale)", read_data, allowed, since));
         if ((read_data & required) != required)
           fail($sformatf("APB read of STATUS: %h, expected bits %h set (error raised %0.1f ns before, after every clear and reset)",
@@ -843,6 +956,11 @@ module reset_tb;
 
   task automatic assert_reset(int kind);
     if (kind != RESET_APB) begin
+      busy_from_before_ns = busy_from();
+      idle_from_before_ns = idle_from_ns;
+      idle_from_ns = NEVER_NS;
+      stray_data = 1'b0;
+      drop_until_ns = -1.0e9;
       rst_n = 1'b0;
       previous_clk_assert_ns = clk_assert_ns;
       clk_assert_ns = $realtime;
@@ -875,6 +993,7 @@ module reset_tb;
       rst_n = 1'b1;
       clk_release_ns = $realtime;
       first_block_edge = -1;
+      idle_from_ns = $realtime + RELEASE_IDLE_NS;
     end
     if (kind != RESET_CLK) begin
       presetn = 1'b1;
@@ -998,8 +1117,9 @@ module reset_tb;
     end
     if (!control_idle)
       fail("CTRL crossing still busy 100 pclk cycles after the last write");
+    // check_access has judged IDLE
     apb_read_settled(ADDRESS_STATUS, value);
-    if (value !== '0)
+    if ((value & ~IDLE_BIT) !== '0)
       fail($sformatf("STATUS %h after a clear of every bit", value));
   endtask
 
@@ -1148,7 +1268,7 @@ module reset_tb;
     if (raised[5] && $realtime < raise_ns[5] + CLEAR_FLIGHT_NS + 60.0)
       wait_until(raise_ns[5] + CLEAR_FLIGHT_NS + 60.0);
     apb_read(ADDRESS_STATUS, value, error);
-    if (transfer == TRANSFER_CLEAR && !error && value !== BAD_KIND_BIT)
+    if (transfer == TRANSFER_CLEAR && !error && (value & ~IDLE_BIT) !== BAD_KIND_BIT)
       fail($sformatf("STATUS %h, expected %h: the error raised %0.1f ns after release was cleared (clear launched %0.1f ns before the reset)",
                      value, BAD_KIND_BIT, raise_ns[5] - last_release_ns, assert_ns - launch_ns));
     apb_read(ADDRESS_BLOCKS, value, error);
@@ -1298,6 +1418,265 @@ module reset_tb;
     end_case();
   endtask
 
+  // IDLE cases
+
+  // Load edges of the status crossing, where held_data takes the snapshot
+  always @(posedge clk)
+    if (dut.u_status_crossing.source_valid === 1'b1 && dut.u_status_crossing.source_ready === 1'b1) begin
+      load_ns = $realtime;
+      load_pending = 1'b1;
+    end
+
+  // A snapshot must show IDLE 0 if the array held work in each of the states
+  // that IDLE may come from, and 1 if it held none. This catches a gap where
+  // work moves between parts of the array, which no read can show for sure.
+  always @(negedge clk) begin
+    int held;
+    int empty;
+    logic value;
+    if (load_pending) begin
+      load_pending = 1'b0;
+      held = 0;
+      empty = 0;
+      for (int k = 1; k <= IDLE_STATES; k++) begin
+        if (held_history[(clk_edges - k) % 8] == STATE_HELD)
+          held++;
+        if (held_history[(clk_edges - k) % 8] == STATE_EMPTY)
+          empty++;
+      end
+      value = dut.u_status_crossing.held_data[SNAPSHOT_IDLE_BIT];
+      if (held == IDLE_STATES) begin
+        snapshots_judged[IDLE_ZERO]++;
+        if (value !== 1'b0)
+          fail($sformatf("snapshot loaded at %0.3f ns holds IDLE %b with work in the array for the %0d clk edges before",
+                         load_ns, value, IDLE_STATES));
+      end else if (empty == IDLE_STATES) begin
+        snapshots_judged[IDLE_ONE]++;
+        if (value !== 1'b1)
+          fail($sformatf("snapshot loaded at %0.3f ns holds IDLE %b with the array empty for the %0d clk edges before",
+                         load_ns, value, IDLE_STATES));
+      end else begin
+        snapshots_judged[IDLE_EITHER]++;
+      end
+    end
+  end
+
+  // A plane beat for the last lane with no descriptor is held from the edge
+  // that takes it, in the input register and on the lane bus and then in the
+  // lane. Send one at each clk edge of a round trip after a snapshot load, so
+  // that some loads sample it on the bus, and clear it with rst_n.
+  task automatic stray_trial(int trial);
+    start_case($sformatf("IDLE in the snapshots with a stray plane beat %0d clk edges after a load", trial));
+    drain();
+    wait_after_load(trial);
+    if (s_axis_tready !== 1'b1 || beat_on_bus)
+      fail("input not ready for the stray beat");
+    put_beat({1'b1, 2'd1, 3'(LANES - 1), 16'hFFFF, 128'h1});
+    bus_stray = 1'b1;
+    @(posedge clk);
+    #(1.0);
+    if (!stray_data)
+      fail("stray plane beat not taken at once");
+    repeat (40) @(posedge clk);
+    assert_reset(RESET_CLK);
+    #(RESET_NS);
+    release_reset(RESET_CLK);
+    restore();
+    end_case();
+  endtask
+
+  // Return at the falling edge of clk before the edge that comes a given number
+  // of edges after a load of the status crossing.
+  task automatic wait_after_load(int edges);
+    do
+      @(negedge clk);
+    while (dut.u_status_crossing.source_ready !== 1'b1);
+    repeat (edges) @(negedge clk);
+  endtask
+
+  // Stop the sender between blocks and wait for every block to leave.
+  task automatic drain();
+    int waited;
+    wait (next_part == 0 && !beat_on_bus);
+    traffic_on = 1'b0;
+    waited = 0;
+    while (blocks_out < next_block && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (blocks_out < next_block)
+      fail($sformatf("%0d of %0d blocks out 2,000 clk cycles after the sender stopped", blocks_out, next_block));
+  endtask
+
+  // Send the next block's descriptor alone, so that the block waits for its data.
+  task automatic hold_descriptor();
+    data_held = 1'b1;
+    traffic_on = 1'b1;
+    wait (next_part == 1);
+    traffic_on = 1'b0;
+  endtask
+
+  // Send the held block's plane and segment, and no further block.
+  task automatic release_data();
+    data_held = 1'b0;
+    traffic_on = 1'b1;
+    wait (next_part == 0);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic poll_status(ref bit polling);
+    logic [31:0] value;
+    bit error;
+    while (polling)
+      apb_read(ADDRESS_STATUS, value, error);
+  endtask
+
+  // Poll STATUS back to back across one reset alone, with a block held from
+  // before it. Every read must complete with pslverr and read 0, or show IDLE
+  // as the model gives it.
+  task automatic idle_across_reset(int kind);
+    bit polling;
+    int earlier [4];
+    int counts [4];
+    start_case($sformatf("IDLE across %s alone with a block held", reset_name(kind)));
+    earlier = '{refused_status_reads, idle_reads[IDLE_ZERO], idle_reads[IDLE_ONE], idle_reads[IDLE_EITHER]};
+    drain();
+    hold_descriptor();
+    polling = 1'b1;
+    fork
+      poll_status(polling);
+      begin
+        wait_until(descriptor_ns[next_block % DESCRIPTORS] + IDLE_LAG_NS + 100.0);
+        assert_reset(kind);
+        #(RESET_NS);
+        release_reset(kind);
+        // after presetn the block still waits, so send its data
+        if (kind == RESET_APB) begin
+          wait_until(last_release_ns + SETTLE_PCLK * PCLK_PERIOD_NS + IDLE_LAG_NS);
+          release_data();
+          drain();
+        end
+        wait_until(idle_from_ns + IDLE_LAG_NS + 200.0);
+        polling = 1'b0;
+      end
+    join
+    data_held = 1'b0;
+    counts = '{refused_status_reads - earlier[0], idle_reads[IDLE_ZERO] - earlier[1], idle_reads[IDLE_ONE] - earlier[2],
+               idle_reads[IDLE_EITHER] - earlier[3]};
+    $display("[reset] IDLE across %s: %0d reads refused, %0d had to show a block held, %0d an empty array, %0d either",
+             reset_name(kind), counts[0], counts[1], counts[2], counts[3]);
+    if (counts[0] == 0 || counts[1] < 2 || counts[2] == 0)
+      fail("the poll missed a phase of the case");
+    restore();
+    end_case();
+  endtask
+
+  // Take a descriptor a given number of clk edges after the status crossing
+  // loads its snapshot, and poll STATUS back to back. Then let the block's beat
+  // leave m_axis in the same way. Over the trials the change meets every edge of
+  // the crossing's round trip, and so the one just after the last state that a
+  // load takes in, which is the worst.
+  task automatic lag_trial(int trial, inout realtime worst_fall, inout realtime worst_rise);
+    logic [31:0] value;
+    bit error;
+    int block;
+    realtime taken_ns;
+    realtime out_ns;
+    realtime last_stale;
+    realtime first_fresh;
+    int after_load;
+
+    start_case($sformatf("IDLE lag with a change %0d clk edges after a snapshot load", trial));
+    drain();
+    wait_until(idle_from_ns + IDLE_LAG_NS);
+    block = next_block;
+    segment_bit[block % 4096] = next_draw() & 1;
+    data_held = 1'b1;
+    wait_after_load(trial);
+    if (s_axis_tready !== 1'b1 || beat_on_bus)
+      fail("input not ready for the descriptor");
+    put_beat(block_beat(block, 0));
+    bus_bad_kind = 1'b0;
+    @(posedge clk);
+    #(1.0);
+    taken_ns = descriptor_ns[block % DESCRIPTORS];
+    after_load = int'((taken_ns - load_ns) / CLK_PERIOD_NS);
+    if (next_part != 1)
+      fail($sformatf("descriptor of block %0d not taken at once", block));
+
+    // IDLE falls, and reads 0 from the bound on
+    repeat (trial % 3) @(posedge pclk);
+    last_stale = -1.0;
+    first_fresh = -1.0;
+    do begin
+      apb_read(ADDRESS_STATUS, value, error);
+      if (!error && value[6])
+        last_stale = last_setup_ns - taken_ns;
+      else if (!error && first_fresh < 0.0)
+        first_fresh = last_setup_ns - taken_ns;
+    end while (last_setup_ns < taken_ns + IDLE_LAG_NS + 3.0 * PCLK_PERIOD_NS);
+    $display("[reset] descriptor %0d clk edges after a load: IDLE read 1 up to a read set up %0.1f pclk cycles after it, 0 from %0.1f",
+             after_load, last_stale / PCLK_PERIOD_NS, first_fresh / PCLK_PERIOD_NS);
+    if (last_stale > worst_fall)
+      worst_fall = last_stale;
+
+    // hold the block's beat at m_axis and let it go at the same distance from a load
+    m_axis_tready = 1'b0;
+    release_data();
+    repeat (300) begin
+      if (m_axis_tvalid === 1'b1)
+        break;
+      @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    wait_after_load(trial);
+    if (m_axis_tvalid !== 1'b1)
+      fail("no beat waiting at m_axis");
+    m_axis_tready = 1'b1;
+    @(posedge clk);
+    #(1.0);
+    out_ns = last_block_ns;
+    after_load = int'((out_ns - load_ns) / CLK_PERIOD_NS);
+    if (blocks_out != block + 1)
+      fail($sformatf("beat of block %0d not taken at once (%0d blocks out)", block, blocks_out));
+
+    // IDLE rises, and reads 1 from the bound on
+    repeat ((trial + 1) % 3) @(posedge pclk);
+    last_stale = -1.0;
+    first_fresh = -1.0;
+    do begin
+      apb_read(ADDRESS_STATUS, value, error);
+      if (!error && !value[6])
+        last_stale = last_setup_ns - out_ns;
+      else if (!error && first_fresh < 0.0)
+        first_fresh = last_setup_ns - out_ns;
+    end while (last_setup_ns < out_ns + IDLE_LAG_NS + 3.0 * PCLK_PERIOD_NS);
+    $display("[reset] last beat out %0d clk edges after a load: IDLE read 0 up to a read set up %0.1f pclk cycles after it, 1 from %0.1f",
+             after_load, last_stale / PCLK_PERIOD_NS, first_fresh / PCLK_PERIOD_NS);
+    if (last_stale > worst_rise)
+      worst_rise = last_stale;
+    end_case();
+  endtask
+
+  task automatic idle_cases();
+    realtime worst_fall;
+    realtime worst_rise;
+    group_passed = 0;
+    group_failed = 0;
+    idle_across_reset(RESET_CLK);
+    idle_across_reset(RESET_APB);
+    worst_fall = -1.0;
+    worst_rise = -1.0;
+    for (int trial = 0; trial < LAG_TRIALS; trial++)
+      lag_trial(trial, worst_fall, worst_rise);
+    for (int trial = 0; trial < LAG_TRIALS; trial++)
+      stray_trial(trial);
+    $display("[reset] IDLE lag: the latest read that still showed the old IDLE was set up %0.1f pclk cycles after a descriptor and %0.1f after a last beat (bound %0d)",
+             worst_fall / PCLK_PERIOD_NS, worst_rise / PCLK_PERIOD_NS, int'(IDLE_LAG_NS / PCLK_PERIOD_NS));
+    $display("[reset] IDLE: %0d passed, %0d failed (at %0.1f us)", group_passed, group_failed, $realtime / 1000.0);
+    traffic_on = 1'b1;
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1340,6 +1719,24 @@ module reset_tb;
     edges_since_clk_release = 0;
     no_start = 1'b0;
     first_block_edge = -1;
+    data_held = 1'b0;
+    idle_from_ns = NEVER_NS;
+    drop_until_ns = -1.0e9;
+    busy_from_before_ns = NEVER_NS;
+    idle_from_before_ns = NEVER_NS;
+    load_ns = -1.0e9;
+    load_pending = 1'b0;
+    bus_stray = 1'b0;
+    stray_data = 1'b0;
+    clk_edges = 0;
+    for (int i = 0; i < 8; i++)
+      held_history[i] = STATE_UNKNOWN;
+    for (int i = 0; i < 3; i++)
+      snapshots_judged[i] = 0;
+    last_setup_ns = 0.0;
+    for (int i = 0; i < 3; i++)
+      idle_reads[i] = 0;
+    refused_status_reads = 0;
     history_pointer = 0;
     for (int i = 0; i < HISTORY; i++) begin
       history_ns[i] = -1.0e9;
@@ -1374,6 +1771,12 @@ module reset_tb;
     if (!$value$plusargs("transfer=%d", only_transfer))
       only_transfer = -1;
     run_alive = !$test$plusargs("sweep_only");
+    run_idle = run_sweep && run_alive;
+    if ($test$plusargs("idle_only")) begin
+      run_sweep = 1'b0;
+      run_alive = 1'b0;
+      run_idle = 1'b1;
+    end
     draw_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (draw_state == 0)
       draw_state = 1;
@@ -1416,6 +1819,9 @@ module reset_tb;
     $display("[reset] power-on reset done at %0.1f ns, first block out at clk edge %0d after release",
              $realtime, first_block_edge);
 
+    if (run_idle)
+      idle_cases();
+
     if (run_sweep) begin
       for (int transfer = 0; transfer < 4; transfer++) begin
         if (only_transfer >= 0 && transfer != only_transfer)
@@ -1453,6 +1859,10 @@ module reset_tb;
                group_failed, $realtime / 1000.0);
     end
 
+    $display("[reset] STATUS reads: %0d refused, %0d had to show IDLE 0, %0d IDLE 1, %0d either", refused_status_reads,
+             idle_reads[IDLE_ZERO], idle_reads[IDLE_ONE], idle_reads[IDLE_EITHER]);
+    $display("[reset] snapshot loads: %0d had to hold IDLE 0, %0d IDLE 1, %0d either", snapshots_judged[IDLE_ZERO],
+             snapshots_judged[IDLE_ONE], snapshots_judged[IDLE_EITHER]);
     if (checks_failed_outside > 0)
       $display("[reset] %0d failures outside a case", checks_failed_outside);
     $display("RESET %s: %0d passed, %0d failed", cases_failed == 0 && checks_failed_outside == 0 ? "PASS" : "FAIL",
