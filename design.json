@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 9.523,
-      "target_ns": 9.523
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "pclk",

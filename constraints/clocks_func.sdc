@@ -1,6 +1,6 @@
 # Functional clocks
 
-create_clock -name clk -period 9.523 [get_ports clk]
+create_clock -name clk -period 8.333 [get_ports clk]
 set_clock_uncertainty -setup 0.286 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

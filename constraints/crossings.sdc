@@ -3,7 +3,7 @@
 # The four-phase handshakes between clk and pclk hold their data, request and
 # acknowledge for at least two destination cycles, so one clk period bounds
 # each crossing path without regard to the clock trees.
-set crossing_bound 9.523
+set crossing_bound 8.333
 
 # Bound the control and status handshakes from clk to pclk
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

@@ -12,7 +12,7 @@ set outside [at_mean_arrival clk]
 
 # scan_en switches only in the shift mode (40 ns clock, 10 ns port budget) and
 # is held at 0 in the functional mode. It takes the shift budget's share of the
-# period here, 2.4 ns of 9.523, in place of the streams' 3.8 ns. That still
+# period here, 2.4 ns of 8.333, in place of the streams' 3.8 ns. That still
 # leaves its buffer tree under a quarter of the 28.8 ns that the shift mode gives.
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$outside -max 2.4 [get_ports scan_en]

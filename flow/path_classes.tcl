@@ -1,0 +1,83 @@
+# Worst paths by class
+
+source flow/corners.tcl
+set stage $::env(CLASS_STAGE)
+read_db $flow_dir/$stage.odb
+source flow/constraints.tcl
+
+# Clocks are propagated once the tree stands.
+set tree_stages {6_cts 7_route 8_eco}
+if {$stage in $tree_stages} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  read_spef -corner slow $::env(CLASS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Returns the pins of the SRAM instances of one master whose names match a pattern.
+proc sram_pins {master pattern} {
+  set pins {}
+  foreach sram [get_cells -filter "ref_name==$master" *] {
+    foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
+      if {[string match $pattern [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc sram_outputs {masters} {
+  set pins {}
+  foreach master $masters {
+    foreach sram [get_cells -filter "ref_name==$master" *] {
+      lappend pins {*}[get_pins -of_objects $sram -filter "direction==output"]
+    }
+  }
+  return $pins
+}
+
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tdest* s_axis_tlast s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready s_axis_lane_ready* m_axis_tdata* m_axis_tlast m_axis_tvalid}]
+set decoder_registers [get_cells -filter "is_sequential==true" *u_column_decoder.*]
+
+# class name, then the arguments that select its paths
+# The crossings are left out: the flow's SDC leaves the test clock mux free, so the
+# APB registers take both clocks here and every crossing class would show pclk paths.
+set classes [list \
+  [list "stream inputs" -from $stream_inputs] \
+  [list "stream outputs" -to $stream_outputs] \
+  [list "plane writes (din0)" -to [sram_pins $plane_master din0*]] \
+  [list "plane writes (address, enable, mask)" -to [concat [sram_pins $plane_master addr0*] [sram_pins $plane_master csb0] [sram_pins $plane_master web0] [sram_pins $plane_master wmask0*]]] \
+  [list "ring writes (din0)" -to [sram_pins $ring_master din0*]] \
+  [list "ring writes (address, enable, mask)" -to [concat [sram_pins $ring_master addr0*] [sram_pins $ring_master csb0] [sram_pins $ring_master web0] [sram_pins $ring_master wmask0*]]] \
+  [list "queue writes" -to [concat [sram_pins $queue_master din0*] [sram_pins $queue_master addr0*] [sram_pins $queue_master csb0] [sram_pins $queue_master web0]]] \
+  [list "SRAM read ports (address, enable)" -to [concat [sram_pins $plane_master addr1*] [sram_pins $plane_master csb1] [sram_pins $ring_master addr1*] [sram_pins $ring_master csb1] [sram_pins $queue_master addr1*] [sram_pins $queue_master csb1]]] \
+  [list "SRAM read data (half cycle)" -from [sram_outputs $sram_masters]] \
+  [list "column loop" -from $decoder_registers -to $decoder_registers] \
+  [list "register to register, clk" -from [all_registers -clock clk] -to [all_registers -clock clk]] \
+]
+
+# report each class
+set report [open $::env(CLASS_REPORT) w]
+puts $report [format "Worst setup paths by class, stage %s, slow corner" $stage]
+puts $report [format "%-40s %9s  %s" class slack "start -> end"]
+foreach class $classes {
+  set name [lindex $class 0]
+  set paths [find_timing_paths -corner slow -path_delay max {*}[lrange $class 1 end] -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $report [format "%-40s %9s" $name "no paths"]
+    puts "classes: $name: no paths"
+    continue
+  }
+  set path [lindex $paths 0]
+  set line [format "%-40s %+9.3f  %s -> %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $report $line
+  puts "classes: $line"
+}
+close $report
