@@ -28,15 +28,14 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$
 CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest \
 	flow-finish flow-gds flow-route-gate flow-route-gate-selftest early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
-	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout \
-	eco-synth eco-fingerprint eco-fingerprint-selftest eco-layout eco-wiring-selftest eco-equivalence-final eco-signoff-ci
+	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
 CI_LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,placement,routing,antenna,slack
 
 .PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff signoff-layout \
-	lock validate views equivalence versions clean FORCE
+	earlier-release lock validate views equivalence versions clean FORCE
 
 help:
 	@echo "Targets:"
@@ -66,8 +65,8 @@ help:
 	@echo "  handoff-selftest the views' read-back checks on good and bad inputs"
 	@echo "  pin-table        doc/pin_table.rst from the routed DEF"
 	@echo "  ci               what CI runs"
-	@echo "  signoff          a whole sign-off run of release 1.2 (RELEASE=1.1 for the base layout alone)"
-	@echo "  eco-layout       the release 1.2 ECO on release 1.1's routed layout ($(ECO_DIR))"
+	@echo "  signoff          a whole sign-off run of the layout in $(FLOW_DIR)"
+	@echo "  earlier-release  an earlier release signed off in a clone at its commit (COMMIT=1ad6761 RELEASE=1.2)"
 	@echo "  clean            remove what these targets build"
 
 FLOW_DIR ?= build/flow
@@ -80,7 +79,6 @@ include tb/reset.mk
 include tb/lanes.mk
 include flow/scan.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # cell list
 
@@ -172,33 +170,19 @@ floorplan-check: check-floorplan
 
 # A whole run rebuilds the layout from committed files, judges it, then runs the
 # project's own checks on the same layout. Each own check passes only where it
-# passes outright or fails on rows that signoff/pending lists. RELEASE = 1.2 signs off
-# the ECO on release 1.1's layout, and RELEASE = 1.1 that layout alone.
-RELEASE ?= 1.2
+# passes outright or fails on rows that signoff/pending lists.
 SIGNOFF_OUT := build/signoff/$(TOP)
-ifeq ($(RELEASE),1.1)
-SIGNOFF_CONFIG := $(CONFIG)
 SIGNOFF_LAYOUT := $(FLOW_DIR)
-SIGNOFF_INPUTS := $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 SIGNOFF_OWN_CHECKS := flow-route-gate scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
   check-floorplan
-else ifeq ($(RELEASE),1.2)
-SIGNOFF_CONFIG := $(ECO_CONFIG)
-SIGNOFF_LAYOUT := $(ECO_DIR)
-SIGNOFF_INPUTS := eco-src $(ECO_SYNTH_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
-SIGNOFF_OWN_CHECKS := flow-route-gate eco-scan-shift eco-four-state eco-reset-test eco-equivalence-final eco-clock-report eco-sram-paths \
-  eco-final-masters eco-floorplan-check
-else
-$(error RELEASE must be 1.1 or 1.2)
-endif
 # --record renews runs/signoff.csv; a release run sets it
 SIGNOFF_RECORD ?=
 
-signoff: views $(SIGNOFF_INPUTS)
+signoff: views $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: release $(RELEASE), judging $(SIGNOFF_LAYOUT)/final.def with $(SIGNOFF_CONFIG), log in build/signoff/run.log"
+	@echo "signoff: judging $(SIGNOFF_LAYOUT)/final.def with $(CONFIG), log in build/signoff/run.log"
 	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o build/signoff/run.time \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
 	  echo $$? > build/signoff/run.status; \
 	  grep -E "^(PASS|FAIL|PENDING|N/A|ERROR) " build/signoff/run.log; cat build/signoff/run.time
 	@passed=0; failed=0; results=""; \
@@ -216,6 +200,30 @@ signoff: views $(SIGNOFF_INPUTS)
 	  *) failed=$$((failed + 1));; esac; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# earlier releases
+# The release is signed off by its own commit's files, in a clone with its own build/.
+# The inner make runs apart from this one, so no option of this run reaches it unasked.
+# EARLIER_RELEASE_OPTIONS passes settings such as cores (PNR_CPUS=11-14).
+RELEASES_DIR := build/releases
+EARLIER_RELEASE_OPTIONS ?=
+EARLIER_RELEASE_MAKE ?= make
+
+earlier-release:
+	@test -n "$(COMMIT)" && test -n "$(RELEASE)" \
+	  || { echo "earlier-release: give the commit and its release, e.g. COMMIT=1ad6761 RELEASE=1.2"; exit 1; }
+	@git rev-parse --quiet --verify "$(COMMIT)^{commit}" > /dev/null || { echo "earlier-release: no commit $(COMMIT)"; exit 1; }
+	@test ! -e $(RELEASES_DIR)/$(COMMIT) || { echo "earlier-release: $(RELEASES_DIR)/$(COMMIT) exists, remove it first"; exit 1; }
+	@mkdir -p $(RELEASES_DIR)
+	@git clone --quiet --no-checkout $(CURDIR) $(RELEASES_DIR)/$(COMMIT)
+	@git -C $(RELEASES_DIR)/$(COMMIT) checkout --quiet --detach $(COMMIT)
+	@echo "earlier-release: release $(RELEASE) from commit $$(git -C $(RELEASES_DIR)/$(COMMIT) log -1 --format='%h %s')"
+	@echo "earlier-release: make signoff RELEASE=$(RELEASE) running in $(RELEASES_DIR)/$(COMMIT), log in $(RELEASES_DIR)/$(COMMIT)/signoff.log"
+	@cd $(RELEASES_DIR)/$(COMMIT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(EARLIER_RELEASE_MAKE) --no-print-directory signoff RELEASE=$(RELEASE) SIGNOFF_RECORD=$(SIGNOFF_RECORD) $(EARLIER_RELEASE_OPTIONS) \
+	  > signoff.log 2>&1; status=$$?; \
+	  sed -n '/^signoff: summary/,$$p' signoff.log; \
+	  echo "earlier-release: exit $$status, log in $(RELEASES_DIR)/$(COMMIT)/signoff.log"; exit $$status
 
 # equivalence
 
@@ -241,7 +249,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest $(RELEASES_DIR)
 
 $(CI_DIR):
 	@mkdir -p $@

@@ -3,7 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 # the folder that make signoff writes, and the layout that it judged
 HANDOFF_RUN ?= build/signoff/bullhead_rpd
-HANDOFF_LAYOUT ?= $(SIGNOFF_LAYOUT)
+HANDOFF_LAYOUT ?= $(FLOW_DIR)
 HANDOFF_PYTHON ?= python3
 # timer of the read-back checks
 HANDOFF_TIMER ?= sta
