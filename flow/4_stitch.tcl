@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/settings/scan.tcl
 read_db $flow_dir/3_place.odb
 source flow/constraints.tcl
+source flow/spare_clocks.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

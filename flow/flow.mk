@@ -33,7 +33,7 @@ $(FLOW_DIR)/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_T
 FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl flow/spares.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS)
 FLOW_INPUTS_2_scan = $(FLOW_DIR)/stamps/1_floorplan.sum flow/2_scan.tcl flow/settings/scan.tcl
 FLOW_INPUTS_3_place = $(FLOW_DIR)/stamps/2_scan.sum flow/3_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/macros.tcl
-FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/settings/scan.tcl
+FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/spare_clocks.tcl flow/settings/spares.tcl flow/settings/scan.tcl
 FLOW_INPUTS_5_detail = $(FLOW_DIR)/stamps/4_stitch.sum flow/5_detail.tcl flow/settings/place.tcl
 
 $(FLOW_DIR)/stamps/1_floorplan.sum: $(FLOW_INPUTS_1_floorplan) flow-force
@@ -93,6 +93,8 @@ check-floorplan: $(FLOW_DIR)/placed.def
 
 # The bad case must fail on each of these checks, and on nothing that stops the check itself.
 FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains:spare cells
+# Its spare flop on the pclk port's net, ahead of the test clock mux, must fail on its clock.
+FLOORPLAN_BAD_CLOCK := spare_000_sdfrtp_1 is clocked by pclk, not clk or apb_clk
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_DIR)/logs
@@ -102,7 +104,10 @@ check-floorplan-selftest:
 	  checks="$(FLOORPLAN_BAD_CHECKS)"; IFS=:; for check in $$checks; do \
 	    grep -q "^FAIL $$check:" $(FLOW_DIR)/logs/floorplan_selftest.log \
 	    || { echo "floorplan check: bad case passed '$$check'"; exit 1; }; \
-	  done; echo "floorplan check: bad case failed as it must"
+	  done; \
+	  grep -qF "$(FLOORPLAN_BAD_CLOCK)" $(FLOW_DIR)/logs/floorplan_selftest.log \
+	    || { echo "floorplan check: bad case passed the spare flop on pclk ahead of the mux"; exit 1; }; \
+	  echo "floorplan check: bad case failed as it must"
 
 # Layout flow from the clock tree to the GDS
 

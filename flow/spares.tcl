@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # nets the spares connect to
-# The flops take the clock net that the tree starts from, behind any port buffer.
+# The flops take the clock net that the tree starts from, behind any port buffer. The
+# stitch stage moves those near the APB units to pclk, once their cells are placed.
 set clock_net [[$block findBTerm $spare_clock_port] getNet]
 while {$clock_net ne "NULL"} {
   set loads {}

@@ -64,9 +64,9 @@ def read_settings(folder):
     return settings
 
 
-def read_lef(path, sizes, pins, repeaters):
-    """Collect each macro's size, the centre of its first shape of each signal pin, and the
-    input and output of each cell that has one of each."""
+def read_lef(path, sizes, pins, repeaters, outputs):
+    """Collect each macro's size, the centre of its first shape of each signal pin, the
+    input and output of each cell that has one of each, and every cell's outputs."""
     text = Path(path).read_text()
     for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
         name, body = macro.group(1), macro.group(2)
@@ -87,6 +87,7 @@ def read_lef(path, sizes, pins, repeaters):
                 x0, y0, x1, y1 = map(float, rect.groups())
                 centres[pin.group(1)] = ((x0 + x1) / 2, (y0 + y1) / 2)
         pins[name] = centres
+        outputs[name] = directions["OUTPUT"]
         if len(directions["INPUT"]) == 1 and len(directions["OUTPUT"]) == 1:
             repeaters[name] = (directions["INPUT"][0], directions["OUTPUT"][0])
 
@@ -524,8 +525,45 @@ def check_scan(report, design, repeaters):
     return covered
 
 
-def check_spares(report, design, settings, sizes, macro_boxes, chained):
-    """Every spare group complete, fixed, off the macro halos and with its flops on a chain."""
+def clock_root(design, pin_of, net, repeaters):
+    """Follow a net through cells with one input and one output while it has a single load,
+    as the flow does from the clock port to the net that the spare flops take."""
+    seen = {net}
+    while True:
+        loads = [(inst, pin) for inst, pin in design["nets"].get(net, []) if inst != "PIN"]
+        if len(loads) != 1:
+            return net
+        inst, pin = loads[0]
+        master = design["components"].get(inst, {}).get("master")
+        following = pin_of.get((inst, repeaters[master][1])) if master in repeaters and repeaters[master][0] == pin else None
+        if following is None or following in seen:
+            return net
+        seen.add(following)
+        net = following
+
+
+def spare_clocks(design, settings, repeaters, outputs):
+    """The nets that spare flops may take: clk behind any port buffer, and the output of the
+    test clock mux. A missing net is None."""
+    pin_of = {}
+    for name, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_of[(inst, pin)] = name
+    clock = pin_of.get(("PIN", settings["spare_clock_port"]))
+    if clock is not None:
+        clock = clock_root(design, pin_of, clock, repeaters)
+    mux = settings["spare_pclk_mux"]
+    pclk = None
+    component = design["components"].get(mux)
+    if component is not None:
+        for pin in outputs.get(component["master"], []):
+            pclk = pin_of.get((mux, pin), pclk)
+    return clock, pclk
+
+
+def check_spares(report, design, settings, sizes, macro_boxes, chained, repeaters, outputs):
+    """Every spare group complete, fixed, off the macro halos, with its flops on a chain and
+    clocked by clk or pclk."""
     words = settings["spare_cells"].split()
     if len(words) % 3:
         raise ValueError(f"spare_cells is not a list of kind, master and count: {settings['spare_cells']}")
@@ -535,8 +573,19 @@ def check_spares(report, design, settings, sizes, macro_boxes, chained):
             content[f"{kind}_{index}"] = master
     content[f"{settings['spare_tie_kind']}_1"] = settings["spare_tie_master"]
     halo = float(settings["macro_halo"])
+    clock, pclk = spare_clocks(design, settings, repeaters, outputs)
+    clock_pins = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if pin == "CLK" and inst.startswith("spare_"):
+                clock_pins[inst] = net
 
     problems = []
+    if clock is None:
+        problems.append(f"no net on port {settings['spare_clock_port']}")
+    if pclk is None:
+        problems.append(f"no net on the output of {settings['spare_pclk_mux']}")
+    flops = {"clk": 0, "pclk": 0}
     groups = {}
     area = 0.0
     for name, component in sorted(design["components"].items()):
@@ -563,8 +612,16 @@ def check_spares(report, design, settings, sizes, macro_boxes, chained):
         for macro, (x0, y0, x1, y1) in macro_boxes.items():
             if x < x1 + halo and x0 - halo < x + width and y < y1 + halo and y0 - halo < y + height:
                 problems.append(f"{name} is within {halo:g} um of {macro}")
-        if re.search(r"__sdf\w+_\d+$", master) and name not in chained:
-            problems.append(f"{name} is on no scan chain")
+        if re.search(r"__sdf\w+_\d+$", master):
+            net = clock_pins.get(name)
+            if net is not None and net == clock:
+                flops["clk"] += 1
+            elif net is not None and net == pclk:
+                flops["pclk"] += 1
+            else:
+                problems.append(f"{name} is clocked by {net or 'no net'}, not {clock} or {pclk}")
+            if name not in chained:
+                problems.append(f"{name} is on no scan chain")
     for group, members in sorted(groups.items()):
         missing = sorted(set(content) - members)
         if missing:
@@ -591,7 +648,8 @@ def check_spares(report, design, settings, sizes, macro_boxes, chained):
     reach = (f"; {100 * within:.1f}% of {len(distances)} logic cells within {SPARE_REACH:.0f} um of a group, "
              f"the farthest {distances[-1]:.0f} um" if distances else "; no logic cells")
     report.check("spare cells", groups and not problems,
-                 f"{len(groups)} groups of {len(content)} cells, {area:.0f} um2" + reach
+                 f"{len(groups)} groups of {len(content)} cells, {area:.0f} um2, spare flops {flops['clk']} on {clock} "
+                 f"and {flops['pclk']} on {pclk}" + reach
                  + (f"; {len(problems)} problems: {problems[:4]}" if problems else ""))
 
 
@@ -609,9 +667,10 @@ def main():
         sizes = {}
         pins = {}
         repeaters = {}
-        read_lef(settings["cell_lef"], sizes, pins, repeaters)
+        outputs = {}
+        read_lef(settings["cell_lef"], sizes, pins, repeaters, outputs)
         for master in settings["sram_masters"].split():
-            read_lef(f"{settings['sram_dir']}/lef/{master}.lef", sizes, pins, repeaters)
+            read_lef(f"{settings['sram_dir']}/lef/{master}.lef", sizes, pins, repeaters, outputs)
         design = read_def(arguments.def_file)
         core = core_box(design)
         check_layer_settings(report, settings)
@@ -619,7 +678,7 @@ def main():
         boxes, rings = check_macros(report, design, core, settings, sizes, pins)
         check_pins(report, design, core, boxes, rings)
         chained = check_scan(report, design, repeaters)
-        check_spares(report, design, settings, sizes, boxes, chained)
+        check_spares(report, design, settings, sizes, boxes, chained, repeaters, outputs)
     except (OSError, RuntimeError, KeyError, ValueError, IndexError) as error:
         report.check("check ran", False, f"{type(error).__name__}: {error}")
         print("FAIL")

@@ -18,6 +18,17 @@ set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_flop_pins {CLK clock SCE scan_enable SCD own_output RESET_B high}
 set spare_clock_port clk
 
+# pclk spares
+# After placement the flops of every group within spare_pclk_reach of these units move to
+# the net behind the test clock mux, so that a fix to the APB registers or the crossings
+# finds flops on pclk. The reset synchronizers join them, found as the units of the cells
+# that take spare_test_reset_port and spare_test_mode_port.
+set spare_pclk_mux u_apb_clock.u_mux
+set spare_pclk_units {u_apb u_control_crossing u_status_crossing}
+set spare_test_reset_port rst_n
+set spare_test_mode_port test_mode
+set spare_pclk_reach 150
+
 # grid
 # At a 141 um pitch no point of the core is more than 100 um from a grid point.
 set spare_pitch 141
