@@ -6,7 +6,7 @@ descriptors, cleanup significance planes and refinement segments, and you take
 its results from one 64-bit AXI4-Stream output. A 32-bit APB3 port holds the
 control, status and block count registers. This document gives everything that
 is visible at the ports, so that you can verify the design from it. The figures
-are for ``LANES`` = 5 unless a line says otherwise.
+are for ``LANES`` = 5 and ``clk`` at 120 MHz unless a line says otherwise.
 
 Ports
 -----
@@ -26,7 +26,7 @@ The module header lists the ports in the order of this table.
      - in
      - 1
      -
-     - Main clock, 105 MHz (9.523 ns)
+     - Main clock, 120 MHz (8.333 ns)
    * - ``rst_n``
      - in
      - 1
@@ -411,8 +411,9 @@ taking beats until the queue or the lanes are full.
 Writing 1 to a STATUS bit clears it. The clear is sent to ``clk`` through the
 same handshake as CTRL. STATUS and BLOCKS are read from a snapshot that the
 ``clk`` domain sends continuously through a second handshake, so a read returns a
-value that is at most 320 ns old. A read made 640 ns or more after a clear shows
-the clear, unless the error has happened again.
+value that is at most 306.7 ns old. A read made 583.3 ns or more after a clear
+shows the clear, unless the error has happened again. Both figures are derived
+under "Snapshot age" below.
 
 Idle
 ~~~~
@@ -435,30 +436,38 @@ taken. With the crossing figures under "Minimum length" the lag is at most:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 55 15 30
 
    * - Step
+     - Cycles
      - ns
-   * - IDLE's own pipeline in ``clk``: two registers
-     - 2 x 9.523 = 19.0
+   * - IDLE's own pipeline in ``clk``: two registers, and one cycle for the
+       input port register
+     - 3 ``clk``
+     - 3 x 8.333 = 25.0
    * - The snapshot in flight completes its round trip before the next is taken
-     - 295.2
+     - 10 ``pclk`` + 10 ``clk``
+     - 283.3
    * - The next snapshot crosses into ``pclk``
-     - 89.5
+     - 4 ``pclk`` + 1 ``clk``
+     - 88.3
    * - The read's setup phase begins after the capture edge
+     - 1 ``pclk``
      - 20.0
    * - Total
-     - 423.8
+     - 15 ``pclk`` + 14 ``clk``
+     - 416.7
 
-Round up to 22 ``pclk`` cycles (440 ns). A read of STATUS whose setup phase
-begins 22 ``pclk`` cycles or more after the ``clk`` edge that accepted a
+This rounds up to 21 ``pclk`` cycles (420 ns). A read of STATUS whose setup
+phase begins 21 ``pclk`` cycles or more after the ``clk`` edge that accepted a
 descriptor, or after the last beat of a block left ``m_axis``, shows that change
 in IDLE, unless the array has drained again in the meantime. The bound holds for
-``clk`` at 105 MHz or faster and ``pclk`` at 50 MHz or slower. Firmware that
-cannot see the acceptance edge should count from the moment its last descriptor
-beat was handed to the upstream stream.
+``clk`` at 120 MHz or faster and ``pclk`` at 50 MHz or slower, where the 14
+``clk`` cycles stay under 6 ``pclk`` cycles. Firmware that cannot see
+the acceptance edge should count from the moment its last descriptor beat was
+handed to the upstream stream.
 
-To drain the array before a reset, stop sending, wait 22 ``pclk`` cycles after
+To drain the array before a reset, stop sending, wait 21 ``pclk`` cycles after
 the last beat that you sent, then poll STATUS until IDLE reads 1.
 
 .. list-table::
@@ -480,8 +489,8 @@ the last beat that you sent, then poll STATUS until IDLE reads 1.
      - 0 until the rest arrives or ``rst_n`` clears it
 
 The last three states never end on their own, so give the poll a time-out and
-reset the array anyway when it expires. A full array drains in about 160 us at
-105 MHz: 64 queued descriptors and two loaded blocks a lane make 15 blocks of
+reset the array anyway when it expires. A full array drains in about 133 us at
+120 MHz: 64 queued descriptors and two loaded blocks a lane make 15 blocks of
 at most 1,064 cycles on each of the five lanes.
 
 Resets
@@ -504,7 +513,7 @@ domain accepts a transfer.
        APB accesses to CTRL, STATUS and BLOCKS complete with ``pslverr`` from
        the fourth ``pclk`` edge after assertion. CTRL keeps its APB value.
        After release the ``clk`` copy of enable stays 0 until CTRL has been
-       sent again, at most 320 ns later, so no block starts on a stale value.
+       sent again, at most 285 ns later, so no block starts on a stale value.
    * - ``presetn``
      - The APB registers return to their reset values (CTRL enable = 1) and
        ``pready`` is low. Traffic on ``clk`` continues with the last enable
@@ -526,9 +535,9 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be asserted for at least 320 ns, which is 16 ``pclk`` cycles or
-34 ``clk`` cycles. It must last until the other domain's half of any handshake
-in flight has seen the reset through its synchronizer and returned to idle,
-which is one handshake round trip.
+39 ``clk`` cycles at 120 MHz. It must last until the other domain's half of any
+handshake in flight has seen the reset through its synchronizer and returned to
+idle, which is one handshake round trip.
 
 A crossing takes one source cycle to launch, up to three destination cycles to
 pass the 2-flop synchronizer, and one destination cycle to act. A four-phase
@@ -541,19 +550,51 @@ handshake makes two crossings each way:
    * - Crossing
      - ns each
      - Total
-   * - ``pclk`` to ``clk`` (request up, request down): 20 + 4 x 9.523
-     - 58.1
-     - 116.2
-   * - ``clk`` to ``pclk`` (acknowledge up, acknowledge down): 9.523 + 4 x 20
-     - 89.5
-     - 179.0
+   * - ``pclk`` to ``clk`` (request up, request down): 20 + 4 x 8.333
+     - 53.3
+     - 106.7
+   * - ``clk`` to ``pclk`` (acknowledge up, acknowledge down): 8.333 + 4 x 20
+     - 88.3
+     - 176.7
    * - Round trip
      -
-     - 295.2
+     - 283.3
 
-295.2 ns rounds up to 15 ``pclk`` cycles (300 ns). One more cycle covers the
+283.3 ns rounds up to 15 ``pclk`` cycles (300 ns). One more cycle covers the
 spread of the asynchronous assertion through the reset tree, giving 16 cycles,
-320 ns, or 33.6 and so 34 ``clk`` cycles.
+320 ns, or 38.4 and so 39 ``clk`` cycles.
+
+Snapshot age
+~~~~~~~~~~~~
+
+The snapshot handshake runs without pause, and each of its four steps starts at
+the register edge that ended the step before. No launch cycle is added, so each
+step takes at most four cycles of the receiving clock. A snapshot is loaded at
+most 8 ``pclk`` and 8 ``clk`` cycles (226.7 ns) after the one before, and the
+CTRL handshake repeats in the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ns
+   * - One snapshot loop, 8 x 20 + 8 x 8.333
+     - 226.7
+   * - The next snapshot crosses into ``pclk`` and answers the read, 4 x 20
+     - 80.0
+   * - Age of a read
+     - 306.7
+   * - A clear waits for a CTRL transfer sent at its own completion edge
+     - 226.7
+   * - The clear crosses into ``clk``, 4 x 8.333
+     - 33.3
+   * - It lands in STATUS, and the next snapshot is loaded, 2 x 8.333
+     - 16.7
+   * - That snapshot reaches a read, one age
+     - 306.7
+   * - A clear shows in every read
+     - 583.3
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -566,12 +607,12 @@ released the domain. A beat that you offer earlier waits with TVALID high.
 After ``presetn`` is released, an access that starts before the synchronizer
 has released the domain waits with ``pready`` low for at most two ``pclk``
 cycles, and then completes normally. ID reads its constant and CTRL reads 1. An
-access to CTRL, STATUS or BLOCKS in the first 32 cycles of the APB clock after
-either reset ends (640 ns in functional use) may complete with ``pslverr``. From
+access to CTRL, STATUS or BLOCKS in the first 31 cycles of the APB clock after
+either reset ends (620 ns in functional use) may complete with ``pslverr``. From
 then on it completes normally.
 
 The longest case is ``presetn`` released while a snapshot request is up. With
-the crossing times given under "Minimum length", it takes up to 582.8 ns:
+the crossing times given under "Minimum length", it takes up to 565.0 ns:
 
 .. list-table::
    :header-rows: 1
@@ -585,14 +626,14 @@ the crossing times given under "Minimum length", it takes up to 582.8 ns:
      - 40.0
    * - Old snapshot request acknowledged and dropped (acknowledge up, request
        down, acknowledge down)
-     - 58.1 + 89.5 + 58.1
+     - 53.3 + 88.3 + 53.3
    * - New snapshot crosses, and the clk side is seen alive one cycle later
-     - 89.5 + 20.0
+     - 88.3 + 20.0
    * - CTRL sent and acknowledged, and the registers opened one cycle later
-     - 58.1 + 89.5 + 20.0
+     - 53.3 + 88.3 + 20.0
 
-582.8 ns rounds up to 30 ``pclk`` cycles, and two more cover the assertion
-spread, giving 32.
+565.0 ns rounds up to 29 ``pclk`` cycles, and two more cover the assertion
+spread, giving 31.
 
 Test mode
 ---------
@@ -627,7 +668,7 @@ Where requests meet
      - The set wins and the bit stays 1.
    * - STATUS read soon after a clear
      - The read returns the snapshot, which can still show the bit for up to
-       640 ns.
+       583.3 ns.
    * - Two lanes writing the completion banks in one cycle
      - Each bank takes one word a cycle. Words for different banks are both
        written. For the same bank the lane of the oldest block wins and the

@@ -4,16 +4,23 @@
 module four_state_tb;
 
   localparam int LANES = 5;
-  localparam realtime CLK_PERIOD_NS = 9.523;
-  localparam realtime CLK_HIGH_NS = 4.761;
+  localparam realtime CLK_PERIOD_NS = 8.333;
+  localparam realtime CLK_HIGH_NS = $floor(CLK_PERIOD_NS * 500.0) / 1000.0;
   localparam realtime PCLK_PERIOD_NS = 20.0;
   localparam realtime PCLK_OFFSET_NS = 3.3;
   localparam realtime APB_DRIVE_NS = 1.0;
-  localparam realtime RESET_NS = 34 * CLK_PERIOD_NS;
+  // 320 ns in whole clk cycles, 39 at 8.333 ns
+  localparam realtime RESET_NS = $ceil(320.0 / CLK_PERIOD_NS) * CLK_PERIOD_NS;
   // The APB side takes rst_n through a 2-flop synchronizer, so CTRL, STATUS
   // and BLOCKS refuse from the access answered at this pclk edge after rst_n.
   localparam int REFUSAL_EDGE = 4;
-  localparam int SETTLE_CYCLES = 32;
+  // First-access window in pclk cycles, as the reset bench derives it: seven
+  // pclk cycles and three crossings each way, each crossing one cycle of the
+  // sending clock and four of the receiving one (565.0 ns), rounded up, with
+  // two cycles more for the assertion spread (31).
+  localparam realtime FIRST_ACCESS_NS = 7 * PCLK_PERIOD_NS + 3 * (PCLK_PERIOD_NS + 4 * CLK_PERIOD_NS) +
+                                        3 * (CLK_PERIOD_NS + 4 * PCLK_PERIOD_NS);
+  localparam int SETTLE_CYCLES = int'($ceil(FIRST_ACCESS_NS / PCLK_PERIOD_NS)) + 2;
   localparam int IDLE_CYCLES = 300;
   // One block a lane, so that the case can be sent again without a reset and
   // still match the lane rotation.
@@ -447,8 +454,8 @@ module four_state_tb;
       fail($sformatf("APB read of %s: %h, expected %h", name, value, expected));
   endtask
 
-  // Start no earlier than 32 APB clock cycles after the last release, before
-  // which CTRL, STATUS and BLOCKS may still answer with pslverr.
+  // Start no earlier than the first-access window after the last release,
+  // before which CTRL, STATUS and BLOCKS may still answer with pslverr.
   task automatic read_every_register(logic [31:0] status, logic [31:0] blocks);
     if ($realtime < release_ns + SETTLE_CYCLES * PCLK_PERIOD_NS)
       #(release_ns + SETTLE_CYCLES * PCLK_PERIOD_NS - $realtime);
@@ -525,8 +532,8 @@ module four_state_tb;
     out_limit = 0;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
-    $display("[four-state] clk %0.3f ns, pclk %0.1f ns, resets held %0.1f ns, state starts unknown",
-             CLK_PERIOD_NS, PCLK_PERIOD_NS, RESET_NS);
+    $display("[four-state] clk %0.3f ns, pclk %0.1f ns, resets held %0.1f ns, reads %0d pclk cycles after release, state starts unknown",
+             CLK_PERIOD_NS, PCLK_PERIOD_NS, RESET_NS, SETTLE_CYCLES);
     load_case("directed");
 
     // both resets from the unknown start

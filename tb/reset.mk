@@ -54,7 +54,7 @@ endef
 # start refusal one pclk edge before and after the fourth, and the zero copy
 # reads STATUS as 0 from the second edge after rst_n. The linger copy keeps
 # refusing for 16 pclk cycles after CTRL is delivered, which ends refusal past
-# the 32 cycles allowed after a reset.
+# the 31 cycles allowed after a reset at 120 MHz.
 #
 # Each of the last five copies breaks one handshake rule in the crossing
 # module. The drop copy lets the request fall one cycle after it rises, and the
@@ -74,7 +74,7 @@ reset-test-selftest:
 	  $(RESET_MUTANT)/early/rtl/apb_registers.sv
 	sed -i "s/^  logic        clk_side_alive;$$/&\n  logic        up_late;\n  always_ff @(posedge pclk) up_late <= clk_side_up;/; s/^    end else if (!clk_side_up) begin$$/    end else if (!up_late) begin/" \
 	  $(RESET_MUTANT)/slow/rtl/apb_registers.sv
-	sed -i "s/^      read_value = {26'b0, snapshot\[5:0\]};$$/      read_value = {26'b0, clk_side_up ? snapshot[5:0] : 6'b0};/" \
+	sed -i "s/^      read_value = {25'b0, snapshot\[38\], snapshot\[5:0\]};$$/      read_value = {25'b0, snapshot[38], clk_side_up ? snapshot[5:0] : 6'b0};/" \
 	  $(RESET_MUTANT)/zero/rtl/apb_registers.sv
 	sed -i "s/^  logic        delivered;$$/&\n  logic [15:0] delivered_late;\n  always_ff @(posedge pclk) delivered_late <= {delivered_late[14:0], delivered};/; s/(clk_side && !(clk_side_alive && delivered))/(clk_side \&\& !(clk_side_alive \&\& delivered_late[15]))/" \
 	  $(RESET_MUTANT)/linger/rtl/apb_registers.sv
@@ -105,7 +105,7 @@ reset-test-selftest:
 	$(call reset_expect_failure,early,$(RESET_WINDOW_ARGS),RESET_EARLY_FAILURE,refuses from the third pclk edge after rst_n)
 	$(call reset_expect_failure,slow,$(RESET_WINDOW_ARGS),RESET_SLOW_FAILURE,refuses only from the fifth pclk edge after rst_n)
 	$(call reset_expect_failure,zero,$(RESET_WINDOW_ARGS),RESET_ZERO_FAILURE,reads STATUS as 0 before refusal starts)
-	$(call reset_expect_failure,linger,$(RESET_POWER_ON_ARGS),RESET_LINGER_FAILURE,refuses for more than 32 pclk cycles after a reset)
+	$(call reset_expect_failure,linger,$(RESET_POWER_ON_ARGS),RESET_LINGER_FAILURE,refuses for more than 31 pclk cycles after a reset)
 	$(call reset_expect_failure,drop,$(RESET_POWER_ON_ARGS),RESET_DROP_FAILURE,drops a request before its acknowledge)
 	$(call reset_expect_failure,load,$(RESET_POWER_ON_ARGS),RESET_LOAD_FAILURE,changes the held data while the request is up)
 	$(call reset_expect_failure,rise,$(RESET_POWER_ON_ARGS),RESET_RISE_FAILURE,raises a request while the acknowledge is up)

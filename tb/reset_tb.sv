@@ -4,19 +4,46 @@
 module reset_tb;
 
   localparam int LANES = 5;
-  localparam realtime CLK_PERIOD_NS = 9.523;
-  localparam realtime CLK_HIGH_NS = 4.761;
+  localparam realtime CLK_PERIOD_NS = 8.333;
+  localparam realtime CLK_HIGH_NS = $floor(CLK_PERIOD_NS * 500.0) / 1000.0;
   localparam realtime PCLK_PERIOD_NS = 20.0;
   localparam realtime PCLK_OFFSET_NS = 3.3;
   localparam realtime APB_DRIVE_NS = 1.0;
-  // Hold each reset for 34 clk cycles, the longer of the two figures given for
-  // the minimum (320 ns is 33.6 clk cycles).
-  localparam realtime RESET_NS = 34 * CLK_PERIOD_NS;
-  // A read shows a snapshot at most 320 ns old. The margin covers the cycles
-  // from an output handshake or an accepted beat to the register that counts it.
-  localparam realtime SNAPSHOT_AGE_NS = 360.0;
-  localparam realtime CLEAR_FLIGHT_NS = 640.0;
-  localparam int SETTLE_PCLK = 32;
+  // Hold each reset for the 320 ns minimum in whole clk cycles (39 at 8.333 ns),
+  // the longer of the two figures given for it.
+  localparam int RESET_CYCLES = int'($ceil(320.0 / CLK_PERIOD_NS));
+  localparam realtime RESET_NS = RESET_CYCLES * CLK_PERIOD_NS;
+
+  // Crossing times from the handshake RTL. A register edge on one side is acted
+  // on within four cycles of the other clock: up to one to the first sampling
+  // edge, one more if that flop resolves late, the second flop and the edge
+  // that acts.
+  localparam realtime INTO_CLK_NS = 4 * CLK_PERIOD_NS;
+  localparam realtime INTO_PCLK_NS = 4 * PCLK_PERIOD_NS;
+  // Each leg of a handshake starts at the edge that ended the one before, so a
+  // handshake runs from one load to the next in four legs (226.7 ns).
+  localparam realtime HANDSHAKE_LOOP_NS = 2 * (INTO_PCLK_NS + INTO_CLK_NS);
+  // A read shows a snapshot loaded at most one loop and one crossing into pclk
+  // before its response edge (306.7 ns). Four clk cycles more cover the port,
+  // head, error and STATUS registers from an accepted beat to the load, and the
+  // two from an output handshake to the count.
+  localparam realtime SNAPSHOT_AGE_NS = HANDSHAKE_LOOP_NS + INTO_PCLK_NS + 4 * CLK_PERIOD_NS;
+  // A clear can wait one loop behind a CTRL transfer sent at its own completion
+  // edge. It then crosses, lands in STATUS one clk edge later and is loaded at
+  // the next, and every read one snapshot loop and crossing after that shows it
+  // (583.3 ns in all).
+  localparam realtime CLEAR_FLIGHT_NS = HANDSHAKE_LOOP_NS + INTO_CLK_NS + 2 * CLK_PERIOD_NS + HANDSHAKE_LOOP_NS +
+                                        INTO_PCLK_NS;
+  // The interface document adds a launch cycle of the sending clock to each
+  // crossing (53.3 ns into clk, 88.3 ns into pclk) for its reset figures.
+  localparam realtime CROSSING_TO_CLK_NS = PCLK_PERIOD_NS + INTO_CLK_NS;
+  localparam realtime CROSSING_TO_PCLK_NS = CLK_PERIOD_NS + INTO_PCLK_NS;
+  // CTRL, STATUS and BLOCKS may refuse for this many pclk cycles after a
+  // release. The longest case, presetn released with a snapshot request up,
+  // takes seven pclk cycles and three crossings each way (565.0 ns). It is
+  // rounded up to whole cycles, and two more cover the assertion spread (31).
+  localparam realtime FIRST_ACCESS_NS = 7 * PCLK_PERIOD_NS + 3 * CROSSING_TO_CLK_NS + 3 * CROSSING_TO_PCLK_NS;
+  localparam int SETTLE_PCLK = int'($ceil(FIRST_ACCESS_NS / PCLK_PERIOD_NS)) + 2;
   // The APB side takes rst_n through a 2-flop synchronizer, so refusal starts
   // with the access answered at this pclk edge after the assertion.
   localparam int REFUSAL_EDGE = 4;
@@ -47,16 +74,22 @@ module reset_tb;
   // APB accesses of the clk_side_alive test
   localparam int ACCESS_KINDS = 5;
 
-  // IDLE must show a change on a read set up 22 pclk cycles after it.
-  localparam realtime IDLE_LAG_NS = 440.0;
+  // IDLE must show a change on a read set up this long after it: its own two
+  // registers and one cycle in the port register, a round trip and a crossing
+  // into pclk as the interface document counts them, and the read's setup cycle
+  // (416.7 ns), rounded up to whole pclk cycles (21). It may not exceed the 22
+  // cycles of release 1.2.
+  localparam realtime IDLE_LAG_NS = $ceil((3 * CLK_PERIOD_NS + 2 * (CROSSING_TO_CLK_NS + CROSSING_TO_PCLK_NS) +
+                                           CROSSING_TO_PCLK_NS + PCLK_PERIOD_NS) / PCLK_PERIOD_NS) * PCLK_PERIOD_NS;
+  localparam int RELEASE_IDLE_LAG_PCLK = 22;
   // The clk domain leaves rst_n at the third clk edge after release, and the
   // lanes close their clock gates at the next. The model takes the array as
   // empty from the sixth edge.
   localparam realtime RELEASE_IDLE_NS = 6 * CLK_PERIOD_NS;
   localparam realtime NEVER_NS = 1.0e18;
   localparam int DESCRIPTORS = 256;
-  // more than the clk edges of one round trip of the status crossing
-  localparam int LAG_TRIALS = 26;
+  // more than the clk edges of one loop of the status crossing
+  localparam int LAG_TRIALS = int'($ceil(HANDSHAKE_LOOP_NS / CLK_PERIOD_NS)) + 1;
 
   // what a STATUS read must show in IDLE
   localparam int IDLE_EITHER = 0;
@@ -1106,7 +1139,7 @@ module reset_tb;
       apb_write_settled(ADDRESS_CTRL, 32'h1);
     if (status_allowed(1'b0) != '0) begin
       apb_write_settled(ADDRESS_STATUS, 32'h3F);
-      repeat (36) @(posedge pclk);
+      wait_until(clear_ns[0] + CLEAR_FLIGHT_NS);
       for (int b = 0; b < 6; b++)
         raised[b] = 1'b0;
     end
@@ -1307,7 +1340,7 @@ module reset_tb;
     join
     if (!found) begin
       fail($sformatf("%s: no request of the crossing", transfer_name(transfer)));
-      steps = 34;
+      steps = RESET_CYCLES;
       return;
     end
     // a second CTRL write follows the first once the crossing frees
@@ -1784,6 +1817,12 @@ module reset_tb;
     phase_ns = (0.15 + 0.7 * real'(seed % 7) / 7.0) * CLK_PERIOD_NS;
     $display("[reset] seed %0d, stride %0d from %0d, resets held %0.1f ns, placed %0.2f ns into the clk cycle",
              seed, stride, stride_offset, RESET_NS, phase_ns);
+    $display("[reset] clk %0.3f ns: resets %0d clk cycles, snapshot age %0.1f ns, clear flight %0.1f ns, first-access window %0d pclk cycles, IDLE lag %0d pclk cycles, %0d lag trials",
+             CLK_PERIOD_NS, RESET_CYCLES, SNAPSHOT_AGE_NS, CLEAR_FLIGHT_NS, SETTLE_PCLK,
+             int'(IDLE_LAG_NS / PCLK_PERIOD_NS), LAG_TRIALS);
+    if (IDLE_LAG_NS > RELEASE_IDLE_LAG_PCLK * PCLK_PERIOD_NS + SAME_TIME_NS)
+      fail($sformatf("IDLE lag bound of %0.1f ns exceeds the %0d pclk cycles of release 1.2", IDLE_LAG_NS,
+                     RELEASE_IDLE_LAG_PCLK));
 
     // both resets from the start state, at the minimum length
     #(1.0);
