@@ -184,11 +184,12 @@ module bullhead_rpd #(
   logic [LANES-1:0]       error_segment_length;
   logic [LANES-1:0]       lane_holding;
 
-  // Each lane counts its ready bit over the k + 3 cycles that a beat takes from
-  // lane_ready to its input: the ready register, the pin register and k + 1 bus stages.
+  // Each lane counts its ready bit over the k + 4 cycles that a beat takes from
+  // lane_ready to its input: the ready register, the port register, the head
+  // register and k + 1 bus stages.
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     lane #(
-        .INPUT_STAGES(k + 3)
+        .INPUT_STAGES(k + 4)
     ) u_lane (
         .clk                 (clk),
         .rst_n               (clk_rst_n),

@@ -50,6 +50,33 @@ module input_interface #(
     return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
+  logic [127:0] port_data;
+  logic [15:0]  port_keep;
+  logic [1:0]   port_user;
+  logic [2:0]   port_dest;
+  logic         port_last;
+  logic         port_valid;
+  logic         port_ready;
+
+  // register the pins with no logic in front
+  always_ff @(posedge clk) begin
+    port_data <= s_axis_tdata;
+    port_keep <= s_axis_tkeep;
+    port_user <= s_axis_tuser;
+    port_dest <= s_axis_tdest;
+    port_last <= s_axis_tlast;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= s_axis_tvalid;
+      port_ready <= s_axis_tready;
+    end
+  end
+
   logic         accept;
   logic         head_valid;
   logic         head_load;
@@ -61,28 +88,44 @@ module input_interface #(
   logic         head_last;
   logic         skid_valid;
   logic         skid_valid_next;
+  logic         skid_load;
   logic [127:0] skid_data;
   logic [15:0]  skid_keep;
   logic [1:0]   skid_user;
   logic [2:0]   skid_dest;
   logic         skid_last;
+  logic         reserve_valid;
+  logic         reserve_valid_next;
+  logic         reserve_load;
+  logic [127:0] reserve_data;
+  logic [15:0]  reserve_keep;
+  logic [1:0]   reserve_user;
+  logic [2:0]   reserve_dest;
+  logic         reserve_last;
 
-  // register the pins, with a skid entry behind the registered ready
-  assign accept = s_axis_tvalid && s_axis_tready;
+  // Queue the port beat behind the head in two skid entries. The ready
+  // register cannot see the pins, so it counts a beat in flight for each cycle
+  // it was high, and it stays high only while that beat and the next still fit.
+  assign accept = port_valid && port_ready;
   assign head_load = !head_valid || head_taken;
-  assign skid_valid_next = !head_load && (skid_valid || accept);
+  assign skid_load = head_load || !skid_valid;
+  assign reserve_load = head_load || !reserve_valid;
+  assign skid_valid_next = head_load ? (reserve_valid || (skid_valid && accept)) : (skid_valid || accept);
+  assign reserve_valid_next = head_load ? (reserve_valid && accept) : (reserve_valid || (skid_valid && accept));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      reserve_valid <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       if (head_load) begin
         head_valid <= skid_valid || accept;
       end
       skid_valid <= skid_valid_next;
-      s_axis_tready <= !skid_valid_next;
+      reserve_valid <= reserve_valid_next;
+      s_axis_tready <= s_axis_tready ? !skid_valid_next : !reserve_valid_next;
     end
   end
 
@@ -94,18 +137,31 @@ module input_interface #(
       head_dest <= skid_dest;
       head_last <= skid_last;
     end else if (head_load) begin
-      head_data <= s_axis_tdata;
-      head_keep <= s_axis_tkeep;
-      head_user <= s_axis_tuser;
-      head_dest <= s_axis_tdest;
-      head_last <= s_axis_tlast;
+      head_data <= port_data;
+      head_keep <= port_keep;
+      head_user <= port_user;
+      head_dest <= port_dest;
+      head_last <= port_last;
     end
-    if (!head_load && accept) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_user <= s_axis_tuser;
-      skid_dest <= s_axis_tdest;
-      skid_last <= s_axis_tlast;
+    if (skid_load && reserve_valid) begin
+      skid_data <= reserve_data;
+      skid_keep <= reserve_keep;
+      skid_user <= reserve_user;
+      skid_dest <= reserve_dest;
+      skid_last <= reserve_last;
+    end else if (skid_load) begin
+      skid_data <= port_data;
+      skid_keep <= port_keep;
+      skid_user <= port_user;
+      skid_dest <= port_dest;
+      skid_last <= port_last;
+    end
+    if (reserve_load) begin
+      reserve_data <= port_data;
+      reserve_keep <= port_keep;
+      reserve_user <= port_user;
+      reserve_dest <= port_dest;
+      reserve_last <= port_last;
     end
   end
 
@@ -289,9 +345,9 @@ module input_interface #(
     assign beat_data[k] = data;
   end
 
-  // A skid entry is taken only behind a valid head, so the heads alone show
-  // whether a beat is held.
-  assign head_holding = head_valid;
+  // A skid entry is taken only behind a valid head, so the port register and
+  // the heads show every beat that is held.
+  assign head_holding = accept || head_valid;
   assign stage_holding = stage_valid;
 
 endmodule

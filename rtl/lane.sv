@@ -527,7 +527,8 @@ module lane #(
 
   // The gate enable covers every beat or word on the move and a block being
   // decoded. A beat that waits behind a loaded half, and a loaded half itself,
-  // show only in the slot records.
-  assign holding = gate_enable | (|plane_full) | (|segment_full);
+  // show only in the slot records. The ring write register is named as well,
+  // so a word still to land counts whatever the gate does.
+  assign holding = gate_enable | ring_write_enable | (|plane_full) | (|segment_full);
 
 endmodule

@@ -106,21 +106,29 @@ module plane_loader (
     end
   end
 
-  // Lower two rows from the FIFO head
+  // Lower two rows, taken from the FIFO head as the write starts. They are
+  // cleared as the upper rows are taken, so a last stripe of two rows writes
+  // zeros below.
   logic [63:0] lower_row_0;
   logic [63:0] lower_row_1;
-  logic [1:0]  lower_pair_0;
-  logic [1:0]  lower_pair_1;
 
-  assign lower_row_0 = lower_zero ? 64'h0 : beat_data[63:0];
-  assign lower_row_1 = lower_zero ? 64'h0 : beat_data[127:64];
-  assign lower_pair_0 = 2'(lower_row_0 >> {column, 1'b0});
-  assign lower_pair_1 = 2'(lower_row_1 >> {column, 1'b0});
+  always_ff @(posedge clk) begin
+    if (start_lower) begin
+      lower_row_0 <= beat_data[63:0];
+      lower_row_1 <= beat_data[127:64];
+    end else if (take_upper) begin
+      lower_row_0 <= 64'h0;
+      lower_row_1 <= 64'h0;
+    end else if (writing) begin
+      lower_row_0 <= lower_row_0 >> 2;
+      lower_row_1 <= lower_row_1 >> 2;
+    end
+  end
 
   // Byte of two columns, bit 4 * (column mod 2) + row
   assign write_enable = writing;
   assign write_address = {half, beats[4:1], column};
-  assign write_data = {lower_pair_1[1], lower_pair_0[1], upper_row_1[1], upper_row_0[1],
-                       lower_pair_1[0], lower_pair_0[0], upper_row_1[0], upper_row_0[0]};
+  assign write_data = {lower_row_1[1], lower_row_0[1], upper_row_1[1], upper_row_0[1],
+                       lower_row_1[0], lower_row_0[0], upper_row_1[0], upper_row_0[0]};
 
 endmodule

@@ -113,8 +113,21 @@ module segment_loader (
     end
   end
 
-  assign write_enable = write_now;
-  assign write_address = write_pointer;
-  assign write_data = beat_data[{word, 5'b00000} +: 32];
+  // Register the ring write at the loader, so the word lands one cycle after
+  // write_now. A reader fetches no earlier than four cycles after segment_done
+  // (slot record, dispatch, start, reader start), which leaves the last word
+  // of a segment in the ring before its block can read it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= write_pointer;
+    write_data <= beat_data[{word, 5'b00000} +: 32];
+  end
 
 endmodule
