@@ -88,92 +88,260 @@ proc sink_middle {net} {
   return [list [expr {round($x / $count)}] [expr {round($y / $count)}] $count]
 }
 
+# clock trunks
+# The trunk is an H-tree along the loader strip. Each node drives two equal arms, so
+# every leaf is the same number of cells and the same wire from the pin. The builder
+# grows the trees below the leaves, the clock gates and the test clock mux, and keeps
+# the trunk as placed.
+source flow/settings/floorplan.tcl
+source flow/macros.tcl
+set core [$block getCoreArea]
+set strip_bottom [expr {round($south_band_height * $dbu)}]
+set strip_top [[[lindex $lane_planes 0 1] getBBox] yMin]
+set ring_top [[[lindex $lane_rings 0 1] getBBox] yMax]
+set root_y [expr {([$core yMax] + $ring_top) / 2}]
+set trunk_y [expr {($strip_bottom + $strip_top) / 2}]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set trunk_cells {}
+
+# Places a trunk buffer with its middle at a point, drives it from a net and returns its
+# output net. Each net takes its driver's name with _net, since a netlist may not give a
+# wire and a cell one name.
+proc trunk_buffer {name x y input} {
+  global block trunk_cells trunk_master
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] $name]
+  set half_width [expr {[[$cell getMaster] getWidth] / 2}]
+  $cell setLocation [expr {round($x) - $half_width}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$cell findITerm X] connect $output
+  lappend trunk_cells $cell
+  return $output
+}
+
+# Returns the middle of a port's pin in x.
+proc pin_x {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Returns the net of the node nearest to a point in x, of a list of x and net pairs.
+proc nearest {nodes x} {
+  set best [lindex $nodes 0]
+  foreach node $nodes {
+    if {abs([lindex $node 0] - $x) < abs([lindex $best 0] - $x)} {
+      set best $node
+    }
+  }
+  return [lindex $best 1]
+}
+
+# find the test clock mux
+# It is the cell that takes both clock ports' nets. It moves to the middle of its
+# registers, as the lane clock gates do.
+set clock_net [[$block findBTerm $trunk_clock] getNet]
+set test_net [[$block findBTerm $test_clock] getNet]
+set test_mux {}
+foreach iterm [$test_net getITerms] {
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other getNet] eq $clock_net} {
+      set test_mux [$iterm getInst]
+    }
+  }
+}
+if {$test_mux eq {}} {
+  error "flow: no cell takes both $trunk_clock and $test_clock"
+}
+foreach iterm [$test_mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set test_mux_output [$iterm getNet]
+  }
+}
+set middle [sink_middle $test_mux_output]
+if {$middle ne {}} {
+  $test_mux setLocation [lindex $middle 0] [lindex $middle 1]
+}
+puts "flow: test clock mux [$test_mux getName] drives [lindex $middle 2] pins"
+
+# take the loads off both clock ports
+set clock_loads [$clock_net getITerms]
+foreach iterm $clock_loads {
+  $iterm disconnect
+}
+set test_loads [$test_net getITerms]
+foreach iterm $test_loads {
+  $iterm disconnect
+}
+
+# root and spine
+# The root stands under the pin and drives the run down the ring channel to the middle
+# of the strip, where two spine buffers each drive one half of the H-tree.
+set root_net [trunk_buffer clock_root [pin_x $trunk_clock] $root_y $clock_net]
+set spine_west [trunk_buffer clock_spine_west $center_x $trunk_y $root_net]
+set spine_east [trunk_buffer clock_spine_east $center_x $trunk_y $root_net]
+
+# H-tree
+# Level 1 stands a quarter of the core's width from the middle, and each further level
+# halves the step, so that the leaves split the strip into equal slices.
+set width [$core dx]
+set nodes [list [list [expr {$center_x - $width / 4.0}] $spine_west] [list [expr {$center_x + $width / 4.0}] $spine_east]]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set level_nodes($level) {}
+  set level_inputs($level) $nodes
+  set next {}
+  set index 0
+  foreach node $nodes {
+    lassign $node x input
+    set output [trunk_buffer clock_branch_${level}_$index $x $trunk_y $input]
+    lappend level_nodes($level) [list $x $output]
+    set step [expr {$width / 2.0 ** ($level + 2)}]
+    lappend next [list [expr {$x - $step}] $output] [list [expr {$x + $step}] $output]
+    incr index
+  }
+  set nodes $next
+}
+set leaves $level_nodes($trunk_levels)
+
+# band feeds
+# Beside each node above the leaves a feed buffer on the same input drives the south
+# band leaves and the test clock mux's feed, so those wires load the strip's arms apart.
+set band_nodes {}
+foreach node $level_inputs([expr {$trunk_levels - 1}]) {
+  lassign $node x input
+  lappend band_nodes [list $x [trunk_buffer clock_band_feed_[llength $band_nodes] $x $trunk_y $input]]
+}
+
+# gate feeds
+# Beside each first-level node a feed buffer on the same input drives the clock gates
+# own feeds along the strip, so the arms and the gates' wires load apart.
+set gate_nodes {}
+foreach node $level_inputs(1) {
+  lassign $node x input
+  lappend gate_nodes [list $x [trunk_buffer clock_feed_[llength $gate_nodes] $x $trunk_y $input]]
+}
+# A third feed in the middle, on the west spine, serves the middle lane's gate.
+lappend gate_nodes [list $center_x [trunk_buffer clock_feed_[llength $gate_nodes] $center_x $trunk_y $spine_west]]
+
 # bring each lane clock gate to its registers
-set moved 0
+# A gate further than the limit from the middle of its registers moves there. Its own
+# feed stands in the strip under it, so the long wire up the lane column is driven by
+# a cell of its own and the arms of the trunk load apart.
+set gate_feeds {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master} {
     continue
   }
-  set output [$inst findITerm GCLK]
-  set middle [sink_middle [$output getNet]]
+  set middle [sink_middle [[$inst findITerm GCLK] getNet]]
   if {$middle eq {}} {
     continue
   }
   lassign $middle middle_x middle_y sinks
   lassign [$inst getLocation] gate_x gate_y
   set distance [expr {hypot($middle_x - $gate_x, $middle_y - $gate_y) / $dbu}]
-  set line [format "clock gate %s drives %d pins, %.0f um from their middle" [$inst getName] $sinks $distance]
-  puts $summary $line
-  puts "flow: $line"
   if {$distance > $gate_distance_limit} {
     $inst setLocation $middle_x $middle_y
-    incr moved
+    lassign [$inst getLocation] gate_x gate_y
   }
-}
-if {$moved > 0} {
-  detailed_placement
-  puts "flow: $moved clock gates moved to their registers"
+  set feed [trunk_buffer clock_gate_feed_[llength $gate_feeds] $gate_x $trunk_y [nearest $gate_nodes $gate_x]]
+  lappend gate_feeds [list $inst $feed]
+  set line [format "clock gate %s drives %d pins, at %.0f %.0f um, fed from the strip" [$inst getName] $sinks [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+  puts $summary $line
+  puts "flow: $line"
 }
 
-# clock trunk
-# The root buffer stands under the clk pin, and the trunk runs straight down that ring
-# channel to the loader strip and along it to a spine buffer in the middle of the die,
-# from which the builder grows the tree. The trunk is placed by hand and kept, so it adds the same delay to
-# every sink and never detours round a memory.
-source flow/settings/floorplan.tcl
-source flow/macros.tcl
-set clock_bterm [$block findBTerm $trunk_clock]
-set clock_net [$clock_bterm getNet]
-set pin_box [$clock_bterm getBBox]
-set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set spine_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
-set ring_top [[[lindex $lane_rings 0 1] getBBox] yMax]
-set plane_bottom [[[lindex $lane_planes 0 1] getBBox] yMin]
-set root_y [expr {([[$block getCoreArea] yMax] + $ring_top) / 2}]
-set spine_y [expr {(round($south_band_height * $dbu) + $plane_bottom) / 2}]
-set trunk_cells {}
-set stops [list [list clock_root $root_y]]
-for {set repeater 1} {$repeater <= $trunk_repeaters} {incr repeater} {
-  lappend stops [list clock_trunk_$repeater [expr {$root_y + ($spine_y - $root_y) * $repeater / ($trunk_repeaters + 1)}]]
-}
-lappend stops [list clock_spine $spine_y]
+# test clock mux feed
+# The mux's tree is small, so its clk input takes a feed of its own at the leaves'
+# level, driven like a band leaf.
+lassign [$test_mux getLocation] mux_x mux_y
+set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $band_nodes $mux_x]]
 
-# Moves every load of the clock port to the spine's net, then chains the trunk from the port.
-# Each net takes its driver's name with _net, since a netlist may not give a wire and a
-# cell one name.
-set spine_net [odb::dbNet_create $block clock_spine_net]
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $spine_net
-}
-set trunk_master_cell [[ord::get_db] findMaster $trunk_master]
-set upstream $clock_net
-foreach stop $stops {
-  lassign $stop name y
-  set cell [odb::dbInst_create $block $trunk_master_cell $name]
-  set half_width [expr {[$trunk_master_cell getWidth] / 2}]
-  set x [expr {$name eq "clock_spine" ? $spine_x : $trunk_x}]
-  $cell setLocation [expr {$x - $half_width}] [expr {round($y)}]
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect $upstream
-  if {$name eq "clock_spine"} {
-    set output $spine_net
+# hang the loads on the trunk
+# Registers and memories of the strip hang on the nearest leaf. A clock gate takes its
+# feed, since the gate and its tree take about as long as two trunk levels and a leaf
+# tree. The test clock mux takes its own feed.
+set tap_nets {}
+foreach iterm $clock_loads {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    foreach pair $gate_feeds {
+      if {[lindex $pair 0] eq $inst} {
+        $iterm connect [lindex $pair 1]
+      }
+    }
+  } elseif {$inst eq $test_mux} {
+    $iterm connect $mux_feed
+  } elseif {$y < $strip_bottom} {
+    lappend band_loads([[nearest $leaves $x] getName]) $iterm
   } else {
-    set output [odb::dbNet_create $block ${name}_net]
+    set net [nearest $leaves $x]
+    $iterm connect $net
+    if {[$net getName] ni $tap_nets} {
+      lappend tap_nets [$net getName]
+    }
   }
-  [$cell findITerm X] connect $output
-  $output setSigType CLOCK
-  lappend trunk_cells $cell
-  set upstream $output
 }
+
+# south band leaves
+# Under a leaf with enough south band pins, they get a leaf of their own at their middle,
+# driven by the node above that leaf, so that no leaf tree spans the strip and the band.
+# Fewer pins join the strip leaf, since a small tree would end early.
+set index 0
+foreach leaf $leaves {
+  lassign $leaf leaf_x leaf_net
+  set name [$leaf_net getName]
+  if {![info exists band_loads($name)]} {
+    continue
+  }
+  set count [llength $band_loads($name)]
+  if {$count < $band_leaf_minimum} {
+    foreach iterm $band_loads($name) {
+      $iterm connect $leaf_net
+    }
+    puts "flow: $count south band pins join [$leaf_net getName]"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $band_loads($name) {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set net [trunk_buffer clock_band_$index [expr {$x / $count}] [expr {$y / $count}] [nearest $band_nodes $leaf_x]]
+  incr index
+  foreach iterm $band_loads($name) {
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  puts "flow: south band leaf [$net getName] drives $count pins"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tap_nets [$test_mux_output getName]
+
+# test clock trunk
+# pclk comes down the ring channel under its pin to the strip and on to the mux.
+set test_root [trunk_buffer test_clock_root [pin_x $test_clock] $root_y $test_net]
+set test_strip [trunk_buffer test_clock_strip [pin_x $test_clock] $trunk_y $test_root]
+foreach iterm $test_loads {
+  $iterm connect $test_strip
+}
+
 $clock_net setSigType CLOCK
+$test_net setSigType CLOCK
 global_connect
 detailed_placement
 foreach cell $trunk_cells {
   $cell setPlacementStatus FIRM
   $cell setDoNotTouch 1
   lassign [$cell getLocation] x y
-  puts [format "flow: trunk cell %-13s at %8.2f %8.2f" [$cell getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts [format "flow: trunk cell %-20s at %8.2f %8.2f" [$cell getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # tree cells
@@ -198,7 +366,7 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 # Build the tree without non-default rules. Its estimate prices every wire by the
 # default rule, and the widely spaced root nets of run 008 arrived up to 0.06 ns early
 # once routed.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
 set_dont_use $clock_only
 
 # constraints behind the tree
@@ -206,7 +374,165 @@ set_dont_use $clock_only
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# even out the branches
+# The builder balances each branch alone, and its trees differ with their pins' count and
+# spread, while the pins of one branch arrive within a few tens of picoseconds. A branch
+# that ends early gets a clock buffer at its root, of the size that brings it nearest the
+# latest branch. The test clock mux's branch is measured through its clk input, with
+# test_mode held at 1, since the shift mode gives the pclk registers clk through it.
+proc branch_mean {net} {
+  set total 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[repeater $inst] && ![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+# Returns each branch's mean arrival at the slow corner, as a dict from its net's name.
+proc branch_means {branches} {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach branch $branches {
+    lassign $branch name root test
+    if {!$test} {
+      dict set means $name [branch_mean [$::block findNet $name]]
+    }
+  }
+  set_case_analysis 1 [get_ports $::test_mode_port]
+  foreach branch $branches {
+    lassign $branch name root test
+    if {$test} {
+      dict set means $name [branch_mean [$::block findNet $name]]
+    }
+  }
+  unset_case_analysis [get_ports $::test_mode_port]
+  return $means
+}
+
+# Returns the pins that a pad at a branch's root drives: the one pin, or every load of
+# the net. The trunk's cells are kept as placed, so a pad goes before the loads.
+proc root_pins {root} {
+  if {![string match net:* $root]} {
+    return [get_pins $root]
+  }
+  set pins {}
+  foreach iterm [[$::block findNet [string range $root 4 end]] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Each branch is its net, the pin or net at its root, and whether it is the mux's.
+set branches {}
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {[[$driver getMaster] getName] eq $clock_gate_master} {
+    lappend branches [list $name [$driver getName]/CLK 0]
+  } elseif {$driver eq $test_mux} {
+    lappend branches [list $name [$driver getName]/$test_mux_clock_pin 1]
+  } else {
+    lappend branches [list $name net:$name 0]
+  }
+}
+
+set pad_index 0
+set pads {}
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+  set means [branch_means $branches]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set padded 0
+  foreach branch $branches {
+    lassign $branch name root test
+    set short [expr {$target - [dict get $means $name]}]
+    if {$short < $pad_tolerance} {
+      continue
+    }
+    # Try each size and keep the one that ends nearest the target without passing it.
+    set best {}
+    set best_short $short
+    foreach master $pad_masters {
+      set pad [insert_buffer -buffer_cell $master -load_pins [root_pins $root] -buffer_name clock_pad_$pad_index -net_name clock_pad_${pad_index}_net]
+      set pad [$block findInst [get_full_name $pad]]
+      set trial [branch_means [list $branch]]
+      set left [expr {$target - [dict get $trial $name]}]
+      if {$left > -0.01 && $left < $best_short} {
+        set best $master
+        set best_short $left
+      }
+      # take the trial out again
+      set input [[$pad findITerm A] getNet]
+      set output [[$pad findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {$iterm ne [$pad findITerm X]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output
+    }
+    if {$best eq {}} {
+      continue
+    }
+    set pad [insert_buffer -buffer_cell $best -load_pins [root_pins $root] -buffer_name clock_pad_$pad_index -net_name clock_pad_${pad_index}_net]
+    set pad [$block findInst [get_full_name $pad]]
+    lappend pads $pad
+    if {[string match net:* $root]} {
+      set index [lsearch -exact $branches $branch]
+      lset branches $index 1 net:[[[$pad findITerm X] getNet] getName]
+    }
+    incr pad_index
+    incr padded
+    set line [format "branch pad round %d: %s ends %.3f ns early, %s leaves %.3f ns" $round $name $short [string map {sky130_fd_sc_hd__ {}} $best] $best_short]
+    puts $summary $line
+    puts "flow: $line"
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+foreach pad $pads {
+  $pad setDoNotTouch 1
+}
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+set means [branch_means $branches]
+foreach branch $branches {
+  set name [lindex $branch 0]
+  set line [format "branch %-40s %6.3f ns on average at the slow corner" $name [dict get $means $name]]
+  puts $summary $line
+  puts "flow: $line"
+}
 clock_summary "after the tree" $clock_report
 corner_summary "after the tree"
 

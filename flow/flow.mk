@@ -201,3 +201,15 @@ check-final-masters: $(CELLS_DIR)/allowed.txt $(FLOW_DIR)/final.def $(FLOW_DIR)/
 	$(FLOW_PYTHON) scripts/master_check.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds > $(FLOW_DIR)/logs/final_masters.log 2>&1 \
 	  || { grep -v "  allowed$$" $(FLOW_DIR)/logs/final_masters.log; exit 1; }
 	@grep -v "  allowed$$" $(FLOW_DIR)/logs/final_masters.log
+
+# worst setup path of each class at a stage, for run records
+# CLASS_STAGE names the stage's database; from 8_eco on, the flow's slow extraction is read.
+CLASS_STAGE ?= 8_eco
+.PHONY: flow-classes
+flow-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@env $(FLOW_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_REPORT=$(FLOW_DIR)/reports/$(CLASS_STAGE)_classes.rpt \
+	  CLASS_SPEF=$(if $(filter 8_eco,$(CLASS_STAGE)),$(FLOW_DIR)/final_slow.spef) \
+	  $(PNR_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/$(CLASS_STAGE)_classes.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/$(CLASS_STAGE)_classes.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/$(CLASS_STAGE)_classes.rpt

@@ -9,10 +9,23 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_skew_limit 0.2
 
 # clock trunk
-# One repeater halves the 1,100 um from the root to the spine.
+# The H-tree has three levels below its two spine buffers, so eight leaves split the
+# strip into slices of 465 um.
 set trunk_clock clk
+set test_clock pclk
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set trunk_repeaters 1
+set trunk_levels 3
+# A south band leaf with fewer pins would end its tree about 0.5 ns early.
+set band_leaf_minimum 200
+
+# branch pads
+# A branch more than the tolerance early gets a pad buffer of one of these sizes at its
+# root, in up to this many rounds.
+set pad_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set pad_rounds 5
+set pad_tolerance 0.03
+set test_mode_port test_mode
+set test_mux_clock_pin A1
 
 # lane clock gates
 # A gate further than this from the middle of its registers is moved there before the tree.
