@@ -333,6 +333,20 @@ foreach iterm $test_loads {
   $iterm connect $test_strip
 }
 
+# drop feeds that no load took
+set kept_cells {}
+foreach cell $trunk_cells {
+  set output [[$cell findITerm X] getNet]
+  if {[llength [$output getITerms]] > 1} {
+    lappend kept_cells $cell
+    continue
+  }
+  puts "flow: trunk cell [$cell getName] has no load and is removed"
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+set trunk_cells $kept_cells
+
 $clock_net setSigType CLOCK
 $test_net setSigType CLOCK
 global_connect
