@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/corner_reports.tcl
+source flow/clock_branches.tcl
 
 # The placed DEF puts the design onto the SRAM LEFs with antenna areas. A database
 # would keep the masters it was made with.
@@ -17,20 +18,6 @@ file mkdir $report_dir
 set summary [open $report_dir/6_cts_summary.rpt w]
 set clock_report $report_dir/6_cts_clocks.rpt
 close [open $clock_report w]
-
-# Tells whether a cell has one signal input and one output, as a buffer or an inverter.
-proc repeater {inst} {
-  set inputs 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
 
 # keep the port buffers
 # Setup repair takes out buffers where that gains, the ones at the ports too, and
@@ -389,77 +376,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 # even out the branches
-# The builder balances each branch alone, and its trees differ with their pins' count and
-# spread, while the pins of one branch arrive within a few tens of picoseconds. A branch
-# that ends early gets a clock buffer at its root, of the size that brings it nearest the
-# latest branch. The test clock mux's branch is measured through its clk input, with
-# test_mode held at 1, since the shift mode gives the pclk registers clk through it.
-proc branch_mean {net} {
-  set total 0.0
-  set count 0
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[repeater $inst] && ![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-        continue
-      }
-      set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count > 0 ? $total / $count : 0.0}]
-}
-
-# Returns each branch's mean arrival at the slow corner, as a dict from its net's name.
-proc branch_means {branches} {
-  estimate_parasitics -placement
-  set means [dict create]
-  foreach branch $branches {
-    lassign $branch name root test
-    if {!$test} {
-      dict set means $name [branch_mean [$::block findNet $name]]
-    }
-  }
-  set_case_analysis 1 [get_ports $::test_mode_port]
-  foreach branch $branches {
-    lassign $branch name root test
-    if {$test} {
-      dict set means $name [branch_mean [$::block findNet $name]]
-    }
-  }
-  unset_case_analysis [get_ports $::test_mode_port]
-  return $means
-}
-
-# Returns the pins that a pad at a branch's root drives: the one pin, or every load of
-# the net. The trunk's cells are kept as placed, so a pad goes before the loads.
-proc root_pins {root} {
-  if {![string match net:* $root]} {
-    return [get_pins $root]
-  }
-  set pins {}
-  foreach iterm [[$::block findNet [string range $root 4 end]] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-
+# Branches are evened out here on placement estimates, and again by the routing stage
+# on global routes.
+set branch_estimate placement
 # Each branch is its net, the pin or net at its root, and whether it is the mux's.
 set branches {}
 foreach name $tap_nets {
@@ -479,74 +398,10 @@ foreach name $tap_nets {
   }
 }
 
-set pad_index 0
-set pads {}
-for {set round 1} {$round <= $pad_rounds} {incr round} {
-  set means [branch_means $branches]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set padded 0
-  foreach branch $branches {
-    lassign $branch name root test
-    set short [expr {$target - [dict get $means $name]}]
-    if {$short < $pad_tolerance} {
-      continue
-    }
-    # Try each size and keep the one that ends nearest the target without passing it.
-    set best {}
-    set best_short $short
-    foreach master $pad_masters {
-      set pad [insert_buffer -buffer_cell $master -load_pins [root_pins $root] -buffer_name clock_pad_$pad_index -net_name clock_pad_${pad_index}_net]
-      set pad [$block findInst [get_full_name $pad]]
-      set trial [branch_means [list $branch]]
-      set left [expr {$target - [dict get $trial $name]}]
-      if {$left > -0.01 && $left < $best_short} {
-        set best $master
-        set best_short $left
-      }
-      # take the trial out again
-      set input [[$pad findITerm A] getNet]
-      set output [[$pad findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {$iterm ne [$pad findITerm X]} {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $output
-    }
-    if {$best eq {}} {
-      continue
-    }
-    set pad [insert_buffer -buffer_cell $best -load_pins [root_pins $root] -buffer_name clock_pad_$pad_index -net_name clock_pad_${pad_index}_net]
-    set pad [$block findInst [get_full_name $pad]]
-    lappend pads $pad
-    if {[string match net:* $root]} {
-      set index [lsearch -exact $branches $branch]
-      lset branches $index 1 net:[[[$pad findITerm X] getNet] getName]
-    }
-    incr pad_index
-    incr padded
-    set line [format "branch pad round %d: %s ends %.3f ns early, %s leaves %.3f ns" $round $name $short [string map {sky130_fd_sc_hd__ {}} $best] $best_short]
-    puts $summary $line
-    puts "flow: $line"
-  }
-  if {$padded == 0} {
-    break
-  }
-}
-foreach pad $pads {
-  $pad setDoNotTouch 1
-}
+set branches [pad_branches $branches clock_pad "branch pad"]
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement
-set means [branch_means $branches]
-foreach branch $branches {
-  set name [lindex $branch 0]
-  set line [format "branch %-40s %6.3f ns on average at the slow corner" $name [dict get $means $name]]
-  puts $summary $line
-  puts "flow: $line"
-}
+report_branches $branches "after the tree"
 clock_summary "after the tree" $clock_report
 corner_summary "after the tree"
 

@@ -3,7 +3,9 @@
 source flow/corners.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/cts.tcl
 source flow/corner_reports.tcl
+source flow/clock_branches.tcl
 read_db $flow_dir/6_cts.odb
 source flow/constraints.tcl
 
@@ -63,6 +65,20 @@ global_route -congestion_report_file $congestion_report -verbose
 overflow_edges "global route"
 estimate_parasitics -global_routing
 corner_summary "global route"
+
+# even out the clock branches on global routes
+# The pads of the tree stage were chosen on placement estimates, and the builder's
+# trees of many short nets come out later on global routes than the long runs to the
+# south band leaves (run 017). Early branches get pads again here.
+set branch_estimate global_routing
+set branches [clock_branches]
+global_route -start_incremental
+set branches [pad_branches $branches clock_route_pad "route pad"]
+trim_branches $branches "route trim"
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+global_route -end_incremental
+report_branches $branches "global route"
 
 # repair on global routes
 global_route -start_incremental

@@ -128,8 +128,8 @@ flow-finish: $(FLOW_DIR)/final.def
 flow-gds: $(FLOW_DIR)/final.gds
 flow-final-picture: $(FLOW_DIR)/final.png
 
-FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
-FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/settings/route.tcl
+FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/clock_branches.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
+FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/clock_branches.tcl flow/settings/cts.tcl flow/settings/route.tcl
 FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl flow/settings/place.tcl flow/settings/route.tcl
 FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl
 
@@ -213,3 +213,20 @@ flow-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
 	  $(PNR_RUN) flow/path_classes.tcl > $(FLOW_DIR)/logs/$(CLASS_STAGE)_classes.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/$(CLASS_STAGE)_classes.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/$(CLASS_STAGE)_classes.rpt
+
+# picture of the routed layout with the designed clock trunk drawn over it
+FLOW_TRUNK_NETS := ^(clock_(root|spine|branch|feed|gate_feed|band|mux_feed)|test_clock_)
+$(FLOW_DIR)/trunk_nets.txt: $(FLOW_DIR)/final.def
+	@awk '/^NETS /,/^END NETS/' $< | awk '$$1 == "-" {print $$2}' | grep -E '$(FLOW_TRUNK_NETS)' > $@
+	@echo clk >> $@
+	@echo pclk >> $@
+	@echo "flow: $$(wc -l < $@) clock trunk nets in $@"
+
+$(FLOW_DIR)/final_trunk.png: $(FLOW_DIR)/final.def $(FLOW_DIR)/trunk_nets.txt scripts/layout_picture.py
+	$(FLOW_KLAYOUT_PYTHON) scripts/layout_picture.py --def $< $(addprefix --lef ,$(FLOW_PICTURE_LEFS)) \
+	  --nets $(FLOW_DIR)/trunk_nets.txt --nets-label "clock trunk" --out $@ \
+	  > $(FLOW_DIR)/logs/trunk_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/trunk_picture.log; exit 1; }
+	@tail -n 2 $(FLOW_DIR)/logs/trunk_picture.log
+
+.PHONY: flow-trunk-picture
+flow-trunk-picture: $(FLOW_DIR)/final_trunk.png

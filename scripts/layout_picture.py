@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--nets", help="file of net names whose wires are drawn over the layout")
+    parser.add_argument("--nets-label", default="changed nets", help="legend entry of those wires")
     args = parser.parse_args()
 
     sizes = parse_lef(args.lef)
@@ -289,7 +290,7 @@ def main():
         for sx0, sy0, sx1, sy1 in segments:
             box = db.DBox(min(sx0, sx1) - 2, min(sy0, sy1) - 2, max(sx0, sx1) + 2, max(sy0, sy1) + 2)
             top.shapes(layer_for(0xffff00, "wire")).insert(box)
-        drawn_nets = [("changed nets", 0xffff00)]
+        drawn_nets = [(args.nets_label, 0xffff00)]
         print(f"layout picture: {len(segments)} wire segments of {len(names)} nets drawn")
 
     # legend below the block

@@ -25,6 +25,13 @@ set pad_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_s
 set pad_rounds 5
 set pad_tolerance 0.03
 set test_mode_port test_mode
+
+# branch trim
+# After the pads on global routes, the root cell of a branch still early is resized,
+# in up to this many rounds, where its output slew stays clear of the 0.5 ns limit.
+set trim_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set trim_rounds 3
+set trim_slew_limit 0.4
 set test_mux_clock_pin A1
 
 # lane clock gates
