@@ -24,8 +24,8 @@ The logic difference
 
 Synthesis of the patched copy adds the holding and capture bits of the status
 crossing, the nine IDLE registers and the IDLE logic, and changes the D logic of
-``prdata[6]``, ``[8]`` and ``[9]``. The ECO maps it by hand (specification,
-section "Metal-only ECO for release 1.2") onto 62 spare cells: 24 nor2, 11
+``prdata[6]``, ``[8]`` and ``[9]``. The ECO maps it by hand (release notes,
+section "How the ECO was made") onto 62 spare cells: 24 nor2, 11
 nand2, 15 mux2, 12 flops, and one group's tie-high for ``prdata[8]``. Another
 103 spare cells are repeaters: 75 buffers and 14 inverter pairs. 283 nets
 changed pins, 65 of them lost one (tie nets, the old D nets of the read path

@@ -163,3 +163,56 @@ macros excluded). "Not run" means the stage had not been reached.
      - 81 edges into the held-back share (release 1.1's global route)
      - 0
      - 1.110
+   * - 016
+     - 9ae6126
+     - release 1.2's design at 8.333 ns, routed to GDS; sign-off's slack,
+       electrical and clock checks
+     - +0.140 routed (flow's extraction), +0.299 (sign-off)
+     - 0
+     - -0.003 (sign-off, removal of rst_n in the shift mode); +0.071 (flow)
+     - 96 edges into the held-back share, 6 over the full track count
+     - 0
+     - 1.122
+   * - 017
+     - 18e6bef and the trials before it
+     - designed clock tree, eight trials, most routed to GDS with the clock
+       report; placement seeds 1 to 3
+     - +0.284 routed (flow's extraction, committed tree, seed 1); -0.252 to
+       +0.568 over the trials and seeds
+     - 0
+     - +0.154 (flow), seed 1
+     - 60, 12 and 67 edges at seeds 1 to 3 (11, 1 and 11 over the full track
+       count)
+     - 0
+     - 1.198
+   * - 018
+     - f649705 (RTL), laid out on 18e6bef
+     - port registers, plane loader shift registers and registered ring
+       writes, routed to GDS
+     - +0.284 routed (flow's extraction); ring writes +0.140 to +3.969, plane
+       writes +0.201 to +6.341
+     - 0
+     - +0.154 (flow)
+     - as 017
+     - 0
+     - 1.198
+   * - 019
+     - 23ae65b
+     - whole sign-off from a fresh clone, first designed tree: SIGNOFF PASS,
+       own checks pass
+     - +0.335 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 84 edges into the held-back share, 11 over the full track count
+     - 0
+     - 1.198
+   * - 020
+     - 18e6bef
+     - release 2.0 sign-off from a fresh clone: SIGNOFF PASS, own checks pass,
+       hand-off views read back
+     - +0.500 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 60 edges into the held-back share, 11 over the full track count
+     - 0
+     - 1.198
