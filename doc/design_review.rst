@@ -11,8 +11,16 @@ floorplan direction, and rows V1 to V9 from a review of the new floorplan
 section of the specification, held before any layout run of it. Rows E1 to E5
 come from the review of the release 1.2 ECO plan in the architecture, and rows
 EC1 to EC12 from an independent review of the ECO plan as first written, before
-the ECO stage was run for the release. A test named here covers the row once it passes. The table does not
-record results.
+the ECO stage was run for the release. Rows S1 to S6 come from the review of
+the 120 MHz grade for release 2.0 and have a section of their own below. A test
+named here covers the row once it passes. The tables do not record results.
+
+The tests of rows E1 to E5 and EC1 to EC12 (the ``eco-*`` targets and the ECO's
+sign-off configuration) belong to release 1.2's ECO on release 1.1's layout.
+They left the head with that ECO and run at commit 1ad6761 (``make
+earlier-release COMMIT=1ad6761 RELEASE=1.2``). The release 1.2 function that
+they guard (IDLE and ID) is now in the RTL and is tested by the locked bench and
+the reset and crossing bench.
 
 .. list-table::
    :header-rows: 1
@@ -473,3 +481,89 @@ record results.
        edit, and the routed-netlist equivalence proves the result against the
        patched RTL.
      - make eco-fingerprint and eco-equivalence-final (CI)
+
+Speed grade for release 2.0
+---------------------------
+
+The plan for the 120 MHz grade was reviewed against the requirements, the
+locked limits and release 1.2's specification, interface, integration notes,
+RTL and runs 011 to 015, before any layout run of the grade. The streams'
+internal shares, the half cycle of 4.167 ns for read data, the throughput goal,
+the IDLE lag, the 320 ns reset minimum, IR drop and utilization were checked
+with no fault found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - High
+     - The plan put a register beside port 0 of each plane memory. The write
+       address and enable already come from flops, and only ``din0`` has logic
+       ahead of it (the lane FIFO's 8:1 head mux over 129 bits, then a 32:1
+       column select). A register there takes the same logic on its D pin,
+       cuts no wire because the loaders sit under the port, and trades the
+       macro's 0.103 ns setup for a scan flop's, so the class stays about 0.5
+       to 0.8 ns short at 8.333 ns.
+     - The logic leaves the write cycle. The lower two rows load into shift
+       registers when the stripe's write starts, as the upper rows do (about
+       128 flops a lane), so ``din0`` comes only from flops.
+     - placed and routed slow-corner paths into ``din0`` of every plane
+       memory, in run 016 (before) and run 018 (after)
+   * - S2
+     - High
+     - The plan called the grade a drop-in. Cutting the insertion delay from
+       about 2.06 to 1.1 ns at the fast corner (about 5.6 to 3 ns at the slow
+       corner) makes a chip balanced for release 1.2 clock the block about
+       0.96 ns early, so the 72 stream outputs change about 0.66 ns before the
+       merge block's edge and the inputs lose most of their share. The new
+       registers lengthen the chains that release 1.2's patterns shift, and
+       release 1.2's 34-cycle reset is 283 ns at 8.333 ns, under the 320 ns
+       minimum.
+     - Pin- and footprint-compatible, not a drop-in. The integration notes
+       give the insertion delay at each corner, the new chain length and the
+       reset as 39 ``clk`` cycles, and ask the chip to rebalance its tree and
+       generate its scan patterns again.
+     - the integration notes against the clock report and the scan shift of
+       the release run, the reset bench at 8.333 ns (``make reset-test``, 39
+       cycles)
+   * - S3
+     - Medium
+     - The plan gave every SRAM path half a cycle, but only read data out of a
+       macro has it. Address, enable and write data are taken at the rising
+       edge. The ring's write data falls from +1.37 ns to about +0.18 ns at
+       8.333 ns, so its 0.103 ns typical setup may grow only to about 0.28 ns
+       before it fails.
+     - Paths into a macro count as full-cycle. The segment loader registers
+       the ring's write enable, address and data. The specification's macro
+       margin table is restated for 8.333 ns.
+     - ``make flow-sram-paths`` at both corners on the release layout, and the
+       restated margin table
+   * - S4
+     - Low
+     - The plan gave the column loop about 6.5 ns of logic. From the
+       specification's budget table, 8.333 - 0.286 - 0.080 - 0.030 - 0.720 -
+       0.460 = 6.757 ns, which is 6.44 ns after the 5% data derate.
+     - The loop budget is 6.44 ns.
+     - the column loop in run 016, +0.312 ns routed on 6.44 ns of logic budget
+   * - S5
+     - Low
+     - ID still reads revision 2 on new base layers, so no register tells
+       release 2.0 from release 1.2, although the chain and reset lengths
+       differ.
+     - No register change, because the grade keeps release 1.2's register map
+       and behaviour. The parts are told apart by their hand-off views.
+     - the release notes and the integration notes
+   * - S6
+     - Low
+     - About 150 input registers join the west end under the descriptor queue
+       (pins from x = 50 to 767 um, queue from 50 to 530 um), where run 012 saw
+       over 90 gate edges when the input registers packed there.
+     - The queue's place is judged again by the congestion map at the trial
+       placement.
+     - routing gate at placement seeds 1 to 3 (run 017)

@@ -7,52 +7,79 @@ the coefficient merge block, which takes its output stream. These notes give
 what you need to place it on the chip. The ports, registers and reset behaviour
 are given in the interface document.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 runs ``clk`` at 120 MHz (8.333 ns). It is pin- and
+footprint-compatible with release 1.2, but it is not a drop-in replacement:
+the layout is new, and the chip must be rebalanced, retimed and given new scan
+patterns.
+
+- The pins, the pin order, the outline and the supply straps are release 1.2's.
+  The LEF keeps the same footprint and pins. Every mask is new, so no wafer of
+  release 1.1 or 1.2 serves release 2.0.
+- The clock insertion delay changes at every corner, because the clock tree is
+  designed anew for the shorter period. Rebalance the chip's clock tree to the
+  new arrivals (section "Clock insertion delay"). A chip tree balanced for
+  release 1.2 would clock the block early, so the stream outputs could change
+  before the merge block's edge and break its hold.
+- The scan chains are longer, because of the new registers. There are still 8
+  chains, and section "Test mode" gives their length. Generate the scan
+  patterns again.
+- Each reset must be held for at least 320 ns, which is 39 ``clk`` cycles at
+  8.333 ns (release 1.2: 34 cycles at 9.523 ns). A reset counted as 34 cycles
+  of the new clock is too short.
+- The timing views are new. Take the Liberty models, the SDC and the SPEF from
+  ``make handoff`` of release 2.0, not release 1.2's.
+- The stream ports keep the 3.8 ns input and 4.3 ns output budgets at 120 MHz,
+  which leave 4.25 ns and 3.75 ns inside the block (release 1.2: 5.44 and 4.94
+  ns). The neighbours must meet the same delays in the shorter period.
+- The IDLE lag bound is 21 ``pclk`` cycles (release 1.2: 22), and the first
+  access after a reset waits 31 ``pclk`` cycles (release 1.2: 32).
+- The power at 120 MHz is given in section "Supply".
+- ID reads 0x5250_0205, as in release 1.2, because the grade keeps release 1.2's
+  register map and behaviour. Firmware cannot tell the two releases apart.
+  The parts are told apart by their hand-off views, whose manifest names the
+  commit.
+
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is a metal-only ECO on release 1.1: the same cells in the same
+Release 1.2 was a metal-only ECO on release 1.1: the same cells in the same
 places, and new wiring on met1 to met3 only.
 
-- STATUS bit 6 is IDLE, 1 while the array holds no work. Before you clear
-  CTRL.enable or assert ``rst_n``, stop the input stream, wait 22 ``pclk``
-  cycles (440 ns) after the last beat that you sent, and poll STATUS until
-  IDLE reads 1. A read that ends with ``pslverr`` reads IDLE as 0, and so does
-  every read of release 1.1, so firmware that waits for a 1 never resets a
-  release 1.1 block or a block whose registers are not yet open. Give the poll a
-  time-out of a few hundred microseconds: stray data for a lane without a
-  descriptor, or a plane without TLAST, keeps IDLE at 0 for good. The interface
-  document derives the 22 cycles and lists these states.
+- STATUS bit 6 is IDLE, 1 while the array holds no work (section "Draining
+  before a reset"). A read that ends with ``pslverr`` reads IDLE as 0, and so
+  does every read of release 1.1, so firmware that waits for a 1 never resets a
+  release 1.1 block or a block whose registers are not yet open.
 - ID reads 0x5250_0205 (design revision 2, five lanes), where releases 1.0 and
-  1.1 read 0x5250_0105. Firmware can tell the releases apart by ID bits 15:8.
-- The masks that change are li1, mcon, met1, via, met2, via2 and met3, and via3
-  and met4, where five nets lose short pieces of wire. The diffusion, poly, well
-  and implant masks, via4 and met5 are release 1.1's, so a respin of release 1.1
-  wafers held before li1 serves.
+  1.1 read 0x5250_0105. Firmware can tell these releases apart by ID bits 15:8.
+- The masks that changed were li1, mcon, met1, via, met2, via2 and met3, and
+  via3 and met4, where five nets lost short pieces of wire. The diffusion, poly,
+  well and implant masks, via4 and met5 were release 1.1's, so a respin of
+  release 1.1 wafers held before li1 served.
 - The pins, the pin order, the outline, the supply straps, the scan chains
-  (8 chains of 2,476 flops, in the same order) and the port budgets are
-  unchanged. The clock tree's cells and most of its wiring are release 1.1's.
-  One spare flop, the capture bit of IDLE, moved from a ``clk`` leaf to an APB
-  clock leaf; in test mode that leaf carries ``clk`` like every ``pclk``
+  (8 chains of 2,476 flops, in the same order) and the port budgets were
+  release 1.1's. The clock tree's cells and most of its wiring were release
+  1.1's. One spare flop, the capture bit of IDLE, moved from a ``clk`` leaf to
+  an APB clock leaf. In test mode that leaf carries ``clk`` like every ``pclk``
   register.
 
-Changes since release 1.0
--------------------------
+Changes in release 1.1
+----------------------
 
-Release 1.1 changes the inside of the block only where the chip can see it as
+Release 1.1 changed the inside of the block only where the chip can see it as
 follows.
 
-- Every pin keeps its release 1.0 position, edge and layer (the pin table at
-  the end of these notes is the release 1.1 layout's, and it was compared with
-  release 1.0's).
-- The clock insertion delay is about 1.2 ns longer at the slow corner (table
-  below), because the tree starts from a designed trunk and is deeper. Balance
-  the chip's tree to the new figures.
-- The scan chains hold 2,476 flops each, where they held 2,434 or 2,435.
-  Regenerate the scan patterns and shift 2,476 cycles.
+- Every pin kept its release 1.0 position, edge and layer (the pin table was
+  compared with release 1.0's).
+- The clock insertion delay was about 1.2 ns longer than release 1.0's at the
+  slow corner, because the tree started from a designed trunk and was deeper.
+- The scan chains grew to 2,476 flops each from 2,434 or 2,435.
 - The block holds 166 groups of spare cells (``spare_*``) for fixes in metal.
   They are tied off and cost nothing in function. Their flops are on the chains.
-- The LEF's obstructions follow the new macro positions. Its supply straps and
-  port budgets are unchanged.
+- The LEF's obstructions followed the new macro positions. Its supply straps and
+  port budgets were unchanged.
 
 Clocks
 ------
@@ -65,8 +92,8 @@ Clocks
      - Period
      - Notes
    * - ``clk``
-     - 9.523 ns
-     - 105 MHz. Clocks both streams and both neighbours.
+     - 8.333 ns
+     - 120 MHz. Clocks both streams and both neighbours.
    * - ``pclk``
      - 20 ns
      - 50 MHz APB clock, asynchronous to ``clk``. The block needs no phase
@@ -76,8 +103,9 @@ Clocks
      - 25 MHz scan shift. In test mode it also clocks the ``pclk`` domain.
 
 Both clock pins are on the north edge and are timed with a
-``sky130_fd_sc_hd__clkbuf_8`` as their driver. Uncertainty is 3% of the period
-for setup and 50 ps for hold.
+``sky130_fd_sc_hd__clkbuf_8`` as their driver. Setup uncertainty is 0.286 ns on
+``clk`` (release 1.2's figure, kept although it is more than 3% of 8.333 ns) and
+3% of the period on ``pclk`` and in shift. Hold uncertainty is 50 ps.
 
 Resets
 ------
@@ -85,16 +113,17 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, may be asserted asynchronously, and are synchronized inside the
 block, so you may release them at any time. Each must be asserted for at least
-320 ns. You may reset either domain alone, and the other keeps working. After
-``rst_n`` the block numbers restart at 0, so the cleanup array must restart its
-own block count with the same reset.
+320 ns, which is 39 ``clk`` cycles at 8.333 ns. You may reset either domain
+alone, and the other keeps working. After ``rst_n`` the block numbers restart
+at 0, so the cleanup array must restart its own block count with the same
+reset.
 
 A power-on sequence is:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, start both clocks, and assert both
    resets for at least 320 ns.
 #. Release both resets in any order.
-#. Wait 32 ``pclk`` cycles (640 ns) before the first access to CTRL, STATUS or
+#. Wait 31 ``pclk`` cycles (620 ns) before the first access to CTRL, STATUS or
    BLOCKS. ID answers at once. An earlier access may end with ``pslverr``.
 #. Start the streams. ``s_axis_tready`` and the lane ready bits rise by
    themselves.
@@ -104,19 +133,45 @@ Accesses to CTRL, STATUS and BLOCKS end with ``pslverr`` from the fourth
 that meets a reset never lands after its release. The interface document
 gives the details.
 
+Draining before a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS bit 6, IDLE, is 1 while the array holds no work. Before you clear
+CTRL.enable or assert ``rst_n``, stop the input stream, wait 21 ``pclk`` cycles
+(420 ns) after the last beat that you sent, and poll STATUS until IDLE reads 1.
+Give the poll a time-out of a few hundred microseconds, because stray data for
+a lane without a descriptor, or a plane without TLAST, keeps IDLE at 0 for good.
+The interface document derives the 21 cycles and lists these states.
+
 Test mode
 ---------
 
 Drive ``test_mode`` from a static test control and change it only while both
 resets are asserted. In functional use ``test_mode`` and ``scan_en`` are 0.
-``scan_en`` may be 1 only while ``test_mode`` is 1. There are 8 scan chains, on
-``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge, clocked by ``clk``
-(2,476 flops each, the spare cells' flops among them). A scan test runs as
-follows:
+``scan_en`` may be 1 only while ``test_mode`` is 1. The scan chains are on
+``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge and are clocked by
+``clk``. The spare cells' flops are on them, those on ``pclk`` included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Scan chains
+     - Release 2.0
+     - Release 1.2
+   * - Chains
+     - 8
+     - 8
+   * - Flops a chain
+     - 2,622 to 2,623 (run 020)
+     - 2,476
+
+A scan test runs as follows:
 
 #. Assert both resets, set ``test_mode`` to 1, and run ``clk`` at up to 25 MHz.
    The ``pclk`` domain then runs on ``clk`` and ``presetn`` has no effect.
-#. Release ``rst_n``, set ``scan_en`` to 1 and shift 2,476 cycles.
+#. Release ``rst_n``, set ``scan_en`` to 1 and shift as many cycles as a chain
+   holds flops.
 #. Set ``scan_en`` to 0 for the capture cycles, then shift out again.
 #. Assert both resets before ``test_mode`` returns to 0.
 
@@ -158,35 +213,39 @@ Supply
 
 The met5 straps are the block's supply pins over their whole length: 67 of VDD
 and 68 of VSS, 3.2 um wide at a 27.2 um pitch, from x = 10.12 to 3,729.68 um.
-Feed every strap at both its west and its east end. The block was signed off
+Feed every strap at both its west and its east end. The block is signed off
 with ideal supplies at those 270 points only (``[power]`` in
 ``signoff/bullhead_rpd.toml``, written by ``scripts/power_sources.py``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Value (run 011)
+     - Release 2.0, 120 MHz
+     - Release 1.2 (run 015)
    * - Power on the workload, typical corner
-     - 306.1 mW
+     - 349.2 mW (run 020)
+     - 299.3 mW
    * - Mean current per VDD strap, half from each end
+     - 2.9 mA
      - 2.5 mA
    * - Static drop inside the block, VDD and VSS
-     - 0.59% and 0.55% of 1.8 V
-   * - Share of the 3% limit that the block takes
-     - 1%, so 2% is left for the chip's grid up to the strap ends
+     - 0.68% and 0.67% of 1.8 V
+     - 0.59% and 0.57% of 1.8 V
 
 The block's drop adds to the chip's, so hold the chip's own drop to the strap
-ends within 2%.
+ends within 3% less the block's drop.
 
 Clock insertion delay
 ---------------------
 
 Balance the chip's tree to these arrivals at the block's registers, measured
 from the ``clk`` pin on the routed layout with extracted wires (``make
-flow-clock-report``, run 013). The spread between the earliest and the latest
-register is the block's own skew.
+flow-clock-report`` in the release run). The spread between the earliest and
+the latest register is the block's own skew. Release 1.2's registers arrived
+5.211 to 6.046 ns after the pin at the slow corner (run 015), so a chip tree
+balanced for release 1.2 must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +256,25 @@ register is the block's own skew.
      - Latest (ns)
      - Spread (ns)
    * - ss_100C_1v60
-     - 5.208
-     - 6.038
-     - 0.282
+     - 4.289
+     - 5.040
+     - 0.751
    * - tt_025C_1v80
-     - 2.887
-     - 3.316
-     - 0.125
+     - 2.323
+     - 2.772
+     - 0.449
    * - ff_n40C_1v95
-     - 1.922
-     - 2.204
-     - 0.080
+     - 1.527
+     - 1.831
+     - 0.304
+
+The earliest figure is an early arrival and the latest a late one, each with
+the 5% OCV derate, over every ``clk`` register and SRAM clock pin (run 020).
+The late arrivals alone spread over 0.253 ns at the slow corner, which is the
+register skew of the clock report.
 
 The port budgets below already count from the mean arrival at the registers.
-``pclk`` reaches its 105 registers 2.46 to 2.75 ns after its pin at the slow
-corner.
+The same clock report gives ``pclk``'s arrival at its registers.
 
 Timing budgets
 --------------
@@ -227,25 +290,26 @@ Timing budgets
    * - ``s_axis`` inputs
      - 3.8 ns
      -
-     - 9.523 - 0.286 - 3.8 = 5.44 ns to the first register
+     - 8.333 - 0.286 - 3.8 = 4.25 ns to the first register
    * - ``s_axis_tready``, lane ready
      -
      - 4.3 ns
-     - 9.523 - 0.286 - 4.3 = 4.94 ns from the register
+     - 8.333 - 0.286 - 4.3 = 3.75 ns from the register
    * - ``m_axis`` outputs
      -
      - 4.3 ns
-     - 4.94 ns from the register
+     - 3.75 ns from the register
    * - ``m_axis_tready``
      - 3.8 ns
      -
-     - 5.44 ns to the first register
+     - 4.25 ns to the first register
    * - APB
      - 10 ns
      - 10 ns
      - 20 - 0.6 - 10 = 9.4 ns
 
-Every output of the streams comes straight from a register. The block's inputs
+Every ``s_axis`` input goes straight into a register at the port, and every
+output of the streams comes straight from a register. The block's inputs
 are timed with a ``sky130_fd_sc_hd__buf_2`` as their driver and its outputs
 with a 10 fF load. In the shift mode every port has a budget of 10 ns.
 
@@ -269,7 +333,7 @@ The coefficient merge block must:
   ``m_axis_tready`` low for any time.
 
 The APB master must follow APB3, accept ``pslverr`` on accesses to the ``clk``
-side while that domain is in reset, and wait at least 640 ns after a STATUS
+side while that domain is in reset, and wait at least 583.3 ns after a STATUS
 clear before it relies on a read of STATUS.
 
 .. include:: pin_table.rst

@@ -1,6 +1,180 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 120 MHz grade of release 1.2, with ``clk`` at 8.333 ns. The
+layout is built from scratch on release 1.2's RTL with three RTL changes that
+the shorter period needed, so every mask is new. The release run builds and judges it with ``make
+signoff`` and ``make handoff`` from a fresh clone, and its record gives the
+verdict and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Commit of the layout
+     - 18e6bef
+   * - Sign-off run
+     - run 020
+   * - RTL
+     - release 1.2's, with the port registers, the plane loader's shift
+       registers and the registered ring writes (commit f649705)
+   * - Clocks
+     - ``clk`` 8.333 ns (120 MHz), ``pclk`` 20 ns (50 MHz), shift 40 ns (25 MHz)
+   * - Unchanged
+     - the function, the register map, ID, the pins and their order, the
+       outline, the 13 macros, the port budgets, the func and shift modes
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Run 016 laid out release 1.2's RTL with ``clk`` at 8.333 ns and nothing else
+changed. It met the period after routing, but three classes of the class
+report kept little margin (slow corner, the flow's extraction)::
+
+    g_lane[3].u_lane.u_segment_fifo.read_pointer[0] -> u_ring_memory din0[11]   +0.140
+    g_lane[4].u_lane.u_plane_fifo.read_pointer[2] -> u_plane_memory din0[3]    +0.201
+    s_axis_tvalid -> u_input.skid_data[42] (after the tree, +0.053 before routing)
+
+- Every ``s_axis`` input is taken into a register at the port with no logic in
+  front, and the head register and two skid entries work from those registers.
+  ``s_axis_tready`` counts a beat in flight for each cycle that it was high, and
+  the ready count of lane k covers k + 4 cycles. This answers the third line,
+  where ``s_axis_tvalid`` drove the load enables of about 150 head and skid
+  flops.
+- The plane loader takes the lower two rows of a stripe into shift registers
+  when the stripe's write starts, as it does the upper two, so ``din0`` of the
+  plane memory comes only from flops (about 128 flops a lane). This answers the
+  second line, where the lower rows came through the lane FIFO's head mux and a
+  32:1 column select.
+- The segment loader registers the ring's write enable, address and data (42
+  flops a lane). A reader fetches no earlier than four cycles after
+  ``segment_done``, so the last word of a segment is in the ring before its
+  block reads it. This answers the first line.
+- ``clk`` is 8.333 ns in the design file and the constraints, and its setup
+  uncertainty stays at the locked 0.286 ns. The sign-off configuration keeps
+  the locked 105 MHz limits and adds the grade's goals, a period of at most
+  8.333 ns and at least 2,309 Msamples/s on the workload.
+- IDLE counts a beat in the port register and a pending ring write. At 120 MHz
+  the lag bound is 21 ``pclk`` cycles with the added input stage counted
+  (release 1.2: 22), and the reset minimum of 320 ns is 39 ``clk`` cycles
+  (release 1.2: 34). The interface document derives both.
+- The clock tree is designed for the grade, to cut the 5.3 to 6.2 ns of
+  insertion delay at the slow corner that cost about 0.3 ns of OCV on every
+  full-cycle path between lanes in run 016. The clock stage builds a root, a
+  spine and a three-level H-tree along the loader strip by query, with feeds
+  for the lane clock gates, the south band leaves and the test clock mux, and
+  pads that even out the builder's trees (specification, section "Clock
+  tree"; run 017), evened out again on global routes by the routing stage. It
+  gives 4.29 to 5.04 ns and 11 to 14 cells from the pin, against the plan's aim
+  of about 3 ns and 10 cells, and 0.253 ns of register skew against the 0.2 ns
+  target. Both stay open.
+- The stitch stage moves the flops of every spare group within 150 um of the
+  APB registers, the two crossings and the reset synchronizers to ``pclk``
+  behind the test clock mux, so a later metal fix there finds flops on
+  ``pclk``. In the release layout 24 of the 332 spare flops are on ``pclk``.
+- The base layers are new, so no wafer of release 1.2 serves release 2.0.
+- Release 1.2's ECO stage, its patches, fingerprint, design file and sign-off
+  configuration left the head, because they were tied to release 1.1's layout,
+  which the head no longer builds. ``make signoff`` judges the head's layout
+  with the own checks of a full layout, CI runs no ECO step, and the hand-off
+  views come from ``build/flow``.
+
+The column loop kept +0.312 ns routed in run 016 on its 6.44 ns logic budget,
+so the column decoder is unchanged.
+
+The function, the register map and its behaviour, the pins and their order, the
+outline, the 13 macros, the port budgets (3.8 ns in, 4.3 ns out) and the func
+and shift modes are unchanged, so firmware and the neighbours' logic need no
+change. ID still reads 0x5250_0205, so the hand-off views, not a register, tell
+release 2.0 from release 1.2. The integration notes give what changes for the
+chip.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 1.2 (run 015)
+   * - ``clk`` period
+     - 8.333 ns
+     - 9.523 ns
+   * - Setup, sign-off, both modes, three corners
+     - +0.500 ns (func, slow corner)
+     - +0.323 ns
+   * - Hold, sign-off
+     - +0.062 ns (shift mode, fast corner)
+     - +0.082 ns (shift mode, fast corner)
+   * - Power on the workload
+     - 349.2 mW
+     - 299.3 mW
+   * - Static IR drop, VDD and VSS
+     - 0.68%, 0.67%
+     - 0.59%, 0.57%
+   * - Register skew at the slow corner, func and shift
+     - 0.253, 0.253 ns
+     - 0.287, 0.287 ns
+   * - SRAM clock spread at the slow corner
+     - 0.216 ns
+     - 0.280 ns
+   * - Insertion delay at the slow corner
+     - 4.289 to 5.040 ns
+     - 5.211 to 6.046 ns
+   * - Routing gate, edges into the held-back share (over the full count)
+     - 60 (11)
+     - 81 (13), release 1.1's global routing
+   * - Synthesized cells; routed cells
+     - 84,293; 119,857
+     - 79,336 (patched copy); 109,857
+   * - Spare flops on ``pclk``
+     - 24 of 332
+     - none (the IDLE capture flop, in use, on an APB clock leaf)
+   * - Scan chains
+     - 8 of 2,622 to 2,623 flops
+     - 8 of 2,476 flops
+   * - Block time and throughput
+     - 1,033 cycles, 2,379.2 Msamples/s
+     - 1,033 cycles, 2,081.9 Msamples/s
+   * - make signoff from a fresh clone; CI
+     - 46 minutes, 11.5 GB; 32 steps in 37 minutes
+     - 62 minutes, 13.9 GB; 39 steps in 39 minutes
+
+Rebuilding releases 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both are rebuilt from commit 1ad6761, whose own ``make signoff`` builds release
+1.1's layout and the ECO on it:
+
+::
+
+    make earlier-release COMMIT=1ad6761 RELEASE=1.2
+    make earlier-release COMMIT=1ad6761 RELEASE=1.1
+
+The target clones that commit into ``build/releases/1ad6761``, runs its ``make
+signoff RELEASE=1.2`` (or ``1.1``) there and prints the summary, with the whole
+log in ``build/releases/1ad6761/signoff.log``. It refuses to start while that
+folder exists, so remove it first. Runs 013 and 015 were made with
+``SIGNOFF_RECORD=--record``, which the target passes on, so give it as well to
+run them as those runs did. Note that commit 1ad6761's ``runs/signoff.csv``
+holds release 1.1's figures. The file that the run writes stays in the clone.
+
+One check now differs from runs 013 and 015. The sign-off's lock check compares
+the project with the locked files, which now hold release 1.2's bench, while
+commit 1ad6761 keeps release 1.1's bench in ``tb/`` and makes its 1.2 bench as a
+patch on a copy. With the locked files beside the clone the check would fail on
+``tb/bullhead_rpd_tb.sv``, and the clone in ``build/releases/1ad6761`` has no
+lock folder beside it at all, so its lock check fails in either case. Every
+other check reads the same inputs as in runs 013 and 015. The target was started
+once and stopped in placement; neither release was rebuilt end to end here.
+
 Release 1.2
 -----------
 
@@ -50,8 +224,294 @@ What changed and why
 - The ECO uses 62 spare cells for the function and 103 as repeaters, all from
   release 1.1's 166 groups; no cell was added, removed, moved or resized. The
   changed nets were routed on met2 and met3 with every other net held.
-- ``make signoff`` now signs off release 1.2; ``make signoff RELEASE=1.1``
-  signs off release 1.1's layout alone with its own configuration.
+- At commit 1ad6761 ``make signoff`` signs off release 1.2, and ``make signoff
+  RELEASE=1.1`` signs off release 1.1's layout alone with its own configuration.
+
+How the ECO was made
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO was made in metal and vias on release 1.1's base layers. At commit
+1ad6761 release 1.1's RTL, bench and scripts stay as they were, so make still
+rebuilds release 1.1's layout there. The RTL and bench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of ``rtl/``
+and ``tb/`` in ``build/eco/src``. The copy has its own design file,
+``eco/design.json``, which the ECO's sign-off configuration, the bench, the
+mutants and the routed-netlist equivalence read. The copy is synthesized as the
+reference for equivalence only. It is never laid out.
+
+The IDLE terms and their two register stages are described in the
+specification, section "Idle status". From commit f636b28 the patches are part
+of ``rtl/`` and ``tb/`` themselves, and release 2.0 adds two terms.
+
+Spare cells
+^^^^^^^^^^^
+
+The ECO stage maps the logic by hand onto the release 1.1 spare groups
+(specification, section "Spare cells"). Its settings list each function with
+its kind, its inputs and its output. The inputs are existing registers, existing nets of the release 1.1
+netlist, other functions, or the group's tie nets. Functions are taken in a fixed
+order, and each takes the nearest free spare of its kind to its anchor, or to the
+middle of the inputs known so far, so the chosen names are stable for a given
+start.
+
+Spare cells are size 2 at most, and the design's slew limit is 0.5 ns at the
+slow corner. A spare buffer keeps to that over about 300 um of routed wire, and
+routed runs came out up to 2.5 times the straight distance, so every run longer
+than 150 um is cut by spare buffers, or pairs of spare inverters, chosen along
+the way. An existing net whose new load stands farther than 60 um is tapped by
+the spare buffer nearest its driver (an input of 1.7 fF against 4.4 fF for a
+gate), and at its buffered copy nearest the load where it has one. A nor2 or a
+flop keeps a repeater of its own group for a run that leaves the group.
+
+The existing nets used are the status read enable of prdata bits 1 to 5, the old
+D input nets of prdata bits 6 and 9, the inverted ID read enable, and the load
+and capture enables of the status crossing. The changes to the read path are:
+
+.. list-table:: Read path changes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Change
+   * - ``prdata[6]``
+     - A spare mux2 selects the capture flop's IDLE under a STATUS read and the
+       old D input otherwise
+   * - ``prdata[8]``
+     - The nand2 that sets bit 8 under an ID read takes a spare tie-high in
+       place of the ID read enable, so bit 8 reads 0
+   * - ``prdata[9]``
+     - A spare mux2 forces bit 9 to 1 under an ID read
+   * - holding bit
+     - A spare flop on ``clk`` loads IDLE through a spare mux2 on the existing
+       load enable
+   * - capture bit
+     - A spare flop, its clock pin moved to the nearest leaf of the APB clock
+       tree, captures the holding bit through a spare mux2 on the existing
+       capture enable
+
+The capture flop keeps its place in its scan chain. In the shift mode the test
+clock mux gives the APB tree ``clk``, as for every other ``pclk`` register, so
+its scan links are timed in the shift mode like the others. Release 1.2 uses 62
+spare cells for functions and 103 as repeaters (75 buffers and 14 inverter
+pairs), 165 of the 1,826. The functions, from the ECO stage's summary of run
+014:
+
+.. list-table:: Functions and the spare cells that carry them
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Function
+     - Kind
+     - Cell
+   * - ``lane4_planes``
+     - nor2
+     - ``spare_134_nor2_2``
+   * - ``lane4_segments``
+     - nor2
+     - ``spare_134_nor2_1``
+   * - ``lane4_moving``
+     - nor2
+     - ``spare_132_nor2_2``
+   * - ``lane4_loaded``
+     - nand2
+     - ``spare_134_nand2_2``
+   * - ``lane4_idle``
+     - mux2
+     - ``spare_133_mux2_1``
+   * - ``lane4_flop``
+     - sdfrtp
+     - ``spare_133_sdfrtp_1``
+   * - ``lane3_planes``
+     - nor2
+     - ``spare_129_nor2_2``
+   * - ``lane3_segments``
+     - nor2
+     - ``spare_129_nor2_1``
+   * - ``lane3_moving``
+     - nor2
+     - ``spare_127_nor2_2``
+   * - ``lane3_loaded``
+     - nand2
+     - ``spare_129_nand2_2``
+   * - ``lane3_idle``
+     - mux2
+     - ``spare_128_mux2_1``
+   * - ``lane3_flop``
+     - sdfrtp
+     - ``spare_128_sdfrtp_2``
+   * - ``lane2_planes``
+     - nor2
+     - ``spare_123_nor2_2``
+   * - ``lane2_segments``
+     - nor2
+     - ``spare_123_nor2_1``
+   * - ``lane2_moving``
+     - nor2
+     - ``spare_096_nor2_2``
+   * - ``lane2_loaded``
+     - nand2
+     - ``spare_123_nand2_2``
+   * - ``lane2_idle``
+     - mux2
+     - ``spare_123_mux2_1``
+   * - ``lane2_flop``
+     - sdfrtp
+     - ``spare_123_sdfrtp_1``
+   * - ``lane1_planes``
+     - nor2
+     - ``spare_118_nor2_2``
+   * - ``lane1_segments``
+     - nor2
+     - ``spare_118_nor2_1``
+   * - ``lane1_moving``
+     - nor2
+     - ``spare_119_nor2_1``
+   * - ``lane1_loaded``
+     - nand2
+     - ``spare_118_nand2_2``
+   * - ``lane1_idle``
+     - mux2
+     - ``spare_119_mux2_1``
+   * - ``lane1_flop``
+     - sdfrtp
+     - ``spare_119_sdfrtp_2``
+   * - ``lane0_planes``
+     - nor2
+     - ``spare_113_nor2_2``
+   * - ``lane0_segments``
+     - nor2
+     - ``spare_113_nor2_1``
+   * - ``lane0_moving``
+     - nor2
+     - ``spare_114_nor2_2``
+   * - ``lane0_loaded``
+     - nand2
+     - ``spare_113_nand2_2``
+   * - ``lane0_idle``
+     - mux2
+     - ``spare_114_mux2_1``
+   * - ``lane0_flop``
+     - sdfrtp
+     - ``spare_114_sdfrtp_2``
+   * - ``queue_read_fetch1``
+     - nor2
+     - ``spare_023_nor2_2``
+   * - ``queue_fetch2_head``
+     - nor2
+     - ``spare_023_nor2_1``
+   * - ``queue_write_current``
+     - nor2
+     - ``spare_032_nor2_2``
+   * - ``queue_fetch_busy``
+     - nand2
+     - ``spare_023_nand2_2``
+   * - ``queue_input_idle``
+     - nor2
+     - ``spare_018_nor2_2``
+   * - ``input_queue_idle``
+     - mux2
+     - ``spare_023_mux2_1``
+   * - ``input_queue_flop``
+     - sdfrtp
+     - ``spare_023_sdfrtp_2``
+   * - ``input_queue_steady_flop``
+     - sdfrtp
+     - ``spare_023_sdfrtp_1``
+   * - ``words_01``
+     - nor2
+     - ``spare_039_nor2_2``
+   * - ``words_23``
+     - nor2
+     - ``spare_040_nor2_1``
+   * - ``words_0123_busy``
+     - nand2
+     - ``spare_040_nand2_1``
+   * - ``words_idle``
+     - nor2
+     - ``spare_041_nor2_1``
+   * - ``claimed_12``
+     - mux2
+     - ``spare_020_mux2_1``
+   * - ``output_idle``
+     - nor2
+     - ``spare_020_nor2_1``
+   * - ``pages_output_busy``
+     - nand2
+     - ``spare_025_nand2_1``
+   * - ``completion_idle``
+     - mux2
+     - ``spare_040_mux2_1``
+   * - ``completion_flop``
+     - sdfrtp
+     - ``spare_040_sdfrtp_1``
+   * - ``lanes_43_busy``
+     - nand2
+     - ``spare_128_nand2_1``
+   * - ``east_idle``
+     - mux2
+     - ``spare_125_mux2_1``
+   * - ``east_flop``
+     - sdfrtp
+     - ``spare_122_sdfrtp_2``
+   * - ``lanes_10_busy``
+     - nand2
+     - ``spare_089_nand2_1``
+   * - ``queue_steady_busy``
+     - nand2
+     - ``spare_023_nand2_1``
+   * - ``lanes_queue_idle``
+     - nor2
+     - ``spare_062_nor2_1``
+   * - ``west_idle``
+     - mux2
+     - ``spare_062_mux2_1``
+   * - ``west_flop``
+     - sdfrtp
+     - ``spare_062_sdfrtp_2``
+   * - ``hold_flop``
+     - sdfrtp
+     - ``spare_057_sdfrtp_1``
+   * - ``idle``
+     - mux2
+     - ``spare_057_mux2_1``
+   * - ``hold_mux``
+     - mux2
+     - ``spare_056_mux2_1``
+   * - ``capture_flop``
+     - sdfrtp
+     - ``spare_029_sdfrtp_2``
+   * - ``capture_mux``
+     - mux2
+     - ``spare_029_mux2_1``
+   * - ``status_bit``
+     - mux2
+     - ``spare_030_mux2_1``
+   * - ``id_bit9``
+     - mux2
+     - ``spare_028_mux2_1``
+   * - ``id_bit8``
+     - tie
+     - ``spare_029_conb_1``
+
+Layout change
+^^^^^^^^^^^^^
+
+The ECO stage starts from release 1.1's final database, checked first against
+the committed fingerprint of release 1.1's layout (every instance's name, master,
+origin and orientation, fill included, and the pins, connections and wiring of
+each layer). A start that differs stops the stage before any edit, so a rebuild at
+another placement seed or thread count is refused. The stage reconnects the
+spares, removes the wires of the nets that lost a pin, and routes the changed
+nets on met1 to met3 in a session where every other net is held as special
+wiring, and splices their wiring into the reconnected layout. No cell is added,
+removed, moved or resized, and no diode is added: antenna violations are cured
+by metal jumpers. New wiring lies on li1 (landings of new pin vias), mcon, met1,
+via, met2, via2 and met3 only. Five existing nets that gained a tap had wires on
+met4, and the router lays a changed net anew below its top layer, so their via3
+and met4 shapes are removed. The masks that change are therefore li1 to met3 with
+their vias, and via3 and met4 by removal. Via4 and met5, the base layers, the
+pins and the outline are release 1.1's. A check after the stage holds every
+other net's wiring and the special wiring to the start.
 
 Figures against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,13 +578,13 @@ clock joins the memory-skew row at 0.202 ns.
 Rebuilding release 1.1 and 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff RELEASE=1.1 SIGNOFF_RECORD=--record`` in a fresh clone of this
-commit rebuilds release 1.1's layout and signs it off with its own configuration.
-Every rebuild so far, three of them, gave the layout that the committed
-fingerprint records. ``--record`` is needed because ``runs/signoff.csv`` now
-holds release 1.2's figures; do not commit the file that such a run writes.
-Release 1.1's documents are in commit 67bde8f. ``git checkout 28e638a`` and then
-``make signoff`` rebuild release 1.0.
+Release 1.1's layout is the start of release 1.2's ECO, so ``make signoff
+RELEASE=1.1`` at commit 1ad6761 rebuilds it and signs it off with its own
+configuration. Every rebuild up to release 1.2, three of them, gave the layout
+that the committed fingerprint records. From the head, ``make earlier-release``
+runs it (release 2.0, section "Rebuilding releases 1.2 and 1.1"). Release 1.1's
+documents are in commit 67bde8f. ``git checkout 28e638a`` and then ``make
+signoff`` rebuild release 1.0.
 
 Release 1.1
 -----------

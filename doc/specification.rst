@@ -6,7 +6,7 @@ an array of lanes. It sits between the cleanup decoder array and the coefficient
 merge block. For every code-block it takes the cleanup significance plane and the
 refinement segment, and it gives the merge block one refinement bit and one sign
 bit for every sample. The top module is ``bullhead_rpd``. It is one flat block on
-sky130_fd_sc_hd with 13 SRAM macros, clocked at 105 MHz.
+sky130_fd_sc_hd with 13 SRAM macros, clocked at 120 MHz in release 2.0.
 
 The number of lanes is the parameter ``LANES``. It is 5 in this design and may be
 set from 3 to 6. Each lane decodes one code-block at a time and adds two macros.
@@ -286,7 +286,9 @@ Loop budget
 The budget below is for the slow corner (ss, 1.60 V, 100 C). The flop figures
 are read from the kit's slow-corner Liberty for the scan flop ``sdfxtp_1`` at
 0.15 ns slews and 5 fF load. Skew and the clock derate are assumptions for
-flops that share leaf buffers in one lane.
+flops that share leaf buffers in one lane. The setup uncertainty stays at the
+locked 0.286 ns, which is 3% of release 1.2's period and more than 3% of 8.333
+ns (0.250 ns).
 
 .. list-table::
    :header-rows: 1
@@ -295,32 +297,35 @@ flops that share leaf buffers in one lane.
    * - Item
      - ns
      - Remaining
-   * - Period at 105 MHz
-     - 9.523
-     - 9.523
-   * - Setup uncertainty, 3% of the period
+   * - Period at 120 MHz
+     - 8.333
+     - 8.333
+   * - Setup uncertainty, locked figure
      - 0.286
-     - 9.237
+     - 8.047
    * - Local skew (assumed)
      - 0.080
-     - 9.157
+     - 7.967
    * - Clock path derate, 5% of about 0.3 ns uncommon path each side
      - 0.030
-     - 9.127
+     - 7.937
    * - Clock to output, 0.69 ns with 5% derate
      - 0.720
-     - 8.407
+     - 7.217
    * - Setup of the capturing flop
      - 0.460
-     - 7.947
-   * - Logic and wire, after a 5% data derate (7.947 / 1.05)
+     - 6.757
+   * - Logic and wire, after a 5% data derate (6.757 / 1.05)
      -
-     - 7.57
+     - 6.44
 
-The column decoder therefore has about 7.6 ns of logic and wire delay at the
+The column decoder therefore has about 6.44 ns of logic and wire delay at the
 slow corner. A chain with the sign read inside it was estimated at about 8.7 ns,
-which is why the signs leave the chain. The column decoder is synthesized and
-timed alone at the slow corner before the rest of the lane is written.
+which is why the signs leave the chain. The column decoder was synthesized and
+timed alone at the slow corner before the rest of the lane was written. Run 016
+laid out release 1.2's RTL with ``clk`` at 8.333 ns and measured +0.312 ns on
+the column loop after routing (slow corner, the flow's extraction), so the loop
+is unchanged in release 2.0.
 
 Pipeline and memories
 ---------------------
@@ -329,9 +334,10 @@ Every macro sits behind a wrapper. All macro inputs are registered at the rising
 edge and read data appears after the falling edge. The wrapper registers the
 read data at the next rising edge with no logic in front of the flop, so a read
 takes effect as address at edge t and data in the wrapper's flop after edge
-t+1. The macro's output path therefore has half a cycle (4.76 ns). The macros
-have typical-corner Liberty only, so every timing figure that depends on them is
-an estimate.
+t+1. The macro's output path therefore has half a cycle (4.167 ns). A path into
+a macro (address, enable or write data) is taken at the rising edge, so it is a
+full-cycle path like any path between registers. The macros have typical-corner
+Liberty only, so every timing figure that depends on them is an estimate.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -373,37 +379,80 @@ With five lanes the 13 macros cover 5 x 0.2033 + 7 x 0.2845 + 0.1907 = 3.20 mm2.
 The macros are timed with their typical Liberty at every corner. The constraints
 derate their clock-to-output delays by 10% (0.90 early, 1.10 late), but not their
 setup and hold times. ``make flow-sram-paths`` reports the worst paths out of and
-into the macros at the slow and fast corners in both modes. On the layout of the
-release run these margins remain beyond the derate (func mode, the shift mode has
-more):
+into the macros at the slow and fast corners in both modes.
+
+The table is restated for 8.333 ns from the release run of release 2.0, in the
+func mode (the shift mode, at 40 ns, has more margin). Each margin is what
+remains beyond the derate. The run 016 column is release 1.2's RTL laid out at
+8.333 ns, routed, from the path class report at the slow corner. Its write data
+figures are the ones that the RTL changes of release 2.0 answer (sections "Plane
+memory" and "Segment ring"). Run 016 reported no hold paths by class. The
+release 2.0 column is the layout of run 020: the write paths from the path class
+report, the read data and both hold rows from ``make flow-sram-paths``. Every
+figure rests on the macros' typical-only views and is an estimate.
 
 .. list-table:: Macro path margins, flow extraction
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 30 9 14 17 30
 
    * - Path
      - Corner
-     - Slack (ns)
+     - Run 016 (ns)
+     - Release 2.0 (ns)
      - What the macro may lose before it fails
-   * - Out of a macro, setup (completion bank read data)
-     - slow
-     - +1.377
-     - its 0.462 ns clock-to-output may grow to 1.84 ns
    * - Into a macro, setup (ring write data)
      - slow
-     - +1.367
-     - its 0.103 ns setup time may grow to 1.47 ns
+     - +0.140
+     - +3.969
+     - its 0.103 ns setup time may grow by the slack
+   * - Into a macro, setup (plane write data)
+     - slow
+     - +0.201
+     - +6.341
+     - its setup time may grow by the slack
+   * - Out of a macro, setup (SRAM read data, half cycle)
+     - slow
+     - +2.047
+     - +2.477
+     - its clock-to-output (0.462 ns for a completion bank) may grow by the
+       slack
+   * - Into a macro, setup (ring address and enable)
+     - slow
+     - +1.602
+     - +5.481
+     - its setup time may grow by the slack
    * - Into a macro, hold (plane write data)
      - fast
-     - +0.204
-     - its hold time of -0.056 ns may rise to +0.148 ns
+     - not reported
+     - +0.181
+     - its hold time of -0.056 ns may rise by the slack
    * - Out of a macro, hold
      - fast
-     - +5.070
+     - not reported
+     - +4.331
      - read data launches at the falling edge
 
-The block's worst hold path at the fast corner (+0.068 ns) touches no macro pin,
-so no hold margin was added at the macros.
+On release 1.0's layout the block's worst hold path at the fast corner (+0.068
+ns) touched no macro pin, so no hold margin is added at the macros.
+
+Input registers
+~~~~~~~~~~~~~~~
+
+Every input of the stream is taken into its own register at the port, with no
+logic between the pin and the flop. The beat is then queued in a head register
+with two skid entries behind it. ``s_axis_tready`` is registered and cannot see
+the beat on the pins, so it counts one beat in flight for every cycle that it
+was high, and it stays high only while that beat and the next can still be
+stored. The second skid entry lets the input take a beat in every cycle. The
+port register costs one cycle of latency and does not change the block time.
+
+The ready count of lane k covers k + 4 cycles: the ready register, the port
+register, the head register and k + 1 bus stages. A beat in the port register
+counts as work for IDLE.
+
+In release 1.2 the pins fed the head and skid registers directly, and
+``s_axis_tvalid`` drove the load enables of about 150 of them. At 8.333 ns that
+path kept +0.053 ns after the clock tree (run 016).
 
 Plane memory
 ~~~~~~~~~~~~
@@ -413,6 +462,16 @@ A byte of the plane memory holds two columns by four rows of one stripe. A
 The plane loader writes one half while the decoder reads the other. A half is
 freed when the decoder has read its last byte. The loader needs 512 write cycles
 for a 64 x 64 plane, well within the block time.
+
+The loader keeps all four rows of a stripe in shift registers, about 128 flops
+a lane. The upper two rows are loaded when their beat is taken, and the lower two
+rows when the write of the stripe starts. Both pairs shift by one column pair per
+write, so the plane memory's write data comes only from registers. The lower rows
+are cleared when the upper rows are loaded, so a last stripe of two rows writes
+zeros below. The lower beat stays at the FIFO head until the stripe is written,
+so popping and ``plane_done`` keep their timing. In release 1.2 the lower rows
+came through the lane FIFO's head mux and a 32:1 column select straight into
+``din0``, which kept +0.201 ns routed at 8.333 ns (run 016).
 
 The decoder reads one byte a cycle on port 1, alternating between two columns of
 the current stripe and the same two columns of the stripe below. It therefore
@@ -429,6 +488,15 @@ stream bits with stuffing, or 0.29 words a cycle. The backward reader needs at
 most 4 bits a cycle, or 0.14 words a cycle with stuffing. Together they use at
 most 43% of the port. The forward reader has priority and each reader holds two
 words ahead, so neither starves.
+
+The ring's write enable, address and data are registered at the loader (42 flops
+a lane), so each word lands in the ring one cycle after the loader takes it. A
+block can start no earlier than two cycles after its ``segment_done``, and its
+readers fetch two cycles after that. The last word of a segment is therefore in
+the ring before any read of it. A pending write counts as work for IDLE. In
+release 1.2 the write data came from the lane FIFO's head mux and word select
+and ran up the ring channel from the loader strip, which kept +0.140 ns routed
+at 8.333 ns (run 016).
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
@@ -538,19 +606,62 @@ oldest block. The sustained workload run reports the measured high-water mark.
 Throughput
 ~~~~~~~~~~
 
-Each lane gives four samples a cycle. Five lanes at 105 MHz give a peak of
-5 x 4 x 105 M = 2.10 Gsamples/s. With the 40-cycle overhead, 64 x 64 blocks
-give 5 x 4,096 / 1,064 x 105 M = 2.02 Gsamples/s.
+Each lane gives four samples a cycle. Five lanes at 120 MHz give a peak of
+5 x 4 x 120 M = 2.40 Gsamples/s. With the 40-cycle overhead, 64 x 64 blocks
+give 5 x 4,096 / 1,064 x 120 M = 2,309.8 Msamples/s.
 
 A 4K 4:4:4 picture stream at 60 frames/s needs 3,840 x 2,160 x 3 x 60 = 1.49
-Gsamples/s, so five lanes carry it with 35% margin. Three lanes give 1.21
+Gsamples/s, so five lanes carry it with 55% margin. Three lanes give 1.39
 Gsamples/s, which carries 4:2:2. The workload run is held to at most 1,064
 cycles per block per lane and at least 1,062 Msamples/s, the rate of a
-4,096 x 2,160 4:2:2 stream at 60 frames/s.
+4,096 x 2,160 4:2:2 stream at 60 frames/s. The 120 MHz grade adds a goal of at
+least 2,309 Msamples/s. The workload takes 1,033 cycles per block, which is
+2,379.2 Msamples/s at 120 MHz.
 
 The input stream carries at most 1 + 32 + 128 = 161 beats for a 64 x 64 block
 with a full 2 KB segment. One block arrives every 204 cycles on average, so the
 input is at most 79% busy. With segments under 1 KB it is under 40% busy.
+
+Idle status
+-----------
+
+STATUS.IDLE tells firmware that the array holds no work. Each part of the die
+is registered once where it lies, and then once more on the way to the status
+crossing. Every part passes exactly two registers, so a move of work from one
+part to the next leaves no cycle in which neither shows it. The terms are:
+
+.. list-table:: Idle terms
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Part
+     - Work held while
+     - First register
+   * - Lane k, and lane bus stage k
+     - ``gate_enable``, a pending ring write, a full plane half or segment
+       slot, or a valid beat in stage k
+     - ``lane_idle[k]``
+   * - Input and queue
+     - a beat in the input port register, the input head register, the
+       queue's write, read and fetch steps, its head register, or dispatch's
+       current descriptor
+     - ``input_queue_idle``
+   * - Completion and output
+     - a held lane word, a page taken from the pool (bit 5 of the free count
+       is set only with all 32 pages free), or a claimed output beat
+     - ``completion_idle``
+
+The second registers are ``east_idle`` (lanes 2 to 4) and ``west_idle`` (lanes 0
+and 1, input and queue, completion and output). An entry written into an empty
+queue shows in no queue register for the one cycle between its fill and the
+start of its fetch, so the input and queue part counts as idle only after two
+idle cycles in a row (``input_queue_steady``). The lane's gate enable covers
+every beat or word on the move and a block being decoded, and a beat that waits
+behind a loaded half shows in the slot records. The ring write register is
+counted on its own, so a word still to land counts whatever the gate does. IDLE
+is the AND of the two second registers and is loaded into the status crossing's
+holding register with the other 38 snapshot bits. The interface document
+derives the lag from an accepted beat to a read of IDLE (section "Idle").
 
 Clocks, resets and modes
 ------------------------
@@ -563,7 +674,7 @@ Clocks, resets and modes
      - Period
      - Use
    * - ``clk``
-     - 9.523 ns
+     - 8.333 ns
      - Streams, lanes, dispatch, completion pool
    * - ``pclk``
      - 20 ns
@@ -572,9 +683,10 @@ Clocks, resets and modes
      - 40 ns
      - Scan shift, clocking both domains
 
-Uncertainty is 3% of the period for setup and 50 ps for hold. Each lane's clock
-goes through one clock gate with a test enable (``sky130_fd_sc_hd__sdlclkp``,
-SCE = ``scan_en``). The gate is on while the lane loads, decodes or holds words
+Setup uncertainty is 3% of the period, except on ``clk`` in the func mode, which
+keeps the locked 0.286 ns (3% of release 1.2's 9.523 ns). Hold uncertainty is
+50 ps. Each lane's clock goes through one clock gate with a test enable
+(``sky130_fd_sc_hd__sdlclkp``, SCE = ``scan_en``). The gate is on while the lane loads, decodes or holds words
 for the pool. A test clock mux puts the ``pclk`` domain on ``clk`` when
 ``test_mode`` is 1, because the cell list has no lockup latch.
 
@@ -607,7 +719,7 @@ before a reset to after it.
    * - func
      - 0
      - 0
-     - ``clk`` 9.523 ns and ``pclk`` 20 ns, asynchronous
+     - ``clk`` 8.333 ns and ``pclk`` 20 ns, asynchronous
    * - shift
      - 1
      - free
@@ -782,31 +894,126 @@ kept free of logic, beside the plane memory's port 0 pins on its west face.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin stands on the north edge over ring channel 2. A root buffer
-(``clkbuf_16``) sits under the pin in the north channel, and a trunk of two
-``clkbuf_16`` runs straight down ring channel 2, which has about 50 free tracks,
-to the loader strip and along it to a spine buffer in the middle of the die and
-of the strip. The trunk passes plane memory 2's port 0 pins on the channel's
-east side, one net among the 67 that the channel carries. The clock stage
-places the root, the trunk and the spine buffer at these points before the tree
-is built, and the builder keeps them, so they add the same delay to every sink.
-The builder then grows the tree from the spine buffer over every ``clk`` sink,
-including the lane clock gates, the test clock mux and the SRAM clock pins. The
-trunk has no non-default rule, because the builder would not price it (run
-010). The rings' clock pins are fed by the tree's own leaves in the ring
-channels, which run straight up beside the ring's west face. A separate branch
-along the north channel would reach them several nanoseconds ahead of the
-registers, which no hand-made delay would match across corners.
+The top of the ``clk`` tree is designed, and the clock stage builds it by query
+from the pins, the core, the loader strip and the clock gates before the builder
+runs. Every trunk cell is a ``clkbuf_16``, which the cell list allows on clock
+nets only. The builder then grows the trees below the trunk's leaves, below each
+lane clock gate and below the test clock mux, and keeps the trunk as placed.
+
+.. list-table:: Levels of the ``clk`` tree, routed, slow corner
+   :header-rows: 1
+   :widths: 28 40 16 16
+
+   * - Level
+     - Place
+     - Output (ns)
+     - Cells from the pin
+   * - Root
+     - under the ``clk`` pin in the north channel, over ring channel 2
+     - 0.52
+     - 1
+   * - Spine, two buffers
+     - middle of the loader strip, one for each half of the die
+     - 1.16 to 1.18
+     - 2
+   * - H-tree level 1
+     - a quarter of the core's width either side of the middle
+     - 1.77 to 1.83
+     - 3
+   * - H-tree level 2
+     - an eighth of the width either side of level 1
+     - 2.32
+     - 4
+   * - H-tree leaves, eight
+     - the middles of eight equal slices of the strip
+     - 2.55 to 2.63
+     - 5
+   * - South band leaves, five
+     - the middle of the band registers under a leaf, driven beside level 2
+     - 2.91 (leaf 0)
+     - 5
+   * - Gate feeds, five
+     - in the strip under each lane clock gate, driven beside level 1
+     - 1.86 to 2.12
+     - 4
+   * - Lane clock gates
+     - the middle of the gate's registers, up the lane column
+     - 2.49 to 3.05
+     - 5
+   * - Test clock mux feed
+     - in the strip over the mux, driven beside level 2
+     - 2.83
+     - 5
+   * - Builder's trees
+     - 3 to 5 levels below each leaf, gate and the mux
+     - about 1.5 to 2.2 more
+     - 11 to 14, pads included
+
+A node of the H-tree drives two equal arms, so every leaf is the same number of
+cells and the same length of wire from the pin. Loads that are not on the arms
+get buffers of their own beside the node that feeds them: a feed beside each
+level 1 node (and one in the middle on the west spine) drives the gate feeds, and
+a feed beside each level 2 node drives the south band leaves and the mux feed.
+The arms therefore carry the same load at every node, and no clock pin of the
+tree is over the 0.5 ns slew limit (0.41 ns at worst, at the slow corner).
+
+A clock gate and its tree take about as long as two trunk levels and a leaf
+tree, so each gate hangs on a feed at level 1. The test clock mux drives only
+the 130 ``pclk`` registers, so its ``clk`` input takes a feed at the leaves'
+level. A south band leaf gets the band registers under its strip leaf when there
+are at least 200 of them, so no builder tree spans both the strip and the band.
+A feed that no load takes is removed.
+
+The builder balances each of its trees alone, and the pins of one tree arrive
+within a few tens of picoseconds at the slow corner, while the trees' means
+differ by up to about 0.5 ns with their size and spread. After the builder, the
+clock stage evens out the branches at the slow corner on placement estimates. A
+branch that ends more than 0.03 ns before the latest one gets a clock buffer at
+its root (``clkbuf_2``, ``_4`` or ``_8``, whichever ends nearest the latest
+branch without passing it), in up to five rounds. The mux's branch is measured
+through its ``clk`` input with ``test_mode`` held at 1, because in the shift mode
+the ``pclk`` registers take ``clk`` through the mux.
+
+Placement estimates do not hold once the wires are routed. The builder's trees
+of many short nets come out up to 0.45 ns later, while the long runs to the
+south band leaves move by about 0.1 ns (run 017). The routing stage therefore
+measures every branch again on global routes, pads the early ones once more,
+and resizes the root cell of a branch that a pad would overshoot, since a pad
+adds about 0.2 ns at the least. The release layout has 53 pads from the clock
+stage and 3 from the routing stage, and 5 root cells were resized. The branches'
+means lie within 0.14 ns of each other on global routes.
+
+``pclk`` has a trunk of its own: a root under the ``pclk`` pin and one buffer at
+the foot of ring channel 1 in the strip, which drives the mux's ``pclk`` input.
+The ``pclk`` registers arrive 2.15 to 2.39 ns after the pin at the slow corner.
+
+Insertion delay and its cost
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With 5% OCV the part of two clock paths that they do not share costs about
+0.1 ns of setup for every nanosecond of it. Two registers of one builder tree
+share about 2.6 to 3.0 ns of the path (the trunk to their leaf or gate), so
+their uncommon part is about 1.5 to 2 ns and costs about 0.15 to 0.2 ns. Two
+registers in different halves of the die share only the root, about 0.5 ns, and
+such a path pays about 0.4 ns. Release 1.1's tree at 8.333 ns gave 5.31 to
+6.18 ns of insertion at the slow corner with 16 to 17 cells from the pin (run
+016). This tree gives 4.29 to 5.04 ns with 11 to 14 cells.
+
+The plan aimed at about 3 ns and at most 10 cells. That is not reached. Each
+trunk level drives 0.2 to 0.3 pF of wire and takes 0.45 to 0.8 ns at the slow
+corner, the builder adds 3 to 5 levels (1.3 to 1.9 ns) below each leaf, and the
+pads add up to three cells to the early branches. The item stays open in the
+pending list, and the clock report gives both figures at every corner.
 
 No data buffer stands on a clock net. A port buffer on ``clk`` or ``pclk``
 would add a stage that the builder does not size, so the clock ports are left
-out of port buffering.
+out of port buffering. The trunk has no non-default rule, because the builder
+would not price it (run 010).
 
-In the shift mode the ``pclk`` registers take ``clk`` through the test clock
-mux. The builder balances the mux's ``clk`` input against the rest of the tree
-with the delay of the ``pclk`` subtree behind it. The targets are 0.2 ns of
-register skew and 0.2 ns of spread over the 26 SRAM clock pins, at the slow
-corner in both modes.
+The targets are 0.2 ns of register skew and 0.2 ns of spread over the 26 SRAM
+clock pins, at the slow corner in both modes. The routed tree misses both by a
+little (0.253 and 0.216 ns). The memory skew of every macro and the typical and
+fast corners meet the target. Setup and hold pass in every mode and corner.
 
 Spare cells
 ~~~~~~~~~~~
@@ -833,18 +1040,19 @@ Every group holds the cells below, all from the cell list.
      - a select or a hold
    * - ``sdfrtp_1``
      - 2
-     - a register with reset, clocked by ``clk``
+     - a register with reset, clocked by ``clk``, or by ``pclk`` near the APB
+       registers
    * - ``conb_1``
      - 1
      - the group's low and high ties
 
 Logic inputs and the flops' D are tied to the tie cell's low output, and the
 flops' reset to its high output. Every output but the flops' Q is open. The
-flops are scan flops on the ungated ``clk`` with SCE on ``scan_en``, and the
-stitching puts them into the 8 chains like every other scan flop, so that a
-spare flop that a fix later uses is already on a chain. When you use a spare
-flop, keep its SCD and SCE connections, or its chain is cut. A group is about
-120 um2 on two rows.
+flops are scan flops with SCE on ``scan_en``, on the ungated ``clk`` except near
+the ``pclk`` domain (below). The stitching puts them into the 8 chains like
+every other scan flop, so that a spare flop that a fix later uses is already on
+a chain. When you use a spare flop, keep its SCD and SCE connections, or its
+chain is cut. A group is about 120 um2 on two rows.
 
 The groups stand on a square grid of 141 um, so that every point of the core is
 within 141 / sqrt 2 = 99.7 um of a grid point. A point whose group would meet a
@@ -861,11 +1069,33 @@ equivalence's dropped-cell check name the spares. The sign-off's structure
 check raises no finding on them, since every input is tied, so its allow list
 has no entry for them (an entry that matches nothing fails).
 
-The committed floorplan holds 166 groups, 19,939 um2 or 1.8% of the
-standard-cell area, and 98.7% of the logic cells stand within 100 um of a
-group. The cells farther away are repair buffers in the north channel and the
-ring channels. The 332 spare flops make each of the 8 chains 2,476 flops long
-(runs 012 and 013).
+A fix in the ``pclk`` domain needs flops on ``pclk``. After placement the stitch
+stage therefore moves the flops of every spare group within 150 um of ``u_apb``,
+``u_control_crossing``, ``u_status_crossing`` and the two reset synchronizers to
+the net behind the test clock mux. That net carries ``pclk`` in the func mode
+and ``clk`` in the shift mode, as for every other ``pclk`` register. In the
+release layout (run 020) this moved 12 groups, 24 of the 332 spare flops. The floorplan check accepts a spare flop on the ``clk`` root or on that
+net and fails on any other clock.
+
+The committed floorplan holds 166 groups, 19,939 um2 or 1.7% of the
+standard-cell area, and 98.8% of the logic cells stand within 100 um of a
+group in the release layout (98.7% in run 012). The cells farther away are repair buffers in the north channel
+and the ring channels. The spare flops are stitched with the rest, and the new
+registers of release 2.0 lengthen the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Layout
+     - Chains
+     - Flops a chain
+   * - Release 1.1 and 1.2 (runs 013 and 015)
+     - 8
+     - 2,476
+   * - Release 2.0, release run (run 020)
+     - 8
+     - 2,622 to 2,623
 
 Pins
 ~~~~
@@ -917,326 +1147,15 @@ was fixed at RTL freeze as the 2:1 rectangle just under 7 mm2. Release 1.0
 measured 1.115 mm2 of cells and taps after routing, so the core of 6.87 mm2 is
 62.8% full. Six lanes do not fit under 7 mm2 in this arrangement.
 
-Metal-only ECO for release 1.2
-------------------------------
+Earlier releases
+----------------
 
-Release 1.2 adds STATUS bit 6, IDLE, and the design revision in ID bits 15:8
-(see the interface document, section "Idle"). It is made in metal and vias on
-release 1.1's base layers. Release 1.1's RTL, bench and scripts stay as they are,
-so make still rebuilds its layout. The RTL and bench changes are the patches
-``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy of ``rtl/``
-and ``tb/`` in ``build/eco/src``. The copy has its own design file,
-``eco/design.json``, which the ECO's sign-off configuration, the bench, the
-mutants and the routed-netlist equivalence read. The copy is synthesized as the
-reference for equivalence only. It is never laid out.
-
-IDLE logic
-~~~~~~~~~~
-
-Each part of the die is registered once where it lies, and then once more on
-the way to the status crossing. Every part passes exactly two registers, so a
-move of work from one part to the next leaves no cycle in which neither shows
-it. The terms are:
-
-.. list-table:: Idle terms
-   :header-rows: 1
-   :widths: 22 50 28
-
-   * - Part
-     - Work held while
-     - First register
-   * - Lane k, and lane bus stage k
-     - ``gate_enable``, a full plane half or segment slot, or a valid beat in
-       stage k
-     - ``lane_idle[k]``
-   * - Input and queue
-     - the input head register, the queue's write, read and fetch steps, its
-       head register, or dispatch's current descriptor
-     - ``input_queue_idle``
-   * - Completion and output
-     - a held lane word, a page taken from the pool (bit 5 of the free count
-       is set only with all 32 pages free), or a claimed output beat
-     - ``completion_idle``
-
-The second registers are ``east_idle`` (lanes 2 to 4) and ``west_idle`` (lanes 0
-and 1, input and queue, completion and output). An entry written into an empty
-queue shows in no queue register for the one cycle between its fill and the
-start of its fetch, so the input and queue part counts as idle only after two
-idle cycles in a row (``input_queue_steady``). The lane's gate enable covers
-every beat or word on the move and a block being decoded, and a beat that waits
-behind a loaded half shows in the slot records. IDLE is the AND of the two
-second registers and is loaded into the status crossing's holding register with
-the other 38 snapshot bits.
-
-Spare cells
-~~~~~~~~~~~
-
-The ECO stage maps the logic by hand onto the release 1.1 spare groups (section
-"Spare cells"). Its settings list each function with its kind, its inputs and
-its output. The inputs are existing registers, existing nets of the release 1.1
-netlist, other functions, or the group's tie nets. Functions are taken in a fixed
-order, and each takes the nearest free spare of its kind to its anchor, or to the
-middle of the inputs known so far, so the chosen names are stable for a given
-start.
-
-Spare cells are size 2 at most, and the design's slew limit is 0.5 ns at the
-slow corner. A spare buffer keeps to that over about 300 um of routed wire, and
-routed runs came out up to 2.5 times the straight distance, so every run longer
-than 150 um is cut by spare buffers, or pairs of spare inverters, chosen along
-the way. An existing net whose new load stands farther than 60 um is tapped by
-the spare buffer nearest its driver (an input of 1.7 fF against 4.4 fF for a
-gate), and at its buffered copy nearest the load where it has one. A nor2 or a
-flop keeps a repeater of its own group for a run that leaves the group.
-
-The existing nets used are the status read enable of prdata bits 1 to 5, the old
-D input nets of prdata bits 6 and 9, the inverted ID read enable, and the load
-and capture enables of the status crossing. The changes to the read path are:
-
-.. list-table:: Read path changes
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Register
-     - Change
-   * - ``prdata[6]``
-     - A spare mux2 selects the capture flop's IDLE under a STATUS read and the
-       old D input otherwise
-   * - ``prdata[8]``
-     - The nand2 that sets bit 8 under an ID read takes a spare tie-high in
-       place of the ID read enable, so bit 8 reads 0
-   * - ``prdata[9]``
-     - A spare mux2 forces bit 9 to 1 under an ID read
-   * - holding bit
-     - A spare flop on ``clk`` loads IDLE through a spare mux2 on the existing
-       load enable
-   * - capture bit
-     - A spare flop, its clock pin moved to the nearest leaf of the APB clock
-       tree, captures the holding bit through a spare mux2 on the existing
-       capture enable
-
-The capture flop keeps its place in its scan chain. In the shift mode the test
-clock mux gives the APB tree ``clk``, as for every other ``pclk`` register, so
-its scan links are timed in the shift mode like the others. Release 1.2 uses 62
-spare cells for functions and 103 as repeaters (75 buffers and 14 inverter
-pairs), 165 of the 1,826. The functions, from the ECO stage's summary of run
-014:
-
-.. list-table:: Functions and the spare cells that carry them
-   :header-rows: 1
-   :widths: 34 12 54
-
-   * - Function
-     - Kind
-     - Cell
-   * - ``lane4_planes``
-     - nor2
-     - ``spare_134_nor2_2``
-   * - ``lane4_segments``
-     - nor2
-     - ``spare_134_nor2_1``
-   * - ``lane4_moving``
-     - nor2
-     - ``spare_132_nor2_2``
-   * - ``lane4_loaded``
-     - nand2
-     - ``spare_134_nand2_2``
-   * - ``lane4_idle``
-     - mux2
-     - ``spare_133_mux2_1``
-   * - ``lane4_flop``
-     - sdfrtp
-     - ``spare_133_sdfrtp_1``
-   * - ``lane3_planes``
-     - nor2
-     - ``spare_129_nor2_2``
-   * - ``lane3_segments``
-     - nor2
-     - ``spare_129_nor2_1``
-   * - ``lane3_moving``
-     - nor2
-     - ``spare_127_nor2_2``
-   * - ``lane3_loaded``
-     - nand2
-     - ``spare_129_nand2_2``
-   * - ``lane3_idle``
-     - mux2
-     - ``spare_128_mux2_1``
-   * - ``lane3_flop``
-     - sdfrtp
-     - ``spare_128_sdfrtp_2``
-   * - ``lane2_planes``
-     - nor2
-     - ``spare_123_nor2_2``
-   * - ``lane2_segments``
-     - nor2
-     - ``spare_123_nor2_1``
-   * - ``lane2_moving``
-     - nor2
-     - ``spare_096_nor2_2``
-   * - ``lane2_loaded``
-     - nand2
-     - ``spare_123_nand2_2``
-   * - ``lane2_idle``
-     - mux2
-     - ``spare_123_mux2_1``
-   * - ``lane2_flop``
-     - sdfrtp
-     - ``spare_123_sdfrtp_1``
-   * - ``lane1_planes``
-     - nor2
-     - ``spare_118_nor2_2``
-   * - ``lane1_segments``
-     - nor2
-     - ``spare_118_nor2_1``
-   * - ``lane1_moving``
-     - nor2
-     - ``spare_119_nor2_1``
-   * - ``lane1_loaded``
-     - nand2
-     - ``spare_118_nand2_2``
-   * - ``lane1_idle``
-     - mux2
-     - ``spare_119_mux2_1``
-   * - ``lane1_flop``
-     - sdfrtp
-     - ``spare_119_sdfrtp_2``
-   * - ``lane0_planes``
-     - nor2
-     - ``spare_113_nor2_2``
-   * - ``lane0_segments``
-     - nor2
-     - ``spare_113_nor2_1``
-   * - ``lane0_moving``
-     - nor2
-     - ``spare_114_nor2_2``
-   * - ``lane0_loaded``
-     - nand2
-     - ``spare_113_nand2_2``
-   * - ``lane0_idle``
-     - mux2
-     - ``spare_114_mux2_1``
-   * - ``lane0_flop``
-     - sdfrtp
-     - ``spare_114_sdfrtp_2``
-   * - ``queue_read_fetch1``
-     - nor2
-     - ``spare_023_nor2_2``
-   * - ``queue_fetch2_head``
-     - nor2
-     - ``spare_023_nor2_1``
-   * - ``queue_write_current``
-     - nor2
-     - ``spare_032_nor2_2``
-   * - ``queue_fetch_busy``
-     - nand2
-     - ``spare_023_nand2_2``
-   * - ``queue_input_idle``
-     - nor2
-     - ``spare_018_nor2_2``
-   * - ``input_queue_idle``
-     - mux2
-     - ``spare_023_mux2_1``
-   * - ``input_queue_flop``
-     - sdfrtp
-     - ``spare_023_sdfrtp_2``
-   * - ``input_queue_steady_flop``
-     - sdfrtp
-     - ``spare_023_sdfrtp_1``
-   * - ``words_01``
-     - nor2
-     - ``spare_039_nor2_2``
-   * - ``words_23``
-     - nor2
-     - ``spare_040_nor2_1``
-   * - ``words_0123_busy``
-     - nand2
-     - ``spare_040_nand2_1``
-   * - ``words_idle``
-     - nor2
-     - ``spare_041_nor2_1``
-   * - ``claimed_12``
-     - mux2
-     - ``spare_020_mux2_1``
-   * - ``output_idle``
-     - nor2
-     - ``spare_020_nor2_1``
-   * - ``pages_output_busy``
-     - nand2
-     - ``spare_025_nand2_1``
-   * - ``completion_idle``
-     - mux2
-     - ``spare_040_mux2_1``
-   * - ``completion_flop``
-     - sdfrtp
-     - ``spare_040_sdfrtp_1``
-   * - ``lanes_43_busy``
-     - nand2
-     - ``spare_128_nand2_1``
-   * - ``east_idle``
-     - mux2
-     - ``spare_125_mux2_1``
-   * - ``east_flop``
-     - sdfrtp
-     - ``spare_122_sdfrtp_2``
-   * - ``lanes_10_busy``
-     - nand2
-     - ``spare_089_nand2_1``
-   * - ``queue_steady_busy``
-     - nand2
-     - ``spare_023_nand2_1``
-   * - ``lanes_queue_idle``
-     - nor2
-     - ``spare_062_nor2_1``
-   * - ``west_idle``
-     - mux2
-     - ``spare_062_mux2_1``
-   * - ``west_flop``
-     - sdfrtp
-     - ``spare_062_sdfrtp_2``
-   * - ``hold_flop``
-     - sdfrtp
-     - ``spare_057_sdfrtp_1``
-   * - ``idle``
-     - mux2
-     - ``spare_057_mux2_1``
-   * - ``hold_mux``
-     - mux2
-     - ``spare_056_mux2_1``
-   * - ``capture_flop``
-     - sdfrtp
-     - ``spare_029_sdfrtp_2``
-   * - ``capture_mux``
-     - mux2
-     - ``spare_029_mux2_1``
-   * - ``status_bit``
-     - mux2
-     - ``spare_030_mux2_1``
-   * - ``id_bit9``
-     - mux2
-     - ``spare_028_mux2_1``
-   * - ``id_bit8``
-     - tie
-     - ``spare_029_conb_1``
-
-Layout change
-~~~~~~~~~~~~~
-
-The ECO stage starts from release 1.1's final database, checked first against
-the committed fingerprint of release 1.1's layout (every instance's name, master,
-origin and orientation, fill included, and the pins, connections and wiring of
-each layer). A start that differs stops the stage before any edit, so a rebuild at
-another placement seed or thread count is refused. The stage reconnects the
-spares, removes the wires of the nets that lost a pin, and routes the changed
-nets on met1 to met3 in a session where every other net is held as special
-wiring, and splices their wiring into the reconnected layout. No cell is added,
-removed, moved or resized, and no diode is added: antenna violations are cured
-by metal jumpers. New wiring lies on li1 (landings of new pin vias), mcon, met1,
-via, met2, via2 and met3 only. Five existing nets that gained a tap had wires on
-met4, and the router lays a changed net anew below its top layer, so their via3
-and met4 shapes are removed. The masks that change are therefore li1 to met3 with
-their vias, and via3 and met4 by removal. Via4 and met5, the base layers, the
-pins and the outline are release 1.1's. A check after the stage holds every
-other net's wiring and the special wiring to the start.
+Release 1.2 was a metal-only ECO on release 1.1, which added IDLE and the
+design revision in ID with spare cells and new wiring on release 1.1's base
+layers. Release 2.0 builds its layout from scratch on the RTL that holds
+release 1.2's changes. Release 1.2 is rebuilt from commit 1ad6761 with ``make
+earlier-release COMMIT=1ad6761 RELEASE=1.2``, and the release notes give the
+details of the ECO.
 
 Reference model and test cases
 ------------------------------
