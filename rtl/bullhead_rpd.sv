@@ -96,6 +96,7 @@ module bullhead_rpd #(
   ) u_input (
       .clk              (clk),
       .rst_n            (clk_rst_n),
+      .test_enable      (scan_en),
       .s_axis_tdata     (s_axis_tdata),
       .s_axis_tkeep     (s_axis_tkeep),
       .s_axis_tuser     (s_axis_tuser),
@@ -143,6 +144,7 @@ module bullhead_rpd #(
   descriptor_queue u_queue (
       .clk          (clk),
       .rst_n        (clk_rst_n),
+      .test_enable  (scan_en),
       .write_valid  (descriptor_valid),
       .write_word   (descriptor_word),
       .write_ready  (descriptor_ready),
@@ -158,6 +160,7 @@ module bullhead_rpd #(
   ) u_dispatch (
       .clk         (clk),
       .rst_n       (clk_rst_n),
+      .test_enable (scan_en),
       .enable      (enable),
       .head_valid  (head_valid),
       .head_word   (head_word),
@@ -235,6 +238,7 @@ module bullhead_rpd #(
   ) u_completion (
       .clk        (clk),
       .rst_n      (clk_rst_n),
+      .test_enable(scan_en),
       .word_valid (word_valid),
       .word_data  (word_data),
       .word_last  (word_last),
@@ -250,6 +254,7 @@ module bullhead_rpd #(
   output_interface u_output (
       .clk          (clk),
       .rst_n        (clk_rst_n),
+      .test_enable  (scan_en),
       .read_launch  (read_launch),
       .read_room    (read_room),
       .beat_valid   (read_beat_valid),
@@ -306,6 +311,7 @@ module bullhead_rpd #(
   ) u_clk_registers (
       .clk                 (clk),
       .rst_n               (clk_rst_n),
+      .test_enable         (scan_en),
       .control_valid       (clk_control_valid),
       .control_data        (clk_control_data),
       .error_desc_range    (error_desc_range),
@@ -325,6 +331,7 @@ module bullhead_rpd #(
   ) u_control_crossing (
       .source_clk       (apb_clk),
       .source_rst_n     (apb_rst_n),
+      .test_enable      (scan_en),
       .source_valid     (control_valid),
       .source_data      (control_data),
       .source_ready     (control_ready),
@@ -337,10 +344,12 @@ module bullhead_rpd #(
 
   // refresh the snapshot continuously
   handshake_crossing #(
-      .WIDTH(39)
+      .WIDTH(39),
+      .GATED_SOURCE(1'b1)
   ) u_status_crossing (
       .source_clk       (clk),
       .source_rst_n     (clk_rst_n),
+      .test_enable      (scan_en),
       .source_valid     (1'b1),
       .source_data      (snapshot),
       .source_ready     (snapshot_ready),

@@ -2,6 +2,7 @@
 module column_decoder (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        start,
     input  logic [6:0]  width,
@@ -391,6 +392,8 @@ module column_decoder (
   logic [15:0] slot_bits;
   logic [15:0] slot_new;
   logic [15:0] slot_offset;
+  logic        s_stage_load;
+  logic        s_stage_clk;
 
   assign column_bits = newly | d_magref_bits;
   assign slot_bits = {12'h000, column_bits} << {d_slot, 2'b00};
@@ -415,16 +418,24 @@ module column_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_fire & d_group_end) begin
-      s_bits <= {4'h0, group_bits} | slot_bits;
-      s_new <= {4'h0, group_new} | slot_new;
-      s_offsets <= {4'h0, group_offsets} | slot_offset;
-      s_window <= window_inserted[19:0];
-      s_skip <= {2'b00, candidate[0]} + {2'b00, candidate[1]} + {2'b00, candidate[2]} + {2'b00, candidate[3]};
-      s_pad <= d_pad;
-      s_last <= d_block_end;
-    end
+  // S stage clock gate
+  assign s_stage_load = d_fire & d_group_end;
+
+  clock_gate u_s_stage_gate (
+      .clk(clk),
+      .enable(s_stage_load),
+      .test_enable(test_enable),
+      .gated_clk(s_stage_clk)
+  );
+
+  always_ff @(posedge s_stage_clk) begin
+    s_bits <= {4'h0, group_bits} | slot_bits;
+    s_new <= {4'h0, group_new} | slot_new;
+    s_offsets <= {4'h0, group_offsets} | slot_offset;
+    s_window <= window_inserted[19:0];
+    s_skip <= {2'b00, candidate[0]} + {2'b00, candidate[1]} + {2'b00, candidate[2]} + {2'b00, candidate[3]};
+    s_pad <= d_pad;
+    s_last <= d_block_end;
   end
 
   // Sign bits of the group follow the last column's SigProp bits. Each column takes a

@@ -5,6 +5,7 @@ module completion_buffer #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   test_enable,
     input  logic [LANES-1:0]       word_valid,
     input  logic [LANES-1:0][31:0] word_data,
     input  logic [LANES-1:0]       word_last,
@@ -380,12 +381,30 @@ module completion_buffer #(
     end
   end
 
+  // Lane word clock gates
+  for (genvar k = 0; k < LANES; k++) begin : g_hold
+    logic        hold_clk;
+    logic [31:0] data;
+    logic        last;
+
+    clock_gate u_hold_gate (
+        .clk(clk),
+        .enable(transfer[k]),
+        .test_enable(test_enable),
+        .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      data <= word_data[k];
+      last <= word_last[k];
+    end
+
+    assign hold_data[k] = data;
+    assign hold_last[k] = last;
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (transfer[k]) begin
-        hold_data[k] <= word_data[k];
-        hold_last[k] <= word_last[k];
-      end
       if (grant_page[k]) begin
         open_page[k] <= new_page;
       end

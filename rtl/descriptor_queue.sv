@@ -3,6 +3,7 @@
 module descriptor_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        write_valid,
     input  logic [31:0] write_word,
     output logic        write_ready,
@@ -27,6 +28,7 @@ module descriptor_queue (
   logic        full;
   logic        write_taken;
   logic        fetch_start;
+  logic        head_word_clk;
 
   // Entry e sits at macro address e, so the upper 192 words stay unused.
   sram_queue u_ram (
@@ -97,9 +99,18 @@ module descriptor_queue (
 
   always_ff @(posedge clk) begin
     ram_read_address <= fetch_pointer[5:0];
-    if (fetch_step[2]) begin
-      head_word <= ram_read_data;
-    end
+  end
+
+  // Head word clock gate
+  clock_gate u_head_word_gate (
+      .clk(clk),
+      .enable(fetch_step[2]),
+      .test_enable(test_enable),
+      .gated_clk(head_word_clk)
+  );
+
+  always_ff @(posedge head_word_clk) begin
+    head_word <= ram_read_data;
   end
 
   // An entry shows here from its write until dispatch takes it from the head, but for

@@ -5,6 +5,7 @@ module dispatch #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             enable,
     input  logic             head_valid,
     input  logic [31:0]      head_word,
@@ -34,24 +35,26 @@ module dispatch #(
   logic             spaced;
   logic             loaded;
   logic             ready;
+  logic             start_clk;
 
   // take the next descriptor once the current block has started
   assign head_pop = head_valid && !current_valid;
 
-  always_ff @(posedge clk) begin
-    if (head_pop && head_word[30]) begin
-      start_width <= '0;
-      start_height <= '0;
-    end else if (head_pop) begin
-      start_width <= head_word[6:0];
-      start_height <= head_word[14:8];
-    end
-    if (head_pop) begin
-      start_magref <= head_word[16];
-      start_causal <= head_word[17];
-      start_faulty <= head_word[31];
-      start_length <= head_word[29:18];
-    end
+  // Start clock gate
+  clock_gate u_start_gate (
+      .clk(clk),
+      .enable(head_pop),
+      .test_enable(test_enable),
+      .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_width <= head_word[30] ? 7'd0 : head_word[6:0];
+    start_height <= head_word[30] ? 7'd0 : head_word[14:8];
+    start_magref <= head_word[16];
+    start_causal <= head_word[17];
+    start_faulty <= head_word[31];
+    start_length <= head_word[29:18];
   end
 
   // count stripe columns, one for bad geometry, ready before the earliest start

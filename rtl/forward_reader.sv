@@ -2,6 +2,7 @@
 module forward_reader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic        start,
     input  logic        enable,
@@ -99,15 +100,36 @@ module forward_reader (
   end
 
   // Two-word buffer, head first
-  always_ff @(posedge clk) begin
-    if (read_valid & ((count == 2'd0) | ((count == 2'd1) & head_used))) begin
-      head_word <= read_data;
-    end else if (head_used) begin
-      head_word <= next_word;
-    end
-    if (read_valid) begin
-      next_word <= read_data;
-    end
+  logic head_fill;
+  logic head_load;
+  logic head_word_clk;
+  logic next_word_clk;
+
+  assign head_fill = read_valid & ((count == 2'd0) | ((count == 2'd1) & head_used));
+  assign head_load = head_fill | head_used;
+
+  // Head word clock gate
+  clock_gate u_head_word_gate (
+      .clk(clk),
+      .enable(head_load),
+      .test_enable(test_enable),
+      .gated_clk(head_word_clk)
+  );
+
+  always_ff @(posedge head_word_clk) begin
+    head_word <= head_fill ? read_data : next_word;
+  end
+
+  // Next word clock gate
+  clock_gate u_next_word_gate (
+      .clk(clk),
+      .enable(read_valid),
+      .test_enable(test_enable),
+      .gated_clk(next_word_clk)
+  );
+
+  always_ff @(posedge next_word_clk) begin
+    next_word <= read_data;
   end
 
 endmodule

@@ -1,10 +1,12 @@
 // Four-phase handshake crossing
 
 module handshake_crossing #(
-    parameter int WIDTH = 8
+    parameter int WIDTH = 8,
+    parameter bit GATED_SOURCE = 1'b0
 ) (
     input  logic             source_clk,
     input  logic             source_rst_n,
+    input  logic             test_enable,
     input  logic             source_valid,
     input  logic [WIDTH-1:0] source_data,
     output logic             source_ready,
@@ -23,11 +25,13 @@ module handshake_crossing #(
   logic             armed;
   logic [1:0]       settled;
   logic [WIDTH-1:0] held_data;
+  logic             source_load;
 
   // Take no data while in reset, so that a request still crossing at the reset
   // delivers the data from before it.
   assign source_ready = running && !request && !acknowledge_synced;
   assign source_done = request && acknowledge_synced;
+  assign source_load = source_valid && source_ready;
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
@@ -35,7 +39,7 @@ module handshake_crossing #(
       request <= 1'b0;
     end else begin
       running <= 1'b1;
-      if (source_valid && source_ready) begin
+      if (source_load) begin
         request <= 1'b1;
       end else if (acknowledge_synced) begin
         request <= 1'b0;
@@ -44,9 +48,25 @@ module handshake_crossing #(
   end
 
   // hold the data until the next idle phase
-  always_ff @(posedge source_clk) begin
-    if (source_valid && source_ready) begin
+  if (GATED_SOURCE) begin : g_gated_source
+    logic held_data_clk;
+
+    // Held data clock gate
+    clock_gate u_held_data_gate (
+        .clk(source_clk),
+        .enable(source_load),
+        .test_enable(test_enable),
+        .gated_clk(held_data_clk)
+    );
+
+    always_ff @(posedge held_data_clk) begin
       held_data <= source_data;
+    end
+  end else begin : g_source
+    always_ff @(posedge source_clk) begin
+      if (source_load) begin
+        held_data <= source_data;
+      end
     end
   end
 

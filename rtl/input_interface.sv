@@ -5,6 +5,7 @@ module input_interface #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    test_enable,
     input  logic [127:0]            s_axis_tdata,
     input  logic [15:0]             s_axis_tkeep,
     input  logic [1:0]              s_axis_tuser,
@@ -279,6 +280,8 @@ module input_interface #(
     logic         load;
     logic         transfer;
     logic         spare_next;
+    logic         spare_load;
+    logic         spare_clk;
 
     if (k == LANES - 1) begin : g_last
       assign forward_ready = 1'b0;
@@ -327,13 +330,24 @@ module input_interface #(
         bytes <= in_bytes[k];
         data <= in_data[k];
       end
-      if (!load && transfer) begin
-        spare_lane <= in_lane[k];
-        spare_kind <= in_kind[k];
-        spare_last <= in_last[k];
-        spare_bytes <= in_bytes[k];
-        spare_data <= in_data[k];
-      end
+    end
+
+    // Spare entry clock gate
+    assign spare_load = !load && transfer;
+
+    clock_gate u_spare_gate (
+        .clk(clk),
+        .enable(spare_load),
+        .test_enable(test_enable),
+        .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_lane <= in_lane[k];
+      spare_kind <= in_kind[k];
+      spare_last <= in_last[k];
+      spare_bytes <= in_bytes[k];
+      spare_data <= in_data[k];
     end
 
     assign stage_ready[k] = ready;

@@ -39,8 +39,9 @@ module lane #(
     output logic         holding
 );
 
-  // Clock gate. The FIFO write sides, the ready bit and the start capture stay on clk,
-  // which also runs the gate's enable register.
+  // Lane clock gate
+  // The FIFO write sides (behind their entry gates), the ready bit and the start
+  // capture stay on clk, which also runs this gate's enable register.
   logic gated_clk;
   logic gate_enable;
 
@@ -85,6 +86,7 @@ module lane #(
       .write_clk(clk),
       .read_clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .push(plane_push),
       .push_data({beat_last, beat_data}),
       .free(plane_free),
@@ -100,6 +102,7 @@ module lane #(
       .write_clk(clk),
       .read_clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .push(segment_push),
       .push_data({beat_last, beat_bytes, beat_data}),
       .free(segment_free),
@@ -145,6 +148,7 @@ module lane #(
   logic        block_descriptor_fault;
   logic [11:0] block_length;
   logic        decoder_busy;
+  logic        block_clk;
 
   assign start_take = start_valid & start_ready;
   assign start_ready = live & ~decoder_busy & ~start_pending;
@@ -157,15 +161,21 @@ module lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_take) begin
-      block_width <= start_width;
-      block_height <= start_height;
-      block_magref <= start_magref;
-      block_causal <= start_causal;
-      block_descriptor_fault <= start_faulty;
-      block_length <= start_length;
-    end
+  // Block descriptor clock gate
+  clock_gate u_block_gate (
+      .clk(clk),
+      .enable(start_take),
+      .test_enable(scan_en),
+      .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_width <= start_width;
+    block_height <= start_height;
+    block_magref <= start_magref;
+    block_causal <= start_causal;
+    block_descriptor_fault <= start_faulty;
+    block_length <= start_length;
   end
 
   // Slot records, one per plane half
@@ -251,11 +261,34 @@ module lane #(
     if (plane_done) begin
       plane_beats[plane_half] <= plane_done_beats;
     end
-    if (segment_done) begin
-      segment_start[segment_slot] <= segment_done_start;
-      segment_length[segment_slot] <= segment_done_length;
-      segment_words[segment_slot] <= segment_done_words;
+  end
+
+  // Segment record clock gates
+  for (genvar slot = 0; slot < 2; slot++) begin : g_segment_record
+    logic        segment_record_load;
+    logic        segment_record_clk;
+    logic [8:0]  start;
+    logic [11:0] length;
+    logic [9:0]  words;
+
+    assign segment_record_load = segment_done && segment_slot == 1'(slot);
+
+    clock_gate u_segment_record_gate (
+        .clk(gated_clk),
+        .enable(segment_record_load),
+        .test_enable(scan_en),
+        .gated_clk(segment_record_clk)
+    );
+
+    always_ff @(posedge segment_record_clk) begin
+      start <= segment_done_start;
+      length <= segment_done_length;
+      words <= segment_done_words;
     end
+
+    assign segment_start[slot] = start;
+    assign segment_length[slot] = length;
+    assign segment_words[slot] = words;
   end
 
   // Plane memory
@@ -370,6 +403,7 @@ module lane #(
   forward_reader u_forward_reader (
       .clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .start(start_pending),
       .enable(decoding),
       .segment_start(segment_start[next_slot]),
@@ -388,6 +422,7 @@ module lane #(
   backward_reader u_backward_reader (
       .clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .start(start_pending),
       .enable(decoding & block_magref),
       .segment_start(segment_start[next_slot]),
@@ -442,6 +477,7 @@ module lane #(
   column_decoder u_column_decoder (
       .clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .start(start_pending),
       .width(block_width),
       .height(block_height),
@@ -484,6 +520,7 @@ module lane #(
       .write_clk(gated_clk),
       .read_clk(gated_clk),
       .rst_n(rst_n),
+      .test_enable(scan_en),
       .push(entry_valid),
       .push_data({entry_last, entry_pad, entry_data}),
       .free(word_free),

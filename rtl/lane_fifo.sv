@@ -6,6 +6,7 @@ module lane_fifo #(
     input  logic                     write_clk,
     input  logic                     read_clk,
     input  logic                     rst_n,
+    input  logic                     test_enable,
 
     input  logic                     push,
     input  logic [WIDTH-1:0]         push_data,
@@ -32,10 +33,28 @@ module lane_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      entries[write_pointer[INDEX-1:0]] <= push_data;
+  // Entry clock gates
+  // Each entry loads through its own gate, opened by a push that selects it, so its
+  // flops take the data with no hold multiplexer and see no edge while they hold.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    assign load = push && write_pointer[INDEX-1:0] == INDEX'(entry);
+
+    clock_gate u_gate (
+        .clk(write_clk),
+        .enable(load),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   // Read side

@@ -3,6 +3,7 @@
 module output_interface (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        read_launch,
     output logic        read_room,
     input  logic        beat_valid,
@@ -81,10 +82,31 @@ module output_interface (
     if (queue_pop) begin
       m_axis_tdata <= queue_data[queue_head];
     end
-    if (beat_valid) begin
-      queue_data[queue_tail] <= beat_data;
-      queue_last[queue_tail] <= beat_last;
+  end
+
+  // Queue entry clock gates
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic        queue_load;
+    logic        queue_clk;
+    logic [63:0] data;
+    logic        last;
+
+    assign queue_load = beat_valid && queue_tail == 2'(entry);
+
+    clock_gate u_queue_gate (
+        .clk(clk),
+        .enable(queue_load),
+        .test_enable(test_enable),
+        .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      data <= beat_data;
+      last <= beat_last;
     end
+
+    assign queue_data[entry] = data;
+    assign queue_last[entry] = last;
   end
 
   // claimed counts reads in flight, queued beats and the output register

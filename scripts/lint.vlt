@@ -8,3 +8,4 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dispatch.sv" -match "*head_word*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/apb_registers.sv" -match "*pwdata*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/sram_ring.sv" -match "*dout0*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/sram_plane.sv" -match "*dout0*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/handshake_crossing.sv" -match "*test_enable*"
