@@ -104,6 +104,36 @@ module reset_tb;
   localparam int STATE_HELD = 1;
   localparam int STATE_EMPTY = 2;
 
+  // A beat of the reserved kind (TUSER = 3) is held in the input port register
+  // after the edge that takes it and in the head register after the next one,
+  // which takes it from the head at once and drops it. The array holds it after
+  // these two edges and no other. (Behind a beat that waits at the head it waits
+  // in a skid entry, but that beat's block then holds the array for longer.)
+  localparam int RESERVED_HELD_EDGES = 2;
+  // The input part's term is registered in input_queue_idle and again in
+  // west_idle, and the status crossing loads IDLE at the next edge, so work held
+  // there after edge E shows in a load at E + 3. The steady filter keeps it for
+  // the load at E + 4 as well. With nothing else in the array, a load holds
+  // IDLE 0 exactly when the input part held work 3 or 4 edges before it.
+  localparam int INPUT_LOAD_FIRST = 3;
+  localparam int INPUT_LOAD_LAST = 4;
+  // A load that has the beat in its five states is 1 to 6 edges after the edge
+  // that took it. The trials go on until a load has been judged at each of these
+  // distances, for at most this many trials.
+  localparam int RESERVED_DISTANCES = IDLE_STATES + RESERVED_HELD_EDGES - 1;
+  localparam int RESERVED_TRIALS = 4 * LAG_TRIALS;
+  // A lone block's descriptor passes the input registers, the queue's write,
+  // fill and fetch steps, its head register and dispatch in its first nine
+  // cycles, which show in the loads up to 12 edges after it is taken; the first
+  // load that the snapshot check judges is the fifth. Its data leaves the lane
+  // for the completion buffer and the output queue in the last cycles before
+  // its beat shows at m_axis. The lag trials go on until loads have been judged
+  // at each of these distances, for at most this many trials.
+  localparam int DESCRIPTOR_FIRST = IDLE_STATES;
+  localparam int DESCRIPTOR_LAST = 12;
+  localparam int OUTPUT_DISTANCES = 8;
+  localparam int LAG_TRIALS_MAX = 4 * LAG_TRIALS;
+
   // design ports
   logic clk;
   logic rst_n;
@@ -254,11 +284,24 @@ module reset_tb;
   realtime busy_from_before_ns;
   realtime idle_from_before_ns;
   realtime load_ns;
+  realtime previous_load_ns;
   bit load_pending;
   bit bus_stray;
   bit stray_data;
   longint clk_edges;
   int held_history [8];
+  int other_history [8];
+  bit reserved_history [8];
+  longint reserved_edge;
+  int reserved_judged [3];
+  bit reserved_distance [RESERVED_DISTANCES + 1];
+  bit lone_block;
+  longint descriptor_edge;
+  realtime judged_load_ns [4];
+  int judged_load_pointer;
+  bit output_was_valid;
+  bit descriptor_distance [DESCRIPTOR_LAST + 1];
+  bit output_distance [OUTPUT_DISTANCES + 1];
   int snapshots_judged [3];
   realtime last_setup_ns;
   int idle_reads [3];
@@ -398,15 +441,30 @@ module reset_tb;
     return {last, kind, 3'(block % LANES), keep, data};
   endfunction
 
-  // Whether the array holds work after this edge, as far as the sender knows.
-  // The clk domain leaves rst_n at the third edge after release, and the lanes
-  // hold their clock gates open until then.
-  function automatic int state_now();
+  // Whether the array holds a beat of the reserved kind after this edge.
+  function automatic bit reserved_now();
+    return drop_until_ns > $realtime + SAME_TIME_NS;
+  endfunction
+
+  // Whether the array holds work other than a beat of the reserved kind after
+  // this edge, as far as the sender knows. The clk domain leaves rst_n at the
+  // third edge after release, and the lanes hold their clock gates open until
+  // then.
+  function automatic int other_state_now();
     if (!started || rst_n !== 1'b1 || edges_since_clk_release <= 5)
       return STATE_UNKNOWN;
-    if (busy_from() != NEVER_NS || stray_data || drop_until_ns > $realtime + SAME_TIME_NS)
+    if (busy_from() != NEVER_NS || stray_data)
       return STATE_HELD;
     return STATE_EMPTY;
+  endfunction
+
+  // Whether the array holds any work after this edge.
+  function automatic int state_now();
+    int other;
+    other = other_state_now();
+    if (other == STATE_EMPTY && reserved_now())
+      return STATE_HELD;
+    return other;
   endfunction
 
   function automatic void put_beat(logic [149:0] beat);
@@ -489,8 +547,10 @@ module reset_tb;
         bus_bad_kind = 1'b0;
         raised[5] = 1'b1;
         raise_ns[5] = $realtime;
-        // dropped from the input register at the next edge
-        drop_until_ns = $realtime + CLK_PERIOD_NS;
+        // held in the port register and then in the head register, which
+        // drops it at the second edge from this one
+        drop_until_ns = $realtime + RESERVED_HELD_EDGES * CLK_PERIOD_NS;
+        reserved_edge = clk_edges + 1;
         if (idle_from_ns < drop_until_ns)
           idle_from_ns = drop_until_ns;
       end else if (bus_stray) begin
@@ -505,6 +565,7 @@ module reset_tb;
       end else begin
         if (next_part == 0) begin
           descriptor_ns[next_block % DESCRIPTORS] = $realtime;
+          descriptor_edge = clk_edges + 1;
           idle_from_ns = NEVER_NS;
         end
         next_part++;
@@ -538,6 +599,19 @@ module reset_tb;
     // keep whether the array held work after this edge, for the snapshot check
     clk_edges++;
     held_history[clk_edges % 8] = state_now();
+    other_history[clk_edges % 8] = other_state_now();
+    reserved_history[clk_edges % 8] = reserved_now();
+
+    // For a lone block, note how far before the edge that put its beat on
+    // m_axis each of the last judged loads came.
+    if (lone_block && m_axis_tvalid === 1'b1 && !output_was_valid)
+      for (int i = 0; i < 4; i++) begin
+        int distance;
+        distance = int'(($realtime - CLK_PERIOD_NS - judged_load_ns[i]) / CLK_PERIOD_NS);
+        if (distance >= 1 && distance <= OUTPUT_DISTANCES)
+          output_distance[distance] = 1'b1;
+      end
+    output_was_valid = m_axis_tvalid === 1'b1;
   end
 
   // Transfers that met a reset
@@ -1456,6 +1530,7 @@ module reset_tb;
   // Load edges of the status crossing, where held_data takes the snapshot
   always @(posedge clk)
     if (dut.u_status_crossing.source_valid === 1'b1 && dut.u_status_crossing.source_ready === 1'b1) begin
+      previous_load_ns = load_ns;
       load_ns = $realtime;
       load_pending = 1'b1;
     end
@@ -1466,18 +1541,50 @@ module reset_tb;
   always @(negedge clk) begin
     int held;
     int empty;
+    int other_empty;
+    bit reserved_seen;
     logic value;
+    logic expected;
     if (load_pending) begin
       load_pending = 1'b0;
       held = 0;
       empty = 0;
+      other_empty = 0;
+      reserved_seen = 1'b0;
       for (int k = 1; k <= IDLE_STATES; k++) begin
         if (held_history[(clk_edges - k) % 8] == STATE_HELD)
           held++;
         if (held_history[(clk_edges - k) % 8] == STATE_EMPTY)
           empty++;
+        if (other_history[(clk_edges - k) % 8] == STATE_EMPTY)
+          other_empty++;
+        if (reserved_history[(clk_edges - k) % 8])
+          reserved_seen = 1'b1;
       end
       value = dut.u_status_crossing.held_data[SNAPSHOT_IDLE_BIT];
+      // With a beat of the reserved kind alone in the array over the five
+      // states, the load must show it in exactly the cycles that the model
+      // holds it.
+      if (other_empty == IDLE_STATES && reserved_seen) begin
+        expected = !(reserved_history[(clk_edges - INPUT_LOAD_FIRST) % 8] ||
+                     reserved_history[(clk_edges - INPUT_LOAD_LAST) % 8]);
+        reserved_judged[expected ? IDLE_ONE : IDLE_ZERO]++;
+        if (clk_edges - reserved_edge >= 1 && clk_edges - reserved_edge <= RESERVED_DISTANCES)
+          reserved_distance[clk_edges - reserved_edge] = 1'b1;
+        if (verbose)
+          $display("[idle] %s: load at %0.3f ns, TUSER = 3 beat taken %0d clk edges before: IDLE %b, expected %b", case_name, load_ns,
+                   clk_edges - reserved_edge, value, expected);
+        if (value !== expected)
+          fail($sformatf("snapshot loaded at %0.3f ns holds IDLE %b, expected %b, with a TUSER = 3 beat alone in the array, taken %0d clk edges before the load (held %0d cycles, IDLE 0 in the loads %0d to %0d edges after it)",
+                         load_ns, value, expected, clk_edges - reserved_edge, RESERVED_HELD_EDGES, INPUT_LOAD_FIRST,
+                         INPUT_LOAD_LAST + RESERVED_HELD_EDGES - 1));
+      end
+      if (held == IDLE_STATES && lone_block) begin
+        if (clk_edges - descriptor_edge >= DESCRIPTOR_FIRST && clk_edges - descriptor_edge <= DESCRIPTOR_LAST)
+          descriptor_distance[clk_edges - descriptor_edge] = 1'b1;
+        judged_load_ns[judged_load_pointer] = load_ns;
+        judged_load_pointer = (judged_load_pointer + 1) % 4;
+      end
       if (held == IDLE_STATES) begin
         snapshots_judged[IDLE_ZERO]++;
         if (value !== 1'b0)
@@ -1515,6 +1622,34 @@ module reset_tb;
     #(RESET_NS);
     release_reset(RESET_CLK);
     restore();
+    end_case();
+  endtask
+
+  // A beat of the reserved kind is held after the edge that takes it and the
+  // next, and then dropped. Send one alone, so that the next snapshot load
+  // comes a given number of clk edges after it if the round trip is as long as
+  // the last one, and let the snapshot check judge the loads that meet it
+  // exactly. The round trip's length changes with the phase of the clocks, so a
+  // trial may miss its aim by an edge or two; the trials go on until loads have
+  // met the beat at every distance.
+  task automatic reserved_trial(int aim);
+    int wait_edges;
+    start_case($sformatf("IDLE in the snapshots with a TUSER = 3 beat alone, aimed %0d clk edges before a load", aim));
+    drain();
+    wait_after_load(0);
+    @(negedge clk);
+    wait_edges = int'((load_ns - previous_load_ns) / CLK_PERIOD_NS) - aim - 1;
+    repeat (wait_edges > 0 ? wait_edges : 0) @(negedge clk);
+    if (s_axis_tready !== 1'b1 || beat_on_bus)
+      fail("input not ready for the TUSER = 3 beat");
+    put_beat({1'b1, 2'd3, 3'(next_draw()), 16'hFFFF, {4{next_draw()}}});
+    bus_bad_kind = 1'b1;
+    @(posedge clk);
+    #(1.0);
+    if (bus_bad_kind)
+      fail("TUSER = 3 beat not taken at once");
+    // past the next load and its judgement
+    repeat (LAG_TRIALS + 8) @(posedge clk);
     end_case();
   endtask
 
@@ -1609,7 +1744,7 @@ module reset_tb;
   // leave m_axis in the same way. Over the trials the change meets every edge of
   // the crossing's round trip, and so the one just after the last state that a
   // load takes in, which is the worst.
-  task automatic lag_trial(int trial, inout realtime worst_fall, inout realtime worst_rise);
+  task automatic lag_trial(int trial, int lead, inout realtime worst_fall, inout realtime worst_rise);
     logic [31:0] value;
     bit error;
     int block;
@@ -1625,9 +1760,13 @@ module reset_tb;
     block = next_block;
     segment_bit[block % 4096] = next_draw() & 1;
     data_held = 1'b1;
+    // The round trip's length in clk edges changes with the phase of the
+    // clocks at the load, so a lead moves the trial to other loads.
+    repeat (lead) @(posedge clk);
     wait_after_load(trial);
     if (s_axis_tready !== 1'b1 || beat_on_bus)
       fail("input not ready for the descriptor");
+    lone_block = 1'b1;
     put_beat(block_beat(block, 0));
     bus_bad_kind = 1'b0;
     @(posedge clk);
@@ -1653,8 +1792,10 @@ module reset_tb;
     if (last_stale > worst_fall)
       worst_fall = last_stale;
 
-    // hold the block's beat at m_axis and let it go at the same distance from a load
+    // Send the data at another distance from a load, hold the block's beat at
+    // m_axis and let it go at the same distance from a load as the descriptor.
     m_axis_tready = 1'b0;
+    wait_after_load(LAG_TRIALS - 1 - trial);
     release_data();
     repeat (300) begin
       if (m_axis_tvalid === 1'b1)
@@ -1672,6 +1813,7 @@ module reset_tb;
     after_load = int'((out_ns - load_ns) / CLK_PERIOD_NS);
     if (blocks_out != block + 1)
       fail($sformatf("beat of block %0d not taken at once (%0d blocks out)", block, blocks_out));
+    lone_block = 1'b0;
 
     // IDLE rises, and reads 1 from the bound on
     repeat ((trial + 1) % 3) @(posedge pclk);
@@ -1694,14 +1836,44 @@ module reset_tb;
   task automatic idle_cases();
     realtime worst_fall;
     realtime worst_rise;
+    int trials;
+    string missing;
     group_passed = 0;
     group_failed = 0;
     idle_across_reset(RESET_CLK);
     idle_across_reset(RESET_APB);
     worst_fall = -1.0;
     worst_rise = -1.0;
-    for (int trial = 0; trial < LAG_TRIALS; trial++)
-      lag_trial(trial, worst_fall, worst_rise);
+    trials = 0;
+    do begin
+      lag_trial(trials % LAG_TRIALS, 5 * (trials / LAG_TRIALS), worst_fall, worst_rise);
+      trials++;
+      missing = "";
+      for (int d = DESCRIPTOR_FIRST; d <= DESCRIPTOR_LAST; d++)
+        if (!descriptor_distance[d])
+          missing = $sformatf("%s %0d edges after a descriptor,", missing, d);
+      for (int d = 1; d <= OUTPUT_DISTANCES; d++)
+        if (!output_distance[d])
+          missing = $sformatf("%s %0d edges before a beat showed at m_axis,", missing, d);
+    end while (trials < LAG_TRIALS || (missing != "" && trials < LAG_TRIALS_MAX));
+    $display("[reset] IDLE lag: %0d trials judged loads %0d to %0d clk edges after a lone descriptor and 1 to %0d before its beat showed at m_axis",
+             trials, DESCRIPTOR_FIRST, DESCRIPTOR_LAST, OUTPUT_DISTANCES);
+    if (missing != "")
+      fail($sformatf("%0d lag trials judged no snapshot load at%s with a lone block in the array", trials,
+                     missing.substr(0, missing.len() - 2)));
+    trials = 0;
+    do begin
+      reserved_trial(1 + trials % RESERVED_DISTANCES);
+      trials++;
+      missing = "";
+      for (int d = 1; d <= RESERVED_DISTANCES; d++)
+        if (!reserved_distance[d])
+          missing = $sformatf("%s %0d", missing, d);
+    end while (missing != "" && trials < RESERVED_TRIALS);
+    $display("[reset] TUSER = 3 beat alone: %0d trials, %0d snapshot loads had to hold IDLE 0, %0d IDLE 1", trials,
+             reserved_judged[IDLE_ZERO], reserved_judged[IDLE_ONE]);
+    if (missing != "")
+      fail($sformatf("%0d TUSER = 3 trials judged no snapshot load at%s clk edges after the beat", trials, missing));
     for (int trial = 0; trial < LAG_TRIALS; trial++)
       stray_trial(trial);
     $display("[reset] IDLE lag: the latest read that still showed the old IDLE was set up %0.1f pclk cycles after a descriptor and %0.1f after a last beat (bound %0d)",
@@ -1742,6 +1914,7 @@ module reset_tb;
     apb_release_ns = -1.0e9;
     last_release_ns = -1.0e9;
     previous_clk_assert_ns = -1.0e9;
+    previous_load_ns = -1.0e9;
     control_raised_ns = -1.0e9;
     snapshot_raised_ns = -1.0e9;
     apb_enable = 1'b1;
@@ -1762,8 +1935,26 @@ module reset_tb;
     bus_stray = 1'b0;
     stray_data = 1'b0;
     clk_edges = 0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       held_history[i] = STATE_UNKNOWN;
+      other_history[i] = STATE_UNKNOWN;
+      reserved_history[i] = 1'b0;
+    end
+    reserved_edge = -100;
+    descriptor_edge = -100;
+    lone_block = 1'b0;
+    output_was_valid = 1'b0;
+    judged_load_pointer = 0;
+    for (int i = 0; i < 4; i++)
+      judged_load_ns[i] = -1.0e9;
+    for (int d = 0; d <= DESCRIPTOR_LAST; d++)
+      descriptor_distance[d] = 1'b0;
+    for (int d = 0; d <= OUTPUT_DISTANCES; d++)
+      output_distance[d] = 1'b0;
+    for (int i = 0; i < 3; i++)
+      reserved_judged[i] = 0;
+    for (int d = 0; d <= RESERVED_DISTANCES; d++)
+      reserved_distance[d] = 1'b0;
     for (int i = 0; i < 3; i++)
       snapshots_judged[i] = 0;
     last_setup_ns = 0.0;
