@@ -25,7 +25,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
-CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest \
+CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest ring-order ring-order-selftest power-breakdown-selftest \
 	flow-finish flow-gds flow-route-gate flow-route-gate-selftest early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
 	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
@@ -53,7 +53,12 @@ help:
 	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
 	@echo "  four-state       no control output unknown after reset, from an unknown start"
 	@echo "  reset-test       each reset at its minimum length across every transfer between the clocks"
-	@echo "  reset-test-selftest  the reset bench on twelve faulty copies of the RTL"
+	@echo "  reset-test-selftest  the reset bench on nineteen faulty copies of the RTL"
+	@echo "  ring-order       the bench's runs with a check of each lane's segment ring order"
+	@echo "  ring-order-selftest  the ring order check on three faulty copies of the RTL"
+	@echo "  bank-loads       load shares of the register banks on the workload"
+	@echo "  power-breakdown  power of a sign-off run by unit and register bank (POWER_RUN_DIR)"
+	@echo "  power-breakdown-selftest  the breakdown on good and bad inputs"
 	@echo "  equivalence-final  routed netlist against the RTL, scan enable held low"
 	@echo "  flow-clock-report  clock insertion, skew and slew at every corner and mode"
 	@echo "  flow-route-gate  the routing gate's result against signoff/pending"
@@ -76,6 +81,8 @@ include flow/sram_paths.mk
 include tools/equivalence.mk
 include tb/four_state.mk
 include tb/reset.mk
+include tb/ring_order.mk
+include tb/bank_loads.mk
 include tb/lanes.mk
 include flow/scan.mk
 include flow/handoff.mk
@@ -249,7 +256,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest $(RELEASES_DIR)
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest build/ring_order build/power_breakdown $(RELEASES_DIR)
 
 $(CI_DIR):
 	@mkdir -p $@
