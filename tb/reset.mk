@@ -101,7 +101,8 @@ reset-test-selftest:
 	sed -i "s/^  logic        delivered;$$/&\n  logic [15:0] delivered_late;\n  always_ff @(posedge pclk) delivered_late <= {delivered_late[14:0], delivered};/; s/(clk_side && !(clk_side_alive && delivered))/(clk_side \&\& !(clk_side_alive \&\& delivered_late[15]))/" \
 	  $(RESET_MUTANT)/linger/rtl/apb_registers.sv
 	sed -i "s/^      end else if (acknowledge_synced) begin$$/      end else begin/" $(RESET_MUTANT)/drop/rtl/handshake_crossing.sv
-	sed -i "s/^    if (source_valid && source_ready) begin$$/    if (source_valid) begin/" $(RESET_MUTANT)/load/rtl/handshake_crossing.sv
+	sed -i "s/^        .enable(source_load),$$/        .enable(source_valid),/; /^  end else begin : g_source$$/,/^  end$$/s/^      if (source_load) begin$$/      if (source_valid) begin/" \
+	  $(RESET_MUTANT)/load/rtl/handshake_crossing.sv
 	sed -i "s/^  assign source_ready = running && !request && !acknowledge_synced;$$/  assign source_ready = running \&\& !request;/" \
 	  $(RESET_MUTANT)/rise/rtl/handshake_crossing.sv
 	sed -i "s/^      destination_valid <= request_synced && !acknowledge && armed;$$/      destination_valid <= request_synced \&\& armed;/" \
@@ -128,7 +129,7 @@ reset-test-selftest:
 	$(call reset_changed,zero,apb_registers.sv,1,gating the STATUS read)
 	$(call reset_changed,linger,apb_registers.sv,1,delaying the end of refusal)
 	$(call reset_changed,drop,handshake_crossing.sv,1,dropping the request hold)
-	$(call reset_changed,load,handshake_crossing.sv,1,loading the held data while busy)
+	$(call reset_changed,load,handshake_crossing.sv,2,loading the held data while busy)
 	$(call reset_changed,rise,handshake_crossing.sv,1,ungating the request from the acknowledge)
 	$(call reset_changed,twice,handshake_crossing.sv,1,repeating the delivery)
 	$(call reset_changed,stray,handshake_crossing.sv,1,moving the delivery to the fall)
