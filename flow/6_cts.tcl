@@ -200,29 +200,39 @@ foreach node $level_inputs([expr {$trunk_levels - 1}]) {
   lappend band_nodes [list $x [trunk_buffer clock_band_feed_[llength $band_nodes] $x $trunk_y $input]]
 }
 
-# gate feeds
-# Beside each first-level node a feed buffer on the same input drives the clock gates
-# own feeds along the strip, so the arms and the gates' wires load apart.
-set gate_nodes {}
-foreach node $level_inputs(1) {
-  lassign $node x input
-  lappend gate_nodes [list $x [trunk_buffer clock_feed_[llength $gate_nodes] $x $trunk_y $input]]
-}
-# A third feed in the middle, on the west spine, serves the middle lane's gate.
-lappend gate_nodes [list $center_x [trunk_buffer clock_feed_[llength $gate_nodes] $center_x $trunk_y $spine_west]]
-
-# bring each lane clock gate to its registers
-# A gate further than the limit from the middle of its registers moves there. Its own
-# feed stands in the strip under it, so the long wire up the lane column is driven by
-# a cell of its own and the arms of the trunk load apart.
-set gate_feeds {}
+# sort the clock gates
+# A lane gate drives other gates, the entry gates of the queue behind it. The other gates
+# on the clock port's net are entry gates of the beat FIFOs.
+set lane_gates {}
+set entry_gates {}
+set inner_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $clock_gate_master} {
     continue
   }
+  set inner 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
+      set inner 1
+    }
+  }
+  if {[[$inst findITerm CLK] getNet] ne "NULL" && [lsearch -exact $clock_loads [$inst findITerm CLK]] < 0} {
+    lappend inner_gates $inst
+  } elseif {$inner} {
+    lappend lane_gates $inst
+  } else {
+    lappend entry_gates $inst
+  }
+}
+puts "flow: [llength $lane_gates] lane gates, [llength $entry_gates] entry gates on the trunk, [llength $inner_gates] behind lane gates"
+
+# Moves a gate further than the limit from the middle of its registers there, and
+# returns its location and pin count.
+proc gate_to_registers {inst} {
+  global dbu gate_distance_limit
   set middle [sink_middle [[$inst findITerm GCLK] getNet]]
   if {$middle eq {}} {
-    continue
+    return {}
   }
   lassign $middle middle_x middle_y sinks
   lassign [$inst getLocation] gate_x gate_y
@@ -231,29 +241,86 @@ foreach inst [$block getInsts] {
     $inst setLocation $middle_x $middle_y
     lassign [$inst getLocation] gate_x gate_y
   }
-  set feed [trunk_buffer clock_gate_feed_[llength $gate_feeds] $gate_x $trunk_y [nearest $gate_nodes $gate_x]]
+  return [list $gate_x $gate_y $sinks]
+}
+
+# bring each lane clock gate to its registers
+# Its own feed stands in the strip under it, or at the first level's node for the
+# outer lanes, so the long wire up the lane column is driven by a cell of its own and
+# the arms of the trunk load apart. The feed hangs on
+# the spine, a level above the leaves' inputs, since the gate and its tree over the lane
+# column take about a level longer than a leaf's tree.
+set spine_nodes [list [list [expr {$center_x - 1}] $spine_west] [list [expr {$center_x + 1}] $spine_east]]
+set gate_feeds {}
+foreach inst $lane_gates {
+  lassign [gate_to_registers $inst] gate_x gate_y sinks
+  if {$gate_x eq {}} {
+    continue
+  }
+  # Keep the spine's wire within the first level's reach, past which its slew at a
+  # feed broke the 0.5 ns limit at the slow corner.
+  set reach [expr {$width / 4.0}]
+  set feed_x [expr {$center_x + max(-$reach, min($reach, $gate_x - $center_x))}]
+  set feed [trunk_buffer clock_gate_feed_[llength $gate_feeds] $feed_x $trunk_y [nearest $spine_nodes $gate_x]]
   lappend gate_feeds [list $inst $feed]
   set line [format "clock gate %s drives %d pins, at %.0f %.0f um, fed from the strip" [$inst getName] $sinks [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
   puts $summary $line
   puts "flow: $line"
 }
 
+# entry gates behind the lane gates
+foreach inst $inner_gates {
+  gate_to_registers $inst
+  set lane_nets([$inst getName]) [[[$inst findITerm CLK] getNet] getName]
+}
+
+# entry feeds
+# Beside each leaf a feed on the leaf's input drives the entry gates of its slice. A
+# gate and its small tree end about as late as a leaf's tree, and a feed for each slice
+# keeps its wire short enough for the clock slew limit at the slow corner (a feed for
+# each half of the H-tree's arms broke it by 0.17 ns).
+set entry_nodes {}
+foreach node $level_inputs($trunk_levels) {
+  lassign $node x input
+  lappend entry_nodes [list $x [trunk_buffer clock_entry_feed_[llength $entry_nodes] $x $trunk_y $input]]
+}
+# Gates in the south band take feeds of their own beside these, so that the long
+# wires down to the band load neither the strip's entry feeds nor the band leaves.
+set band_entry_nodes {}
+foreach node $level_inputs([expr {$trunk_levels - 1}]) {
+  lassign $node x input
+  lappend band_entry_nodes [list $x [trunk_buffer clock_band_entry_feed_[llength $band_entry_nodes] $x $trunk_y $input]]
+}
+set entry_feeds {}
+foreach inst $entry_gates {
+  lassign [gate_to_registers $inst] gate_x gate_y sinks
+  if {$gate_x eq {}} {
+    continue
+  }
+  if {$gate_y < $strip_bottom} {
+    lappend entry_feeds [list $inst [nearest $band_entry_nodes $gate_x]]
+  } else {
+    lappend entry_feeds [list $inst [nearest $entry_nodes $gate_x]]
+  }
+}
+puts $summary "[llength $entry_feeds] entry gates hang on the entry feeds beside the leaves"
+
 # test clock mux feed
-# The mux's tree is small, so its clk input takes a feed of its own at the leaves'
-# level, driven like a band leaf.
+# The mux's clk input takes a feed of its own on the first level's output. The mux, the
+# feed's long wire to it and the tree of the APB registers behind it take about a level
+# more than a band leaf.
 lassign [$test_mux getLocation] mux_x mux_y
-set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $band_nodes $mux_x]]
+set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $level_nodes(1) $mux_x]]
 
 # hang the loads on the trunk
-# Registers and memories of the strip hang on the nearest leaf. A clock gate takes its
-# feed, since the gate and its tree take about as long as two trunk levels and a leaf
-# tree. The test clock mux takes its own feed.
+# Registers and memories of the strip hang on the nearest leaf. A lane gate takes its
+# feed and an entry gate its slice's entry feed. The test clock mux takes its own feed.
 set tap_nets {}
 foreach iterm $clock_loads {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
-    foreach pair $gate_feeds {
+    foreach pair [concat $gate_feeds $entry_feeds] {
       if {[lindex $pair 0] eq $inst} {
         $iterm connect [lindex $pair 1]
       }
@@ -305,10 +372,8 @@ foreach leaf $leaves {
   lappend tap_nets [$net getName]
   puts "flow: south band leaf [$net getName] drives $count pins"
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
-    lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+foreach inst [concat $lane_gates $entry_gates $inner_gates] {
+  lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tap_nets [$test_mux_output getName]
 
@@ -370,6 +435,62 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
 set_dont_use $clock_only
 
+# lift the entry gates behind the lane gates
+# The builder took them as registers of their lane gate's tree. They move up to a feed
+# of their own on the output of that tree's first cell, so that their trees start about
+# a level below the lane tree's first cell rather than below its last, and pads on the
+# lane tree leave them alone. Cells of the lane tree left with no load go.
+set lifted 0
+set inner_feeds [dict create]
+foreach inst $inner_gates {
+  set lane_net [$block findNet $lane_nets([$inst getName])]
+  set first {}
+  foreach iterm [$lane_net getITerms] {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$first eq {}} {
+    puts "flow: no tree cell under $lane_nets([$inst getName]) for [$inst getName]"
+    continue
+  }
+  if {![dict exists $inner_feeds [$first getName]]} {
+    lassign [$first getLocation] first_x first_y
+    set feed [trunk_buffer clock_inner_feed_[dict size $inner_feeds] $first_x $first_y [[$first findITerm X] getNet]]
+    dict set inner_feeds [$first getName] $feed
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [dict get $inner_feeds [$first getName]]
+  incr lifted
+  while {$old_net ne [[$first findITerm X] getNet]} {
+    set loads 0
+    set driver {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq {} || ![repeater $driver]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+}
+foreach {first feed} $inner_feeds {
+  set cell [$block findInst [string range [$feed getName] 0 end-4]]
+  lassign [sink_middle $feed] middle_x middle_y
+  $cell setLocation $middle_x $middle_y
+  $cell setDoNotTouch 1
+}
+puts "flow: $lifted entry gates lifted to the first level of their lane gate's tree"
+
 # constraints behind the tree
 # Port delays count from the mean arrival at the registers once the tree stands.
 set ::clock_tree_built 1
@@ -389,7 +510,10 @@ foreach name $tap_nets {
       set driver [$iterm getInst]
     }
   }
-  if {[[$driver getMaster] getName] eq $clock_gate_master} {
+  if {[[$driver getMaster] getName] eq $clock_gate_master && [lane_tree_first $driver] ne {}} {
+    set first_net [[[lane_tree_first $driver] findITerm X] getNet]
+    lappend branches [list [$first_net getName] net:[$first_net getName] 0]
+  } elseif {[[$driver getMaster] getName] eq $clock_gate_master} {
     lappend branches [list $name [$driver getName]/CLK 0]
   } elseif {$driver eq $test_mux} {
     lappend branches [list $name [$driver getName]/$test_mux_clock_pin 1]
@@ -408,7 +532,7 @@ corner_summary "after the tree"
 # repair at both corners
 repair_design
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 corner_summary "after setup repair"
 repair_timing -hold -hold_margin $hold_margin

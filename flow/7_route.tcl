@@ -83,12 +83,25 @@ report_branches $branches "global route"
 # repair on global routes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 corner_summary "repaired global route"
+
+# recover power by sizing
+# Cells on paths with slack to spare take smaller sizes, down to a setup slack that
+# keeps the sign-off margin once the wires are extracted.
+if {$power_recovery_percent > 0} {
+  global_route -start_incremental
+  repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  corner_summary "power recovered"
+}
 
 # antennas
 global_route -start_incremental

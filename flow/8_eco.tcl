@@ -39,7 +39,7 @@ corner_summary "routed"
 # broke setup.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set hold_worst [worst_slack -min -corner fast]
 puts $summary "hold before the repair round: [format %.3f $hold_worst] ns"
 if {$hold_worst < $eco_hold_floor} {

@@ -215,7 +215,7 @@ flow-classes: $(FLOW_DIR)/$(CLASS_STAGE).odb
 	@cat $(FLOW_DIR)/reports/$(CLASS_STAGE)_classes.rpt
 
 # picture of the routed layout with the designed clock trunk drawn over it
-FLOW_TRUNK_NETS := ^(clock_(root|spine|branch|feed|gate_feed|band|mux_feed)|test_clock_)
+FLOW_TRUNK_NETS := ^(clock_(root|spine|branch|feed|gate_feed|entry_feed|inner_feed|band|mux_feed)|test_clock_)
 $(FLOW_DIR)/trunk_nets.txt: $(FLOW_DIR)/final.def
 	@awk '/^NETS /,/^END NETS/' $< | awk '$$1 == "-" {print $$2}' | grep -E '$(FLOW_TRUNK_NETS)' > $@
 	@echo clk >> $@

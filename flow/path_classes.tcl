@@ -1,6 +1,7 @@
 # Worst paths by class
 
 source flow/corners.tcl
+source flow/settings/cts.tcl
 set stage $::env(CLASS_STAGE)
 read_db $flow_dir/$stage.odb
 source flow/constraints.tcl
@@ -45,6 +46,17 @@ set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_t
 set stream_outputs [get_ports {s_axis_tready s_axis_lane_ready* m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 set decoder_registers [get_cells -filter "is_sequential==true" *u_column_decoder.*]
 
+# Returns the enable pins of the clock gates whose names match a pattern or not.
+proc gate_enables {pattern match} {
+  set pins {}
+  foreach gate [get_cells -filter "ref_name==$::clock_gate_master" *] {
+    if {[string match $pattern [get_full_name $gate]] == $match} {
+      lappend pins [get_pins -of_objects $gate -filter "lib_pin_name==GATE"]
+    }
+  }
+  return $pins
+}
+
 # class name, then the arguments that select its paths
 # The crossings are left out: the flow's SDC leaves the test clock mux free, so the
 # APB registers take both clocks here and every crossing class would show pclk paths.
@@ -59,6 +71,8 @@ set classes [list \
   [list "SRAM read ports (address, enable)" -to [concat [sram_pins $plane_master addr1*] [sram_pins $plane_master csb1] [sram_pins $ring_master addr1*] [sram_pins $ring_master csb1] [sram_pins $queue_master addr1*] [sram_pins $queue_master csb1]]] \
   [list "SRAM read data (half cycle)" -from [sram_outputs $sram_masters]] \
   [list "column loop" -from $decoder_registers -to $decoder_registers] \
+  [list "gate enables, lane gates" -to [gate_enables *.u_lane.u_gate.* 1]] \
+  [list "gate enables, entry gates" -to [gate_enables *.u_lane.u_gate.* 0]] \
   [list "register to register, clk" -from [all_registers -clock clk] -to [all_registers -clock clk]] \
 ]
 

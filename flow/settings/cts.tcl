@@ -21,8 +21,8 @@ set band_leaf_minimum 200
 # branch pads
 # A branch more than the tolerance early gets a pad buffer of one of these sizes at its
 # root, in up to this many rounds.
-set pad_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set pad_rounds 5
+set pad_masters {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set pad_rounds 8
 set pad_tolerance 0.03
 set test_mode_port test_mode
 
@@ -40,5 +40,8 @@ set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set gate_distance_limit 150
 
 # repair
+# Setup repair aims past zero so that the sign-off keeps its 0.25 ns goal at the slow
+# corner; the sign-off's extraction read setup about 0.17 ns above the flow's.
+set setup_margin 0.2
 set hold_margin 0.1
 set port_buffer_master sky130_fd_sc_hd__buf_4

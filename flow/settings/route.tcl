@@ -10,10 +10,21 @@ set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # repair on global routes
-# Slew and load keep a fifth of their limits in hand for the longer routed wires.
+# Slew and load keep a fifth of their limits in hand for the longer routed wires. Setup
+# aims past zero as in the tree stage.
 set slew_margin 20
 set cap_margin 20
+set setup_margin 0.2
 set hold_margin 0.1
+
+# power recovery
+# Share of the paths with slack whose cells may be sized down, and the setup slack that
+# sizing keeps on global routes (0 turns it off).
+set power_recovery_percent 0
+set power_recovery_margin 0.45
+if {[info exists ::env(FLOW_POWER_RECOVERY)]} {
+  set power_recovery_percent $::env(FLOW_POWER_RECOVERY)
+}
 
 # The ECO stage repairs hold below this slack at the fast corner. The sign-off's own
 # extraction read hold 0.015 ns lower than the flow's in run 011.
