@@ -46,11 +46,21 @@ set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_t
 set stream_outputs [get_ports {s_axis_tready s_axis_lane_ready* m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 set decoder_registers [get_cells -filter "is_sequential==true" *u_column_decoder.*]
 
-# Returns the enable pins of the clock gates whose names match a pattern or not.
-proc gate_enables {pattern match} {
+# Returns the enable pins of one kind of clock gate: the lane gates, the FIFO and word
+# queue entries' gates, or the other banks' gates. The classes start at registers,
+# since the counters' gates also open on the reset.
+proc gate_enables {kind} {
   set pins {}
   foreach gate [get_cells -filter "ref_name==$::clock_gate_master" *] {
-    if {[string match $pattern [get_full_name $gate]] == $match} {
+    set name [get_full_name $gate]
+    if {[regexp {\.u_lane\.u_gate\.u_gate$} $name]} {
+      set gate_kind lane
+    } elseif {[regexp {\.g_entry} $name]} {
+      set gate_kind entry
+    } else {
+      set gate_kind other
+    }
+    if {$gate_kind eq $kind} {
       lappend pins [get_pins -of_objects $gate -filter "lib_pin_name==GATE"]
     }
   }
@@ -71,8 +81,9 @@ set classes [list \
   [list "SRAM read ports (address, enable)" -to [concat [sram_pins $plane_master addr1*] [sram_pins $plane_master csb1] [sram_pins $ring_master addr1*] [sram_pins $ring_master csb1] [sram_pins $queue_master addr1*] [sram_pins $queue_master csb1]]] \
   [list "SRAM read data (half cycle)" -from [sram_outputs $sram_masters]] \
   [list "column loop" -from $decoder_registers -to $decoder_registers] \
-  [list "gate enables, lane gates" -to [gate_enables *.u_lane.u_gate.* 1]] \
-  [list "gate enables, entry gates" -to [gate_enables *.u_lane.u_gate.* 0]] \
+  [list "gate enables, lane gates" -from [all_registers] -to [gate_enables lane]] \
+  [list "gate enables, FIFO entries" -from [all_registers] -to [gate_enables entry]] \
+  [list "gate enables, other banks" -from [all_registers] -to [gate_enables other]] \
   [list "register to register, clk" -from [all_registers -clock clk] -to [all_registers -clock clk]] \
 ]
 
