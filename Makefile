@@ -25,10 +25,13 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_json.py rtl 2>/dev/null)
 CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
-CI_STEPS := cells model-test check-scripts signoff-ci bench-lanes bench-stall-selftest synth equivalence four-state four-state-selftest reset-test reset-test-selftest ring-order ring-order-selftest power-breakdown-selftest \
-	flow-finish flow-gds flow-route-gate flow-route-gate-selftest early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check check-floorplan-selftest \
+CI_SETUP_STEPS := cells
+CI_RTL_STEPS := model-test check-scripts signoff-ci bench-lanes bench-stall-selftest four-state four-state-selftest reset-test reset-test-selftest \
+	ring-order ring-order-selftest power-breakdown-selftest handoff-selftest check-floorplan-selftest flow-route-gate-selftest
+CI_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
-	flow-sram-paths flow-sram-paths-selftest handoff-selftest signoff-layout
+	flow-sram-paths flow-sram-paths-selftest signoff-layout
+CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
@@ -237,18 +240,35 @@ earlier-release:
 equivalence: $(SYNTH_NETLIST)
 	$(EQUIVALENCE_RUN) $(SYNTH_NETLIST) $(CI_DIR)/equivalence $(SYNTH_DIR)/stages
 
-# CI runs every step, then fails if any failed.
+# CI runs every step, then fails if any failed. After the cell list, the RTL checks and
+# the layout with its checks run side by side, each line marked with its group.
+.PHONY: ci-group
 ci:
 	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/group_*.status
+	@$(MAKE) --no-print-directory ci-group CI_GROUP=setup CI_GROUP_STEPS="$(CI_SETUP_STEPS)"; echo $$? > $(CI_DIR)/group_setup.status
+	@( $(MAKE) --no-print-directory ci-group CI_GROUP=rtl CI_GROUP_STEPS="$(CI_RTL_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_rtl.status ) \
+	  | sed -u 's/^/rtl: /' & \
+	( $(MAKE) --no-print-directory ci-group CI_GROUP=layout CI_GROUP_STEPS="$(CI_LAYOUT_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_layout.status ) \
+	  | sed -u 's/^/layout: /'; wait
+	@cat $(CI_DIR)/group_*.result
+	@passed=$$(cat $(CI_DIR)/group_*.result | grep -c " passed in "); failed=$$(cat $(CI_DIR)/group_*.result | grep -c " FAILED in "); \
+	  steps=$$(echo $(CI_STEPS) | wc -w); \
+	  if [ $$((passed + failed)) -ne $$steps ]; then echo "ci: $$((passed + failed)) of $$steps steps reported"; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ] && ! grep -qv "^0$$" $(CI_DIR)/group_*.status
+
+ci-group:
+	@rm -f $(CI_DIR)/group_$(CI_GROUP).result
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_GROUP_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
 	  else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/group_$(CI_GROUP).result; \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "ci: failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	if [ $$failed -gt 0 ]; then echo "ci: $(CI_GROUP) failed:$$failures"; fi; \
+	echo "ci: $(CI_GROUP): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 versions:
