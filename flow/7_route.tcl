@@ -92,10 +92,14 @@ corner_summary "repaired global route"
 
 # recover power by sizing
 # Cells on paths with slack to spare take smaller sizes, down to a setup slack that
-# keeps the sign-off margin once the wires are extracted.
+# keeps the sign-off margin once the wires are extracted. The test inputs are held
+# at their functional values meanwhile: left free, scan_en's paths to the gates' test
+# pins end near zero slack, and the repair then gives nothing away (run 024).
 if {$power_recovery_percent > 0} {
   global_route -start_incremental
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
   detailed_placement
   global_route -end_incremental

@@ -21,7 +21,7 @@ set hold_margin 0.1
 # Share of the paths with slack whose cells may be sized down, and the setup slack that
 # sizing keeps on global routes (0 turns it off).
 set power_recovery_percent 0
-set power_recovery_margin 0.45
+set power_recovery_margin 0.2
 if {[info exists ::env(FLOW_POWER_RECOVERY)]} {
   set power_recovery_percent $::env(FLOW_POWER_RECOVERY)
 }
