@@ -3,8 +3,12 @@
 """Copy a netlist with one two-input NAND turned into an AND.
 
 The NAND is the first, by instance name, that drives the data pin of a flop
-whose output is read by more than the next flop of its scan chain. Inverting
-it changes the function, so an equivalence check of the copy must fail.
+with a reset whose output is read by more than the next flop of its scan chain,
+and from which no clock gate's enable is reached through logic and one more
+flop.
+Inverting it changes the function, so an equivalence check of the copy must
+fail. The reset ties the flop to its partner, so the check fails at that flop,
+and the gate's enable is kept away so that it does not fail at a gated clock.
 """
 
 import argparse
@@ -17,6 +21,8 @@ INSTANCE = re.compile(r"^[ \t]*(sky130_\w+)[ \t]+(\\\S+[ \t]|[\w$]+)[ \t]*\((.*?
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)")
 NAND = re.compile(r"^(sky130_fd_sc_hd__)nand2_([124])$")
 FLOP = re.compile(r"^sky130_fd_sc_hd__s?df")
+CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp")
+RESET_FLOP = re.compile(r"^sky130_fd_sc_hd__s?dfr")
 
 
 def fail(message):
@@ -63,25 +69,49 @@ def main():
             loads[net].append((master, name, pin))
     ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", text, re.M))
 
+    # Tells whether a net reaches a clock gate's enable through logic and at most
+    # one flop.
+    def reaches_gate(start):
+        stack = [(start, 1)]
+        seen = set()
+        while stack:
+            net, flops_left = stack.pop()
+            for load_master, load, pin in loads[net]:
+                if CLOCK_GATE.match(load_master) and pin in ("GATE", "SCE"):
+                    return True
+                if (load, pin, flops_left) in seen:
+                    continue
+                seen.add((load, pin, flops_left))
+                if FLOP.match(load_master):
+                    if pin != "D" or flops_left == 0:
+                        continue
+                    left = flops_left - 1
+                else:
+                    left = flops_left
+                for output in ("X", "Y", "Q"):
+                    if pins_by_name[load].get(output):
+                        stack.append((pins_by_name[load][output], left))
+        return False
+
     # pick the first NAND on a functional flop input
     chosen = None
     for master, name, pins, span in sorted(instances, key=lambda instance: instance[1]):
         if not NAND.match(master) or "Y" not in pins:
             continue
         for load_master, flop, pin in loads[pins["Y"]]:
-            if pin != "D" or not FLOP.match(load_master):
+            if pin != "D" or not RESET_FLOP.match(load_master):
                 continue
             flop_output = pins_by_name[flop].get("Q")
             if flop_output is None:
                 continue
             readers = [entry for entry in loads[flop_output] if entry[1] != flop and entry[2] != "SCD"]
-            if readers or flop_output.split("[")[0] in ports:
+            if (readers or flop_output.split("[")[0] in ports) and not reaches_gate(flop_output):
                 chosen = (master, name, pins["Y"], flop, span)
                 break
         if chosen:
             break
     if not chosen:
-        fail("no two-input NAND drives the data pin of a functional flop")
+        fail("no two-input NAND drives the data pin of a functional flop with a reset away from the clock gates")
 
     # swap the master and rename its output pin
     master, name, net, flop, (start, end) = chosen
