@@ -216,3 +216,60 @@ macros excluded). "Not run" means the stage had not been reached.
      - 60 edges into the held-back share, 11 over the full track count
      - 0
      - 1.198
+   * - 021
+     - 168b8ba
+     - power breakdown of release 2.0's layout (run 020) by unit and bank, with
+       the banks' load shares: 349.2 mW, FIFO entries 53.35 mW
+     - +0.500 (run 020)
+     - 0
+     - +0.062 (run 020)
+     - as run 020
+     - 0
+     - 1.198
+   * - 022
+     - 03ec68d
+     - first gated layout, slack and power checks only: 259.4 mW
+     - +0.281 (sign-off)
+     - 0
+     - +0.109 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - 023
+     - 3cb7311
+     - tree for 164 gates, six attempts and seeds 1 to 3 to GDS, clock report
+     - +0.128 to +0.196 (flow, seeds 1 to 3)
+     - 0
+     - +0.140 to +0.149 (flow)
+     - 51, 44 and 41 edges into the held-back share at seeds 1 to 3
+     - 0
+     - not recorded
+   * - 024
+     - 3cb7311
+     - sizing for power after the gates, three trials: no gain
+     - +0.309 to +0.411 (sign-off)
+     - 0
+     - +0.122 to +0.127 (sign-off)
+     - as run 023
+     - 0
+     - not recorded
+   * - 025
+     - 7406b27
+     - release 2.1 sign-off from a fresh clone: SIGNOFF PASS with ten goals,
+       own checks pass, hand-off views read back; 261.2 mW
+     - +0.411 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - 51 edges into the held-back share, 9 over the full track count
+     - 0
+     - 1.073
+   * - 026
+     - 18e6bef, 1ad6761
+     - releases 2.0 and 1.2 rebuilt from their commits: figures equal to runs 020
+       and 015, record (and lock for 1.2) fail
+     - +0.500, +0.323 (sign-off)
+     - 0
+     - +0.062, +0.082 (sign-off)
+     - as runs 020 and 015
+     - 0
+     - 1.198, 1.110

@@ -2,17 +2,17 @@ name,figure,value
 bullhead_rpd,bench_block_cycles,1033
 bullhead_rpd,bench_cycles,14216
 bullhead_rpd,bench_msamples_per_s,2379.2
-bullhead_rpd,cell_area_um2,1.19825e+06
+bullhead_rpd,cell_area_um2,1.07334e+06
 bullhead_rpd,core_area_um2,6.86958e+06
 bullhead_rpd,die_area_um2,6.9938e+06
 bullhead_rpd,die_aspect_ratio,2
-bullhead_rpd,excepted_endpoints,274
+bullhead_rpd,excepted_endpoints,322
 bullhead_rpd,exceptions,11
-bullhead_rpd,hold_slack_ns,0.061943
+bullhead_rpd,hold_slack_ns,0.122237
 bullhead_rpd,max_delays_ns,8.333
 bullhead_rpd,period_ns,8.333
-bullhead_rpd,power_mw,349.232
-bullhead_rpd,setup_slack_ns,0.50029
-bullhead_rpd,synth_cells,84280
-bullhead_rpd,timed_endpoints,108927
-bullhead_rpd,wire_length_um,5.35432e+06
+bullhead_rpd,power_mw,261.226
+bullhead_rpd,setup_slack_ns,0.410775
+bullhead_rpd,synth_cells,62734
+bullhead_rpd,timed_endpoints,109404
+bullhead_rpd,wire_length_um,4.42973e+06
