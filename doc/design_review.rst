@@ -12,8 +12,9 @@ section of the specification, held before any layout run of it. Rows E1 to E5
 come from the review of the release 1.2 ECO plan in the architecture, and rows
 EC1 to EC12 from an independent review of the ECO plan as first written, before
 the ECO stage was run for the release. Rows S1 to S6 come from the review of
-the 120 MHz grade for release 2.0 and have a section of their own below. A test
-named here covers the row once it passes. The tables do not record results.
+the 120 MHz grade for release 2.0, and rows P1 to P3 from the review of the
+power recovery for release 2.1. Each of the two has a section of its own
+below. A test named here covers the row once it passes. The tables do not record results.
 
 The tests of rows E1 to E5 and EC1 to EC12 (the ``eco-*`` targets and the ECO's
 sign-off configuration) belong to release 1.2's ECO on release 1.1's layout.
@@ -567,3 +568,47 @@ with no fault found.
      - The queue's place is judged again by the congestion map at the trial
        placement.
      - routing gate at placement seeds 1 to 3 (run 017)
+
+Power recovery for release 2.1
+------------------------------
+
+The plan for release 2.1 gates the clocks of the register banks named by run
+021's breakdown of release 2.0. The rows below come from its review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - Low
+     - Gates on the input interface's head, skid and reserve banks (150 flops
+       each) would save nothing. Their enables are true in every idle cycle
+       and with every beat that moves, so on the workload they load in every
+       cycle, and their gates would stay on.
+     - Only banks that the breakdown shows loading in under a quarter of the
+       cycles get gates. The three banks keep their hold multiplexers.
+     - run 021's bank table (head, skid and reserve at 100%)
+   * - P2
+     - Low
+     - One-hot select registers for the entry gates would add 100 flops to the
+       chains, and the plan's list of what the chip must redo left the chain
+       lengths out.
+     - Chain lengths are on the list, and the integration notes' chain table
+       comes from the release run. The design decodes the write pointer
+       instead, so the chains keep their flop count.
+     - the scan shift through all eight chains on the release layout
+       (run 025)
+   * - P3
+     - Low
+     - The plan took a gate's enable as one AND gate fed by flops. It is the
+       whole push cone, from the lane bus stage in the lane's own slice, and it
+       must arrive before the gate's clock pin, which is reached earlier than
+       the registers that launch it.
+     - The plan states the cone, and the path class report times the enables
+       in classes of their own.
+     - the gate-enable classes of the trial's path class report (run 022)

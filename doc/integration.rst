@@ -7,6 +7,36 @@ the coefficient merge block, which takes its output stream. These notes give
 what you need to place it on the chip. The ports, registers and reset behaviour
 are given in the interface document.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0 with clock gates on most of its registers, which
+lowers the power at 120 MHz. It is pin- and footprint-compatible with release
+2.0, and firmware sees no change, but the layout is new. The chip must be
+rebalanced, retimed with the new views and given new scan patterns.
+
+- The pins, the pin order, the outline, the supply straps and the port budgets
+  are release 2.0's. The LEF keeps the same footprint and pins. Every mask is
+  new, so no wafer of release 2.0 serves release 2.1.
+- The clock insertion delay changes at every corner, because the tree hangs
+  the 164 clock gates at new points. Rebalance the chip's clock tree to the
+  new arrivals (section "Clock insertion delay"). The slow corner now gives
+  4.09 to 4.77 ns, against 4.289 to 5.040 ns in release 2.0.
+- There are still 8 chains, and the block holds as many scan flops as release
+  2.0, since the gates add no register. The chains are stitched anew on the new
+  placement, so their order differs, and section "Test mode" gives their
+  lengths. Generate the scan patterns again, with the clock gates modelled.
+- The timing views are new. Take the Liberty models, the SDC and the SPEF from
+  ``make handoff`` of release 2.1.
+- The reset minimum (39 ``clk`` cycles), the IDLE lag bound (21 ``pclk``
+  cycles) and the wait before the first access (31 ``pclk`` cycles) are
+  release 2.0's.
+- The power at 120 MHz on the workload is 261.2 mW (release 2.0:
+  349.2 mW). Section "Supply" gives the current and the drop.
+- ID reads 0x5250_0205, as in releases 1.2 and 2.0, because release 2.1 keeps
+  their register map and behaviour. Firmware cannot tell the releases apart.
+  The hand-off views' manifest names the commit.
+
 Changes in release 2.0
 ----------------------
 
@@ -151,20 +181,36 @@ resets are asserted. In functional use ``test_mode`` and ``scan_en`` are 0.
 ``scan_en`` may be 1 only while ``test_mode`` is 1. The scan chains are on
 ``scan_in[7:0]`` and ``scan_out[7:0]`` at the north edge and are clocked by
 ``clk``. The spare cells' flops are on them, those on ``pclk`` included.
+``scan_en`` also holds every clock gate open, so the chains shift through the
+gated flops. In capture each gate follows its functional enable, so the pattern
+generator must model the 164 gates (``sky130_fd_sc_hd__sdlclkp_4``, SCE on
+``scan_en``).
 
-.. list-table::
+.. list-table:: Scan chains of release 2.1 (run 025)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
-   * - Scan chains
-     - Release 2.0
-     - Release 1.2
-   * - Chains
-     - 8
-     - 8
-   * - Flops a chain
-     - 2,622 to 2,623 (run 020)
-     - 2,476
+   * - Chain
+     - Flops
+   * - 0
+     - 2,622
+   * - 1
+     - 2,622
+   * - 2
+     - 2,622
+   * - 3
+     - 2,623
+   * - 4
+     - 2,622
+   * - 5
+     - 2,622
+   * - 6
+     - 2,622
+   * - 7
+     - 2,623
+
+Release 2.0's chains held 2,622 to 2,623 flops each (run 020), and release
+1.2's 2,476.
 
 A scan test runs as follows:
 
@@ -222,17 +268,20 @@ with ideal supplies at those 270 points only (``[power]`` in
    :widths: 40 30 30
 
    * - Figure
-     - Release 2.0, 120 MHz
-     - Release 1.2 (run 015)
+     - Release 2.1, 120 MHz (run 025)
+     - Release 2.0, 120 MHz (run 020)
    * - Power on the workload, typical corner
-     - 349.2 mW (run 020)
-     - 299.3 mW
+     - 261.2 mW
+     - 349.2 mW
    * - Mean current per VDD strap, half from each end
+     - 2.2 mA
      - 2.9 mA
-     - 2.5 mA
    * - Static drop inside the block, VDD and VSS
+     - 0.53% and 0.51% of 1.8 V
      - 0.68% and 0.67% of 1.8 V
-     - 0.59% and 0.57% of 1.8 V
+
+The power figures rest on the SRAM macros' typical-only views and are
+estimates.
 
 The block's drop adds to the chip's, so hold the chip's own drop to the strap
 ends within 3% less the block's drop.
@@ -242,10 +291,10 @@ Clock insertion delay
 
 Balance the chip's tree to these arrivals at the block's registers, measured
 from the ``clk`` pin on the routed layout with extracted wires (``make
-flow-clock-report`` in the release run). The spread between the earliest and
-the latest register is the block's own skew. Release 1.2's registers arrived
-5.211 to 6.046 ns after the pin at the slow corner (run 015), so a chip tree
-balanced for release 1.2 must be balanced again.
+flow-clock-report`` in the release run of release 2.1). The spread between
+the earliest and the latest register is the block's own skew. Release 2.0's
+registers arrived 4.289 to 5.040 ns after the pin at the slow corner (run 020),
+so a chip tree balanced for release 2.0 must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +305,23 @@ balanced for release 1.2 must be balanced again.
      - Latest (ns)
      - Spread (ns)
    * - ss_100C_1v60
-     - 4.289
-     - 5.040
-     - 0.751
+     - 4.109
+     - 4.767
+     - 0.226
    * - tt_025C_1v80
-     - 2.323
-     - 2.772
-     - 0.449
+     - 2.219
+     - 2.621
+     - 0.168
    * - ff_n40C_1v95
-     - 1.527
-     - 1.831
-     - 0.304
+     - 1.470
+     - 1.738
+     - 0.113
 
 The earliest figure is an early arrival and the latest a late one, each with
-the 5% OCV derate, over every ``clk`` register and SRAM clock pin (run 020).
-The late arrivals alone spread over 0.253 ns at the slow corner, which is the
-register skew of the clock report.
+the 5% OCV derate, over every ``clk`` register and SRAM clock pin, those behind
+the clock gates included (run 025). The late arrivals alone spread over
+0.226 ns at the slow corner, which is the register skew of the
+clock report.
 
 The port budgets below already count from the mean arrival at the registers.
 The same clock report gives ``pclk``'s arrival at its registers.

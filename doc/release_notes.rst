@@ -1,6 +1,228 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with most of its registers behind clock gates, to
+lower its power at 120 MHz. The layout is built from scratch on release 2.0's
+RTL with the gates added, so every mask is new. The release run builds and
+judges it with ``make signoff`` and ``make handoff`` from a fresh clone, and its
+record gives the verdict and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Commit of the layout
+     - 7406b27 (the figures of run 025 are recorded in the commit that adds
+       them)
+   * - Sign-off run
+     - run 025, ``SIGNOFF PASS bullhead_rpd: 29 passed``
+   * - RTL
+     - release 2.0's, with clock gates on the lane FIFO and word queue
+       entries and on 59 other register banks (commit 03ec68d)
+   * - Clocks
+     - ``clk`` 8.333 ns (120 MHz), ``pclk`` 20 ns (50 MHz), shift 40 ns (25 MHz)
+   * - Unchanged
+     - the function, the register map, ID, the pins and their order, the
+       outline, the 13 macros, the scan ports and the 8 chains, the func and
+       shift modes, the clocks and the port budgets
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Run 021 broke release 2.0's power on the workload (349.2 mW) down by unit and
+by register bank. The flops drew 106.0 mW and the clock tree 62.9 mW. The lane
+FIFO and word queue entries alone held 11,200 of the 20,978 flops and took
+53.35 mW, nearly all of it internal power at the clock pins, which a flop draws
+whether it loads or not. Of the 222 banks of at least 16 flops, 161 load under
+one enable in under a quarter of the workload's cycles, 13,976 flops with
+66.68 mW of flop power. A plane FIFO entry loads in 0.34% of the cycles, a
+segment FIFO entry in 0.46% and a word queue entry in 5.4%, while the input
+interface's head, skid and reserve banks load in every cycle.
+
+- Each lane FIFO and word queue entry loads through its own clock gate, enabled
+  by the push and the entry's select from the write pointer, with ``scan_en``
+  as the test enable. The entry's flops take the push data with no hold
+  multiplexer and see no edge while they hold. Decoding the write pointer adds
+  no select register, so the chains keep their flop count. The word queue's
+  gates stand behind the lane gate.
+- 59 more gates serve the banks that meet the rule (at least 16 flops, one
+  shared load enable, loading in under a quarter of the workload's ``clk``
+  cycles): the input stages' spare entries, the block descriptor registers,
+  the segment records, the readers' head and next words, the column decoder's
+  ``s_stage``, the descriptor queue's head word, dispatch's start registers,
+  the completion hold entries, the output queue entries, the block counters
+  and the status crossing's source data. The block counter gates are held open
+  during reset.
+- The two ``pclk`` banks that meet the rule (the status crossing's destination
+  data and the APB read data) stay ungated, since they would save about 0.1 mW
+  at 50 MHz. The input interface's head, skid and reserve banks load in every
+  cycle and keep their hold multiplexers (design review, row P1).
+- There are 164 gates in all, 5 on the lanes and 159 on banks. Synthesis gives
+  62,747 cells (release 2.0: 84,293) and 20,646 registers. The locked bench
+  gives 1,033 cycles a block, as in release 2.0.
+- The clock stage hangs each gate where its tree ends with the leaves' trees
+  (specification, section "Clock tree", and run 023). The lane gate feeds hang
+  on the spine, a level higher than in release 2.0. The other gates on ``clk``
+  hang on entry feeds beside the leaves, or on band entry feeds beside the
+  level 2 nodes in the south band. The gates behind a lane gate are lifted
+  after the builder to a feed of their own on the lane tree's first cell. The
+  test clock mux feed hangs on a level 1 output.
+- The branch pads try each size, now up to ``clkbuf_16``, on every early branch
+  at once, keep the pad's slew under 0.4 ns and take out a pad that sends its
+  branch, or a branch inside its tree, past the latest branch. Inner branches
+  are padded in rounds of their own after the outer ones, up to eight rounds
+  each. The routing stage evens out the branches by the same scheme on global
+  routes and resizes root cells last. The clock stage now takes about 3.5
+  minutes.
+- Setup repair in the tree, routing and ECO stages aims at 0.2 ns, so that the
+  sign-off keeps its 0.25 ns goal.
+- Sizing for power after the gates was tried three times and gained nothing
+  (run 024), so it is off.
+- The path class report has three more classes, the enables of the lane gates,
+  of the FIFO and word queue entries' gates and of the other banks' gates
+  (design review, row P3, and run 022).
+- The sign-off configuration adds two goals, at most 300 mW on the workload and
+  at least 0.25 ns of setup slack, beside release 2.0's period of at most
+  8.333 ns and at least 2,309 Msamples/s.
+- The reset bench holds a beat of the reserved kind for two cycles, as the port
+  register does, and judges IDLE exactly with that beat alone in the array.
+  ``make reset-test-selftest`` runs it on 19 faulty copies of the RTL, among
+  them the six IDLE faults of release 1.2 planted again (the queue term, the
+  completion term, the steady filter, the queue write term, the lane bus term
+  and bit 5 of the free count). The reset bench catches each of the six, and
+  the main bench does not.
+- ``make ring-order`` runs the bench's entries with a check on each lane's
+  segment ring. It fails when a ring read address equals a write still held at
+  the loader, when a word does not land in the ring one cycle after
+  ``write_now``, or when a reader fetches sooner than four cycles after
+  ``segment_done``, as the loader's comment states.
+  ``make ring-order-selftest`` shows it failing on three faulty copies.
+- ``make bank-loads`` and ``make power-breakdown`` give the breakdown by unit
+  and register bank that run 021 used.
+- The base layers are new, so no wafer of release 2.0 serves release 2.1.
+
+The function, the register map and its behaviour, the pins and their order, the
+outline, the 13 macros, the scan ports, the port budgets (3.8 ns in, 4.3 ns
+out), the clocks and the func and shift modes are unchanged, so firmware and the
+neighbours' logic need no change. ID still reads 0x5250_0205, so the hand-off
+views, not a register, tell release 2.1 from release 2.0. The integration notes
+give what changes for the chip.
+
+Figures against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power figures rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (run 025)
+     - Release 2.0 (run 020)
+   * - ``clk`` period
+     - 8.333 ns
+     - 8.333 ns
+   * - Setup, sign-off, both modes, three corners
+     - +0.411 ns (func, slow corner)
+     - +0.500 ns (func, slow corner)
+   * - Hold, sign-off
+     - +0.122 ns (func and shift, fast corner)
+     - +0.062 ns (shift mode, fast corner)
+   * - Power on the workload
+     - 261.2 mW
+     - 349.2 mW
+   * - Clock, sequential, combinational, macro
+     - 41.7, 42.2, 28.3,
+       149.0 mW
+     - 62.9, 106.0, 31.4, 149.0 mW
+   * - Static IR drop, VDD and VSS
+     - 0.53%, 0.51%
+     - 0.68%, 0.67%
+   * - Register skew at the slow corner, func and shift
+     - 0.226 ns
+     - 0.253, 0.253 ns
+   * - SRAM clock spread at the slow corner
+     - 0.212 ns
+     - 0.216 ns
+   * - Insertion delay at the slow corner
+     - 4.09 to 4.77 ns
+     - 4.289 to 5.040 ns
+   * - Routing gate, edges into the held-back share (over the full count)
+     - 51 (9)
+     - 60 (11)
+   * - Clock gates
+     - 164
+     - 5
+   * - Synthesized cells; routed cells
+     - 62,747; 93,976
+     - 84,293; 119,857
+   * - Spare flops on ``pclk``
+     - 34 of 332
+     - 24 of 332
+   * - Scan chains
+     - 8 of 2,622 to 2,623 flops
+     - 8 of 2,622 to 2,623 flops
+   * - Block time and throughput
+     - 1,033 cycles, 2,379.2 Msamples/s
+     - 1,033 cycles, 2,379.2 Msamples/s
+   * - make signoff from a fresh clone; CI
+     - 63 minutes, 9.5 GB; 35 steps in 22 minutes
+     - 46 minutes, 11.5 GB; 32 steps in 37 minutes
+
+Rebuilding releases 2.0 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is rebuilt from commit 18e6bef and release 1.2 from commit 1ad6761:
+
+::
+
+    make earlier-release COMMIT=18e6bef RELEASE=2.0
+    make earlier-release COMMIT=1ad6761 RELEASE=1.2
+
+The target clones the commit into ``build/releases/<commit>``, runs its ``make
+signoff RELEASE=<release>`` there and prints the summary, with the whole log in
+``signoff.log`` of that folder. It refuses to start while the folder exists, so
+remove it first. Commit 18e6bef builds release 2.0's layout alone, and the
+value of ``RELEASE`` only names the run there. The clone needs the project's
+locked files beside it, as CI has them, for its lock check.
+
+Both were rebuilt this way in run 026, with every figure equal to their release
+runs'. The sign-off command failed its ``record`` check in both, because each
+release's figures were recorded in a later commit, so the table at the
+release's commit holds the release before it. The release runs were made with
+``SIGNOFF_RECORD=--record``, which writes the table instead of comparing it and
+which the target passes on, so give it to run a rebuild as its release run ran.
+Release 1.2's rebuild also fails ``lock``, since its commit holds release
+1.1's testbench. All nine own checks passed in both.
+
+Open items
+~~~~~~~~~~
+
+Each item is also in the pending list with its figure.
+
+- The register skew is 0.226 ns and the SRAM clock spread 0.212 ns at the slow
+  corner, against the 0.2 ns target. Placement seeds 2 and 3 give 0.280 and
+  0.411 ns of skew and each has one SRAM clock pin more than 0.2 ns from its
+  registers (run 023).
+- The insertion delay (4.09 to 4.77 ns) and depth (10 to 14 cells) miss the
+  plan's aim of about 3 ns and 10 cells.
+- Global routing ends with 51 gcell edges into the router's held-back share, 9
+  of them over the full track count. Detailed routing ends with no violation.
+- The two ``pclk`` banks that meet the gating rule stay ungated.
+- A fourth mutant survives: the lane clock inverted at the clock pin of a
+  reader's gate, which loads the same word half a cycle earlier, so no
+  zero-delay simulation can tell it apart.
+- The main bench passes the six IDLE faults, which only the reset bench
+  catches, and its idle test is not among the twelve runs that the sign-off
+  command makes.
+- Sizing for power after the gates gained nothing (run 024).
+
 Release 2.0
 -----------
 

@@ -6,7 +6,7 @@ an array of lanes. It sits between the cleanup decoder array and the coefficient
 merge block. For every code-block it takes the cleanup significance plane and the
 refinement segment, and it gives the merge block one refinement bit and one sign
 bit for every sample. The top module is ``bullhead_rpd``. It is one flat block on
-sky130_fd_sc_hd with 13 SRAM macros, clocked at 120 MHz in release 2.0.
+sky130_fd_sc_hd with 13 SRAM macros, clocked at 120 MHz in release 2.1.
 
 The number of lanes is the parameter ``LANES``. It is 5 in this design and may be
 set from 3 to 6. Each lane decodes one code-block at a time and adds two macros.
@@ -685,9 +685,8 @@ Clocks, resets and modes
 
 Setup uncertainty is 3% of the period, except on ``clk`` in the func mode, which
 keeps the locked 0.286 ns (3% of release 1.2's 9.523 ns). Hold uncertainty is
-50 ps. Each lane's clock goes through one clock gate with a test enable
-(``sky130_fd_sc_hd__sdlclkp``, SCE = ``scan_en``). The gate is on while the lane loads, decodes or holds words
-for the pool. A test clock mux puts the ``pclk`` domain on ``clk`` when
+50 ps. Most ``clk`` registers are behind clock gates (section "Clock
+gates" below). A test clock mux puts the ``pclk`` domain on ``clk`` when
 ``test_mode`` is 1, because the cell list has no lockup latch.
 
 The only paths between ``clk`` and ``pclk`` in the func mode are 2-flop
@@ -733,6 +732,238 @@ hold at both corners and repaired where they fail.
 Scan is full scan with 8 balanced chains. Flops become scan flops after the
 floorplan and are stitched by location after the first global placement. In the
 RTL, ``scan_in`` is unread and ``scan_out`` is tied low.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind the ``clock_gate``
+wrapper, with its test enable (SCE) on ``scan_en``. A register behind a gate
+loads at every edge of the gated clock, so it takes its data with no hold
+multiplexer and sees no edge while it holds. There are 164 gates: one for each
+lane, and 159 on register banks.
+
+The lane gate is on while the lane loads, decodes or holds words for the pool
+(``gate_enable``), and the lane column runs on it. The write sides of the
+plane and segment FIFOs, the ready bit and the start capture stay on ``clk``,
+the FIFO entries and the block descriptor registers behind gates of their own.
+
+Each entry of a lane FIFO or word queue has a gate of its own (the ``g_entry``
+loop of ``lane_fifo``). The gate is enabled by the push and the entry's select,
+which is decoded from the write pointer. No select register is added, so the
+scan chains keep their flop count. The entries hold 11,200 flops in the five
+lanes. The other banks have gates because they meet the rule of section
+"Power".
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 30 10 10 30 20
+
+   * - Bank
+     - Gates
+     - Flops a gate
+     - Enable
+     - Source clock
+   * - Plane FIFO entry
+     - 40 (8 a lane)
+     - 129
+     - plane push and the entry's select
+     - ``clk``
+   * - Segment FIFO entry
+     - 40 (8 a lane)
+     - 134
+     - segment push and the entry's select
+     - ``clk``
+   * - Word queue entry
+     - 20 (4 a lane)
+     - 34
+     - word push and the entry's select
+     - lane gate
+   * - Block descriptor registers
+     - 5
+     - 29
+     - ``start_take``
+     - ``clk``
+   * - Segment records
+     - 10 (2 a lane)
+     - 31
+     - ``segment_done`` for the record's slot
+     - lane gate
+   * - Forward and backward reader head words
+     - 10 (2 a lane)
+     - 32
+     - head word filled or used
+     - lane gate
+   * - Forward and backward reader next words
+     - 10 (2 a lane)
+     - 32
+     - ``read_valid``
+     - lane gate
+   * - Column decoder ``s_stage``
+     - 5
+     - 73
+     - ``d_fire`` and ``d_group_end``
+     - lane gate
+   * - Input stage spare entry
+     - 5
+     - 138
+     - a transfer that the stage's entry does not take
+     - ``clk``
+   * - Descriptor queue head word
+     - 1
+     - 30
+     - ``fetch_step[2]``
+     - ``clk``
+   * - Dispatch start
+     - 1
+     - 29
+     - ``head_pop``
+     - ``clk``
+   * - Completion hold entry
+     - 5
+     - 33
+     - the lane's word transfer
+     - ``clk``
+   * - Output queue entry
+     - 4
+     - 65
+     - ``beat_valid`` and the tail's select
+     - ``clk``
+   * - Block counter, low half and carry flag
+     - 1
+     - 17
+     - ``block_sent``, or ``rst_n`` low
+     - ``clk``
+   * - Block counter, high half
+     - 1
+     - 16
+     - ``block_sent`` with the carry flag, or ``rst_n`` low
+     - ``clk``
+   * - Status crossing source data
+     - 1
+     - 39
+     - ``source_valid`` and ``source_ready``
+     - ``clk``
+
+The 159 bank gates cover 13,906 of the 20,646 registers of the synthesized
+netlist. The 55 gates behind a lane gate hang in the lane's tree (section
+"Clock tree").
+
+The block counter gates are held open while ``rst_n`` is low. The counters have
+an asynchronous reset, but a reset that is already low when a simulation starts
+has no falling edge, and they then take it at a clock edge.
+
+While ``scan_en`` is 1 every gate is open, so each chain shifts through its
+gated flops. In capture (``scan_en`` at 0) each gate follows its functional
+enable.
+
+The enable of an entry gate is the whole push cone, from the lane bus stage in
+the lane's own slice through the write pointer's decode, not one AND gate fed
+by flops. The gate's clock pin is reached earlier than the registers that launch
+the enable, by about the time of the gate and its small tree, so the enable has
+that much less than a cycle. The path class report gives the enables in two
+classes of their own, "gate enables, lane gates" and "gate enables, entry
+gates".
+
+Power
+-----
+
+Power is measured by the sign-off command's power check on the workload
+(``test=workload``, 14,216 ``clk`` cycles at 8.333 ns) at the typical corner.
+The figures include a fixed 6 mW for each of the 13 SRAMs (78 mW), which no
+clock gate changes. The macros have typical-corner views only, so every power
+figure is an estimate.
+
+In release 2.0 the flops drew 106.0 mW and the clock tree 62.9 mW (run 021).
+The lane FIFO and word queue entries alone held 11,200 of the 20,978 flops and
+took 53.35 mW, all but 0.07 mW of it internal power. A lane FIFO flop drew
+4.77 uW whether it loaded or not, the same as a flop that never loads, so this
+is the power of its clock pin. A flop that rarely loads therefore costs as much
+as one that loads in every cycle, until a gate stops its clock while it holds.
+
+.. list-table:: Power on the workload, typical corner, mW
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (run 025)
+     - Release 2.0 (run 020)
+   * - Total
+     - 261.2
+     - 349.2
+   * - Clock (tree cells and gates)
+     - 41.7
+     - 62.9
+   * - Sequential (flops)
+     - 42.2
+     - 106.0
+   * - Combinational
+     - 28.3
+     - 31.4
+   * - Macro, 78.0 fixed included
+     - 149.0
+     - 149.0
+   * - Internal, switching, leakage
+     - 140.8, 42.3, 0.18
+     - 209.0, 62.0, 0.18
+
+The sign-off configuration holds the total to at most 300 mW and the setup
+slack to at least 0.25 ns. The flow's setup repair aims at 0.2 ns for that
+margin, because the sign-off's extraction reads about 0.17 to 0.28 ns more
+slack than the flow's own. Giving the slack above the goal to smaller cells
+after the gates was tried and gained nothing (run 024), so the routing stage's
+sizing step is off.
+
+A bank is the group of flops of one RTL register, or of the registers that one
+block loads under one condition. A bank gets a clock gate when it has at least
+16 flops, loads under one shared enable, and loads in under a quarter of the
+workload's ``clk`` cycles. A gate draws power in every cycle and saves nothing
+in a cycle in which it is open, so it pays only on a bank that mostly holds.
+``make bank-loads`` counts each bank's load share beside the locked bench, on
+the RTL of the commit that ``POWER_COMMIT`` names (18e6bef unless set), and
+``make power-breakdown`` sums the sign-off command's power table by unit and by
+bank (``scripts/power_breakdown.py``). The load shares are those of the
+workload, which never loads the input stages' spare entries or the high half
+of the block counter. Both are gated.
+
+.. list-table:: Banks of 16 flops or more that are not gated, release 2.0's load shares (run 021)
+   :header-rows: 1
+   :widths: 30 14 16 40
+
+   * - Bank
+     - Flops
+     - Load share
+     - Reason
+   * - Input head, skid and reserve
+     - 150 each
+     - 100%
+     - They load in every idle cycle and with every beat that moves, so a
+       gate would stay open. They keep their hold multiplexers (design
+       review, row P1).
+   * - Input stage entry (each of 5)
+     - 138
+     - 100%
+     - over a quarter
+   * - Input port register
+     - 150
+     - every cycle
+     - no enable
+   * - Plane loader rows, upper and lower
+     - 128 each
+     - 44.6 to 45.9%
+     - over a quarter
+   * - Column decoder window, group and ``d_stage``
+     - 24 to 64
+     - 86 to 92%
+     - over a quarter, and behind the lane gate
+   * - Status crossing destination data, APB read data
+     - 39, 32
+     - 14.9%, 0.1%
+     - They meet the rule but run on ``pclk``, where gates would save about
+       0.1 mW together at 50 MHz.
+
+Banks under 16 flops (657 banks, 2,525 flops and 14.2 mW in release 2.0) were
+not counted by bank. Glitch power is not in the figures, because the power
+check takes its activity from a zero-delay run.
 
 Floorplan
 ---------
@@ -898,7 +1129,7 @@ The top of the ``clk`` tree is designed, and the clock stage builds it by query
 from the pins, the core, the loader strip and the clock gates before the builder
 runs. Every trunk cell is a ``clkbuf_16``, which the cell list allows on clock
 nets only. The builder then grows the trees below the trunk's leaves, below each
-lane clock gate and below the test clock mux, and keeps the trunk as placed.
+clock gate and below the test clock mux, and keeps the trunk as placed.
 
 .. list-table:: Levels of the ``clk`` tree, routed, slow corner
    :header-rows: 1
@@ -910,100 +1141,163 @@ lane clock gate and below the test clock mux, and keeps the trunk as placed.
      - Cells from the pin
    * - Root
      - under the ``clk`` pin in the north channel, over ring channel 2
-     - 0.52
+     - 0.48
      - 1
    * - Spine, two buffers
      - middle of the loader strip, one for each half of the die
-     - 1.16 to 1.18
+     - 1.09 to 1.10
      - 2
+   * - Lane gate feeds, five
+     - in the strip under each lane clock gate, or at the level 1 node for the
+       outer lanes, driven by the spine
+     - 1.49 to 1.65
+     - 3
+   * - Lane clock gates
+     - the middle of the gate's registers, up the lane column
+     - 1.90 to 2.15
+     - 4
    * - H-tree level 1
      - a quarter of the core's width either side of the middle
-     - 1.77 to 1.83
+     - 1.71 to 1.74
      - 3
    * - H-tree level 2
      - an eighth of the width either side of level 1
-     - 2.32
+     - 2.19 to 2.28
      - 4
-   * - H-tree leaves, eight
-     - the middles of eight equal slices of the strip
-     - 2.55 to 2.63
-     - 5
-   * - South band leaves, five
-     - the middle of the band registers under a leaf, driven beside level 2
-     - 2.91 (leaf 0)
-     - 5
-   * - Gate feeds, five
-     - in the strip under each lane clock gate, driven beside level 1
-     - 1.86 to 2.12
+   * - Band feeds and band entry feeds
+     - beside each level 2 node, on the same input
+     - 2.17 to 2.36
      - 4
-   * - Lane clock gates
-     - the middle of the gate's registers, up the lane column
-     - 2.49 to 3.05
-     - 5
    * - Test clock mux feed
-     - in the strip over the mux, driven beside level 2
-     - 2.83
+     - in the strip over the mux, driven by a level 1 node
+     - 2.18
+     - 4
+   * - H-tree leaves and entry feeds, eight each
+     - the middles of eight equal slices of the strip, an entry feed beside
+       each leaf on the same input
+     - 2.48 to 2.60 (entry feeds 2.71 to 2.85)
      - 5
+   * - South band leaves
+     - the middle of the band registers under a leaf, driven by a band feed
+     - 2.58 to 2.73
+     - 5
+   * - Entry gates on ``clk``, 104
+     - the middle of the gate's registers, driven by the nearest entry feed,
+       or by the nearest band entry feed in the south band
+     - 3.53 to 4.42, pads included
+     - 5 or 6
+   * - Inner feeds, one a lane
+     - the middle of the gates behind the lane gate, driven by the first cell
+       of the lane tree
+     - 2.67 to 2.99
+     - 6
+   * - Gates behind a lane gate, 55
+     - the middle of the gate's registers
+     - 3.99 to 4.33, pads included
+     - 7
    * - Builder's trees
-     - 3 to 5 levels below each leaf, gate and the mux
-     - about 1.5 to 2.2 more
-     - 11 to 14, pads included
+     - below each leaf, gate and the mux
+     - 4.11 to 4.77 at the registers
+     - 10 to 14, pads included
 
 A node of the H-tree drives two equal arms, so every leaf is the same number of
 cells and the same length of wire from the pin. Loads that are not on the arms
-get buffers of their own beside the node that feeds them: a feed beside each
-level 1 node (and one in the middle on the west spine) drives the gate feeds, and
-a feed beside each level 2 node drives the south band leaves and the mux feed.
-The arms therefore carry the same load at every node, and no clock pin of the
-tree is over the 0.5 ns slew limit (0.41 ns at worst, at the slow corner).
+get buffers of their own beside the node that feeds them. Beside each leaf an
+entry feed drives the entry gates of its slice of the strip. Beside each level 2
+node a band feed drives the south band leaves, and a band entry feed the entry
+gates in the band, so that the long wires down to the band load neither the
+strip's entry feeds nor the band leaves. The arms therefore carry the same load
+at every node. The spine drives the lane gate feeds of the outer lanes from the
+level 1 nodes' places, since a spine wire reaching further broke the 0.5 ns slew
+limit at a feed's input. No clock pin of the tree is over that limit
+(0.404 ns at worst, at the slow corner).
 
-A clock gate and its tree take about as long as two trunk levels and a leaf
-tree, so each gate hangs on a feed at level 1. The test clock mux drives only
-the 130 ``pclk`` registers, so its ``clk`` input takes a feed at the leaves'
-level. A south band leaf gets the band registers under its strip leaf when there
-are at least 200 of them, so no builder tree spans both the strip and the band.
-A feed that no load takes is removed.
+Each load hangs at the level that its own tree needs to end with the leaves'
+trees. An entry gate of 30 to 140 registers and its small tree end about as
+late as a leaf's larger tree, so an entry gate hangs on a feed beside its leaf,
+on the leaf's input. One entry feed for each level 2 node, a level nearer the
+root, ended its gates earlier but drove 2.5 mm of wire and broke the slew limit.
+A lane gate now drives a smaller tree, because the
+FIFO entries have gates of their own, but the gate and its tree over the lane
+column take about a level more than an entry gate and its tree. Its feed
+therefore hangs on a spine net, a level higher than in release 2.0. The test
+clock mux, the long wire to it and the tree of the 130 ``pclk`` registers
+behind it take about a level more than a band leaf, so the mux feed hangs on a
+level 1 output itself, a level higher than in release 2.0, where it hung on a
+band feed. A south band leaf gets the band registers under its strip leaf when
+there are at least 200 of them, so no builder tree spans both the strip and the
+band. A feed that no load takes is removed.
+
+The gates behind a lane gate (the word queue entries, segment records, reader
+words and ``s_stage``, 11 a lane) take their clock from the lane gate, so the
+builder takes them as registers of the lane tree. After the builder the clock
+stage lifts them to a feed of their own (``clock_inner_feed_N``) on the output
+of the lane tree's first cell, placed at their middle. Their trees then start
+about a level below that cell instead of below the last level of the lane tree.
+Cells of the lane tree that are left with no load are removed.
 
 The builder balances each of its trees alone, and the pins of one tree arrive
 within a few tens of picoseconds at the slow corner, while the trees' means
 differ by up to about 0.5 ns with their size and spread. After the builder, the
-clock stage evens out the branches at the slow corner on placement estimates. A
-branch that ends more than 0.03 ns before the latest one gets a clock buffer at
-its root (``clkbuf_2``, ``_4`` or ``_8``, whichever ends nearest the latest
-branch without passing it), in up to five rounds. The mux's branch is measured
-through its ``clk`` input with ``test_mode`` held at 1, because in the shift mode
-the ``pclk`` registers take ``clk`` through the mux.
+clock stage evens out the branches at the slow corner on placement estimates.
+Every clock gate heads a branch of its own, and a lane gate's branch starts
+below the first cell of its tree, beside the inner feed. A pad at a branch's
+root leaves alone the loads that lead to clock gates, so a pad on a lane tree
+does not move the gates behind it. A branch that ends more than 0.03 ns before
+the latest one is padded in rounds, up to eight for the outer branches and eight
+more for the inner ones:
+
+#. Each size (``clkbuf_2``, ``_4``, ``_8`` and ``_16``) is tried on every early
+   branch at once, since a pad at one branch's root barely loads another's.
+   Each branch takes the size that ends nearest the latest branch without
+   passing it, where the slew at the pad stays under 0.4 ns.
+#. A pad whose branch, or a branch inside its tree, then ends past the latest
+   branch is taken out again. Pads on one feed load it together, which a trial
+   of one size does not show.
+#. A branch inside another's tree moves with that tree's pads. An outer branch
+   is therefore padded only as far as its latest inner branch allows, and the
+   inner branches are padded in rounds of their own once the outer ones are
+   done.
+
+The mux's branch is measured through its ``clk`` input with ``test_mode`` held
+at 1, because in the shift mode the ``pclk`` registers take ``clk`` through the
+mux.
 
 Placement estimates do not hold once the wires are routed. The builder's trees
 of many short nets come out up to 0.45 ns later, while the long runs to the
 south band leaves move by about 0.1 ns (run 017). The routing stage therefore
-measures every branch again on global routes, pads the early ones once more,
-and resizes the root cell of a branch that a pad would overshoot, since a pad
-adds about 0.2 ns at the least. The release layout has 53 pads from the clock
-stage and 3 from the routing stage, and 5 root cells were resized. The branches'
-means lie within 0.14 ns of each other on global routes.
+measures every branch again on global routes and pads the early ones by the
+same scheme. Last, it resizes the root cell of a branch that is still early
+(``clkbuf_2`` to ``_16``, in up to three rounds, where the output slew stays
+under 0.4 ns), since a pad adds about 0.2 ns at the least. The sizes are tried
+on every early branch at once and taken back where a branch ends past the
+latest, as with the pads. The release layout has 390 pads from the
+clock stage and 169 from the routing stage, and 123 root cells
+were resized. The branches' means lie within 0.21 ns of each
+other on global routes.
 
 ``pclk`` has a trunk of its own: a root under the ``pclk`` pin and one buffer at
 the foot of ring channel 1 in the strip, which drives the mux's ``pclk`` input.
-The ``pclk`` registers arrive 2.15 to 2.39 ns after the pin at the slow corner.
+The ``pclk`` registers arrive 2.77 to 3.12 ns after the pin at the slow
+corner.
 
 Insertion delay and its cost
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 With 5% OCV the part of two clock paths that they do not share costs about
 0.1 ns of setup for every nanosecond of it. Two registers of one builder tree
-share about 2.6 to 3.0 ns of the path (the trunk to their leaf or gate), so
-their uncommon part is about 1.5 to 2 ns and costs about 0.15 to 0.2 ns. Two
-registers in different halves of the die share only the root, about 0.5 ns, and
-such a path pays about 0.4 ns. Release 1.1's tree at 8.333 ns gave 5.31 to
-6.18 ns of insertion at the slow corner with 16 to 17 cells from the pin (run
-016). This tree gives 4.29 to 5.04 ns with 11 to 14 cells.
+share the trunk to their leaf or gate, so only the builder's levels are
+uncommon. Two registers in different halves of the die share only the root,
+about 0.5 ns, and such a path pays about 0.4 ns. Release 1.1's tree at 8.333 ns
+gave 5.31 to 6.18 ns of insertion at the slow corner with 16 to 17 cells from
+the pin (run 016), and release 2.0's tree 4.29 to 5.04 ns with 11 to 14 cells
+(run 020). This tree gives 4.09 to 4.77 ns with 10 to 14 cells.
 
-The plan aimed at about 3 ns and at most 10 cells. That is not reached. Each
-trunk level drives 0.2 to 0.3 pF of wire and takes 0.45 to 0.8 ns at the slow
-corner, the builder adds 3 to 5 levels (1.3 to 1.9 ns) below each leaf, and the
-pads add up to three cells to the early branches. The item stays open in the
-pending list, and the clock report gives both figures at every corner.
+The plan of release 2.0 aimed at about 3 ns and at most 10 cells, which
+release 2.0 did not reach. Each trunk level drove 0.2 to 0.3 pF of wire and
+took 0.45 to 0.8 ns at the slow corner, the builder added 3 to 5 levels (1.3 to
+1.9 ns) below each leaf, and the pads added up to three cells to the early
+branches. The clock report gives both figures at every corner.
 
 No data buffer stands on a clock net. A port buffer on ``clk`` or ``pclk``
 would add a stage that the builder does not size, so the clock ports are left
@@ -1011,9 +1305,9 @@ out of port buffering. The trunk has no non-default rule, because the builder
 would not price it (run 010).
 
 The targets are 0.2 ns of register skew and 0.2 ns of spread over the 26 SRAM
-clock pins, at the slow corner in both modes. The routed tree misses both by a
-little (0.253 and 0.216 ns). The memory skew of every macro and the typical and
-fast corners meet the target. Setup and hold pass in every mode and corner.
+clock pins, at the slow corner in both modes. The routed tree gives
+0.226 ns and 0.212 ns (release 2.0: 0.253 and 0.216
+ns).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1074,14 +1368,17 @@ stage therefore moves the flops of every spare group within 150 um of ``u_apb``,
 ``u_control_crossing``, ``u_status_crossing`` and the two reset synchronizers to
 the net behind the test clock mux. That net carries ``pclk`` in the func mode
 and ``clk`` in the shift mode, as for every other ``pclk`` register. In the
-release layout (run 020) this moved 12 groups, 24 of the 332 spare flops. The floorplan check accepts a spare flop on the ``clk`` root or on that
+layout of release 2.0 (run 020) this moved 12 groups, 24 of the 332 spare
+flops. The floorplan check accepts a spare flop on the ``clk`` root or on that
 net and fails on any other clock.
 
 The committed floorplan holds 166 groups, 19,939 um2 or 1.7% of the
-standard-cell area, and 98.8% of the logic cells stand within 100 um of a
-group in the release layout (98.7% in run 012). The cells farther away are repair buffers in the north channel
-and the ring channels. The spare flops are stitched with the rest, and the new
-registers of release 2.0 lengthen the chains.
+standard-cell area, and 98.8% of the logic cells stand within 100 um of a group
+in the layout of release 2.0 (98.7% in run 012). The cells farther away are
+repair buffers in the north channel and the ring channels. The spare flops are
+stitched with the rest. The new registers of release 2.0 lengthened the chains.
+Release 2.1 adds no register, because its entry gates decode the write pointer,
+but its chains are stitched anew on the new placement.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1094,6 +1391,9 @@ registers of release 2.0 lengthen the chains.
      - 8
      - 2,476
    * - Release 2.0, release run (run 020)
+     - 8
+     - 2,622 to 2,623
+   * - Release 2.1, release run (run 025)
      - 8
      - 2,622 to 2,623
 
@@ -1152,10 +1452,14 @@ Earlier releases
 
 Release 1.2 was a metal-only ECO on release 1.1, which added IDLE and the
 design revision in ID with spare cells and new wiring on release 1.1's base
-layers. Release 2.0 builds its layout from scratch on the RTL that holds
-release 1.2's changes. Release 1.2 is rebuilt from commit 1ad6761 with ``make
-earlier-release COMMIT=1ad6761 RELEASE=1.2``, and the release notes give the
-details of the ECO.
+layers. Release 2.0 built its layout from scratch on the RTL that holds
+release 1.2's changes, for 120 MHz. Release 2.1 builds a new layout again, on
+release 2.0's RTL with the clock gates, so its base layers are new too.
+
+Release 2.0 is rebuilt from commit 18e6bef with ``make earlier-release
+COMMIT=18e6bef RELEASE=2.0``, and release 1.2 from commit 1ad6761 with ``make
+earlier-release COMMIT=1ad6761 RELEASE=1.2``. The release notes give the
+details, and those of the ECO.
 
 Reference model and test cases
 ------------------------------
