@@ -17,8 +17,9 @@ record gives the verdict and the figures.
    * - Item
      - Value
    * - Commit of the layout
-     - 7406b27 (the figures of run 025 are recorded in the commit that adds
-       them)
+     - 7406b27; commit 1406ceb builds the same layout and holds the figures
+       that run 025 recorded, so ``make earlier-release COMMIT=1406ceb
+       RELEASE=2.1`` rebuilds the release
    * - Sign-off run
      - run 025, ``SIGNOFF PASS bullhead_rpd: 29 passed``
    * - RTL
