@@ -919,7 +919,7 @@ block loads under one condition. A bank gets a clock gate when it has at least
 workload's ``clk`` cycles. A gate draws power in every cycle and saves nothing
 in a cycle in which it is open, so it pays only on a bank that mostly holds.
 ``make bank-loads`` counts each bank's load share beside the locked bench, on
-the RTL of the commit that ``POWER_COMMIT`` names (18e6bef unless set), and
+the RTL of the commit that ``POWER_COMMIT`` names (HEAD unless set), and
 ``make power-breakdown`` sums the sign-off command's power table by unit and by
 bank (``scripts/power_breakdown.py``). The load shares are those of the
 workload, which never loads the input stages' spare entries or the high half

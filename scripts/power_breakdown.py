@@ -36,18 +36,19 @@ def fail(message):
 
 # ---------------------------------------------------------------------------
 # Banks: a group of flops of one RTL register, or of the registers that one
-# always block loads under one condition. Each rule is (pattern on the flop's
-# RTL name, bank name template). The pattern's groups fill the template; a packed
-# array flattened by synthesis is split by its entry width (the "entry" rule).
+# always block loads under one condition or that one clock gate opens. Each rule
+# is (pattern on the flop's RTL name, bank name template). The pattern's groups
+# fill the template; a packed array flattened by synthesis is split by its entry
+# width (the "entry" rule).
 
 LANE = r"(?P<lane>g_lane\[\d+\]\.u_lane)"
 RULES = [
-    # lane FIFOs, one bank an entry
-    (LANE + r"\.(?P<fifo>u_plane_fifo|u_segment_fifo|u_word_queue)\.entries\[(?P<i>\d+)\]\[\d+\]$",
-     "{lane}.{fifo}.entries[{i}]"),
+    # lane FIFOs, one bank an entry gate
+    (LANE + r"\.(?P<fifo>u_plane_fifo|u_segment_fifo|u_word_queue)\.g_entry\[(?P<i>\d+)\]\.stored\[\d+\]$",
+     "{lane}.{fifo}.g_entry[{i}]"),
     # start capture and the segment slot records
     (LANE + r"\.block_(width|height|magref|causal|descriptor_fault|length)(\[\d+\])?$", "{lane}.block"),
-    (LANE + r"\.segment_(start|length|words)\[(?P<s>\d+)\]\[\d+\]$", "{lane}.segment_record[{s}]"),
+    (LANE + r"\.g_segment_record\[(?P<s>\d+)\]\.(start|length|words)\[\d+\]$", "{lane}.g_segment_record[{s}]"),
     # plane loader rows: each pair is loaded under one condition
     (LANE + r"\.u_plane_loader\.upper_row_[01]\[\d+\]$", "{lane}.u_plane_loader.upper_rows"),
     (LANE + r"\.u_plane_loader\.lower_row_[01]\[\d+\]$", "{lane}.u_plane_loader.lower_rows"),
@@ -73,8 +74,7 @@ RULES = [
     (r"u_queue\.ram_write_(address|data)\[\d+\]$", "u_queue.write_port"),
     (r"u_dispatch\.start_(width|height|magref|causal|faulty|length)(\[\d+\])?$", "u_dispatch.start"),
     # completion buffer: per-lane words, bank write ports, the page pool by entry
-    ("entry", r"u_completion\.hold_data\[(?P<bit>\d+)\]$", 32, "u_completion.hold[{entry}]"),
-    (r"u_completion\.hold_last\[(?P<k>\d+)\]$", "u_completion.hold[{k}]"),
+    (r"u_completion\.g_hold\[(?P<k>\d+)\]\.(data\[\d+\]|last)$", "u_completion.g_hold[{k}]"),
     (r"u_completion\.(even|odd)_write_(address|data)\[\d+\]$", "u_completion.write_ports"),
     (r"u_completion\.(read_address\[\d+\]|read_last_[123])$", "u_completion.read_port"),
     ("entry", r"u_completion\.page_fill\[(?P<bit>\d+)\]$", 4, "u_completion.page[{entry}]"),
@@ -85,9 +85,10 @@ RULES = [
     ("entry", r"u_completion\.open_count\[(?P<bit>\d+)\]$", 5, "u_completion.open_count[{entry}]"),
     ("entry", r"u_completion\.list_head\[(?P<bit>\d+)\]$", 5, "u_completion.list_head[{entry}]"),
     ("entry", r"u_completion\.finished\[(?P<bit>\d+)\]$", 6, "u_completion.finished[{entry}]"),
-    # output queue: one bank an entry, with its last bit
-    ("entry", r"u_output\.queue_data\[(?P<bit>\d+)\]$", 64, "u_output.queue[{entry}]"),
-    (r"u_output\.queue_last\[(?P<k>\d+)\]$", "u_output.queue[{k}]"),
+    # block counter: the low half and its carry flag share one gate
+    (r"u_clk_registers\.(blocks_low\[\d+\]|low_full)$", "u_clk_registers.blocks_low"),
+    # output queue: one bank an entry gate, with its last bit
+    (r"u_output\.g_queue\[(?P<k>\d+)\]\.(data\[\d+\]|last)$", "u_output.g_queue[{k}]"),
 ]
 _COMPILED = []
 for _rule in RULES:
@@ -157,6 +158,8 @@ LANE_PARTS = {
     "u_plane_memory": "memories",
     "u_ring_memory": "memories",
     "u_gate": "clock gate",
+    "u_block_gate": "lane registers",
+    "g_segment_record": "lane registers",
 }
 SHARED_ORDER = ["u_input", "u_queue", "u_dispatch", "u_completion", "u_output", "u_apb", "u_clk_registers",
                 "u_status_crossing", "u_control_crossing", "u_clk_reset", "u_apb_reset", "u_apb_clk_side_sync", "top registers"]
@@ -180,7 +183,8 @@ def unit_of(path):
     if lane:
         name = f"lane {lane.group(1)}"
         if len(parts) >= 3:
-            return (name, LANE_PARTS.get(parts[2], parts[2]))
+            part = re.sub(r"\[\d+\]$", "", parts[2])
+            return (name, LANE_PARTS.get(part, parts[2]))
         if len(parts) == 2 and any(part.startswith("#bank") for part in path):
             return (name, "lane registers")
         return (name, "lane, shared by its parts")
@@ -209,6 +213,7 @@ def read_report(run):
         found[key] = float(value)
     found["workload_ns"] = figures.get("workload_ns")
     found["verdict"] = report.get("verdict")
+    found["inputs"] = report.get("inputs")
     return found
 
 
@@ -396,7 +401,7 @@ def read_loads(path, banks):
         if fields[0] == "CYCLES" and len(fields) == 4 and fields[2].isdigit() and fields[3].isdigit():
             cycles[fields[1]] = int(fields[2])
         elif fields[0] == "BANK" and len(fields) == 7 and fields[2].isdigit() and fields[4].isdigit() and fields[5].isdigit() \
-                and fields[6] in ("shared", "always", "per_bit"):
+                and fields[6] in ("shared", "always", "per_bit", "gated"):
             if fields[1] in loads:
                 fail(f"{path} line {number}: the bank {fields[1]} is counted twice")
             loads[fields[1]] = (int(fields[4]), fields[3], fields[6], int(fields[2]))
@@ -410,6 +415,32 @@ def read_loads(path, banks):
         if bank not in banks:
             fail(f"{path}: the bank {bank} has no flop in the netlist; the monitor and the bank rules disagree")
     return loads, cycles
+
+
+def check_monitor_sources(path, run_inputs):
+    """The monitor must have run on the RTL and bench that the sign-off run hashed."""
+    if not isinstance(run_inputs, dict) or not any(key.startswith("rtl/") for key in run_inputs):
+        fail("report.json lists no RTL inputs, so the monitor's RTL cannot be held against the run's")
+    if not path.is_file():
+        fail(f"{path} is missing (it gives the RTL that the monitor ran on)")
+    rtl_dir, digests = None, {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "rtl":
+            rtl_dir = fields[1].rstrip("/") + "/"
+        elif len(fields) == 2 and re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+            digests[fields[1]] = fields[0]
+    if rtl_dir is None or not digests:
+        fail(f"{path} gives no rtl line or no sha256 sums")
+    monitor = {("rtl/" + name[len(rtl_dir):] if name.startswith(rtl_dir) else name): digest
+               for name, digest in digests.items()}
+    differ = [name for name, digest in sorted(run_inputs.items())
+              if (name.startswith("rtl/") and monitor.get(name) != digest)
+              or (name.startswith("tb/") and name in monitor and monitor[name] != digest)]
+    if differ:
+        fail(f"the monitor's sources differ from the sign-off run's in {', '.join(differ[:5])}"
+             f"{f' and {len(differ) - 5} more' if len(differ) > 5 else ''} ({path} against report.json)")
+    return sum(1 for name in run_inputs if name in monitor)
 
 
 # ---------------------------------------------------------------------------
@@ -513,6 +544,15 @@ def attribute(instances, ports, library, table):
     for name in instances:
         if name not in sequential:
             resolve(name)
+
+    # Give a clock gate to the bank that it drives alone
+    for name, info in sequential.items():
+        if info["kind"] != "gate" or name.startswith("spare_"):
+            continue
+        paths = [() if load == "<port>" else owner.get(load, ()) for net in outputs[name] for load, _ in loads[net]]
+        path = common(paths) if paths else ()
+        if path and path[-1].startswith("#bank "):
+            owner[name] = path
     # sequential cells: flops, macros and clock gates
     for name, info in sequential.items():
         classes[name] = {"#macro"} if info["macro"] else {"#flop"} if info["kind"] == "flop" else {"#gate"}
@@ -581,26 +621,47 @@ def share_text(value):
     return "not measured" if value is None else f"{100 * value:.2f}%"
 
 
-def main(argv=None):
+UNIT_COLUMNS = ("flops", "macros", "logic", "clock")
+
+
+def unit_key(key):
+    unit, sub = key
+    lane = re.fullmatch(r"lane (\d+)", unit)
+    if lane:
+        return (0, int(lane.group(1)), LANE_ORDER.index(sub) if sub in LANE_ORDER else 99, sub)
+    if unit in SHARED_ORDER:
+        return (1, SHARED_ORDER.index(unit), 0, sub)
+    if unit == "unattributed":
+        return (3, 0, 0, sub)
+    if unit in ("spare cells", "physical cells"):
+        return (4, 0, 0, unit)
+    return (2, 0, 0, unit)
+
+
+# ---------------------------------------------------------------------------
+# Steps
+
+def parse_arguments(argv):
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("run", type=Path, help="sign-off run folder (with report.json and power/instances.tsv)")
-    parser.add_argument("--loads", type=Path, help="CYCLES and BANK lines of tools/bank_loads.sh")
+    parser.add_argument("--loads", type=Path,
+                        help="CYCLES and BANK lines of tools/bank_loads.sh, with its inputs.txt in the same folder")
     parser.add_argument("--out", type=Path, default=Path("build/power_breakdown/report"), help="output folder")
     parser.add_argument("--netlist", type=Path, help="flat netlist (default RUN/layout/final.v)")
     parser.add_argument("--no-netlist", action="store_true", help="no connectivity: only flops and named cells")
-    args = parser.parse_args(argv)
+    return parser.parse_args(argv)
 
-    run = args.run
+
+def read_run(run):
     if not run.is_dir():
         fail(f"{run} is not a folder")
-    figures = read_report(run)
-    table = read_instances(run)
-    groups = read_groups(run)
+    return read_report(run), read_instances(run), read_groups(run)
 
-    # Sums of the table and the command's figures
-    sums = [sum(row[i] for row in table.values()) for i in range(1, 5)]
-    lines = []
+
+def check_table(run, figures, table, lines):
+    """Sums of the table against the command's figures."""
     say = lines.append
+    sums = [sum(row[i] for row in table.values()) for i in range(1, 5)]
     say(f"Power breakdown of {run}")
     say("")
     say("Figures of the sign-off command (report.json), mW:")
@@ -614,9 +675,12 @@ def main(argv=None):
         difference = mw(sums[index]) - figures[key]
         state = "equal" if abs(difference) < TOLERANCE_MW else "DIFFERENT"
         say(f"  {key}: table {mw(sums[index]):.9f}, command {figures[key]:.9f} ({state}, {difference:+.3e} mW)")
+    return sums
 
-    # the fixed per-macro figure
-    libs = None if args.no_netlist else liberty_paths(run)
+
+def find_fixed_macro_figure(figures, table, sums, lines):
+    """The figure that the command adds to the table for each macro."""
+    say = lines.append
     macro_cells = {row[0] for row in table.values() if row[0].startswith("sky130_sram_")}
     macros = [name for name, row in table.items() if row[0] in macro_cells]
     added = figures["power_mw"] - mw(sums[3])
@@ -633,61 +697,70 @@ def main(argv=None):
             f"leave the fixed macro figure out; the total has it")
     else:
         say(f"Total - table = {added:.9f} mW, and the table lists no macro")
+    return macro_cells, macros, added
 
-    # the command's clock/sequential/combinational/macro split
-    if groups is not None:
-        split = defaultdict(float)
-        for name, row in table.items():
-            group = "macro" if row[0] in macro_cells else groups.get(name, "combinational")
-            split[group] += row[4]
-        split["macro"] += added / 1e3
-        say("")
-        say("The command's split, rebuilt from power/clocks.log (GROUP lines) and the table:")
-        for group in ("clock", "sequential", "combinational", "macro"):
-            difference = mw(split[group]) - figures[f"{group}_power_mw"]
-            say(f"  {group:<14} {mw(split[group]):12.6f} mW, command {figures[f'{group}_power_mw']:.6f} "
-                f"({'equal' if abs(difference) < TOLERANCE_MW else 'DIFFERENT'})")
-    else:
-        say("")
+
+def rebuild_split(figures, table, groups, macro_cells, added, lines):
+    """The command's clock, sequential, combinational and macro split, from its groups."""
+    say = lines.append
+    say("")
+    if groups is None:
         say("power/clocks.log is absent: the command's clock/sequential/combinational split is not rebuilt")
+        return
+    split = defaultdict(float)
+    for name, row in table.items():
+        group = "macro" if row[0] in macro_cells else groups.get(name, "combinational")
+        split[group] += row[4]
+    split["macro"] += added / 1e3
+    say("The command's split, rebuilt from power/clocks.log (GROUP lines) and the table:")
+    for group in ("clock", "sequential", "combinational", "macro"):
+        difference = mw(split[group]) - figures[f"{group}_power_mw"]
+        say(f"  {group:<14} {mw(split[group]):12.6f} mW, command {figures[f'{group}_power_mw']:.6f} "
+            f"({'equal' if abs(difference) < TOLERANCE_MW else 'DIFFERENT'})")
 
+
+def read_connectivity(args, table, libs, lines):
+    """(ports, instances, library) of the run's netlist, or None with --no-netlist."""
     if args.no_netlist:
-        say("")
-        say("--no-netlist: flops and named cells only; no cell is attributed by connectivity")
-        instances, ports = None, None
-    else:
-        netlist = args.netlist or run / "layout" / "final.v"
-        ports, instances = read_netlist(netlist)
-        missing = [name for name in instances if name not in table]
-        if missing:
-            fail(f"{len(missing)} instances of {netlist} are not in the power table, e.g. {missing[0]}")
-        library = read_liberty(libs, {cell for cell, _ in instances.values()})
+        lines += ["", "--no-netlist: flops and named cells only; no cell is attributed by connectivity"]
+        return None
+    netlist = args.netlist or args.run / "layout" / "final.v"
+    ports, instances = read_netlist(netlist)
+    missing = [name for name in instances if name not in table]
+    if missing:
+        fail(f"{len(missing)} instances of {netlist} are not in the power table, e.g. {missing[0]}")
+    return ports, instances, read_liberty(libs, {cell for cell, _ in instances.values()})
 
-    # ---- attribution
-    records = {}  # name -> (owner path, category)
-    bank_of_flop = {}
-    if instances is not None:
-        owner, classes, bank_of_flop, drivers, net_loads = attribute(instances, ports, library, table)
-        for name in instances:
-            records[name] = (owner[name], category(classes[name]))
-        physical = [name for name in table if name not in instances]
-    else:
-        physical = []
-        for name, row in table.items():
-            cell = row[0]
-            if re.search(r"__(s?df|s?edf)[a-z]*_\d+$", cell):
-                bank = bank_of(name)
-                bank_of_flop[name] = bank
-                records[name] = ((("#spare",) if name.startswith("spare_") else hierarchy_of(name)) + ("#bank " + bank,), "flop")
-            elif cell in macro_cells or "sdlclkp" in cell or (name.startswith("spare_")):
-                records[name] = (("#spare",) if name.startswith("spare_") else tuple(split_path(name)[:-1]), "named")
-            elif (groups or {}).get(name) == "clock" or (groups is None and re.match(r"(clock_|clkbuf|cts)", name)):
-                records[name] = ((), "clock")
-            else:
-                records[name] = ((), "not attributed (no netlist)")
 
-    # ---- units
-    each_macro = added / len(macros) / 1e3 if macros else 0.0
+def attribute_by_netlist(connectivity, table):
+    """Owner path and kind of every cell, by the loads of its outputs."""
+    ports, instances, library = connectivity
+    owner, classes, bank_of_flop, _, net_loads = attribute(instances, ports, library, table)
+    records = {name: (owner[name], category(classes[name])) for name in instances}
+    physical = [name for name in table if name not in instances]
+    return records, bank_of_flop, physical, net_loads
+
+
+def attribute_by_name(table, groups, macro_cells):
+    """Owner path and kind of flops and named cells, with no netlist."""
+    records, bank_of_flop = {}, {}
+    for name, row in table.items():
+        cell = row[0]
+        if re.search(r"__(s?df|s?edf)[a-z]*_\d+$", cell):
+            bank = bank_of(name)
+            bank_of_flop[name] = bank
+            records[name] = ((("#spare",) if name.startswith("spare_") else hierarchy_of(name)) + ("#bank " + bank,), "flop")
+        elif cell in macro_cells or "sdlclkp" in cell or (name.startswith("spare_")):
+            records[name] = (("#spare",) if name.startswith("spare_") else tuple(split_path(name)[:-1]), "named")
+        elif (groups or {}).get(name) == "clock" or (groups is None and re.match(r"(clock_|clkbuf|cts)", name)):
+            records[name] = ((), "clock")
+        else:
+            records[name] = ((), "not attributed (no netlist)")
+    return records, bank_of_flop, [], None
+
+
+def group_by_unit(records, physical, table, macro_cells, each_macro):
+    """Rows of the unit table, in unit order, and their sums."""
     unit_rows = defaultdict(lambda: defaultdict(float))
     unit_counts = defaultdict(lambda: defaultdict(int))
     for name, (path, kind) in records.items():
@@ -710,52 +783,72 @@ def main(argv=None):
         unit_rows[("physical cells", "")]["logic"] += table[name][4]
         unit_counts[("physical cells", "")]["logic"] += 1
 
-    def unit_key(key):
-        unit, sub = key
-        lane = re.fullmatch(r"lane (\d+)", unit)
-        if lane:
-            return (0, int(lane.group(1)), LANE_ORDER.index(sub) if sub in LANE_ORDER else 99, sub)
-        if unit in SHARED_ORDER:
-            return (1, SHARED_ORDER.index(unit), 0, sub)
-        if unit == "unattributed":
-            return (3, 0, 0, sub)
-        if unit in ("spare cells", "physical cells"):
-            return (4, 0, 0, unit)
-        return (2, 0, 0, unit)
-
-    columns = ("flops", "macros", "logic", "clock")
     unit_table = []
     grand = defaultdict(float)
     for key in sorted(unit_rows, key=unit_key):
         row = unit_rows[key]
-        table_total = sum(row[column] for column in columns)
-        for column in columns + ("fixed",):
+        table_total = sum(row[column] for column in UNIT_COLUMNS)
+        for column in UNIT_COLUMNS + ("fixed",):
             grand[column] += row[column]
         unit_table.append({"unit": key[0], "part": key[1], "flop_count": unit_counts[key]["flops"],
-                           **{column: row[column] for column in columns + ("fixed",)},
+                           **{column: row[column] for column in UNIT_COLUMNS + ("fixed",)},
                            "table": table_total, "total": table_total + row["fixed"]})
-    grand_table = sum(grand[column] for column in columns)
+    return unit_table, grand
+
+
+def check_units(grand, sums, figures):
+    """The units must add up to the table, and with the fixed figure to the total."""
+    grand_table = sum(grand[column] for column in UNIT_COLUMNS)
     if abs(mw(grand_table) - mw(sums[3])) > TOLERANCE_MW:
         fail(f"the units add up to {mw(grand_table):.6f} mW, the table to {mw(sums[3]):.6f} mW")
     if abs(mw(grand_table + grand["fixed"]) - figures["power_mw"]) > TOLERANCE_MW:
         fail(f"the units with the fixed macro figure add up to {mw(grand_table + grand['fixed']):.6f} mW, "
              f"the command's total is {figures['power_mw']:.6f} mW")
+    return grand_table
 
-    # ---- banks
+
+def flops_by_bank(bank_of_flop):
     bank_flops = defaultdict(list)
     for name, bank in bank_of_flop.items():
         bank_flops[bank].append(name)
     spare = bank_flops.pop("spare flops", [])
+    return bank_flops, spare
+
+
+def check_monitor_banks(loads, bank_flops):
+    """Every bank of at least 16 flops must have its own count in the monitor."""
+    missing = [f"{bank} ({len(names)} flops)" for bank, names in sorted(bank_flops.items(), key=lambda item: natural(item[0]))
+               if len(names) >= GATE_FLOPS and bank not in loads]
+    if missing:
+        fail(f"the monitor has no entry for {len(missing)} of the banks of at least {GATE_FLOPS} flops: {', '.join(missing[:5])}"
+             f"{f' and {len(missing) - 5} more' if len(missing) > 5 else ''}")
+
+
+def gate_rule(flops, share, kind):
+    if flops < GATE_FLOPS:
+        return "under 16 flops"
+    if share is None:
+        return "not measured"
+    if kind == "gated":
+        return "gated"
+    if kind == "per_bit":
+        return "no: no shared enable"
+    if share < GATE_SHARE:
+        return "yes"
+    return "no: loads too often"
+
+
+def group_by_bank(bank_flops, records, table, loads, cycles):
+    """Rows of the bank table: each bank's flops, the cells attributed to it and its load share."""
     attributed = defaultdict(lambda: defaultdict(float))
     attributed_count = defaultdict(lambda: defaultdict(int))
     for name, (path, kind) in records.items():
         if kind == "flop" or not path or not path[-1].startswith("#bank "):
             continue
         bank = path[-1][6:]
-        attributed[bank][kind] += table[name][4]
-        attributed_count[bank][kind] += 1
-
-    loads, cycles = (read_loads(args.loads, bank_flops) if args.loads else (None, None))
+        column = "clock" if kind == "gate" else kind
+        attributed[bank][column] += table[name][4]
+        attributed_count[bank][column] += 1
 
     bank_table = []
     for bank, names in bank_flops.items():
@@ -767,16 +860,6 @@ def main(argv=None):
             # a lane's gated clock is clk's; the APB side's banks count against pclk
             share = count / cycles["pclk" if clock == "pclk" else "clk"]
         flops = len(names)
-        if flops < GATE_FLOPS:
-            rule = "under 16 flops"
-        elif share is None:
-            rule = "not measured"
-        elif kind == "per_bit":
-            rule = "no: no shared enable"
-        elif share < GATE_SHARE:
-            rule = "yes"
-        else:
-            rule = "no: loads too often"
         unit, sub = unit_of(records[names[0]][0])
         bank_table.append({
             "bank": bank, "unit": unit, "part": sub, "flops": flops,
@@ -787,19 +870,20 @@ def main(argv=None):
             "other": sum(value for key, value in extra.items() if key not in ("data", "clock")),
             "other_cells": sum(value for key, value in attributed_count[bank].items() if key not in ("data", "clock")),
             "other_kinds": {key: (attributed_count[bank][key], value) for key, value in extra.items() if key not in ("data", "clock")},
-            "share": share, "kind": kind, "clock_name": clock, "loads": edges, "rule": rule,
+            "share": share, "kind": kind, "clock_name": clock, "loads": edges, "rule": gate_rule(flops, share, kind),
         })
     bank_table.sort(key=lambda row: (unit_key((row["unit"], row["part"])), natural(row["bank"])))
     for row in bank_table:
         row["all"] = row["total"] + row["data"] + row["clock"] + row["other"]
+    return bank_table
 
-    fifo = [row for row in bank_table if re.search(r"\.(u_plane_fifo|u_segment_fifo|u_word_queue)\.entries\[", row["bank"])]
-    estimate = None
-    if instances is not None:
-        estimate = clock_leaf_estimate(instances, library, table, records, bank_of_flop, net_loads, fifo)
 
-    # ---- write
-    out = args.out
+def fifo_entries(bank_table):
+    return [row for row in bank_table if re.search(r"\.(u_plane_fifo|u_segment_fifo|u_word_queue)\.g_entry\[", row["bank"])]
+
+
+def write_tables(out, unit_table, bank_table, records, table, cycles):
+    """units.csv, banks.csv and cells.csv."""
     out.mkdir(parents=True, exist_ok=True)
     with (out / "units.csv").open("w", newline="") as handle:
         writer = csv.writer(handle)
@@ -830,8 +914,11 @@ def main(argv=None):
             bank = path[-1][6:] if path and path[-1].startswith("#bank ") else ""
             writer.writerow([name, table[name][0], kind, unit, sub, bank, f"{mw(table[name][4]):.9f}"])
 
-    text = ["Power breakdown\n===============\n", "::\n\n" + "\n".join("  " + line for line in lines) + "\n"]
-    if instances is not None:
+
+def unit_sections(unit_table, grand, grand_table, figures, each_macro, by_netlist):
+    """(a) The unit table, the units summed and the lane parts."""
+    text = []
+    if by_netlist:
         text.append("Rows: a unit's flops; its macros (the table's row, then the command's fixed figure of "
                     f"{mw(each_macro):.3f} mW each); logic and clock cells attributed to it by connectivity (every load "
                     "in the unit). Clock cells with loads in more than one unit are the shared clock tree; logic cells "
@@ -841,9 +928,11 @@ def main(argv=None):
         [(r["unit"], r["part"] or "-", r["flop_count"]) + tuple(f3(mw(r[key])) for key in
                                                         ("flops", "macros", "logic", "clock", "table", "fixed", "total"))
          for r in unit_table] +
-        [("all", "-", sum(r["flop_count"] for r in unit_table)) + tuple(f3(mw(grand[key])) for key in columns) +
+        [("all", "-", sum(r["flop_count"] for r in unit_table)) + tuple(f3(mw(grand[key])) for key in UNIT_COLUMNS) +
          (f3(mw(grand_table)), f3(mw(grand["fixed"])), f3(mw(grand_table + grand["fixed"])))],
         "(a) By unit"))
+
+    # sum the units over their parts
     by_unit = defaultdict(lambda: [0.0, 0.0])
     for r in unit_table:
         by_unit[r["unit"]][0] += r["table"]
@@ -852,6 +941,8 @@ def main(argv=None):
                           [(unit, f3(mw(a)), f3(mw(b)), f"{100 * mw(b) / figures['power_mw']:.1f}%")
                            for unit, (a, b) in sorted(by_unit.items(), key=lambda item: unit_key((item[0], "")))],
                           "(a) Units summed"))
+
+    # sum the lane parts over the lanes
     lane_parts = defaultdict(lambda: [0, 0.0, 0.0])
     for r in unit_table:
         if r["unit"].startswith("lane "):
@@ -863,7 +954,12 @@ def main(argv=None):
                               [(part, n, f3(mw(a)), f3(mw(b))) for part, (n, a, b) in
                                sorted(lane_parts.items(), key=lambda item: LANE_ORDER.index(item[0]) if item[0] in LANE_ORDER else 99)],
                               "(a) Lane parts, the five lanes summed"))
+    return text
 
+
+def bank_sections(bank_table, cycles, spare, table):
+    """(b) The banks of at least 16 flops, one by one and by kind, and the rest in sums."""
+    text = []
     large = [row for row in bank_table if row["flops"] >= GATE_FLOPS]
     text.append(f"A bank is the group of flops of one RTL register (an array entry or a vector), or of the registers "
                 f"that one always block loads under one condition. 'data' and 'clock' are the cells attributed to the "
@@ -874,6 +970,11 @@ def main(argv=None):
                 f"the bank's own clock) at which the bank's load enable is true, over the {cycles['clk'] if cycles else '?'} "
                 f"clk cycles of the run (pclk banks: over its {cycles.get('pclk', '?') if cycles else '?'} pclk cycles). Rule: at least {GATE_FLOPS} flops, one shared load enable, share under "
                 f"{100 * GATE_SHARE:.0f}%.\n")
+    if any(row["kind"] == "gated" for row in large):
+        text.append("A bank behind its own clock gate (enable 'gated', gate 'gated') is counted at the edges of the "
+                    "gate's input clock at which the gate's enable is true, so its load share is the share of clk "
+                    "cycles in which its gate opens. The gate cell and the clock cells that it drives alone are in "
+                    "the bank's clock column.\n")
     text.append(rst_table(
         ["bank", "clock", "flops", "flop int mW", "flop mW", "data cells", "data mW", "clock cells", "clock mW",
          "enable", "loads", "load share", "gate"],
@@ -883,7 +984,7 @@ def main(argv=None):
          for row in large],
         f"(b) Banks of at least {GATE_FLOPS} flops ({len(large)} banks, {sum(r['flops'] for r in large)} flops)"))
 
-    # kinds: the lanes and entries folded
+    # fold the lanes and entries into kinds
     kinds = defaultdict(list)
     for row in large:
         kinds[re.sub(r"\[\d+\]", "[*]", row["bank"])].append(row)
@@ -897,6 +998,8 @@ def main(argv=None):
                           share_range(shares), "; ".join(rules)))
     text.append(rst_table(["bank kind", "banks", "flops", "flop int mW", "flop mW", "data mW", "clock mW", "load share",
                            "gate"], kind_rows, "(b) Banks of at least 16 flops by kind (lanes and entries folded)"))
+
+    # sum the banks that meet the rule, and the small ones
     yes = [row for row in large if row["rule"] == "yes"]
     text.append(f"Banks that meet the rule: {len(yes)}, {sum(r['flops'] for r in yes)} flops, flops "
                 f"{mw(sum(r['total'] for r in yes)):.3f} mW (internal {mw(sum(r['internal'] for r in yes)):.3f}), "
@@ -907,9 +1010,12 @@ def main(argv=None):
                 f"flops {mw(sum(row['total'] for row in small)):.3f} mW, attributed cells "
                 f"{mw(sum(row['data'] + row['clock'] + row['other'] for row in small)):.3f} mW (all in banks.csv). "
                 f"Spare flops (no RTL register): {len(spare)}, {mw(sum(table[name][4] for name in spare)):.3f} mW.\n")
+    return text
 
-    # the FIFO entries
-    text.append("Lane beat FIFO entries\n----------------------\n")
+
+def fifo_section(fifo, unit_table, estimate):
+    """The lane FIFO and word-queue entries, summed by FIFO."""
+    text = ["Lane beat FIFO entries\n----------------------\n"]
     other = defaultdict(lambda: [0, 0.0])
     for r in fifo:
         for key, (count, value) in r["other_kinds"].items():
@@ -934,21 +1040,28 @@ def main(argv=None):
                 "(both in the unit table, in no bank).\n")
     if estimate:
         text.append(estimate + "\n")
+    return text
 
-    # what is not attributed
-    text.append("Not attributed\n--------------\n")
+
+NOT_ATTRIBUTED = {
+    "clock": "clock cells with loads in more than one unit (the shared tree)",
+    "data": "logic with loads in more than one unit, or driving a port",
+    "mixed": "cells that reach several kinds of pin in more than one unit",
+    "open": "cells with no load", "reset": "reset buffers with loads in more than one unit",
+    "scan": "scan cells with loads in more than one unit",
+}
+
+
+def unattributed_section(records, table, physical):
+    """Cells in no unit, and cells in a unit but in no bank."""
+    text = ["Not attributed\n--------------\n"]
     rest = defaultdict(lambda: [0, 0.0])
     for name, (path, kind) in records.items():
         if not path:
             rest[kind][0] += 1
             rest[kind][1] += table[name][4]
-    why = {"clock": "clock cells with loads in more than one unit (the shared tree)",
-           "data": "logic with loads in more than one unit, or driving a port",
-           "mixed": "cells that reach several kinds of pin in more than one unit",
-           "open": "cells with no load", "reset": "reset buffers with loads in more than one unit",
-           "scan": "scan cells with loads in more than one unit"}
     for key, (count, watts) in sorted(rest.items(), key=lambda item: -item[1][1]):
-        text.append(f"* {key}: {count} cells, {mw(watts):.3f} mW: {why.get(key, key)}\n")
+        text.append(f"* {key}: {count} cells, {mw(watts):.3f} mW: {NOT_ATTRIBUTED.get(key, key)}\n")
     if physical:
         text.append(f"* physical cells (in the table, not in the netlist: fill, taps, diodes): {len(physical)}, "
                     f"{mw(sum(table[name][4] for name in physical)):.6f} mW\n")
@@ -960,19 +1073,74 @@ def main(argv=None):
     text.append("* in a unit but in no bank (their loads span several banks of one unit, or they are macros or clock "
                 "gates): " + ", ".join(f"{kind} {count} cells {mw(watts):.3f} mW" for kind, (count, watts) in
                                        sorted(unit_only.items(), key=lambda item: -item[1][1])) + "\n")
+    return text
+
+
+def load_notes(bank_table, loads, bank_flops, cycles):
+    """Banks without a load share, widths that differ from the RTL, and the edges counted."""
+    unmeasured = [row["bank"] for row in bank_table if row["flops"] >= GATE_FLOPS and row["share"] is None]
+    text = [f"\nBanks of at least {GATE_FLOPS} flops without a measured load share: {len(unmeasured)}"
+            + (": " + ", ".join(unmeasured) if unmeasured else "") + ".\n"]
+    widths = [f"{bank} (RTL {loads[bank][3]}, netlist {len(bank_flops[bank])})" for bank in sorted(loads, key=natural)
+              if loads[bank][3] != len(bank_flops[bank])]
+    text.append("Banks whose netlist has fewer or more flops than the RTL register: "
+                + (", ".join(widths) if widths else "none") + ".\n")
+    text.append("Clock edges counted: " + ", ".join(f"{clock} {count}" for clock, count in sorted(cycles.items())) + ".\n")
+    return text
+
+
+def main(argv=None):
+    args = parse_arguments(argv)
+    run = args.run
+    figures, table, groups = read_run(run)
+
+    # Check the table against the command's figures
+    lines = []
+    sums = check_table(run, figures, table, lines)
+    libs = None if args.no_netlist else liberty_paths(run)
+    macro_cells, macros, added = find_fixed_macro_figure(figures, table, sums, lines)
+    rebuild_split(figures, table, groups, macro_cells, added, lines)
+    each_macro = added / len(macros) / 1e3 if macros else 0.0
+
+    # Attribute every cell to a unit and a bank
+    connectivity = read_connectivity(args, table, libs, lines)
+    if connectivity is None:
+        records, bank_of_flop, physical, net_loads = attribute_by_name(table, groups, macro_cells)
+    else:
+        records, bank_of_flop, physical, net_loads = attribute_by_netlist(connectivity, table)
+
+    # Group by unit
+    unit_table, grand = group_by_unit(records, physical, table, macro_cells, each_macro)
+    grand_table = check_units(grand, sums, figures)
+
+    # Group by bank, with the monitor's load shares
+    bank_flops, spare = flops_by_bank(bank_of_flop)
+    loads, cycles, sources = None, None, 0
+    if args.loads:
+        sources = check_monitor_sources(args.loads.parent / "inputs.txt", figures["inputs"])
+        loads, cycles = read_loads(args.loads, bank_flops)
+        check_monitor_banks(loads, bank_flops)
+    bank_table = group_by_bank(bank_flops, records, table, loads, cycles)
+    fifo = fifo_entries(bank_table)
+    estimate = None
+    if connectivity is not None:
+        _, instances, library = connectivity
+        estimate = clock_leaf_estimate(instances, library, table, records, bank_of_flop, net_loads, fifo)
+
+    # Write the tables and the report
+    write_tables(args.out, unit_table, bank_table, records, table, cycles)
+    text = ["Power breakdown\n===============\n", "::\n\n" + "\n".join("  " + line for line in lines) + "\n"]
+    text += unit_sections(unit_table, grand, grand_table, figures, each_macro, connectivity is not None)
+    text += bank_sections(bank_table, cycles, spare, table)
+    text += fifo_section(fifo, unit_table, estimate)
+    text += unattributed_section(records, table, physical)
     if loads is not None:
-        unmeasured = [row["bank"] for row in large if row["share"] is None]
-        text.append(f"\nBanks of at least {GATE_FLOPS} flops without a measured load share: {len(unmeasured)}"
-                    + (": " + ", ".join(unmeasured) if unmeasured else "") + ".\n")
-        widths = [f"{bank} (RTL {loads[bank][3]}, netlist {len(bank_flops[bank])})" for bank in sorted(loads, key=natural)
-                  if loads[bank][3] != len(bank_flops[bank])]
-        text.append("Banks whose netlist has fewer or more flops than the RTL register: "
-                    + (", ".join(widths) if widths else "none") + ".\n")
-        text.append("Clock edges counted: " + ", ".join(f"{clock} {count}" for clock, count in sorted(cycles.items())) + ".\n")
+        text += load_notes(bank_table, loads, bank_flops, cycles)
+        text.append(f"Sources of the monitor's run that the sign-off run also hashed: {sources}, all equal.\n")
     report = "\n".join(text)
-    (out / "breakdown.rst").write_text(report)
+    (args.out / "breakdown.rst").write_text(report)
     print(report)
-    print(f"power-breakdown: wrote {out / 'breakdown.rst'}, units.csv, banks.csv and cells.csv")
+    print(f"power-breakdown: wrote {args.out / 'breakdown.rst'}, units.csv, banks.csv and cells.csv")
     return 0
 
 

@@ -6,7 +6,9 @@
 
 // One counter. Its name is PRE, A, MID, B, POST, with A and B left out where
 // they are negative; a lane's gated clock is named by A, the lane. The reset
-// input is the bank's own reset, used only for the after-reset count.
+// input is the bank's own reset, used only for the after-reset count. A bank
+// behind its own clock gate (KIND "gated") takes the gate's input clock and
+// enable, so it counts the cycles in which the gate opens.
 module bank_count #(
     parameter string PRE = "",
     parameter int A = -1,
@@ -91,53 +93,52 @@ module bank_loads #(
   for (genvar k = 0; k < LANES; k++) begin : g_stage
     bank_count #(.PRE("u_input.g_stage["), .A(k), .MID("].stage"), .FLOPS(138)) u_stage (
         .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_input.g_stage[k].load));
-    bank_count #(.PRE("u_input.g_stage["), .A(k), .MID("].spare"), .FLOPS(138)) u_spare (
-        .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n),
-        .en(!`BL_DUT.u_input.g_stage[k].load && `BL_DUT.u_input.g_stage[k].transfer));
+    bank_count #(.PRE("u_input.g_stage["), .A(k), .MID("].spare"), .FLOPS(138), .KIND("gated")) u_spare (
+        .clk(`BL_DUT.u_input.g_stage[k].u_spare_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+        .en(`BL_DUT.u_input.g_stage[k].u_spare_gate.enable));
   end
 
   // Descriptor queue and dispatch (clk)
   bank_count #(.PRE("u_queue.write_port"), .FLOPS(38), .CLOCK("clk"), .KIND("always")) u_queue_write (
       .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(1'b1));
-  bank_count #(.PRE("u_queue.head_word"), .FLOPS(32)) u_queue_head (
-      .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_queue.fetch_step[2]));
+  bank_count #(.PRE("u_queue.head_word"), .FLOPS(32), .KIND("gated")) u_queue_head (
+      .clk(`BL_DUT.u_queue.u_head_word_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+      .en(`BL_DUT.u_queue.u_head_word_gate.enable));
   bank_count #(.PRE("u_queue.u_ram.read_data"), .FLOPS(32), .CLOCK("clk"), .KIND("always")) u_queue_read (
       .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(1'b1));
-  bank_count #(.PRE("u_dispatch.start"), .FLOPS(29)) u_dispatch_start (
-      .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_dispatch.head_pop));
+  bank_count #(.PRE("u_dispatch.start"), .FLOPS(29), .KIND("gated")) u_dispatch_start (
+      .clk(`BL_DUT.u_dispatch.u_start_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+      .en(`BL_DUT.u_dispatch.u_start_gate.enable));
 
-  // Lanes: the FIFO write sides and the start capture on clk, the rest on the
-  // lane's gated clock
+  // Lanes: the plane and segment FIFO entries and the block capture gate from
+  // clk, the rest from the lane's gated clock
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     edge_count #(.CLOCK("gated"), .LANE(k)) u_gated (
         .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n));
 
     for (genvar i = 0; i < 8; i++) begin : g_entry
-      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_plane_fifo.entries["), .B(i), .POST("]"), .FLOPS(129)) u_plane (
-          .clk(`BL_DUT.g_lane[k].u_lane.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-          .en(`BL_DUT.g_lane[k].u_lane.u_plane_fifo.push
-              && `BL_DUT.g_lane[k].u_lane.u_plane_fifo.write_pointer[2:0] == 3'(i)));
-      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_segment_fifo.entries["), .B(i), .POST("]"), .FLOPS(134)) u_segment (
-          .clk(`BL_DUT.g_lane[k].u_lane.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-          .en(`BL_DUT.g_lane[k].u_lane.u_segment_fifo.push
-              && `BL_DUT.g_lane[k].u_lane.u_segment_fifo.write_pointer[2:0] == 3'(i)));
+      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_plane_fifo.g_entry["), .B(i), .POST("]"), .FLOPS(129), .KIND("gated")) u_plane (
+          .clk(`BL_DUT.g_lane[k].u_lane.u_plane_fifo.g_entry[i].u_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+          .en(`BL_DUT.g_lane[k].u_lane.u_plane_fifo.g_entry[i].u_gate.enable));
+      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_segment_fifo.g_entry["), .B(i), .POST("]"), .FLOPS(134), .KIND("gated")) u_segment (
+          .clk(`BL_DUT.g_lane[k].u_lane.u_segment_fifo.g_entry[i].u_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+          .en(`BL_DUT.g_lane[k].u_lane.u_segment_fifo.g_entry[i].u_gate.enable));
     end
 
     for (genvar i = 0; i < 4; i++) begin : g_word
-      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_word_queue.entries["), .B(i), .POST("]"), .FLOPS(34), .CLOCK("gated")) u_word (
-          .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-          .en(`BL_DUT.g_lane[k].u_lane.u_word_queue.push
-              && `BL_DUT.g_lane[k].u_lane.u_word_queue.write_pointer[1:0] == 2'(i)));
+      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_word_queue.g_entry["), .B(i), .POST("]"), .FLOPS(34), .CLOCK("gated"), .KIND("gated")) u_word (
+          .clk(`BL_DUT.g_lane[k].u_lane.u_word_queue.g_entry[i].u_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+          .en(`BL_DUT.g_lane[k].u_lane.u_word_queue.g_entry[i].u_gate.enable));
     end
 
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.block"), .FLOPS(29)) u_block (
-        .clk(`BL_DUT.g_lane[k].u_lane.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en(`BL_DUT.g_lane[k].u_lane.start_take));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.block"), .FLOPS(29), .KIND("gated")) u_block (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_block_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_block_gate.enable));
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.segment_record["), .B(s), .POST("]"), .FLOPS(31), .CLOCK("gated")) u_record (
-          .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-          .en(`BL_DUT.g_lane[k].u_lane.segment_done && `BL_DUT.g_lane[k].u_lane.segment_slot == 1'(s)));
+      bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.g_segment_record["), .B(s), .POST("]"), .FLOPS(31), .CLOCK("gated"), .KIND("gated")) u_record (
+          .clk(`BL_DUT.g_lane[k].u_lane.g_segment_record[s].u_segment_record_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+          .en(`BL_DUT.g_lane[k].u_lane.g_segment_record[s].u_segment_record_gate.enable));
     end
 
     bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_plane_loader.upper_rows"), .FLOPS(128), .CLOCK("gated")) u_upper (
@@ -153,26 +154,18 @@ module bank_loads #(
     bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_ring_memory.read_data"), .FLOPS(32), .CLOCK("gated"), .KIND("always")) u_ring_read (
         .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n), .en(1'b1));
 
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_forward_reader.head_word"), .FLOPS(32), .CLOCK("gated")) u_forward_head (
-        .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en((`BL_DUT.g_lane[k].u_lane.u_forward_reader.read_valid
-             && (`BL_DUT.g_lane[k].u_lane.u_forward_reader.count == 2'd0
-                 || (`BL_DUT.g_lane[k].u_lane.u_forward_reader.count == 2'd1
-                     && `BL_DUT.g_lane[k].u_lane.u_forward_reader.head_used)))
-            || `BL_DUT.g_lane[k].u_lane.u_forward_reader.head_used));
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_forward_reader.next_word"), .FLOPS(32), .CLOCK("gated")) u_forward_next (
-        .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en(`BL_DUT.g_lane[k].u_lane.u_forward_reader.read_valid));
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_backward_reader.head_word"), .FLOPS(32), .CLOCK("gated")) u_backward_head (
-        .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en((`BL_DUT.g_lane[k].u_lane.u_backward_reader.read_valid
-             && (`BL_DUT.g_lane[k].u_lane.u_backward_reader.count == 2'd0
-                 || (`BL_DUT.g_lane[k].u_lane.u_backward_reader.count == 2'd1
-                     && `BL_DUT.g_lane[k].u_lane.u_backward_reader.head_used)))
-            || `BL_DUT.g_lane[k].u_lane.u_backward_reader.head_used));
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_backward_reader.next_word"), .FLOPS(32), .CLOCK("gated")) u_backward_next (
-        .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en(`BL_DUT.g_lane[k].u_lane.u_backward_reader.read_valid));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_forward_reader.head_word"), .FLOPS(32), .CLOCK("gated"), .KIND("gated")) u_forward_head (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_forward_reader.u_head_word_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_forward_reader.u_head_word_gate.enable));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_forward_reader.next_word"), .FLOPS(32), .CLOCK("gated"), .KIND("gated")) u_forward_next (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_forward_reader.u_next_word_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_forward_reader.u_next_word_gate.enable));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_backward_reader.head_word"), .FLOPS(32), .CLOCK("gated"), .KIND("gated")) u_backward_head (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_backward_reader.u_head_word_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_backward_reader.u_head_word_gate.enable));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_backward_reader.next_word"), .FLOPS(32), .CLOCK("gated"), .KIND("gated")) u_backward_next (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_backward_reader.u_next_word_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_backward_reader.u_next_word_gate.enable));
 
     bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_column_decoder.window"), .FLOPS(40), .CLOCK("gated"), .KIND("always")) u_window (
         .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n), .en(1'b1));
@@ -181,9 +174,9 @@ module bank_loads #(
     bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_column_decoder.group"), .FLOPS(36), .CLOCK("gated")) u_group (
         .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
         .en(`BL_DUT.g_lane[k].u_lane.u_column_decoder.start || `BL_DUT.g_lane[k].u_lane.u_column_decoder.d_fire));
-    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_column_decoder.s_stage"), .FLOPS(73), .CLOCK("gated")) u_s_stage (
-        .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
-        .en(`BL_DUT.g_lane[k].u_lane.u_column_decoder.d_fire && `BL_DUT.g_lane[k].u_lane.u_column_decoder.d_group_end));
+    bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_column_decoder.s_stage"), .FLOPS(73), .CLOCK("gated"), .KIND("gated")) u_s_stage (
+        .clk(`BL_DUT.g_lane[k].u_lane.u_column_decoder.u_s_stage_gate.clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
+        .en(`BL_DUT.g_lane[k].u_lane.u_column_decoder.u_s_stage_gate.enable));
     bank_count #(.PRE("g_lane["), .A(k), .MID("].u_lane.u_column_decoder.d_stage"), .FLOPS(24), .CLOCK("gated")) u_d_stage (
         .clk(`BL_DUT.g_lane[k].u_lane.gated_clk), .rst_n(`BL_DUT.g_lane[k].u_lane.rst_n),
         .en(`BL_DUT.g_lane[k].u_lane.u_column_decoder.p_fire));
@@ -194,8 +187,9 @@ module bank_loads #(
 
   // Completion buffer and output (clk)
   for (genvar k = 0; k < LANES; k++) begin : g_hold
-    bank_count #(.PRE("u_completion.hold["), .A(k), .MID("]"), .FLOPS(33)) u_hold (
-        .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_completion.transfer[k]));
+    bank_count #(.PRE("u_completion.g_hold["), .A(k), .MID("]"), .FLOPS(33), .KIND("gated")) u_hold (
+        .clk(`BL_DUT.u_completion.g_hold[k].u_hold_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+        .en(`BL_DUT.u_completion.g_hold[k].u_hold_gate.enable));
   end
   bank_count #(.PRE("u_completion.write_ports"), .FLOPS(82), .CLOCK("clk"), .KIND("always")) u_completion_write (
       .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(1'b1));
@@ -208,22 +202,25 @@ module bank_loads #(
       .en(`BL_DUT.u_completion.close_valid || `BL_DUT.u_completion.page_done));
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
-    bank_count #(.PRE("u_output.queue["), .A(i), .MID("]"), .FLOPS(65)) u_queue (
-        .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n),
-        .en(`BL_DUT.u_output.beat_valid && `BL_DUT.u_output.queue_tail == 2'(i)));
+    bank_count #(.PRE("u_output.g_queue["), .A(i), .MID("]"), .FLOPS(65), .KIND("gated")) u_queue (
+        .clk(`BL_DUT.u_output.g_queue[i].u_queue_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+        .en(`BL_DUT.u_output.g_queue[i].u_queue_gate.enable));
   end
   bank_count #(.PRE("u_output.m_axis_tdata"), .FLOPS(64)) u_output_data (
       .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_output.queue_pop));
 
   // Registers and crossings
-  bank_count #(.PRE("u_clk_registers.blocks_low"), .FLOPS(16)) u_blocks_low (
-      .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n), .en(`BL_DUT.u_clk_registers.block_sent));
-  bank_count #(.PRE("u_clk_registers.blocks_high"), .FLOPS(16)) u_blocks_high (
-      .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n),
-      .en(`BL_DUT.u_clk_registers.block_sent && `BL_DUT.u_clk_registers.low_full));
-  bank_count #(.PRE("u_status_crossing.held_data"), .FLOPS(39)) u_status_held (
-      .clk(`BL_DUT.clk), .rst_n(`BL_DUT.clk_rst_n),
-      .en(`BL_DUT.u_status_crossing.source_valid && `BL_DUT.u_status_crossing.source_ready));
+  // The counter gates also open while reset is asserted, which the after-reset
+  // count leaves out.
+  bank_count #(.PRE("u_clk_registers.blocks_low"), .FLOPS(17), .KIND("gated")) u_blocks_low (
+      .clk(`BL_DUT.u_clk_registers.u_blocks_low_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+      .en(`BL_DUT.u_clk_registers.u_blocks_low_gate.enable));
+  bank_count #(.PRE("u_clk_registers.blocks_high"), .FLOPS(16), .KIND("gated")) u_blocks_high (
+      .clk(`BL_DUT.u_clk_registers.u_blocks_high_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+      .en(`BL_DUT.u_clk_registers.u_blocks_high_gate.enable));
+  bank_count #(.PRE("u_status_crossing.held_data"), .FLOPS(39), .KIND("gated")) u_status_held (
+      .clk(`BL_DUT.u_status_crossing.g_gated_source.u_held_data_gate.clk), .rst_n(`BL_DUT.clk_rst_n),
+      .en(`BL_DUT.u_status_crossing.g_gated_source.u_held_data_gate.enable));
   bank_count #(.PRE("u_status_crossing.destination_data"), .FLOPS(39), .CLOCK("pclk")) u_status_destination (
       .clk(`BL_DUT.apb_clk), .rst_n(`BL_DUT.apb_rst_n),
       .en(`BL_DUT.u_status_crossing.request_synced && !`BL_DUT.u_status_crossing.acknowledge
