@@ -26,12 +26,14 @@ CI_MUTANTS ?= yes
 comma := ,
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_SETUP_STEPS := cells
-CI_RTL_STEPS := model-test check-scripts signoff-ci bench-lanes bench-stall-selftest four-state four-state-selftest reset-test reset-test-selftest \
+CI_RTL_STEPS := model-test check-scripts signoff-ci bench-stall-selftest four-state four-state-selftest reset-test reset-test-selftest \
 	ring-order ring-order-selftest power-breakdown-selftest handoff-selftest check-floorplan-selftest flow-route-gate-selftest
 CI_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
 	flow-sram-paths flow-sram-paths-selftest signoff-layout
-CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
+# The Verilator builds of other lane counts and of the gate phase copies run in a group of their own.
+CI_BENCH_STEPS := bench-lanes gate-phase-selftest
+CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
@@ -50,8 +52,9 @@ help:
 	@echo "  master-check     masters of the synthesized netlist and the placed DEF against the cell list"
 	@echo "  bench            testbench in the simulator and in Verilator"
 	@echo "  model-test       reference model tests"
-	@echo "  bench-lanes      bench at LANES = 3 and 6 in Verilator"
+	@echo "  bench-lanes      bench at LANES = 3, 4 and 6 in Verilator"
 	@echo "  bench-stall-selftest  stall check on a copy with late lane ready bits"
+	@echo "  gate-phase-selftest  clock gate phase check on the RTL and on two copies with an inverted gate clock"
 	@echo "  early            sign-off constraints and taps on the placed DEF"
 	@echo "  signoff-layout   sign-off's layout and timing checks on the routed layout"
 	@echo "  four-state       no control output unknown after reset, from an unknown start"
@@ -87,6 +90,7 @@ include tb/reset.mk
 include tb/ring_order.mk
 include tb/bank_loads.mk
 include tb/lanes.mk
+include tb/gate_phase.mk
 include flow/scan.mk
 include flow/handoff.mk
 
@@ -249,6 +253,8 @@ ci:
 	@$(MAKE) --no-print-directory ci-group CI_GROUP=setup CI_GROUP_STEPS="$(CI_SETUP_STEPS)"; echo $$? > $(CI_DIR)/group_setup.status
 	@( $(MAKE) --no-print-directory ci-group CI_GROUP=rtl CI_GROUP_STEPS="$(CI_RTL_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_rtl.status ) \
 	  | sed -u 's/^/rtl: /' & \
+	( $(MAKE) --no-print-directory ci-group CI_GROUP=bench CI_GROUP_STEPS="$(CI_BENCH_STEPS)" GATE_PHASE_CPUS=0-3 2>&1; echo $$? > $(CI_DIR)/group_bench.status ) \
+	  | sed -u 's/^/bench: /' & \
 	( $(MAKE) --no-print-directory ci-group CI_GROUP=layout CI_GROUP_STEPS="$(CI_LAYOUT_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_layout.status ) \
 	  | sed -u 's/^/layout: /'; wait
 	@cat $(CI_DIR)/group_*.result

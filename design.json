@@ -70,7 +70,7 @@
       "+test=mixed",
       "+test=small",
       "+test=runahead",
-      "+test=resets",
+      "+test=resets,idle",
       "+test=apb",
       "+test=greedy",
       "+test=count"

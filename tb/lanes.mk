@@ -1,7 +1,7 @@
 # Bench at other lane counts
 
 LANES_DIR := $(CI_DIR)/lanes
-BENCH_LANES ?= 3 6
+BENCH_LANES ?= 3 4 6
 LANES_CPUS ?= 0-3
 LANES_JOBS ?= 4
 LANES_RUN = env BENCH_JOBS=$(LANES_JOBS) taskset -c $(LANES_CPUS) scripts/verilate_lanes.sh
