@@ -28,6 +28,7 @@ $(CLOCK_REPORTS) $(CLOCK_TYPICAL_SPEF): PNR_THREADS = $(CLOCK_THREADS)
 CLOCK_PENDING ?= signoff/pending
 
 flow-clock-report: $(CLOCK_REPORTS)
+	@rm -f $(CLOCK_REPORT_DIR)/clock_summary.rpt
 	@$(CLOCK_TCLSH) flow/clock_summary.tcl -reports $(CLOCK_REPORT_DIR) -summary $(CLOCK_REPORT_DIR)/clock_summary.rpt \
 	  -modes "$(CLOCK_MODES)" -corners "$(CLOCK_CORNERS)" $(if $(CLOCK_SKEW_LIMIT),-skew_limit $(CLOCK_SKEW_LIMIT)); \
 	  status=$$?; failures=$$(grep -c "^FAIL " $(CLOCK_REPORT_DIR)/clock_summary.rpt); \

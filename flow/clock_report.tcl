@@ -336,6 +336,87 @@ foreach name $clock_names {
   puts "clock report: levels $line"
 }
 
+# kinds of sink
+# A sink's kind follows from the tree cells on its path from the port: the test clock
+# mux's branch, a lane gate's feed (double-gated behind a second gate), a band gate
+# feed, a south band leaf, an entry feed or a strip leaf. Each SRAM clock pin is a kind
+# of its own. Pads of the tree and routing stages are counted on the way.
+proc path_cells {pin_name} {
+  set cells {}
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend cells [list [get_full_name $cell] [get_property $cell ref_name]]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction==input&&is_clock==1"]
+    if {[string match *mux* [get_property $cell ref_name]]} {
+      set inputs [get_pins -quiet [get_full_name $cell]/A1]
+    } elseif {[llength $inputs] == 0} {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        if {[regexp {^A[0-9]?$} [get_property $pin lib_pin_name]]} {
+          lappend inputs $pin
+        }
+      }
+    }
+    if {[llength $inputs] == 0} {
+      break
+    }
+    set net [get_nets -quiet -of_objects [lindex $inputs 0]]
+  }
+  return $cells
+}
+
+proc sink_kind {cells} {
+  set names [lmap cell $cells {lindex $cell 0}]
+  set gates [llength [lsearch -all [lmap cell $cells {lindex $cell 1}] *dlclkp*]]
+  if {[lsearch -regexp $names {^clock_mux_(feed|leaf)$}] >= 0} {
+    return mux-branch
+  } elseif {[lsearch -glob $names clock_gate_feed_*] >= 0} {
+    return [expr {$gates > 1 ? "double-gated" : "lane"}]
+  } elseif {[lsearch -regexp $names {^clock_band_(gate|entry)_feed_}] >= 0} {
+    return band-gated
+  } elseif {[lsearch -regexp $names {^clock_band_[0-9]+$}] >= 0} {
+    return band
+  } elseif {[lsearch -glob $names clock_entry_feed_*] >= 0} {
+    return entry-gated
+  } elseif {[lsearch -glob $names clock_branch_*] >= 0} {
+    return strip
+  }
+  return other
+}
+
+puts $report "\n== kinds"
+puts $report [format "%-8s %-44s %6s %6s %6s %6s %9s %9s %9s" clock kind sinks cells_min cells_max pads late_min late_mean late_max]
+foreach name $clock_names {
+  set port [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
+  set kinds [dict create]
+  foreach kind_group {registers memories} {
+    foreach pin_name [dict get $sinks $name $kind_group] {
+      set cells [path_cells $pin_name]
+      set kind [sink_kind $cells]
+      if {$kind_group eq "memories"} {
+        set kind "$kind:[lindex [split $pin_name /] 0]"
+      }
+      set depth [net_levels [get_nets -of_objects [get_pins $pin_name]] $port]
+      set pads [llength [lsearch -all -regexp [lmap cell $cells {lindex $cell 0}] {^clock_(route_)?pad_}]]
+      dict lappend kinds $kind [list $depth $pads [lindex [dict get $arrivals $name $pin_name] 0]]
+    }
+  }
+  foreach kind [lsort [dict keys $kinds]] {
+    set rows [dict get $kinds $kind]
+    set depths [lsort -integer [lmap row $rows {lindex $row 0}]]
+    set lates [lsort -real [lmap row $rows {lindex $row 2}]]
+    set padded [llength [lsearch -all -not [lmap row $rows {lindex $row 1}] 0]]
+    set line [format "%-8s %-44s %6d %6d %6d %6d %9.3f %9.3f %9.3f" $name $kind [llength $rows] [lindex $depths 0] [lindex $depths end] \
+      $padded [lindex $lates 0] [expr {[tcl::mathop::+ 0.0 {*}$lates] / [llength $lates]}] [lindex $lates end]]
+    puts $report $line
+    puts "clock report: kind $line"
+  }
+}
+
 # Returns the clock pins of the registers that feed the port of an SRAM clock pin or
 # take its data.
 proc port_registers {clock_pin} {

@@ -37,12 +37,15 @@ set layouts {
   sense {{clock sinks inverted unknown first_pin} {1 2 3} {}}
   insertion {{clock group sinks early_min late_max skew_late skew_early} {2} {3 4 5 6}}
   levels {{clock registers fewest most unreached} {1 4} {2 3}}
+  kinds {{clock kind sinks cells_min cells_max pads late_min late_mean late_max} {2 3 4 5 6 7 8} {}}
   memories {{pin clock registers pin_late reg_min reg_max pin_early reg_min reg_max skew} {2 3 6} {4 5 7 8 9}}
   sram_clocks {{clock liberty_pins sinks unclocked early_min late_max spread_late spread_early} {1 2 3} {4 5 6 7}}
   transition {{clock tree_pins worst_slew worst_pin limit slack slack_pin failing_nets} {1 2 7} {4 5}}
   utilization {{part instances area_um2 of_core of_free_core} {2 3} {1 4}}
 }
 set section_order {clocks sense insertion levels memories sram_clocks transition utilization end}
+# The kinds section is read when present and judged by nothing here.
+set optional_sections {kinds}
 
 # Returns the sections of a report as a dictionary of row lists. Every line that fits
 # no section layout is a failure.
