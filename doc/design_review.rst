@@ -12,9 +12,10 @@ section of the specification, held before any layout run of it. Rows E1 to E5
 come from the review of the release 1.2 ECO plan in the architecture, and rows
 EC1 to EC12 from an independent review of the ECO plan as first written, before
 the ECO stage was run for the release. Rows S1 to S6 come from the review of
-the 120 MHz grade for release 2.0, and rows P1 to P3 from the review of the
-power recovery for release 2.1. Each of the two has a section of its own
-below. A test named here covers the row once it passes. The tables do not record results.
+the 120 MHz grade for release 2.0, rows P1 to P3 from the review of the
+power recovery for release 2.1, and rows T1 to T3 from the review of the
+fixed-depth clock tree planned for release 2.2. Each of the three has a section
+of its own below. A test named here covers the row once it passes. The tables do not record results.
 
 The tests of rows E1 to E5 and EC1 to EC12 (the ``eco-*`` targets and the ECO's
 sign-off configuration) belong to release 1.2's ECO on release 1.1's layout.
@@ -612,3 +613,54 @@ The plan for release 2.1 gates the clocks of the register banks named by run
      - The plan states the cone, and the path class report times the enables
        in classes of their own.
      - the gate-enable classes of the trial's path class report (run 022)
+
+Clock tree for release 2.2
+--------------------------
+
+The plan for release 2.2 builds the ``clk`` tree below release 2.1's trunk at a
+fixed depth: a level cell at the sixth place and cluster buffers at the
+seventh. The rows below come from its review. The tree was tried in run 027
+and not kept, because its skew was far above release 2.1's at every seed; it
+stays in the flow as ``FLOW_CLOCK_TREE=levels``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - High
+     - A lane register would be six cells from the pin (root, spine, lane
+       feed, lane gate, inner gate or level cell, cluster buffer), and so would
+       a band-gated one, against seven for a strip register. About 4,850 lane
+       flops and 550 band flops would end 0.3 to 0.6 ns early.
+     - The lane gate drives two buffers beside it (T2), and the band entry
+       gates hang on a feed on the band feed's output, so every kind of sink
+       is seven cells from the pin. The specification gives the cells from the
+       pin for each kind of sink.
+     - the clock report's kinds section (cells from the pin and arrival for
+       each kind of sink) on the trial placement and the routed trial at seeds
+       1 to 3 (run 027), and on the routed release layout
+   * - T2
+     - High
+     - A lane gate (``sdlclkp_4``) would drive 11 inner gates, the level cells
+       of about 570 flops and 4 SRAM pins over 1 to 1.5 mm, about 0.15 to
+       0.3 pF, with a slew of 0.69 to 1.34 ns against the 0.5 ns limit.
+     - The lane gate drives only two ``clkbuf_16`` beside it, one for the
+       strip's loaders and one for the column and its memories, each net under
+       about 0.2 pF.
+     - the clock report's slew at every tree pin, and the lane gates' load,
+       slew and delay in the trial record (run 027)
+   * - T3
+     - Medium
+     - The plan's 3.3 ns insertion left out the gate's own delay, so the
+       11,350 entry-gated flops would arrive at 3.6 to 4.0 ns, and a 3.3 ns
+       target would steer the sizing the wrong way.
+     - Insertion is derived from the gated path, about 3.7 to 4.0 ns, and the
+       buffered branches are sized up to the gated ones, never the reverse.
+     - the clock report's insertion at the slow corner at seeds 1 to 3,
+       against release 2.1's 4.09 to 4.77 ns (run 027)

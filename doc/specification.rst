@@ -1309,6 +1309,80 @@ clock pins, at the slow corner in both modes. The routed tree gives
 0.226 ns and 0.212 ns (release 2.0: 0.253 and 0.216
 ns).
 
+The clock report's kinds section counts the cells from the ``clk`` pin and the
+arrival for each kind of sink, found from the tree cells on its path. Pads of
+both stages count as cells.
+
+.. list-table:: Cells from the pin and late arrival by kind of sink, release layout, routed, slow corner
+   :header-rows: 1
+   :widths: 34 12 14 12 28
+
+   * - Kind (path)
+     - Sinks
+     - Cells from the pin
+     - Padded
+     - Arrival (ns)
+   * - Strip (leaf, builder's tree)
+     - 1,206
+     - 11 to 13
+     - all
+     - 4.570 to 4.723
+   * - Entry-gated (entry feed, gate)
+     - 11,355
+     - 10 to 12
+     - all
+     - 4.550 to 4.767
+   * - Lane (gate feed, lane gate)
+     - 4,125
+     - 11 to 13
+     - all
+     - 4.573 to 4.739
+   * - Double-gated (lane gate, inner feed, gate)
+     - 1,995
+     - 12 to 14
+     - all
+     - 4.542 to 4.761
+   * - Band (band feed, band leaf)
+     - 1,601
+     - 11
+     - all
+     - 4.545 to 4.691
+   * - Band-gated (band entry feed, gate)
+     - 556
+     - 12 to 14
+     - all
+     - 4.573 to 4.753
+   * - Mux branch, shift mode (mux feed, test clock mux)
+     - 140
+     - 12
+     - all
+     - 4.655 to 4.721
+   * - SRAM clock pins of the lanes, 20
+     - 20
+     - 11 to 13
+     - all
+     - 4.578 to 4.733
+   * - SRAM clock pins of the completion banks and the queue, 6
+     - 6
+     - 11
+     - all
+     - 4.522 to 4.619
+
+Fixed-depth tree (trial)
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``FLOW_CLOCK_TREE=levels`` builds the fixed-depth tree planned for release 2.2
+in place of the builder's trees. Every ``clk`` sink is seven cells from the pin:
+a level cell at the sixth place (the gate, or a level buffer for each group of
+up to 160 ungated flops by place) and a cluster buffer of up to 24 flops at the
+seventh. A lane gate drives two ``clkbuf_16`` beside it, the band entry gates
+hang on a feed at their middle on the band feed's output, and the test clock
+mux stands at the fourth place with a ``clkbuf_16`` beside it. The level cells
+are sized on placement estimates and again on global routes, and a unit still
+more than 0.1 ns early gets a pad at its input. The trial was not kept: it
+spread the registers over 0.77 to 1.03 ns at placement seeds 1 to 3, three to
+four times this tree's skew, with tree slews up to 1.06 ns (run 027).
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -273,3 +273,23 @@ macros excluded). "Not run" means the stage had not been reached.
      - as runs 020 and 015
      - 0
      - 1.198, 1.110
+   * - 027
+     - 50f7bee
+     - fixed-depth clock tree, three attempts, seeds 1 to 3 to GDS; not kept
+       (register skew 0.77 to 1.03 ns against release 2.1's 0.23 to 0.41)
+     - +0.193 to +0.578 (flow, seeds 1 to 3)
+     - 0
+     - +0.142 to +0.145 (flow)
+     - 63, 38 and 47 edges into the held-back share at seeds 1 to 3
+     - 0
+     - not recorded
+   * - 028
+     - 1406ceb
+     - release 2.1 rebuilt from its commit: SIGNOFF PASS with record, own
+       checks pass, routed DEF equal to run 025's
+     - +0.411 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - as run 025
+     - 0
+     - 1.073
