@@ -293,3 +293,13 @@ macros excluded). "Not run" means the stage had not been reached.
      - as run 025
      - 0
      - 1.073
+   * - 029
+     - ea983f2
+     - power breakdown of release 2.1 by unit and bank with load shares, on
+       run 028's sign-off folder
+     - +0.411 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - as run 025
+     - 0
+     - 1.073
