@@ -1,6 +1,39 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 2.2 (not made)
+----------------------
+
+Release 2.2 was to rebuild the ``clk`` tree of release 2.1 below its trunk as a
+fixed-depth structure, seven cells from the pin to every register, on release
+2.1's RTL. Run 027 made three attempts at it, routed at placement seeds 1 to 3.
+The best spread the registers over 1.026, 0.975 and 0.812 ns at the slow
+corner, three to four times release 2.1's tree (0.226, 0.280 and 0.411 ns),
+with tree slews up to 1.06 ns, so it did not meet the rule for the release:
+better than release 2.1's tree at every seed in both skew and insertion. It
+ended earlier (latest arrival 4.27 to 4.45 ns against 4.77 to 4.90 ns), but its
+skew was far worse. Release 2.1 therefore stays the release, with the same
+layout, views and integration notes. The goals planned for release 2.2 (clock
+power below 41.7 mW, total power at most 261.2 mW) were not added to the
+sign-off configuration. The trial remains in the flow as
+``FLOW_CLOCK_TREE=levels``.
+
+The other changes planned with release 2.2 were made on release 2.1 and change
+no view:
+
+- The bench's resets run also runs the idle test (``+test=resets,idle``), so
+  the sign-off command's coverage and mutants count it. The six IDLE faults of
+  the reset bench still pass the main bench.
+- A gate phase check, bound to every clock gate, fails a gated clock that rises
+  while ``clk`` is low. It catches the inverted clock at a gate's pin that
+  survived release 2.1's mutants, in ``make gate-phase-selftest``. It is not a
+  bench file of the design description, because the sign-off design check
+  refuses a bench that binds into the design.
+- The bench runs at LANES = 4 beside 3 and 6.
+- The power breakdown names release 2.1's banks and gives their load shares
+  (run 029).
+- Release 2.1 was rebuilt from commit 1406ceb with every figure equal (run 028).
+
 Release 2.1
 -----------
 
