@@ -111,14 +111,18 @@ proc group_sinks {sinks max_weight max_span} {
 }
 
 # Joins each group lighter than the least weight to the nearest group that it leaves
-# under the most weight and span, lightest first. A light group would end early behind a lightly loaded
-# level or cluster cell, which no size can slow enough.
+# under the most weight and span, lightest first. A light group would end early behind
+# a lightly loaded level or cluster cell, which no size can slow enough. A light group
+# that no neighbour can take stays as it is.
 proc merge_small {groups least most span} {
+  set alone {}
   while {1} {
     set light -1
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      set weight [sinks_weight [lindex $groups $index]]
-      if {$weight < $least && ($light < 0 || $weight < [sinks_weight [lindex $groups $light]])} {
+      set group [lindex $groups $index]
+      set weight [sinks_weight $group]
+      if {$weight < $least && [lsearch -exact $alone [lindex $group 0 0]] < 0
+          && ($light < 0 || $weight < [sinks_weight [lindex $groups $light]])} {
         set light $index
       }
     }
@@ -143,7 +147,8 @@ proc merge_small {groups least most span} {
       }
     }
     if {$nearest < 0} {
-      return $groups
+      lappend alone [lindex $group 0 0]
+      continue
     }
     lset groups $nearest [concat [lindex $groups $nearest] $group]
     set groups [lreplace $groups $light $light]
