@@ -7,11 +7,11 @@ Release 2.2 (not made)
 Release 2.2 was to rebuild the ``clk`` tree of release 2.1 below its trunk as a
 fixed-depth structure, seven cells from the pin to every register, on release
 2.1's RTL. Run 027 made three attempts at it, routed at placement seeds 1 to 3.
-The best spread the registers over 1.026, 0.975 and 0.812 ns at the slow
-corner, three to four times release 2.1's tree (0.226, 0.280 and 0.411 ns),
-with tree slews up to 1.06 ns, so it did not meet the rule for the release:
+The best spread the registers over 0.944, 0.893 and 0.874 ns at the slow
+corner, two to four times release 2.1's tree (0.226, 0.280 and 0.411 ns),
+with tree slews up to 1.11 ns, so it did not meet the rule for the release:
 better than release 2.1's tree at every seed in both skew and insertion. It
-ended earlier (latest arrival 4.27 to 4.45 ns against 4.77 to 4.90 ns), but its
+ended earlier (latest arrival 4.32 to 4.37 ns against 4.77 to 4.90 ns), but its
 skew was far worse. Release 2.1 therefore stays the release, with the same
 layout, views and integration notes. The goals planned for release 2.2 (clock
 power below 41.7 mW, total power at most 261.2 mW) were not added to the

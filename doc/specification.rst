@@ -1380,8 +1380,8 @@ hang on a feed at their middle on the band feed's output, and the test clock
 mux stands at the fourth place with a ``clkbuf_16`` beside it. The level cells
 are sized on placement estimates and again on global routes, and a unit still
 more than 0.1 ns early gets a pad at its input. The trial was not kept: it
-spread the registers over 0.77 to 1.03 ns at placement seeds 1 to 3, three to
-four times this tree's skew, with tree slews up to 1.06 ns (run 027).
+spread the registers over 0.87 to 0.94 ns at placement seeds 1 to 3, two to
+four times this tree's skew, with tree slews up to 1.11 ns (run 027).
 
 Spare cells
 ~~~~~~~~~~~

@@ -71,7 +71,13 @@ pads (5% to 95% of units within 3.58 to 3.85 ns). A last phase that sized the
 cluster buffers toward their unit's mean moved the level buffers' loads and
 pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
 
-.. list-table:: Routed clock report, slow corner, attempt C against release 2.1 (run 023)
+The figures below are those of commit 220b206, run after two fixes that the
+first routed runs of attempt C showed: lane gate outputs are marked as clock
+nets (at seed 1 setup repair had hung a ``buf_2`` on lane 2's, a ninth cell),
+and a light group that no neighbour can take no longer ends the merging of the
+lighter ones. Before the fixes the register skew was 1.026, 0.975 and 0.812 ns.
+
+.. list-table:: Routed clock report, slow corner, attempt C (commit 220b206) against release 2.1 (run 023)
    :header-rows: 1
 
    * - Seed
@@ -84,14 +90,14 @@ pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
      - Routing gate
      - Setup, hold (flow, ns)
    * - 1, attempt C
-     - 1.026 / 1.026
-     - 0.672
-     - 3.10 to 4.45
-     - 7 to 9
-     - 1.055 (22 nets over 0.5)
-     - 153
-     - 63, 16
-     - +0.193, +0.143
+     - 0.944 / 0.944
+     - 0.593
+     - 3.06 to 4.32
+     - 7 to 8
+     - 1.041 (25 nets over 0.5)
+     - 152
+     - 35, 8
+     - +0.445, +0.141
    * - 1, release 2.1
      - 0.226 / 0.226
      - 0.212
@@ -102,14 +108,14 @@ pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
      - 51, 9
      - +0.128, +0.147
    * - 2, attempt C
-     - 0.885 / 0.975
-     - 0.686
-     - 3.11 to 4.42
+     - 0.779 / 0.893
+     - 0.492
+     - 3.11 to 4.33
      - 7 to 8
-     - 0.992 (30 nets)
+     - 0.952 (30 nets)
      - 149
-     - 38, 11
-     - +0.578, +0.145
+     - 49, 11
+     - +0.183, +0.146
    * - 2, release 2.1
      - 0.280
      - 0.213
@@ -120,14 +126,14 @@ pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
      - 44, 10
      - +0.196, +0.149
    * - 3, attempt C
-     - 0.769 / 0.812
-     - 0.608
-     - 3.13 to 4.27
+     - 0.826 / 0.874
+     - 0.567
+     - 3.16 to 4.37
      - 7 to 8
-     - 0.960 (30 nets)
-     - 127
-     - 47, 5
-     - +0.367, +0.142
+     - 1.109 (27 nets)
+     - 131
+     - 37, 6
+     - +0.401, +0.142
    * - 3, release 2.1
      - 0.411
      - 0.368
@@ -138,9 +144,9 @@ pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
      - 41, 8
      - +0.165, +0.140
 
-The tree is shallower and ends earlier at every seed (latest arrival 4.27 to
-4.45 ns against 4.77 to 4.90), and it has about 4,100 fewer cells (89,812 core
-cells at seed 1 against 93,927), but its skew is three to four times release
+The tree is shallower and ends earlier at every seed (latest arrival 4.32 to
+4.37 ns against 4.77 to 4.90), and it has about 3,500 fewer cells (90,424 core
+cells at seed 1 against 93,927), but its skew is two to four times release
 2.1's and its slew breaks the limit, so it fails the release rule of the plan.
 Its clock power was not measured.
 
@@ -160,46 +166,46 @@ Arrivals by kind of sink (seed 1, routed, slow corner, late arrivals, ns):
      - 1,036
      - 8
      - 1,036
-     - 3.450
-     - 3.699
-     - 4.101
+     - 3.454
+     - 3.680
+     - 4.090
    * - entry-gated
      - 11,355
      - 7 to 8
-     - 2,689
-     - 3.667
-     - 3.885
-     - 4.085
+     - 3,095
+     - 3.671
+     - 3.884
+     - 4.107
    * - lane
      - 4,125
-     - 7 to 9
+     - 7 to 8
      - 3,974
-     - 3.544
-     - 3.807
-     - 4.068
+     - 3.536
+     - 3.771
+     - 3.994
    * - double-gated
      - 1,995
-     - 7 to 9
+     - 7 to 8
      - 1,922
-     - 3.693
-     - 3.853
-     - 4.062
+     - 3.676
+     - 3.822
+     - 4.007
    * - band
      - 1,771
      - 7 to 8
-     - 1,175
-     - 3.423
-     - 3.845
-     - 4.449
+     - 1,131
+     - 3.379
+     - 3.831
+     - 4.323
    * - band-gated
      - 556
      - 7 to 8
      - 99
-     - 3.623
-     - 3.861
-     - 4.071
+     - 3.624
+     - 3.855
+     - 4.066
 
-The kinds' means lie within 0.19 ns of each other, so the structure balances
+The kinds' means lie within 0.21 ns of each other, so the structure balances
 on average, as the plan expected. The spread is inside each kind, from one unit
 to the next and from one cluster to the next:
 
@@ -213,26 +219,22 @@ to the next and from one cluster to the next:
   means of one unit differed by up to 0.9 ns on estimates (3.41 to 4.30 ns at
   seed 1), and more on routes. Spare flops far from their level cell took the
   longest of these wires, and they give the worst slews (``spare_035_sdfrtp_1``
-  at 1.055 ns).
+  at 1.041 ns at seed 1).
 - On global routes the units moved from 3.50 to 3.89 ns to 3.56 to 4.07 ns,
   and the routing stage may not add pads.
 
 Review rows
 -----------
 
-- T1: every sink is 7 cells from the pin, or 8 behind a pad, at seeds 2 and 3.
-  At seed 1 lane 2's sinks behind a pad are 9: its gate, sized down to
-  ``sdlclkp_1``, drove a net that the trial had not marked as a clock net, and
-  setup repair hung a ``buf_2`` on it. The trial marks that net since, and was
-  not run again. The clock report's new kinds section gives the table for any
-  layout.
-- T2: on placement estimates at seed 1 the lane gates drive 0.017 to 0.024 pF
+- T1: every sink is 7 cells from the pin, or 8 behind a pad, at seeds 1 to 3.
+  The clock report's new kinds section gives the table for any layout.
+- T2: on placement estimates at seed 1 (first run of attempt C) the lane gates drive 0.017 to 0.024 pF
   (their two buffers and 3 to 8 um of wire), with 0.41 to 0.49 ns of delay and
   0.13 to 0.36 ns of output slew. The column buffers drive 0.22 to 0.25 pF,
   over the aim of about 0.2 pF, with a slew of 0.35 to 0.39 ns; the strip
   buffers drive about 0.12 pF.
-- T3: the gated path arrives at 3.67 to 4.09 ns routed (entry-gated sinks,
-  seed 1), as the review derived, and the whole tree at 3.42 to 4.45 ns late.
+- T3: the gated path arrives at 3.67 to 4.11 ns routed (entry-gated sinks,
+  seed 1), as the review derived, and the whole tree at 3.38 to 4.32 ns late.
 
 What was not tried: clusters part of the way from their driver, cluster groups
 bounded by wire as well as by flops, and pads on global routes. The clock power

@@ -274,13 +274,13 @@ macros excluded). "Not run" means the stage had not been reached.
      - 0
      - 1.198, 1.110
    * - 027
-     - 50f7bee
+     - 220b206
      - fixed-depth clock tree, three attempts, seeds 1 to 3 to GDS; not kept
-       (register skew 0.77 to 1.03 ns against release 2.1's 0.23 to 0.41)
-     - +0.193 to +0.578 (flow, seeds 1 to 3)
+       (register skew 0.87 to 0.94 ns against release 2.1's 0.23 to 0.41)
+     - +0.183 to +0.445 (flow, seeds 1 to 3)
      - 0
-     - +0.142 to +0.145 (flow)
-     - 63, 38 and 47 edges into the held-back share at seeds 1 to 3
+     - +0.141 to +0.146 (flow)
+     - 35, 49 and 37 edges into the held-back share at seeds 1 to 3
      - 0
      - not recorded
    * - 028
