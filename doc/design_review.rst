@@ -104,7 +104,7 @@ the reset and crossing bench.
        ``clk`` side in reset end with ``pslverr``, each reset lasts at least a
        handshake round trip, and ``test_mode`` changes only with both resets
        asserted.
-     - bench run test=resets, bench run test=apb
+     - bench run test=resets,idle, bench run test=apb
    * - R9
      - High
      - Once mirrored, the plane memory's write pins (``din0``, ``wmask0``,
@@ -240,7 +240,7 @@ the reset and crossing bench.
        up to 520 ns).
      - The window is 32 cycles of the APB clock (640 ns), derived step by step
        in the interface document.
-     - ``make reset-test``, bench run test=resets
+     - ``make reset-test``, bench run test=resets,idle
    * - F1
      - High
      - Moving ``clk`` and ``pclk`` to the middle of the south edge breaks the

@@ -303,3 +303,13 @@ macros excluded). "Not run" means the stage had not been reached.
      - as run 025
      - 0
      - 1.073
+   * - 030
+     - 7817029
+     - release 2.1's layout with this issue's bench from a fresh clone:
+       SIGNOFF PASS, own checks pass, routed DEF equal to run 025's
+     - +0.411 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - as run 025
+     - 0
+     - 1.073
