@@ -65,9 +65,10 @@ input arrival before the trial, so that the siblings' trials cancel out. The
 level cells, lane gates, band gate feeds and pads are sized first with the
 cluster buffers held at the size that their weight gives; ``clkbuf_1`` is left
 to cluster buffers. Pads go at the input of each unit still more than 0.1 ns
-early, and the level cells are sized again. The rounds settle: on estimates
-the units spanned 3.28 to 3.85 ns after sizing and 3.49 to 3.87 ns after 153
-pads (5% to 95% of units within 3.58 to 3.85 ns). A last phase that sized the
+early, and the level cells are sized again. The rounds settle: at seed 1 on
+estimates (commit 220b206) the 234 units spanned 3.28 to 3.85 ns after sizing
+and 3.49 to 3.89 ns after 152 pads, 5% to 95% of them within 3.58 to 3.86 ns,
+while the cluster means spanned 3.39 to 4.33 ns. A last phase that sized the
 cluster buffers toward their unit's mean moved the level buffers' loads and
 pushed units to 4.06 ns, so it is off (``cluster_sizing 0``).
 
