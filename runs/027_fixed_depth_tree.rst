@@ -217,11 +217,11 @@ to the next and from one cluster to the next:
   cell of 0.2 to 0.35 ns, so the early tail stays 0.3 ns early even padded.
 - With the cluster buffers beside their driver, a cluster's wire runs from the
   level cell to its sinks, up to 400 um in a 600 um level group. The cluster
-  means of one unit differed by up to 0.9 ns on estimates (3.41 to 4.30 ns at
-  seed 1), and more on routes. Spare flops far from their level cell took the
-  longest of these wires, and they give the worst slews (``spare_035_sdfrtp_1``
-  at 1.041 ns at seed 1).
-- On global routes the units moved from 3.50 to 3.89 ns to 3.56 to 4.07 ns,
+  means of one unit differed by up to 0.75 ns on estimates at seed 1, where
+  all clusters spanned 3.39 to 4.33 ns, and by more on routes. Spare flops far
+  from their level cell took the longest of these wires, and they give the
+  worst slews (``spare_035_sdfrtp_1`` at 1.041 ns at seed 1).
+- On global routes the units moved from 3.49 to 3.89 ns to 3.56 to 4.04 ns,
   and the routing stage may not add pads.
 
 Review rows
