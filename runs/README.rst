@@ -313,3 +313,13 @@ macros excluded). "Not run" means the stage had not been reached.
      - as run 025
      - 0
      - 1.073
+   * - 031
+     - 18e6bef
+     - release 2.0 rebuilt from its commit again, with the record written:
+       SIGNOFF PASS, figures equal to runs 020 and 026
+     - +0.500 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - as run 020
+     - 0
+     - 1.198
