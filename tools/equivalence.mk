@@ -1,8 +1,8 @@
 # Equivalence of the routed netlist
 
-FINAL_NETLIST ?= build/flow/final.v
-EQCHECK_FINAL_DIR ?= build/ci/equivalence_final
-EQCHECK_FINAL_SELFTEST_DIR ?= build/ci/equivalence_final_selftest
+FINAL_NETLIST ?= $(FLOW_DIR)/final.v
+EQCHECK_FINAL_DIR ?= $(CI_DIR)/equivalence_final
+EQCHECK_FINAL_SELFTEST_DIR ?= $(CI_DIR)/equivalence_final_selftest
 
 # Three threads on three cores, apart from synthesis and the layout stages
 EQCHECK_FINAL_THREADS ?= 3
@@ -49,7 +49,7 @@ equivalence-final-selftest:
 	    echo "equivalence-final-selftest: FAIL (exit $$status, expected 1 with $$instance as suspect)"; exit 1; \
 	  fi
 
-EQCHECK_DROPPED_SELFTEST_DIR ?= build/ci/equivalence_final_dropped
+EQCHECK_DROPPED_SELFTEST_DIR ?= $(CI_DIR)/equivalence_final_dropped
 
 .PHONY: equivalence-final-dropped-selftest
 

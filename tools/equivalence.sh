@@ -28,6 +28,10 @@ for master in $(python3 scripts/design_json.py macros); do
 done
 top=$(python3 scripts/design_json.py top) || exit 1
 mapfile -t rtl < <(python3 scripts/design_json.py rtl)
+define_args=()
+for define in $(python3 scripts/design_json.py defines); do
+    define_args+=(-D "$define")
+done
 
 # A routed netlist holds the stitched chains. The check holds scan enable low
 # and leaves the scan outputs out of both sides, because the RTL ties them low.
@@ -47,7 +51,7 @@ for lib in "${libs[@]}"; do
 done
 echo "equivalence: writing the reference of $top"
 if ! $synth ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" --threads "$threads" -o "$work/inputs/reference.v" \
-        --findings "$work/inputs/findings.txt" "${rtl[@]}" > "$work/reference.log" 2>&1; then
+        --findings "$work/inputs/findings.txt" "${define_args[@]}" "${rtl[@]}" > "$work/reference.log" 2>&1; then
     tail -n 20 "$work/reference.log"
     echo "equivalence: FAIL (no reference)"
     exit 1

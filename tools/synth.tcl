@@ -2,6 +2,9 @@
 
 set top bullhead_rpd
 set out_dir build/synth
+if {[info exists ::env(SYNTH_OUT)] && $::env(SYNTH_OUT) ne ""} {
+    set out_dir $::env(SYNTH_OUT)
+}
 set rtl_files $argv
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -53,7 +56,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$rtl_files
+# Defines of the level's design description, such as its lane count
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top $top {*}$define_options {*}$rtl_files
 link_design $top
 
 # Keep the instantiated cells (clock gates, test clock mux) as written

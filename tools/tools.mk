@@ -10,8 +10,9 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS ?= 4
 SYNTH_CPUS ?= 0-3
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_RUN = env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$(SYNTH_DIR) SYNTH_DEFINES="$(SYNTH_DEFINES)" taskset -c $(SYNTH_CPUS) $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(SYNTH) --version
+SYNTH_DEFINES = $(shell $(PYTHON) scripts/design_json.py defines 2>/dev/null)
 
 # Layout stages take eight threads, pinned to eight cores apart from synthesis.
 PNR_THREADS ?= 8
