@@ -4,14 +4,33 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
-CONFIG := signoff/bullhead_rpd.toml
 TOP := bullhead_rpd
+
+# levels
+# The five-lane block keeps its paths under build/. Another level builds under
+# build/LEVEL from its own design description and flow settings (make LEVEL=...).
+LEVELS := bullhead_rpd bullhead_rpd_3lane
+LEVEL ?= bullhead_rpd
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error no level $(LEVEL); the levels are $(LEVELS))
+endif
+CONFIG := signoff/$(LEVEL).toml
+ifeq ($(LEVEL),bullhead_rpd)
+BUILD := build
+DESIGN_FILE := design.json
+FLOW_LEVEL :=
+else
+BUILD := build/$(LEVEL)
+DESIGN_FILE := designs/$(LEVEL).json
+FLOW_LEVEL := $(LEVEL)
+endif
+export DESIGN := $(DESIGN_FILE)
 
 include tools/tools.mk
 
 CELLS_DIR := build/cells
-SYNTH_DIR := build/synth
-CI_DIR := build/ci
+SYNTH_DIR := $(BUILD)/synth
+CI_DIR := $(BUILD)/ci
 VIEWS_DIR := build/signoff/views
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -80,7 +99,7 @@ help:
 	@echo "  earlier-release  an earlier release signed off in a clone at its commit (COMMIT=1ad6761 RELEASE=1.2)"
 	@echo "  clean            remove what these targets build"
 
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 include flow/flow.mk
 include flow/clock.mk
 include flow/sram_paths.mk
@@ -105,7 +124,7 @@ $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt $(CELLS_DIR)/dont_use.txt &
 
 # The netlist follows a stamp of its inputs' content, not their dates, so a
 # fresh checkout beside an old build/ does not synthesize again.
-SYNTH_INPUTS = design.json $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(CELLS_DIR)/dont_use.txt
+SYNTH_INPUTS = $(DESIGN_FILE) $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) $(CELLS_DIR)/dont_use.txt
 
 synth: $(SYNTH_NETLIST)
 
@@ -172,20 +191,20 @@ validate:
 	$(SIGNOFF) validate $(CONFIG)
 
 signoff-ci: views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
 
 early: views $(FLOW_DIR)/placed.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.def
 
 signoff-layout: views $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out build/signoff/layout
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 floorplan-check: check-floorplan
 
 # A whole run rebuilds the layout from committed files, judges it, then runs the
 # project's own checks on the same layout. Each own check passes only where it
 # passes outright or fails on rows that signoff/pending lists.
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_LAYOUT := $(FLOW_DIR)
 SIGNOFF_OWN_CHECKS := flow-route-gate scan-shift four-state reset-test equivalence-final flow-clock-report flow-sram-paths check-final-masters \
   check-floorplan
@@ -194,19 +213,19 @@ SIGNOFF_RECORD ?=
 
 signoff: views $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: judging $(SIGNOFF_LAYOUT)/final.def with $(CONFIG), log in build/signoff/run.log"
-	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o build/signoff/run.time \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > build/signoff/run.log 2>&1; \
-	  echo $$? > build/signoff/run.status; \
-	  grep -E "^(PASS|FAIL|PENDING|N/A|ERROR) " build/signoff/run.log; cat build/signoff/run.time
+	@echo "signoff: judging $(SIGNOFF_LAYOUT)/final.def with $(CONFIG), log in $(BUILD)/signoff/run.log"
+	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o $(BUILD)/signoff/run.time \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/run.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/run.status; \
+	  grep -E "^(PASS|FAIL|PENDING|N/A|ERROR) " $(BUILD)/signoff/run.log; cat $(BUILD)/signoff/run.time
 	@passed=0; failed=0; results=""; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/own_$$check.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/own_$$check.log 2>&1; then \
 	    result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
-	  tail -n 3 build/signoff/own_$$check.log; results="$$results\n  $$check $$result"; \
+	  tail -n 3 $(BUILD)/signoff/own_$$check.log; results="$$results\n  $$check $$result"; \
 	done; \
-	verdict=$$(grep -m 1 "^SIGNOFF " build/signoff/run.log); status=$$(cat build/signoff/run.status); \
+	verdict=$$(grep -m 1 "^SIGNOFF " $(BUILD)/signoff/run.log); status=$$(cat $(BUILD)/signoff/run.status); \
 	echo "signoff: summary"; \
 	echo "  sign-off command: $${verdict:-no verdict line} (exit $$status)"; \
 	echo -e "$$results"; \
@@ -282,7 +301,7 @@ versions:
 	@verilator --version && openroad -version && $(SIGNOFF) --version
 
 clean:
-	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) build/signoff $(FLOW_DIR) build/fourstate build/reset build/scan build/handoff build/handoff_selftest build/ring_order build/power_breakdown $(RELEASES_DIR)
+	rm -rf $(CELLS_DIR) $(SYNTH_DIR) $(CI_DIR) $(BUILD)/signoff $(FLOW_DIR) $(BUILD)/fourstate $(BUILD)/reset $(BUILD)/scan $(BUILD)/handoff $(BUILD)/handoff_selftest $(BUILD)/ring_order $(BUILD)/power_breakdown $(RELEASES_DIR)
 
 $(CI_DIR):
 	@mkdir -p $@

@@ -1,6 +1,6 @@
 # Clock tree reports of the routed layout
 
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 CLOCK_REPORT_DIR ?= $(FLOW_DIR)/reports
 CLOCK_LOG_DIR ?= $(FLOW_DIR)/logs
 CLOCK_TYPICAL_SPEF ?= $(FLOW_DIR)/final_typical.spef

@@ -1,7 +1,7 @@
 # Layout flow through placement
 
-FLOW_DIR := build/flow
-FLOW_NETLIST ?= build/synth/bullhead_rpd.v
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_DONT_USE ?= build/cells/dont_use.txt
 FLOW_PYTHON ?= python3
@@ -11,8 +11,12 @@ FLOW_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(FLOW_DIR)/views/$(sram).lib)
 FLOW_PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)
-FLOW_COMMON := flow/load.tcl flow/constraints.tcl flow/settings/design.tcl
+FLOW_ENV = FLOW_LEVEL=$(FLOW_LEVEL) FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)
+FLOW_COMMON := flow/load.tcl flow/constraints.tcl flow/settings/design.tcl flow/settings/level.tcl
+
+# A level's own settings files count as inputs of the stages that read the file of the same name.
+level_settings = $(if $(FLOW_LEVEL),$(wildcard $(foreach name,$(1),flow/settings/$(FLOW_LEVEL)/$(name).tcl)))
+FLOW_COMMON += $(call level_settings,design)
 
 .PHONY: flow-floorplan flow-scan flow-place flow-stitch flow-detail flow-picture flow-congestion check-floorplan check-floorplan-selftest flow-force
 
@@ -30,11 +34,11 @@ $(FLOW_DIR)/views/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_T
 
 # content stamps
 # Each stage redoes when the content of its inputs or of an earlier stage's inputs changes.
-FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl flow/spares.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS)
-FLOW_INPUTS_2_scan = $(FLOW_DIR)/stamps/1_floorplan.sum flow/2_scan.tcl flow/settings/scan.tcl
-FLOW_INPUTS_3_place = $(FLOW_DIR)/stamps/2_scan.sum flow/3_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/macros.tcl
-FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/spare_clocks.tcl flow/settings/spares.tcl flow/settings/scan.tcl
-FLOW_INPUTS_5_detail = $(FLOW_DIR)/stamps/4_stitch.sum flow/5_detail.tcl flow/settings/place.tcl
+FLOW_INPUTS_1_floorplan = flow/1_floorplan.tcl flow/macros.tcl flow/settings/floorplan.tcl flow/spares.tcl flow/settings/spares.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) $(FLOW_DONT_USE) $(FLOW_VIEWS) $(call level_settings,floorplan spares scan place)
+FLOW_INPUTS_2_scan = $(FLOW_DIR)/stamps/1_floorplan.sum flow/2_scan.tcl flow/settings/scan.tcl $(call level_settings,scan)
+FLOW_INPUTS_3_place = $(FLOW_DIR)/stamps/2_scan.sum flow/3_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl flow/macros.tcl $(call level_settings,place floorplan)
+FLOW_INPUTS_4_stitch = $(FLOW_DIR)/stamps/3_place.sum flow/4_stitch.tcl flow/spare_clocks.tcl flow/settings/spares.tcl flow/settings/scan.tcl $(call level_settings,spares scan)
+FLOW_INPUTS_5_detail = $(FLOW_DIR)/stamps/4_stitch.sum flow/5_detail.tcl flow/settings/place.tcl $(call level_settings,place)
 
 $(FLOW_DIR)/stamps/1_floorplan.sum: $(FLOW_INPUTS_1_floorplan) flow-force
 $(FLOW_DIR)/stamps/2_scan.sum: $(FLOW_INPUTS_2_scan) flow-force
@@ -113,7 +117,7 @@ check-floorplan-selftest:
 
 VIEWS_DIR ?= build/signoff/views
 FLOW_LEF_VIEWS := $(foreach sram,$(FLOW_SRAMS),$(VIEWS_DIR)/$(sram).lef)
-FLOW_CORNERS := flow/corners.tcl flow/corner_reports.tcl flow/constraints.tcl flow/settings/design.tcl flow/settings/corners.tcl
+FLOW_CORNERS := flow/corners.tcl flow/corner_reports.tcl flow/constraints.tcl flow/settings/design.tcl flow/settings/corners.tcl $(call level_settings,design corners)
 FLOW_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FLOW_GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_LEF_VIEWS)
@@ -128,10 +132,10 @@ flow-finish: $(FLOW_DIR)/final.def
 flow-gds: $(FLOW_DIR)/final.gds
 flow-final-picture: $(FLOW_DIR)/final.png
 
-FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/clock_branches.tcl flow/clock_levels.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt
-FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/clock_branches.tcl flow/clock_levels.tcl flow/settings/cts.tcl flow/settings/route.tcl
-FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl flow/settings/place.tcl flow/settings/route.tcl
-FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl
+FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/clock_branches.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt $(call level_settings,floorplan cts place)
+FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/clock_branches.tcl flow/settings/cts.tcl flow/settings/route.tcl $(call level_settings,cts route)
+FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(call level_settings,place route)
+FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl $(call level_settings,finish)
 
 $(FLOW_DIR)/stamps/6_cts.sum: $(FLOW_INPUTS_6_cts) flow-force
 $(FLOW_DIR)/stamps/7_route.sum: $(FLOW_INPUTS_7_route) flow-force

@@ -1,8 +1,8 @@
 # Hand-off views of the signed-off layout
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 # the folder that make signoff writes, and the layout that it judged
-HANDOFF_RUN ?= build/signoff/bullhead_rpd
+HANDOFF_RUN ?= $(SIGNOFF_OUT)
 HANDOFF_LAYOUT ?= $(FLOW_DIR)
 HANDOFF_PYTHON ?= python3
 # timer of the read-back checks
@@ -172,7 +172,7 @@ pin-table:
 # Each check must pass its good case and fail each bad one with exit 1, naming the
 # fault. The committed cases are described in tests/cases/bad_views/README.rst.
 HANDOFF_CASES := tests/cases/bad_views
-HANDOFF_SELFTEST_DIR ?= build/handoff_selftest
+HANDOFF_SELFTEST_DIR ?= $(BUILD)/handoff_selftest
 HANDOFF_CHECK := $(HANDOFF_PYTHON) scripts/handoff_check.py
 HANDOFF_CASE_SDC = $(HANDOFF_CHECK) sdc --sdc $(HANDOFF_CASES)/$(1).sdc --netlist $(HANDOFF_CASES)/block.v --top block \
   --lib $(call HANDOFF_CELL_LIBERTY,$(HANDOFF_FAST)) --sta "$(HANDOFF_TIMER)"

@@ -1,7 +1,7 @@
 # Scan shift check of the routed netlist
 
-SCAN_NETLIST ?= build/flow/final.v
-SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_DIR ?= $(BUILD)/scan
 SCAN_CPUS ?= 0-3
 SCAN_PYTHON ?= python3
 SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9][0-9]*\).*/\1/p' flow/settings/scan.tcl)

@@ -8,6 +8,15 @@ import os
 import sys
 from pathlib import Path
 
+def define_words(defines):
+    """Defines as NAME=VALUE words, from a table or a list."""
+    if not defines:
+        return []
+    if isinstance(defines, dict):
+        return [name if value is None else f"{name}={value}" for name, value in defines.items()]
+    return [str(define) for define in defines]
+
+
 FIELDS = {
     "top": lambda design: [design["top"]],
     "rtl": lambda design: design["files"],
@@ -16,6 +25,8 @@ FIELDS = {
     "bench": lambda design: design["bench"]["files"],
     "plusargs": lambda design: design["bench"]["plusargs"],
     "period": lambda design: [str(design["clocks"][0]["period_ns"])],
+    "defines": lambda design: define_words(design.get("defines")),
+    "bench-defines": lambda design: define_words(design["bench"].get("defines")),
 }
 
 

@@ -1,7 +1,7 @@
 # Power breakdown and bank load counts
 
-POWER_DIR ?= build/power_breakdown
-POWER_RUN_DIR ?= build/signoff/$(TOP)
+POWER_DIR ?= $(BUILD)/power_breakdown
+POWER_RUN_DIR ?= $(SIGNOFF_OUT)
 BANK_LOADS_SIM ?= $(SIM)
 BANK_LOADS_CPUS ?= 13-14
 BANK_LOADS_THREADS ?= 2

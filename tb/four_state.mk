@@ -1,6 +1,6 @@
 # Four-state reset bench
 
-FOUR_STATE_DIR := build/fourstate
+FOUR_STATE_DIR := $(BUILD)/fourstate
 FOUR_STATE_CPUS ?= 4-6
 FOUR_STATE_THREADS ?= 3
 FOUR_STATE_RUN = env SIM=$(SIM) SIM_THREADS=$(FOUR_STATE_THREADS) taskset -c $(FOUR_STATE_CPUS) tools/four_state.sh

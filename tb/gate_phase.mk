@@ -1,6 +1,6 @@
 # Clock gate phase check
 
-GATE_PHASE_DIR := build/gate_check/selftest
+GATE_PHASE_DIR := $(BUILD)/gate_check/selftest
 GATE_PHASE_CHECK := tb/clock_gate_check.sv
 GATE_PHASE_CPUS ?= 8-11
 GATE_PHASE_JOBS ?= 2

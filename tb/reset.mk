@@ -1,6 +1,6 @@
 # Reset and crossing bench
 
-RESET_DIR := build/reset
+RESET_DIR := $(BUILD)/reset
 RESET_CPUS ?= 0-1
 RESET_THREADS ?= 2
 RESET_SEEDS ?= 1 2 3

@@ -1,7 +1,7 @@
 # Segment ring order check: the locked bench's runs with a check on each lane's
 # ring (tb/ring_order_check.sv, tb/ring_order_tb.sv, tools/ring_order.sh)
 
-RING_ORDER_DIR := build/ring_order
+RING_ORDER_DIR := $(BUILD)/ring_order
 RING_ORDER_CPUS ?= 11-12
 RING_ORDER_THREADS ?= 2
 # Every bench entry of design.json unless some are named, one shell word each:

@@ -15,3 +15,7 @@ set sram_lef_dir build/signoff/views
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rules $rules_dir/rules.openrcx.sky130A.max.calibre
 set fast_rules $rules_dir/rules.openrcx.sky130A.min.calibre
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings corners

@@ -21,3 +21,7 @@ set sram_masters [list $plane_master $ring_master $queue_master]
 # routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings design

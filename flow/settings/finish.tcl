@@ -8,3 +8,7 @@ set power_net VDD
 set ground_net VSS
 set power_pins {^VPWR$ ^VPB$ ^vccd1$}
 set ground_pins {^VGND$ ^VNB$ ^vssd1$}
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings finish

@@ -21,6 +21,10 @@ set ring_plane_channel 40
 set macro_halo 4
 
 # shared macros
+# The queue and the banks stand in the south band (south_band) or in a column at the
+# west end (west_column).
+set shared_arrangement south_band
+
 # The banks start over the m_axis pins with their read ports facing them, and both write
 # ports face the 120 um gap between them, where the completion logic stands. With a 60 um
 # gap kept free, that logic spread along the banks' top edges and global routing
@@ -80,3 +84,7 @@ set met4_offset 13.57
 set met5_width 3.2
 set met5_pitch 27.2
 set met5_offset 13.6
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings floorplan

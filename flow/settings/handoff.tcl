@@ -15,3 +15,7 @@ set blocked_layers {met1 met2 met3 met4}
 
 # physical cells, left out of the plain netlist together with the fill pattern's cells
 set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings handoff

@@ -35,3 +35,7 @@ set label_passes 40
 # Global routing capacity held back per layer, as a flat block with SRAMs routed with.
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set route_fanout_limit 500
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings place

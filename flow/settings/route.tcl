@@ -40,3 +40,7 @@ set overflow_limit 0
 # Every npc.2 violation of run 009 (20) was an and2_0 beside a decap or an o21ai cell.
 # The ECO stage bars the first of each pair and swaps it for the second.
 set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings route

@@ -12,3 +12,7 @@ set scan_prefix sky130_fd_sc_hd__s
 # stitching by location
 set scan_output_buffer sky130_fd_sc_hd__buf_2
 set scan_band_height 27.2
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings scan

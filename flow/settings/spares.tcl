@@ -40,3 +40,7 @@ set spare_group_rows 2
 set spare_shift 60
 set spare_shift_step 10
 set spare_macro_clearance 20
+
+# the level's own figures
+source flow/settings/level.tcl
+level_settings spares
