@@ -5,7 +5,6 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/corner_reports.tcl
 source flow/clock_branches.tcl
-source flow/clock_levels.tcl
 
 # The placed DEF puts the design onto the SRAM LEFs with antenna areas. A database
 # would keep the masters it was made with.
@@ -259,11 +258,9 @@ foreach inst $lane_gates {
     continue
   }
   # Keep the spine's wire within the first level's reach, past which its slew at a
-  # feed broke the 0.5 ns limit at the slow corner. The fixed-depth tree puts the feed
-  # part of the way from the spine, so that it drives the rest of the long wire.
+  # feed broke the 0.5 ns limit at the slow corner.
   set reach [expr {$width / 4.0}]
-  set share [expr {$clock_tree_style eq "levels" ? $lane_feed_share : 1.0}]
-  set feed_x [expr {$center_x + $share * max(-$reach, min($reach, $gate_x - $center_x))}]
+  set feed_x [expr {$center_x + max(-$reach, min($reach, $gate_x - $center_x))}]
   set feed [trunk_buffer clock_gate_feed_[llength $gate_feeds] $feed_x $trunk_y [nearest $spine_nodes $gate_x]]
   lappend gate_feeds [list $inst $feed]
   set line [format "clock gate %s drives %d pins, at %.0f %.0f um, fed from the strip" [$inst getName] $sinks [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]]
@@ -277,36 +274,6 @@ foreach inst $inner_gates {
   set lane_nets([$inst getName]) [[[$inst findITerm CLK] getNet] getName]
 }
 
-# lane buffers
-# In the fixed-depth tree each lane gate drives only two buffers beside it, one for the
-# loaders in the strip and one for the lane column and its memories. The gate alone
-# would drive the whole column's wire, 0.15 to 0.3 pF, with a slew past the limit.
-set lane_buffer_nets {}
-if {$clock_tree_style eq "levels"} {
-  set index 0
-  foreach pair $gate_feeds {
-    set inst [lindex $pair 0]
-    lassign [$inst getLocation] gate_x gate_y
-    set gated [[$inst findITerm GCLK] getNet]
-    $gated setSigType CLOCK
-    set loads {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set strip_net [trunk_buffer clock_lane_strip_$index $gate_x $gate_y $gated]
-    set column_net [trunk_buffer clock_lane_column_$index $gate_x $gate_y $gated]
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      $iterm disconnect
-      $iterm connect [expr {$y < $strip_top ? $strip_net : $column_net}]
-    }
-    lappend lane_buffer_nets $strip_net $column_net
-    incr index
-  }
-}
-
 # entry feeds
 # Beside each leaf a feed on the leaf's input drives the entry gates of its slice. A
 # gate and its small tree end about as late as a leaf's tree, and a feed for each slice
@@ -318,18 +285,13 @@ foreach node $level_inputs($trunk_levels) {
   lappend entry_nodes [list $x [trunk_buffer clock_entry_feed_[llength $entry_nodes] $x $trunk_y $input]]
 }
 # Gates in the south band take feeds of their own beside these, so that the long
-# wires down to the band load neither the strip's entry feeds nor the band leaves. In
-# the fixed-depth tree each such feed stands at its gates' middle on the band feed's
-# output, so that the gates stand at the sixth place as the strip's entry gates do.
+# wires down to the band load neither the strip's entry feeds nor the band leaves.
 set band_entry_nodes {}
-if {$clock_tree_style ne "levels"} {
-  foreach node $level_inputs([expr {$trunk_levels - 1}]) {
-    lassign $node x input
-    lappend band_entry_nodes [list $x [trunk_buffer clock_band_entry_feed_[llength $band_entry_nodes] $x $trunk_y $input]]
-  }
+foreach node $level_inputs([expr {$trunk_levels - 1}]) {
+  lassign $node x input
+  lappend band_entry_nodes [list $x [trunk_buffer clock_band_entry_feed_[llength $band_entry_nodes] $x $trunk_y $input]]
 }
 set entry_feeds {}
-set band_groups [dict create]
 foreach inst $entry_gates {
   lassign [gate_to_registers $inst] gate_x gate_y sinks
   if {$gate_x eq {}} {
@@ -337,30 +299,8 @@ foreach inst $entry_gates {
   }
   if {$gate_y >= $strip_bottom} {
     lappend entry_feeds [list $inst [nearest $entry_nodes $gate_x]]
-  } elseif {$clock_tree_style ne "levels"} {
-    lappend entry_feeds [list $inst [nearest $band_entry_nodes $gate_x]]
   } else {
-    set best 0
-    for {set index 0} {$index < [llength $band_nodes]} {incr index} {
-      if {abs([lindex $band_nodes $index 0] - $gate_x) < abs([lindex $band_nodes $best 0] - $gate_x)} {
-        set best $index
-      }
-    }
-    dict lappend band_groups $best $inst
-  }
-}
-foreach index [lsort -integer [dict keys $band_groups]] {
-  set gates [dict get $band_groups $index]
-  set x 0.0
-  set y 0.0
-  foreach inst $gates {
-    lassign [$inst getLocation] gate_x gate_y
-    set x [expr {$x + $gate_x / double([llength $gates])}]
-    set y [expr {$y + $gate_y / double([llength $gates])}]
-  }
-  set feed [trunk_buffer clock_band_gate_feed_$index $x $y [lindex $band_nodes $index 1]]
-  foreach inst $gates {
-    lappend entry_feeds [list $inst $feed]
+    lappend entry_feeds [list $inst [nearest $band_entry_nodes $gate_x]]
   }
 }
 puts $summary "[llength $entry_feeds] entry gates hang on the entry feeds beside the leaves"
@@ -369,29 +309,8 @@ puts $summary "[llength $entry_feeds] entry gates hang on the entry feeds beside
 # The mux's clk input takes a feed of its own on the first level's output. The mux, the
 # feed's long wire to it and the tree of the APB registers behind it take about a level
 # more than a band leaf.
-# In the fixed-depth tree the mux stands at the fourth place as a lane gate does: its
-# feed hangs on the spine, and a buffer beside it drives the level buffers of its
-# registers, which the mux itself cannot drive over their spread.
 lassign [$test_mux getLocation] mux_x mux_y
-if {$clock_tree_style eq "levels"} {
-  set reach [expr {$width / 4.0}]
-  set feed_x [expr {$center_x + max(-$reach, min($reach, $mux_x - $center_x))}]
-  set mux_feed [trunk_buffer clock_mux_feed $feed_x $trunk_y [nearest $spine_nodes $mux_x]]
-  set mux_loads {}
-  foreach iterm [$test_mux_output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend mux_loads $iterm
-    }
-  }
-  set mux_leaf [trunk_buffer clock_mux_leaf $mux_x $mux_y $test_mux_output]
-  foreach iterm $mux_loads {
-    $iterm disconnect
-    $iterm connect $mux_leaf
-  }
-  $test_mux_output setSigType CLOCK
-} else {
-  set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $level_nodes(1) $mux_x]]
-}
+set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $level_nodes(1) $mux_x]]
 
 # hang the loads on the trunk
 # Registers and memories of the strip hang on the nearest leaf. A lane gate takes its
@@ -431,41 +350,27 @@ foreach leaf $leaves {
     continue
   }
   set count [llength $band_loads($name)]
-  if {$count < [expr {$clock_tree_style eq "levels" ? $level_band_leaf_minimum : $band_leaf_minimum}]} {
+  if {$count < $band_leaf_minimum} {
     foreach iterm $band_loads($name) {
       $iterm connect $leaf_net
     }
     puts "flow: $count south band pins join [$leaf_net getName]"
     continue
   }
-  # The fixed-depth tree gives each group of them by place a leaf of its own.
-  if {$clock_tree_style eq "levels"} {
-    set sinks {}
-    foreach iterm $band_loads($name) {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] inst_x inst_y
-      lappend sinks [list [$inst getName] $inst_x $inst_y [expr {[[$inst getMaster] isBlock] ? $sram_sink_weight : 1}] $iterm]
-    }
-    set groups [group_sinks [lsort -index 0 $sinks] $band_leaf_weight $band_leaf_span]
-  } else {
-    set groups [list [lmap iterm $band_loads($name) {list {} {} {} 1 $iterm}]]
+  set x 0.0
+  set y 0.0
+  foreach iterm $band_loads($name) {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
   }
-  foreach group $groups {
-    set x 0.0
-    set y 0.0
-    foreach sink $group {
-      lassign [[[lindex $sink 4] getInst] getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x}]
-      set y [expr {$y + $inst_y}]
-    }
-    set net [trunk_buffer clock_band_$index [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] [nearest $band_nodes $leaf_x]]
-    incr index
-    foreach sink $group {
-      [lindex $sink 4] connect $net
-    }
-    lappend tap_nets [$net getName]
-    puts "flow: south band leaf [$net getName] drives [llength $group] pins"
+  set net [trunk_buffer clock_band_$index [expr {$x / $count}] [expr {$y / $count}] [nearest $band_nodes $leaf_x]]
+  incr index
+  foreach iterm $band_loads($name) {
+    $iterm connect $net
   }
+  lappend tap_nets [$net getName]
+  puts "flow: south band leaf [$net getName] drives $count pins"
 }
 foreach inst [concat $lane_gates $entry_gates $inner_gates] {
   lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -505,164 +410,122 @@ foreach cell $trunk_cells {
   puts [format "flow: trunk cell %-20s at %8.2f %8.2f" [$cell getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# levels and clusters
-# In the fixed-depth tree every register and memory clock pin of clk is seven cells
-# from the pin. The cells at the fifth place (leaves, band leaves, lane buffers, the
-# test clock mux's buffer) drive level buffers, one for each group of their registers
-# by place; the gates and level buffers at the sixth place drive cluster buffers at the
-# seventh. They are sized on placement estimates, and units that no size brings into
-# range get a pad at their input.
-if {$clock_tree_style eq "levels"} {
-  set tree_cell_index 0
-  set level_nets {}
-  foreach cell $trunk_cells {
-    if {[regexp "^clock_(branch_${trunk_levels}|band)_\[0-9\]+\$" [$cell getName]]} {
-      lappend level_nets [[$cell findITerm X] getNet]
-    }
-  }
-  lappend level_nets {*}$lane_buffer_nets $mux_leaf
-  foreach net $level_nets {
-    lassign [build_levels $net] levels clusters
-    if {$levels > 0} {
-      tree_line "[$net getName]: $levels level buffers, $clusters cluster buffers"
-    }
-  }
-  set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat $entry_gates $inner_gates]]
-  set gate_clusters 0
-  foreach inst $gates {
-    incr gate_clusters [build_clusters [[$inst findITerm GCLK] getNet] $gate_cluster_reach]
-  }
-  tree_line "[llength $gates] gates drive $gate_clusters cluster buffers"
-  global_connect
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
+# tree cells
+# The clock-only cells are freed for the tree alone.
+set allowed_file [open [file dirname $::env(FLOW_DONT_USE)]/allowed.txt]
+set clock_buffers [lsearch -all -inline -regexp [split [string trim [read $allowed_file]] "\n"] $clock_buffer_pattern]
+close $allowed_file
+set clock_only_file [open [file dirname $::env(FLOW_DONT_USE)]/clock_only.txt]
+set clock_only [split [string trim [read $clock_only_file]] "\n"]
+close $clock_only_file
+puts "flow: tree cells $clock_buffers"
 
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  set tree_estimate placement
-  balance_tree "tree balance" 1
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
-  report_units "after the tree"
-} else {
-  # tree cells
-  # The clock-only cells are freed for the tree alone.
-  set allowed_file [open [file dirname $::env(FLOW_DONT_USE)]/allowed.txt]
-  set clock_buffers [lsearch -all -inline -regexp [split [string trim [read $allowed_file]] "\n"] $clock_buffer_pattern]
-  close $allowed_file
-  set clock_only_file [open [file dirname $::env(FLOW_DONT_USE)]/clock_only.txt]
-  set clock_only [split [string trim [read $clock_only_file]] "\n"]
-  close $clock_only_file
-  puts "flow: tree cells $clock_buffers"
+# build the trees
+estimate_parasitics -placement
+unset_dont_use $clock_only
+# Options that only the router's own tree builder takes come from its hook in the
+# folder that FLOW_HOOKS names, if any.
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
+  source $::env(FLOW_HOOKS)/cts.tcl
+}
+# Build the tree without non-default rules. Its estimate prices every wire by the
+# default rule, and the widely spaced root nets of run 008 arrived up to 0.06 ns early
+# once routed.
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
+set_dont_use $clock_only
 
-  # build the trees
-  estimate_parasitics -placement
-  unset_dont_use $clock_only
-  # Options that only the router's own tree builder takes come from its hook in the
-  # folder that FLOW_HOOKS names, if any.
-  set tree_options {}
-  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
-    source $::env(FLOW_HOOKS)/cts.tcl
-  }
-  # Build the tree without non-default rules. Its estimate prices every wire by the
-  # default rule, and the widely spaced root nets of run 008 arrived up to 0.06 ns early
-  # once routed.
-  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$tree_options
-  set_dont_use $clock_only
-
-  # lift the entry gates behind the lane gates
-  # The builder took them as registers of their lane gate's tree. They move up to a feed
-  # of their own on the output of that tree's first cell, so that their trees start about
-  # a level below the lane tree's first cell rather than below its last, and pads on the
-  # lane tree leave them alone. Cells of the lane tree left with no load go.
-  set lifted 0
-  set inner_feeds [dict create]
-  foreach inst $inner_gates {
-    set lane_net [$block findNet $lane_nets([$inst getName])]
-    set first {}
-    foreach iterm [$lane_net getITerms] {
-      if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
-        set first [$iterm getInst]
-      }
-    }
-    if {$first eq {}} {
-      puts "flow: no tree cell under $lane_nets([$inst getName]) for [$inst getName]"
-      continue
-    }
-    if {![dict exists $inner_feeds [$first getName]]} {
-      lassign [$first getLocation] first_x first_y
-      set feed [trunk_buffer clock_inner_feed_[dict size $inner_feeds] $first_x $first_y [[$first findITerm X] getNet]]
-      dict set inner_feeds [$first getName] $feed
-    }
-    set clock_pin [$inst findITerm CLK]
-    set old_net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect [dict get $inner_feeds [$first getName]]
-    incr lifted
-    while {$old_net ne [[$first findITerm X] getNet]} {
-      set loads 0
-      set driver {}
-      foreach iterm [$old_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        } elseif {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$loads > 0 || $driver eq {} || ![repeater $driver]} {
-        break
-      }
-      set next [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $next
+# lift the entry gates behind the lane gates
+# The builder took them as registers of their lane gate's tree. They move up to a feed
+# of their own on the output of that tree's first cell, so that their trees start about
+# a level below the lane tree's first cell rather than below its last, and pads on the
+# lane tree leave them alone. Cells of the lane tree left with no load go.
+set lifted 0
+set inner_feeds [dict create]
+foreach inst $inner_gates {
+  set lane_net [$block findNet $lane_nets([$inst getName])]
+  set first {}
+  foreach iterm [$lane_net getITerms] {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+      set first [$iterm getInst]
     }
   }
-  foreach {first feed} $inner_feeds {
-    set cell [$block findInst [string range [$feed getName] 0 end-4]]
-    lassign [sink_middle $feed] middle_x middle_y
-    $cell setLocation $middle_x $middle_y
-    $cell setDoNotTouch 1
+  if {$first eq {}} {
+    puts "flow: no tree cell under $lane_nets([$inst getName]) for [$inst getName]"
+    continue
   }
-  puts "flow: $lifted entry gates lifted to the first level of their lane gate's tree"
-
-  # constraints behind the tree
-  # Port delays count from the mean arrival at the registers once the tree stands.
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  # even out the branches
-  # Branches are evened out here on placement estimates, and again by the routing stage
-  # on global routes.
-  set branch_estimate placement
-  # Each branch is its net, the pin or net at its root, and whether it is the mux's.
-  set branches {}
-  foreach name $tap_nets {
-    set net [$block findNet $name]
+  if {![dict exists $inner_feeds [$first getName]]} {
+    lassign [$first getLocation] first_x first_y
+    set feed [trunk_buffer clock_inner_feed_[dict size $inner_feeds] $first_x $first_y [[$first findITerm X] getNet]]
+    dict set inner_feeds [$first getName] $feed
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [dict get $inner_feeds [$first getName]]
+  incr lifted
+  while {$old_net ne [[$first findITerm X] getNet]} {
+    set loads 0
     set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {[[$driver getMaster] getName] eq $clock_gate_master && [lane_tree_first $driver] ne {}} {
-      set first_net [[[lane_tree_first $driver] findITerm X] getNet]
-      lappend branches [list [$first_net getName] net:[$first_net getName] 0]
-    } elseif {[[$driver getMaster] getName] eq $clock_gate_master} {
-      lappend branches [list $name [$driver getName]/CLK 0]
-    } elseif {$driver eq $test_mux} {
-      lappend branches [list $name [$driver getName]/$test_mux_clock_pin 1]
-    } else {
-      lappend branches [list $name net:$name 0]
+    if {$loads > 0 || $driver eq {} || ![repeater $driver]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+}
+foreach {first feed} $inner_feeds {
+  set cell [$block findInst [string range [$feed getName] 0 end-4]]
+  lassign [sink_middle $feed] middle_x middle_y
+  $cell setLocation $middle_x $middle_y
+  $cell setDoNotTouch 1
+}
+puts "flow: $lifted entry gates lifted to the first level of their lane gate's tree"
+
+# constraints behind the tree
+# Port delays count from the mean arrival at the registers once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+# even out the branches
+# Branches are evened out here on placement estimates, and again by the routing stage
+# on global routes.
+set branch_estimate placement
+# Each branch is its net, the pin or net at its root, and whether it is the mux's.
+set branches {}
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-
-  set branches [pad_branches $branches clock_pad "branch pad"]
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
-  report_branches $branches "after the tree"
+  if {[[$driver getMaster] getName] eq $clock_gate_master && [lane_tree_first $driver] ne {}} {
+    set first_net [[[lane_tree_first $driver] findITerm X] getNet]
+    lappend branches [list [$first_net getName] net:[$first_net getName] 0]
+  } elseif {[[$driver getMaster] getName] eq $clock_gate_master} {
+    lappend branches [list $name [$driver getName]/CLK 0]
+  } elseif {$driver eq $test_mux} {
+    lappend branches [list $name [$driver getName]/$test_mux_clock_pin 1]
+  } else {
+    lappend branches [list $name net:$name 0]
+  }
 }
+
+set branches [pad_branches $branches clock_pad "branch pad"]
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+report_branches $branches "after the tree"
 clock_summary "after the tree" $clock_report
 corner_summary "after the tree"
 

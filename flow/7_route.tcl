@@ -6,7 +6,6 @@ source flow/settings/route.tcl
 source flow/settings/cts.tcl
 source flow/corner_reports.tcl
 source flow/clock_branches.tcl
-source flow/clock_levels.tcl
 read_db $flow_dir/6_cts.odb
 source flow/constraints.tcl
 
@@ -67,31 +66,19 @@ overflow_edges "global route"
 estimate_parasitics -global_routing
 corner_summary "global route"
 
-# The fixed-depth tree's sizes were chosen on placement estimates. They are chosen
-# again here against the latest unit; no pad is added.
-if {$clock_tree_style eq "levels"} {
-  set tree_estimate global_routing
-  global_route -start_incremental
-  balance_tree "route balance" 0
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
-  global_route -end_incremental
-  report_units "global route"
-} else {
-  # even out the clock branches on global routes
-  # The pads of the tree stage were chosen on placement estimates, and the builder's
-  # trees of many short nets come out later on global routes than the long runs to the
-  # south band leaves (run 017). Early branches get pads again here.
-  set branch_estimate global_routing
-  set branches [clock_branches]
-  global_route -start_incremental
-  set branches [pad_branches $branches clock_route_pad "route pad"]
-  trim_branches $branches "route trim"
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
-  global_route -end_incremental
-  report_branches $branches "global route"
-}
+# even out the clock branches on global routes
+# The pads of the tree stage were chosen on placement estimates, and the builder's
+# trees of many short nets come out later on global routes than the long runs to the
+# south band leaves (run 017). Early branches get pads again here.
+set branch_estimate global_routing
+set branches [clock_branches]
+global_route -start_incremental
+set branches [pad_branches $branches clock_route_pad "route pad"]
+trim_branches $branches "route trim"
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+global_route -end_incremental
+report_branches $branches "global route"
 
 # repair on global routes
 global_route -start_incremental
