@@ -258,6 +258,30 @@ earlier-release:
 	  sed -n '/^signoff: summary/,$$p' signoff.log; \
 	  echo "earlier-release: exit $$status, log in $(RELEASES_DIR)/$(COMMIT)/signoff.log"; exit $$status
 
+# release 2.1's layout
+# The five-lane default flow must keep building release 2.1's routed DEF (run 025)
+# byte for byte while other levels share its scripts.
+RELEASE_DEF_SHA256 := cf778a5c20647ee51b15f4d50c1227303f785fd33d489efd394b3305c42c15f3
+RELEASE_DEF_BAD := $(CI_DIR)/release_def/changed.def
+
+.PHONY: release-def release-def-selftest
+
+release_def_check = sum=$$(sha256sum < $(1) | cut -d ' ' -f 1); \
+	if [ "$$sum" = "$(RELEASE_DEF_SHA256)" ]; then echo "release DEF: $(1) is release 2.1's routed DEF"; \
+	else echo "release DEF: FAIL, $(1) has SHA-256 $$sum, release 2.1's is $(RELEASE_DEF_SHA256)"; false; fi
+
+release-def: $(FLOW_DIR)/final.def
+	@test "$(LEVEL)" = bullhead_rpd || { echo "release DEF: only the five-lane level has a release layout"; exit 1; }
+	@$(call release_def_check,$(FLOW_DIR)/final.def)
+
+# A copy with one coordinate moved by one unit must fail.
+release-def-selftest: $(FLOW_DIR)/final.def
+	@mkdir -p $(dir $(RELEASE_DEF_BAD))
+	@awk 'done == 0 && /^    - .* PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "&1"); done = 1} {print}' $< > $(RELEASE_DEF_BAD)
+	@if cmp -s $< $(RELEASE_DEF_BAD); then echo "release DEF: FAIL, the changed copy is unchanged"; exit 1; fi
+	@if ( $(call release_def_check,$(RELEASE_DEF_BAD)) ); then echo "release DEF: FAIL, the changed copy passed"; exit 1; fi
+	@echo "release DEF: the changed copy failed, as it must"
+
 # equivalence
 
 equivalence: $(SYNTH_NETLIST)
