@@ -47,18 +47,25 @@ CI_SIGNOFF_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$
 CI_SETUP_STEPS := cells
 CI_RTL_STEPS := model-test check-scripts signoff-ci bench-stall-selftest four-state four-state-selftest reset-test reset-test-selftest \
 	ring-order ring-order-selftest power-breakdown-selftest handoff-selftest check-floorplan-selftest flow-route-gate-selftest
-CI_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
+CI_LAYOUT_STEPS := synth equivalence flow-finish release-def release-def-selftest flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
 	equivalence-final equivalence-final-selftest equivalence-final-dropped-selftest flow-clock-report flow-clock-report-selftest \
 	flow-sram-paths flow-sram-paths-selftest signoff-layout
 # The Verilator builds of other lane counts and of the gate phase copies run in a group of their own.
 CI_BENCH_STEPS := bench-lanes gate-phase-selftest
-CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS)
+# The three-lane level runs its bench checks and its layout in groups of their own, with
+# the layout on the cores that the five-lane layout leaves.
+CI_LEVEL := bullhead_rpd_3lane
+CI_LEVEL_OPTIONS := LEVEL=$(CI_LEVEL) SYNTH_CPUS=4-6 PNR_CPUS=0-6 CLOCK_CPUS=0-2 SRAM_PATHS_CPUS=0-2 EQCHECK_FINAL_CPUS=0-2 SCAN_CPUS=4-6
+CI_LEVEL_RTL_STEPS := signoff-ci
+CI_LEVEL_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift master-check check-final-masters floorplan-check \
+	equivalence-final flow-clock-report flow-sram-paths signoff-layout
+CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS) $(CI_LEVEL_RTL_STEPS) $(CI_LEVEL_LAYOUT_STEPS)
 
 # Checks that CI asks of the sign-off command on the routed layout. A failure
 # passes only where signoff/pending lists it.
 CI_LAYOUT_CHECKS := sdc,constrained,exceptions,macros,grid,placement,routing,antenna,slack
 
-.PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff signoff-layout \
+.PHONY: help cells synth check-scripts master-check bench model-test early floorplan-check ci signoff-ci signoff signoff-level signoff-layout \
 	earlier-release lock validate views equivalence versions clean FORCE
 
 help:
@@ -95,7 +102,9 @@ help:
 	@echo "  handoff-selftest the views' read-back checks on good and bad inputs"
 	@echo "  pin-table        doc/pin_table.rst from the routed DEF"
 	@echo "  ci               what CI runs"
-	@echo "  signoff          a whole sign-off run of the layout in $(FLOW_DIR)"
+	@echo "  signoff          a whole sign-off run of each level's layout, with the own checks"
+	@echo "  signoff-level    the same for one level (LEVEL=$(LEVEL), layout in $(FLOW_DIR))"
+	@echo "  release-def      the five-lane routed DEF against release 2.1's"
 	@echo "  earlier-release  an earlier release signed off in a clone at its commit (COMMIT=1ad6761 RELEASE=1.2)"
 	@echo "  clean            remove what these targets build"
 
@@ -211,7 +220,16 @@ SIGNOFF_OWN_CHECKS := flow-route-gate scan-shift four-state reset-test equivalen
 # --record renews runs/signoff.csv; a release run sets it
 SIGNOFF_RECORD ?=
 
-signoff: views $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds
+# Every level in turn, so that one whole sign-off run goes at a time
+signoff:
+	@failed=""; for level in $(LEVELS); do \
+	  echo "signoff: level $$level"; \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed at$$failed"; exit 1; fi; \
+	echo "signoff: every level passed"
+
+signoff-level: views $(SIGNOFF_LAYOUT)/final.def $(SIGNOFF_LAYOUT)/final.gds
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: judging $(SIGNOFF_LAYOUT)/final.def with $(CONFIG), log in $(BUILD)/signoff/run.log"
 	@/usr/bin/time -f "signoff: the sign-off command took %e s, peak memory %M kB" -o $(BUILD)/signoff/run.time \
@@ -299,7 +317,13 @@ ci:
 	( $(MAKE) --no-print-directory ci-group CI_GROUP=bench CI_GROUP_STEPS="$(CI_BENCH_STEPS)" GATE_PHASE_CPUS=0-3 2>&1; echo $$? > $(CI_DIR)/group_bench.status ) \
 	  | sed -u 's/^/bench: /' & \
 	( $(MAKE) --no-print-directory ci-group CI_GROUP=layout CI_GROUP_STEPS="$(CI_LAYOUT_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_layout.status ) \
-	  | sed -u 's/^/layout: /'; wait
+	  | sed -u 's/^/layout: /' & \
+	( $(MAKE) --no-print-directory ci-group $(CI_LEVEL_OPTIONS) CI_RESULTS_DIR=$(CI_DIR) CI_GROUP=level_rtl \
+	  CI_GROUP_STEPS="$(CI_LEVEL_RTL_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_level_rtl.status ) \
+	  | sed -u 's/^/$(CI_LEVEL) rtl: /' & \
+	( $(MAKE) --no-print-directory ci-group $(CI_LEVEL_OPTIONS) CI_RESULTS_DIR=$(CI_DIR) CI_GROUP=level_layout \
+	  CI_GROUP_STEPS="$(CI_LEVEL_LAYOUT_STEPS)" 2>&1; echo $$? > $(CI_DIR)/group_level_layout.status ) \
+	  | sed -u 's/^/$(CI_LEVEL) layout: /'; wait
 	@cat $(CI_DIR)/group_*.result
 	@passed=$$(cat $(CI_DIR)/group_*.result | grep -c " passed in "); failed=$$(cat $(CI_DIR)/group_*.result | grep -c " FAILED in "); \
 	  steps=$$(echo $(CI_STEPS) | wc -w); \
@@ -307,14 +331,17 @@ ci:
 	  echo "ci: $$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ] && ! grep -qv "^0$$" $(CI_DIR)/group_*.status
 
+CI_RESULTS_DIR ?= $(CI_DIR)
+
 ci-group:
-	@rm -f $(CI_DIR)/group_$(CI_GROUP).result
+	@mkdir -p $(CI_RESULTS_DIR)
+	@rm -f $(CI_RESULTS_DIR)/group_$(CI_GROUP).result
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_GROUP_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
 	  else result=FAILED; failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/group_$(CI_GROUP).result; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s" | tee -a $(CI_RESULTS_DIR)/group_$(CI_GROUP).result; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "ci: $(CI_GROUP) failed:$$failures"; fi; \
 	echo "ci: $(CI_GROUP): $$passed passed, $$failed failed"; \

@@ -51,11 +51,18 @@ HANDOFF_SESSION_FILES := flow/handoff_load.tcl flow/settings/handoff.tcl flow/se
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_MODELS): PNR_CPUS = $(HANDOFF_CPUS)
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_MODELS): PNR_THREADS = $(HANDOFF_THREADS)
 
-.PHONY: handoff handoff-selftest pin-table
+.PHONY: handoff handoff-level handoff-selftest pin-table
 
 # The folder is built afresh from the layout and the run that sign-off judged.
 # Nothing here rebuilds the layout or starts a sign-off run.
 handoff:
+	@failed=""; for level in $(LEVELS); do \
+	  echo "handoff: level $$level"; \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: failed at$$failed"; exit 1; fi
+
+handoff-level:
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "handoff: views of $(HANDOFF_LAYOUT)/final.def and the sign-off run $(HANDOFF_RUN) into $(HANDOFF_DIR)"
