@@ -13,8 +13,9 @@ come from the review of the release 1.2 ECO plan in the architecture, and rows
 EC1 to EC12 from an independent review of the ECO plan as first written, before
 the ECO stage was run for the release. Rows S1 to S6 come from the review of
 the 120 MHz grade for release 2.0, rows P1 to P3 from the review of the
-power recovery for release 2.1, and rows T1 to T3 from the review of the
-fixed-depth clock tree planned for release 2.2. Each of the three has a section
+power recovery for release 2.1, rows T1 to T3 from the review of the
+fixed-depth clock tree planned for release 2.2, and rows D1 to D4 from the
+review of the three-lane level of release 3.0. Each of the four has a section
 of its own below. A test named here covers the row once it passes. The tables do not record results.
 
 The tests of rows E1 to E5 and EC1 to EC12 (the ``eco-*`` targets and the ECO's
@@ -620,8 +621,8 @@ Clock tree for release 2.2
 The plan for release 2.2 builds the ``clk`` tree below release 2.1's trunk at a
 fixed depth: a level cell at the sixth place and cluster buffers at the
 seventh. The rows below come from its review. The tree was tried in run 027
-and not kept, because its skew was far above release 2.1's at every seed; it
-stays in the flow as ``FLOW_CLOCK_TREE=levels``.
+and not kept, because its skew was far above release 2.1's at every seed. It was
+taken out of the flow for release 3.0, and commit 220b206 holds it.
 
 .. list-table::
    :header-rows: 1
@@ -664,3 +665,69 @@ stays in the flow as ``FLOW_CLOCK_TREE=levels``.
        buffered branches are sized up to the gated ones, never the reverse.
      - the clock report's insertion at the slow corner at seeds 1 to 3,
        against release 2.1's 4.09 to 4.77 ns (run 027)
+
+Three-lane level for release 3.0
+--------------------------------
+
+Release 3.0 adds the level ``bullhead_rpd_3lane``: release 2.1's RTL at three
+lanes, with nine SRAMs on a floorplan and outline of its own. The plan puts the
+queue, dispatch and the two completion banks in a column at the west end, the
+loader strip along the south edge, and three lane slices of release 2.1's
+shape. The rows below come from its review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 28 24
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - High
+     - Release 2.1's tree method missed the 0.2 ns skew target at every seed
+       (0.226 to 0.411 ns), and the west column's feed climbs about 1,000 um
+       from the strip spine to the upper bank, the longest branch to pad
+       against.
+     - The west column's feed gets as many trunk cells as the strip's leaves,
+       sized for its wire, not a pad. A skew miss is expected and is listed
+       with its figure and cause; it holds no release back while setup and
+       hold pass.
+     - the clock report (register skew, SRAM spread, arrival and cells from
+       the pin for each kind of sink) on the routed level at seeds 1 to 3,
+       against release 2.1's (run 036)
+   * - D2
+     - High
+     - The ``s_axis`` pins lie under the queue, raised 62 um. About 95 input
+       bits, the queue's port 0 bus and its port 1 address pins must leave
+       that band sideways on about 91 met3 tracks, while the column had only
+       40 um of height to spare.
+     - The aspect is taken near 1.9 to leave height for the column, and the
+       trial's congestion map at the entry sets the queue's height before the
+       outline is fixed.
+     - the congestion map and routing gate at the entry at seeds 1 to 3 on
+       the trial placement, and the queue's height with its reason in the
+       specification (runs 034 and 035)
+   * - D3
+     - Low
+     - Read as release 1.0's slice, the ring's write bus would climb about
+       905 um to port 0 on the ring's north face, and the plane's read data
+       would leave its north face, away from the column.
+     - None to the slice: release 2.1 as built has the ring at the north and
+       the plane under it, with the same climb routed without violation. The
+       plan states that the plane's read data leaves its north face into the
+       channel under the ring and turns east to the column.
+     - the ring channels' track use in the trial's congestion map against
+       release 2.1's (run 035)
+   * - D4
+     - Medium
+     - The bench's idle test fails at three lanes, so the bench or the RTL
+       depends on the lane count. A fix in the shared RTL would change the
+       five-lane netlist, and two layouts would carry release 2.1's name.
+     - An RTL fix must leave the five-lane netlist as it is, shown by
+       equivalence with release 2.1's netlist and the five-lane routed DEF
+       byte for byte in CI. A bench that assumes five lanes follows the lane
+       count instead.
+     - the idle test before and after the fix at 3, 4, 5 and 6 lanes (run
+       032), and ``make release-def`` in CI
