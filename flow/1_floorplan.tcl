@@ -68,7 +68,17 @@ proc place_sram {inst x y orientation} {
 
 # lane slices
 # Rings span the core with equal channels, so every side with pins keeps at least channel_min.
-set channel [expr {($core_x1 - $core_x0 - $lanes * $width(ring)) / ($lanes + 1)}]
+# With the shared memories in a column at the west end, the slices take the core east of
+# the column, and the channel between the banks and lane 0 has a width of its own.
+if {$shared_arrangement eq "west_column"} {
+  set column_x [snap_down [expr {$core_x0 + $column_west}] $site_width]
+  set column_east [expr {$column_x + $width(ring)}]
+  set first_ring [expr {$column_east + $column_channel}]
+  set channel [expr {($core_x1 - $first_ring - $lanes * $width(ring)) / $lanes}]
+} else {
+  set channel [expr {($core_x1 - $core_x0 - $lanes * $width(ring)) / ($lanes + 1)}]
+  set first_ring [expr {$core_x0 + $channel}]
+}
 if {$channel < $channel_min} {
   error "flow: ring channels of [format %.1f $channel] um are under $channel_min um"
 }
@@ -80,7 +90,7 @@ set ring_y [sram_bottom [expr {$core_y1 - $north_channel - $height(ring)}] $heig
 # the channel to the ring, which carries only the memories' read data.
 set plane_y [snap_down [expr {$ring_y - $ring_plane_channel - $height(plane)}] $sram_top_step]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set ring_x [snap_down [expr {$core_x0 + $channel + $lane * ($width(ring) + $channel)}] $site_width]
+  set ring_x [snap_down [expr {$first_ring + $lane * ($width(ring) + $channel)}] $site_width]
 
   # Mirrored, so that port 1 faces the plane memory and the lane column below and port 0
   # the north channel.
@@ -92,17 +102,40 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # queue and completion banks
-# Port 1 of both banks faces the m_axis pins below. The even bank is turned and the odd
-# bank mirrored, so that both write ports face the gap between them. The queue stands
-# over the input registers, which write port 0 from below.
-set bank_y [sram_bottom [expr {$core_y0 + $bank_raise}] $height(ring) up]
-set queue_y [sram_bottom [expr {$core_y0 + $queue_raise}] $height(queue) up]
-set even_x [snap_down $bank_west $site_width]
-set odd_x [snap_down [expr {$even_x + $width(ring) + $bank_gap}] $site_width]
-set queue_x [snap_down [expr {$core_x0 + $queue_west}] $site_width]
-set box(bank,0) [place_sram [lindex $banks 0] $even_x $bank_y R180]
-set box(bank,1) [place_sram [lindex $banks 1] $odd_x $bank_y MX]
-set box(queue) [place_sram $queue $queue_x $queue_y R0]
+if {$shared_arrangement eq "west_column"} {
+  # The queue stands over the input registers, which write port 0 from below, with
+  # dispatch over it reading port 1. The upper bank stands level with the rings, under
+  # the north channel, and the lower bank bank_gap under it. Facing read ports put
+  # port 1 of both banks into the gap, where the first registers after them stand;
+  # otherwise both write ports face the gap and the completion logic stands there.
+  set queue_y [sram_bottom [expr {$core_y0 + $queue_raise}] $height(queue) up]
+  set queue_x [snap_down [expr {$core_x0 + $queue_west}] $site_width]
+  set upper_y $ring_y
+  set lower_y [sram_bottom [expr {$upper_y - $bank_gap - $height(ring)}] $height(ring) down]
+  set dispatch_row [expr {$lower_y - $queue_y - $height(queue)}]
+  if {$dispatch_row < $dispatch_row_min} {
+    error "flow: [format %.1f $dispatch_row] um between the queue and the lower bank, under $dispatch_row_min um"
+  }
+  puts [format "flow: west column %.1f um wide, dispatch row %.1f um, bank gap %.1f um, channel east of it %.1f um" \
+    [expr {$column_east - $core_x0}] $dispatch_row [expr {$upper_y - $lower_y - $height(ring)}] $column_channel]
+  set bank_orientation(lower) [expr {$bank_read_side eq "gap" ? "R0" : "MX"}]
+  set bank_orientation(upper) [expr {$bank_read_side eq "gap" ? "MX" : "R0"}]
+  set box(bank,0) [place_sram [lindex $banks 0] $column_x $lower_y $bank_orientation(lower)]
+  set box(bank,1) [place_sram [lindex $banks 1] $column_x $upper_y $bank_orientation(upper)]
+  set box(queue) [place_sram $queue $queue_x $queue_y R0]
+} else {
+  # Port 1 of both banks faces the m_axis pins below. The even bank is turned and the odd
+  # bank mirrored, so that both write ports face the gap between them. The queue stands
+  # over the input registers, which write port 0 from below.
+  set bank_y [sram_bottom [expr {$core_y0 + $bank_raise}] $height(ring) up]
+  set queue_y [sram_bottom [expr {$core_y0 + $queue_raise}] $height(queue) up]
+  set even_x [snap_down $bank_west $site_width]
+  set odd_x [snap_down [expr {$even_x + $width(ring) + $bank_gap}] $site_width]
+  set queue_x [snap_down [expr {$core_x0 + $queue_west}] $site_width]
+  set box(bank,0) [place_sram [lindex $banks 0] $even_x $bank_y R180]
+  set box(bank,1) [place_sram [lindex $banks 1] $odd_x $bank_y MX]
+  set box(queue) [place_sram $queue $queue_x $queue_y R0]
+}
 
 # taps and row cuts
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -119,9 +152,10 @@ proc soft_blockage {x0 y0 x1 y1} {
 
 # ring channels
 # West of each plane memory the channel goes on down to the loader strip, beside port 0's
-# address pins.
+# address pins. West of lane 0 it starts at the west column's banks, if there is one.
+set channels_west [expr {$shared_arrangement eq "west_column" ? $column_east : $core_x0}]
 for {set lane 0} {$lane <= $lanes} {incr lane} {
-  set west [expr {$lane == 0 ? $core_x0 : [lindex $box(ring,[expr {$lane - 1}]) 2]}]
+  set west [expr {$lane == 0 ? $channels_west : [lindex $box(ring,[expr {$lane - 1}]) 2]}]
   set east [expr {$lane == $lanes ? $core_x1 : [lindex $box(ring,$lane) 0]}]
   set bottom [expr {$lane == $lanes ? $ring_y : $plane_y}]
   soft_blockage $west $bottom $east [lindex $box(ring,0) 3]
@@ -145,8 +179,17 @@ soft_blockage $core_x0 $queue_y0 $queue_x0 $queue_y1
 # Keeps the read address pins on the queue's east face clear.
 soft_blockage $queue_x1 $queue_y0 [expr {$queue_x1 + $channel_min}] $queue_y1
 
-# No logic belongs east of the banks in the south band.
-soft_blockage [expr {$odd_x1 + $bank_gap}] $core_y0 $core_x1 $south_band_height
+if {$shared_arrangement eq "west_column"} {
+  # west of the banks, with their write address and controls
+  soft_blockage $core_x0 $even_y0 $even_x0 $odd_y1
+
+  # The channel east of the column goes on down to the lower bank's bottom, where the
+  # lanes' words turn west into the dispatch row and the banks' read data turns east.
+  soft_blockage $even_x1 $even_y0 [lindex $box(ring,0) 0] $plane_y
+} else {
+  # No logic belongs east of the banks in the south band.
+  soft_blockage [expr {$odd_x1 + $bank_gap}] $core_y0 $core_x1 $south_band_height
+}
 
 # pins
 # A bus name stands for its bits in ascending order.
@@ -184,11 +227,23 @@ foreach group $south_pins {
 }
 
 # Each group is centred over its ring channel, from the west, and kept inside the core.
-set pins_west [expr {$core_x0 + $north_pin_pitch}]
+# A west column has a group of its own over the banks, ahead of the channel east of it.
+set pin_spans {}
+if {$shared_arrangement eq "west_column"} {
+  lappend pin_spans [list $core_x0 $column_east]
+}
 for {set channel_index 0} {$channel_index <= $lanes} {incr channel_index} {
-  set channel_west [expr {$channel_index == 0 ? $core_x0 : [lindex $box(ring,[expr {$channel_index - 1}]) 2]}]
+  set channel_west [expr {$channel_index == 0 ? $channels_west : [lindex $box(ring,[expr {$channel_index - 1}]) 2]}]
   set channel_east [expr {$channel_index == $lanes ? $core_x1 : [lindex $box(ring,$channel_index) 0]}]
-  set ports [concat {*}[lmap name [lindex $north_pins $channel_index] {port_bits $name}]]
+  lappend pin_spans [list $channel_west $channel_east]
+}
+if {[llength $north_pins] != [llength $pin_spans]} {
+  error "flow: [llength $north_pins] groups of north pins for [llength $pin_spans] places"
+}
+set pins_west [expr {$core_x0 + $north_pin_pitch}]
+for {set group 0} {$group < [llength $pin_spans]} {incr group} {
+  lassign [lindex $pin_spans $group] channel_west channel_east
+  set ports [concat {*}[lmap name [lindex $north_pins $group] {port_bits $name}]]
   set span [expr {([llength $ports] - 1) * $north_pin_pitch}]
   set start [expr {min(max($pins_west, ($channel_west + $channel_east - $span) / 2.0), $core_x1 - $north_pin_pitch - $span)}]
   set pins_west [pin_row $ports $start $die_y1 $north_pin_pitch]

@@ -33,6 +33,13 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  if {$part($inst) eq "" && $shared_arrangement eq "west_column"} {
+    foreach member $output_members {
+      if {[string first $member $name] == 0} {
+        set part($inst) output
+      }
+    }
+  }
   if {$part($inst) eq "" && [regexp {[.$]} $name]} {
     set part($inst) shared
   }
@@ -111,14 +118,36 @@ foreach chosen [lsort [array names area]] {
 # middle of the south band. A lane's loaders stand under its plane memory and the rest
 # of the lane in the column east of it, so neither wraps a memory corner.
 set core [$block getCoreArea]
-set shared_east [expr {[[[lindex $banks 1] getBBox] xMax] + round($bank_gap * $dbu)}]
-set boxes(shared) [list [list [$core xMin] [$core yMin] $shared_east [expr {round($south_band_height * $dbu)}]]]
+if {$shared_arrangement eq "west_column"} {
+  # The shared logic fills the west column, and the output registers stand over the
+  # m_axis pins at the west end of the strip, which lane 0's loaders fill round them.
+  set slices_west [[[lindex $banks 1] getBBox] xMax]
+  set strip_bottom [$core yMin]
+  set boxes(shared) [list [list [$core xMin] [$core yMin] $slices_west [$core yMax]]]
+  set output_east $slices_west
+  foreach bterm [$block getBTerms] {
+    if {[string match $output_pins [$bterm getName]]} {
+      set output_east [expr {max($output_east, [[$bterm getBBox] xMax] + round($output_reach * $dbu))}]
+    }
+  }
+  set output_top [expr {[$core yMin] + round($output_height * $dbu)}]
+  set boxes(output) [list [list $slices_west [$core yMin] $output_east $output_top]]
+} else {
+  set slices_west [$core xMin]
+  set strip_bottom [expr {round($south_band_height * $dbu)}]
+  set shared_east [expr {[[[lindex $banks 1] getBBox] xMax] + round($bank_gap * $dbu)}]
+  set boxes(shared) [list [list [$core xMin] [$core yMin] $shared_east $strip_bottom]]
+}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set ring [[lindex $lane_rings $lane 1] getBBox]
-  set west [expr {$lane == 0 ? [$core xMin] : ([[[lindex $lane_rings [expr {$lane - 1}] 1] getBBox] xMax] + [$ring xMin]) / 2}]
+  set west [expr {$lane == 0 ? $slices_west : ([[[lindex $lane_rings [expr {$lane - 1}] 1] getBBox] xMax] + [$ring xMin]) / 2}]
   set east [expr {$lane == $lanes - 1 ? [$core xMax] : ([$ring xMax] + [[[lindex $lane_rings [expr {$lane + 1}] 1] getBBox] xMin]) / 2}]
   set plane [[lindex $lane_planes $lane 1] getBBox]
-  set boxes(loader_$lane) [list [list $west [expr {round($south_band_height * $dbu)}] $east [$plane yMin]]]
+  if {$lane == 0 && [info exists boxes(output)]} {
+    set boxes(loader_$lane) [list [list $west $output_top $east [$plane yMin]] [list $output_east $strip_bottom $east $output_top]]
+  } else {
+    set boxes(loader_$lane) [list [list $west $strip_bottom $east [$plane yMin]]]
+  }
   set boxes(logic_$lane) [list [list [$plane xMax] [$plane yMin] $east [$ring yMin]]]
 }
 foreach chosen [lsort [array names boxes]] {

@@ -42,6 +42,41 @@ proc sram_outputs {masters} {
   return $pins
 }
 
+# shared macros
+set block [ord::get_db_block]
+source flow/macros.tcl
+
+# Returns the pins of some macro instances whose names match a pattern, in one direction.
+proc macro_pins {insts pattern direction} {
+  set pins {}
+  foreach inst $insts {
+    foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction==$direction"] {
+      if {[string match $pattern [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc registers {pattern} {
+  return [get_cells -filter "is_sequential==true" $pattern]
+}
+
+set bank_outputs [macro_pins $banks dout1* output]
+# Each bank's wrapper holds only the registers of its read data.
+set bank_registers {}
+foreach bank $banks {
+  lappend bank_registers {*}[registers "[join [lrange [path_levels $bank] 0 end-1] .].*"]
+}
+set bank_writes {}
+foreach pattern {din0* wmask0* addr0* csb0 web0} {
+  lappend bank_writes {*}[macro_pins $banks $pattern input]
+}
+set lane_ring_writes [macro_pins [lmap entry $lane_rings {lindex $entry 1}] din0* input]
+set lane_registers [registers g_lane*]
+set input_bus_ends [concat $lane_registers [registers u_input.g_stage*]]
+
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tuser* s_axis_tdest* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready s_axis_lane_ready* m_axis_tdata* m_axis_tlast m_axis_tvalid}]
 set decoder_registers [get_cells -filter "is_sequential==true" *u_column_decoder.*]
@@ -85,6 +120,13 @@ set classes [list \
   [list "gate enables, FIFO entries" -from [all_registers] -to [gate_enables entry]] \
   [list "gate enables, other banks" -from [all_registers] -to [gate_enables other]] \
   [list "register to register, clk" -from [all_registers -clock clk] -to [all_registers -clock clk]] \
+  [list "bank read data (half cycle)" -from $bank_outputs] \
+  [list "bank registers to output registers" -from $bank_registers -to [registers u_output.*]] \
+  [list "bank writes" -to $bank_writes] \
+  [list "lane words to completion" -from $lane_registers -to [registers u_completion.*]] \
+  [list "input bus" -from [registers u_input.*] -to $input_bus_ends] \
+  [list "dispatch to the lanes" -from [registers u_dispatch.*] -to $lane_registers] \
+  [list "ring write bus (din0 of lane rings)" -to $lane_ring_writes] \
 ]
 
 # report each class
