@@ -1,9 +1,14 @@
 // Four-state reset testbench
 `timescale 1ns / 1ps
 
+// lane count of the level, the same define that the design reads
+`ifndef RPD_LANES
+`define RPD_LANES 5
+`endif
+
 module four_state_tb;
 
-  localparam int LANES = 5;
+  localparam int LANES = `RPD_LANES;
   localparam realtime CLK_PERIOD_NS = 8.333;
   localparam realtime CLK_HIGH_NS = $floor(CLK_PERIOD_NS * 500.0) / 1000.0;
   localparam realtime PCLK_PERIOD_NS = 20.0;
@@ -289,7 +294,8 @@ module four_state_tb;
     out_limit = 0;
     while (out_limit < int'(meta_mem[1]) && int'(out_mem[out_limit][95:80]) < CASE_BLOCKS)
       out_limit++;
-    $display("[four-state] case %s: first %0d blocks, %0d output beats", name, CASE_BLOCKS, out_limit);
+    $display("[four-state] case %s at %0d lanes: first %0d blocks, %0d output beats", folder, LANES, CASE_BLOCKS,
+             out_limit);
   endtask
 
   function automatic bit beat_ready_to_send(int beat);
@@ -530,8 +536,9 @@ module four_state_tb;
     blocks_out = 0;
     blocks_since_reset = 0;
     out_limit = 0;
+    // Take the five-lane cases, or the folder of the level's lane count.
     if (!$value$plusargs("cases=%s", case_root))
-      case_root = "tests/cases";
+      case_root = LANES == 5 ? "tests/cases" : $sformatf("tests/cases/lanes%0d", LANES);
     $display("[four-state] clk %0.3f ns, pclk %0.1f ns, resets held %0.1f ns, reads %0d pclk cycles after release, state starts unknown",
              CLK_PERIOD_NS, PCLK_PERIOD_NS, RESET_NS, SETTLE_CYCLES);
     load_case("directed");
