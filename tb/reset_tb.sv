@@ -1,9 +1,14 @@
 // Reset and crossing testbench
 `timescale 1ns / 1ps
 
+// lane count of the level, the same define that the design reads
+`ifndef RPD_LANES
+`define RPD_LANES 5
+`endif
+
 module reset_tb;
 
-  localparam int LANES = 5;
+  localparam int LANES = `RPD_LANES;
   localparam realtime CLK_PERIOD_NS = 8.333;
   localparam realtime CLK_HIGH_NS = $floor(CLK_PERIOD_NS * 500.0) / 1000.0;
   localparam realtime PCLK_PERIOD_NS = 20.0;
