@@ -28,9 +28,23 @@ for source in "${sources[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "
         exit 1
     fi
 done
+
+# Take the level's defines for the design and the bench
+design_file=${DESIGN:-design.json}
+if ! design_defines=$(python3 scripts/design_json.py defines) ||
+        ! bench_defines=$(python3 scripts/design_json.py bench-defines); then
+    echo "reset-test: no defines from $design_file"
+    exit 1
+fi
+# shellcheck disable=SC2206
+defines=($design_defines $bench_defines)
+echo "reset-test: $design_file, defines ${defines[*]:-none}"
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
+    for define in "${defines[@]}"; do
+        echo "-D$define"
+    done
     echo "$cells/primitives.v"
     echo "$cells/sky130_fd_sc_hd.v"
     printf '%s\n' "${sources[@]}"
