@@ -20,7 +20,6 @@ module scan_shift_tb;
   wire m_axis_tlast, m_axis_tvalid, pready, pslverr, s_axis_tready;
   wire [63:0] m_axis_tdata;
   wire [31:0] prdata;
-  wire [4:0] s_axis_lane_ready;
 
   bullhead_rpd dut (
       .clk(clk),
@@ -34,7 +33,8 @@ module scan_shift_tb;
       .s_axis_tlast(1'b0),
       .s_axis_tvalid(1'b0),
       .s_axis_tready(s_axis_tready),
-      .s_axis_lane_ready(s_axis_lane_ready),
+      // left open, since its width is the level's lane count
+      .s_axis_lane_ready(),
       .m_axis_tdata(m_axis_tdata),
       .m_axis_tlast(m_axis_tlast),
       .m_axis_tvalid(m_axis_tvalid),
