@@ -4,7 +4,9 @@ SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_DIR ?= $(BUILD)/scan
 SCAN_CPUS ?= 0-3
 SCAN_PYTHON ?= python3
-SCAN_CHAINS := $(shell sed -n 's/^set scan_chains \([0-9][0-9]*\).*/\1/p' flow/settings/scan.tcl)
+# chain count of the flow settings, with the level's own file read last
+SCAN_SETTINGS := flow/settings/scan.tcl $(if $(FLOW_LEVEL),$(wildcard flow/settings/$(FLOW_LEVEL)/scan.tcl))
+SCAN_CHAINS := $(lastword $(shell sed -n 's/^set scan_chains \([0-9][0-9]*\).*/\1/p' $(SCAN_SETTINGS)))
 SCAN_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(wildcard tb/models/*.sv)
 SCAN_SHIFT_RUN ?= env SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) tools/scan_shift.sh
 SCAN_TRACE = taskset -c $(SCAN_CPUS) $(SCAN_PYTHON) scripts/scan_chains.py --models $(SCAN_MODELS) --chains $(SCAN_CHAINS)
@@ -12,7 +14,7 @@ SCAN_TRACE = taskset -c $(SCAN_CPUS) $(SCAN_PYTHON) scripts/scan_chains.py --mod
 .PHONY: scan-shift scan-shift-selftest
 
 # Traces the chains of netlist $(1) into folder $(2), then shifts through them in the simulator.
-scan_check = mkdir -p $(2) && { test -n "$(SCAN_CHAINS)" || { echo "scan shift: FAIL, no chain count in flow/settings/scan.tcl"; false; }; } \
+scan_check = mkdir -p $(2) && { test -n "$(SCAN_CHAINS)" || { echo "scan shift: FAIL, no chain count in $(SCAN_SETTINGS)"; false; }; } \
 	&& { $(SCAN_TRACE) $(1) --out $(2) | tee $(2)/chains.log; [ $${PIPESTATUS[0]} -eq 0 ] \
 	     || { echo "scan shift: FAIL, the chains of $(1) do not trace"; false; }; } \
 	&& taskset -c $(SCAN_CPUS) $(SCAN_SHIFT_RUN) $(1) $(2) $(2)/sim
