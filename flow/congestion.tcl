@@ -56,6 +56,7 @@ set shared_box [list $core_x0 $box_y0 [expr {$box_x1 + $channel_min}] [expr {$bo
 # A ring channel west of lane 0 starts at the shared memories where they reach the rings.
 lassign [micron_box [lindex $lane_rings 0 1]] ring_x0 ring_y0
 set ring_east [expr {$box_y1 > $ring_y0 ? $box_x1 : $core_x0}]
+set channels_west $ring_east
 for {set lane 0} {$lane <= $lanes} {incr lane} {
   if {$lane < $lanes} {
     lassign [micron_box [lindex $lane_rings $lane 1]] ring_x0 ring_y0 ring_x1 ring_y1
@@ -96,4 +97,83 @@ foreach where [concat [dict keys $places] elsewhere] {
   if {[info exists edges] && [dict exists $edges $where]} {
     puts [format "flow:   %-16s %4d (%d)" $where [dict get $edges $where] [dict get $edges_full $where]]
   }
+}
+
+# channel use
+# Counts the nets whose global routes cross each channel, against the tracks across it that
+# routing may use, on the layers that run along it. A ring channel is cut across in the
+# plane memory row and in the ring row, and a horizontal channel at the middle of a memory.
+set tech [[ord::get_db] getTech]
+proc channel_tracks {direction length} {
+  set tracks 0.0
+  foreach {name adjustment} $::route_adjustments {
+    set layer [$::tech findLayer $name]
+    if {[$layer getDirection] eq $direction} {
+      set tracks [expr {$tracks + (1.0 - $adjustment) * $length / ([$layer getPitch] / double($::dbu))}]
+    }
+  }
+  return $tracks
+}
+proc channel_nets {direction x0 y0 x1 y1} {
+  set cut_x0 [expr {round($x0 * $::dbu)}]
+  set cut_y0 [expr {round($y0 * $::dbu)}]
+  set cut_x1 [expr {round($x1 * $::dbu)}]
+  set cut_y1 [expr {round($y1 * $::dbu)}]
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getDirection] ne $direction} {
+        continue
+      }
+      set box [$guide getBox]
+      if {$direction eq "VERTICAL"} {
+        set crosses [expr {[$box yMin] < $cut_y0 && [$box yMax] > $cut_y0 && [$box xMax] > $cut_x0 && [$box xMin] < $cut_x1}]
+      } else {
+        set crosses [expr {[$box xMin] < $cut_x0 && [$box xMax] > $cut_x0 && [$box yMax] > $cut_y0 && [$box yMin] < $cut_y1}]
+      }
+      if {$crosses} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+lassign [micron_box [lindex $lane_rings 0 1]] ring_x0 ring_y0 ring_x1 ring_y1
+lassign [micron_box [lindex $lane_planes 0 1]] plane_x0 plane_y0 plane_x1 plane_y1
+set rows [list plane [expr {($plane_y0 + $plane_y1) / 2.0}] ring [expr {($ring_y0 + $ring_y1) / 2.0}]]
+set channels [list "entry, across x [format %.0f $queue_x1]" HORIZONTAL [list $queue_x1 $core_y0 $queue_x1 $queue_y0]]
+set west $channels_west
+for {set lane 0} {$lane <= $lanes} {incr lane} {
+  set east [expr {$lane < $lanes ? [lindex [micron_box [lindex $lane_rings $lane 1]] 0] : $core_x1}]
+  foreach {row middle} $rows {
+    if {$lane < $lanes || $row eq "ring"} {
+      lappend channels "ring channel $lane, $row row" VERTICAL [list $west $middle $east $middle]
+    }
+  }
+  if {$lane < $lanes} {
+    lassign [micron_box [lindex $lane_rings $lane 1]] x0 y0 x1 y1
+    lassign [micron_box [lindex $lane_planes $lane 1]] plane_x0 plane_y0 plane_x1 plane_y1
+    set centre [expr {($x0 + $x1) / 2.0}]
+    lappend channels "under ring $lane" HORIZONTAL [list $centre $plane_y1 $centre $y0]
+    lappend channels "north of ring $lane" HORIZONTAL [list $centre $y1 $centre $core_y1]
+    set west $x1
+  }
+}
+foreach bank $banks {
+  lassign [micron_box $bank] x0 y0 x1 y1
+  if {$x0 - $core_x0 >= $channel_min && $x0 - $core_x0 <= 2 * $channel_min} {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    lappend channels "west of [$bank getName]" VERTICAL [list $core_x0 $middle $x0 $middle]
+  }
+}
+foreach {name direction cut} $channels {
+  lassign $cut x0 y0 x1 y1
+  set width [expr {$direction eq "VERTICAL" ? $x1 - $x0 : $y1 - $y0}]
+  set tracks [channel_tracks $direction $width]
+  set nets [channel_nets $direction {*}$cut]
+  puts [format "flow: channel %-36s %6.1f um %4.0f tracks %4d nets (%3.0f%%)" $name $width $tracks $nets [expr {100.0 * $nets / $tracks}]]
 }
