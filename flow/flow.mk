@@ -93,7 +93,7 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def scripts/layout_picture.py
 
 # floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/placed.def
-	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings
+	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings --level "$(FLOW_LEVEL)"
 
 # The bad case must fail on each of these checks, and on nothing that stops the check itself.
 FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains:spare cells
