@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -18,6 +19,16 @@ SPARE_REACH = 100.0
 TOP_SIGNAL_LAYER = "met4"
 ALLOWED_ORIENTATIONS = {"N", "S", "FN", "FS"}
 SOUTH_PREFIXES = ("s_axis_", "m_axis_")
+# Stream pins keep release 1.0's places from the west end of the die, for the neighbours.
+STREAM_STARTS = {"s_axis_tdata[0]": 49.91, "m_axis_tdata[0]": 812.13}
+PIN_TOLERANCE = 0.01
+# Faces of the banks' write data, read data and write select, by arrangement: in the south
+# band both read ports face the m_axis pins and the selects face the gap between the banks;
+# in a west column both write ports face the gap and the read data leaves outward.
+BANK_FACES = {
+    "south_band": ({"dout1": "S", "csb0": "E"}, {"dout1": "S", "csb0": "W"}),
+    "west_column": ({"din0": "N", "dout1": "S"}, {"din0": "S", "dout1": "N"}),
+}
 NORTH_PORTS = re.compile(
     r"^(clk|pclk|rst_n|presetn|paddr|pwdata|prdata|psel|penable|pwrite|pready|pslverr"
     r"|test_mode|scan_en|scan_in|scan_out)(\[\d+\])?$"
@@ -37,11 +48,15 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
 
 
-def read_settings(folder):
-    """Source the Tcl settings files and return their plain variables."""
+def read_settings(folder, level):
+    """Source the Tcl settings files and return their plain variables. Each file reads the
+    level's own file of the same name after it, where FLOW_LEVEL names a level."""
     files = [str(path) for path in sorted(Path(folder).glob("*.tcl"))]
     if not files:
         raise RuntimeError(f"no settings in {folder}")
+    if level and not (Path(folder) / level).is_dir():
+        raise RuntimeError(f"no settings of the level {level} in {folder}")
+    environment = dict(os.environ, FLOW_LEVEL=level)
     script = (
         "foreach file $argv {source $file}\n"
         "foreach name [lsort [info vars]] {\n"
@@ -50,7 +65,8 @@ def read_settings(folder):
         "  }\n"
         "}\n"
     )
-    result = subprocess.run(["tclsh", "/dev/stdin", *files], input=script, capture_output=True, text=True)
+    result = subprocess.run(["tclsh", "/dev/stdin", *files], input=script, capture_output=True, text=True,
+                            env=environment)
     if result.returncode != 0:
         raise RuntimeError(f"settings did not load: {result.stderr.strip()}")
     settings = {}
@@ -359,6 +375,21 @@ def check_macros(report, design, core, settings, sizes, pins):
     report.check("macro pin faces", not wrong and lanes,
                  "plane port 0 south toward the loaders and port 1 north, ring port 1 south toward the lane "
                  "logic and port 0 north" + (f"; wrong: {wrong[:6]}" if wrong else ""))
+
+    # The banks are taken from the west or from the south, as their arrangement sets them.
+    arrangement = settings.get("shared_arrangement", "south_band")
+    banks = sorted((name for name, c in placed.items() if c["master"] == settings["ring_master"] and name not in rings),
+                   key=lambda name: boxes[name][1] if arrangement == "west_column" else boxes[name][0])
+    wrong = []
+    if arrangement not in BANK_FACES or len(banks) != 2:
+        wrong.append(f"{len(banks)} banks placed in the arrangement {arrangement}")
+    else:
+        for name, wanted in zip(banks, BANK_FACES[arrangement]):
+            wrong += pin_faces(name, placed[name], sizes, pins, wanted)
+    report.check("bank pin faces", not wrong,
+                 f"{arrangement}: " + ("read ports south, write selects facing each other" if arrangement == "south_band"
+                                       else "write ports facing each other, read ports outward")
+                 + (f"; wrong: {wrong[:4]}" if wrong else ""))
     return boxes, rings
 
 
@@ -407,6 +438,14 @@ def check_pins(report, design, core, boxes, rings):
     report.check("s_axis west of m_axis", inputs and outputs and max(inputs) < min(outputs),
                  f"s_axis {min(inputs, default=0):.0f} to {max(inputs, default=0):.0f} um, "
                  f"m_axis {min(outputs, default=0):.0f} to {max(outputs, default=0):.0f} um")
+
+    offsets = {name: (pin["place"][0] - x0 if pin["place"] else None) for name, pin in
+               ((name, signals.get(name, {"place": None})) for name in STREAM_STARTS)}
+    moved = [f"{name} at {offset if offset is None else round(offset, 3)}" for name, offset in offsets.items()
+             if offset is None or abs(offset - STREAM_STARTS[name]) > PIN_TOLERANCE]
+    report.check("stream pin places", not moved,
+                 ", ".join(f"{name} at {place:.2f} um" for name, place in STREAM_STARTS.items()) + " from the west end"
+                 + (f"; elsewhere: {moved}" if moved else ""))
 
     buses = {}
     for name, pin in streams.items():
@@ -658,12 +697,15 @@ def main():
                                      "and scan targets; exit 1 on a failed check, 2 where the checks cannot run.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="folder of the flow's Tcl settings")
+    parser.add_argument("--level", default=os.environ.get("FLOW_LEVEL", ""),
+                        help="level whose own settings are read after the common ones (default: FLOW_LEVEL)")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        print(f"floorplan check: reading {arguments.settings} and {arguments.def_file}", flush=True)
-        settings = read_settings(arguments.settings)
+        level = f" with the level {arguments.level}" if arguments.level else ""
+        print(f"floorplan check: reading {arguments.settings}{level} and {arguments.def_file}", flush=True)
+        settings = read_settings(arguments.settings, arguments.level)
         sizes = {}
         pins = {}
         repeaters = {}
