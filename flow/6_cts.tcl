@@ -89,7 +89,93 @@ set ring_top [[[lindex $lane_rings 0 1] getBBox] yMax]
 set root_y [expr {([$core yMax] + $ring_top) / 2}]
 set trunk_y [expr {($strip_bottom + $strip_top) / 2}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set width [$core dx]
 set trunk_cells {}
+
+# west column
+# With the queue and the banks in a column at the west end, the strip and its H-tree
+# start at the column's east edge. The column reaches the lane slices above the strip,
+# across the channel east of it.
+set column [expr {$shared_arrangement eq "west_column"}]
+if {$column} {
+  set column_east [tcl::mathfunc::max {*}[lmap sram [concat $banks [list $queue]] {[$sram getBBox] xMax}]]
+  set slices_west [tcl::mathfunc::min {*}[lmap entry $lane_planes {[[lindex $entry 1] getBBox] xMin}]]
+  set center_x [expr {($column_east + [$core xMax]) / 2}]
+  set width [expr {[$core xMax] - $column_east}]
+}
+
+# Tells whether a point lies in the west column.
+proc in_column {x y} {
+  global column column_east slices_west strip_top
+  return [expr {$column && ($x < $column_east || ($x < $slices_west && $y >= $strip_top))}]
+}
+
+# Returns the middle of a list of points, each an x, a y and more.
+proc points_middle {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Halves a list of points across its longer side until no part holds more than the
+# limit, and returns the parts.
+proc split_points {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_points [lrange $sorted $half end] $limit]]
+}
+
+# Splits a list of points where they lie furthest apart along their longer side, until
+# no part spans more than the limit, and returns the parts.
+proc split_span {points limit} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || max($x_span, $y_span) <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set cut 1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > [lindex $sorted $cut $axis] - [lindex $sorted [expr {$cut - 1}] $axis]} {
+      set cut $index
+    }
+  }
+  return [concat [split_span [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_span [lrange $sorted $cut end] $limit]]
+}
+
+# Returns the mean late arrival at a list of pins.
+proc pins_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Returns the key of the row nearest a height, of a dict of rows' heights and more.
+proc nearest_row {places y} {
+  set best {}
+  dict for {row place} $places {
+    if {$best eq {} || abs([lindex $place 0] - $y) < abs([lindex [dict get $places $best] 0] - $y)} {
+      set best $row
+    }
+  }
+  return $best
+}
 
 # Places a trunk buffer with its middle at a point, drives it from a net and returns its
 # output net. Each net takes its driver's name with _net, since a netlist may not give a
@@ -170,9 +256,8 @@ set spine_west [trunk_buffer clock_spine_west $center_x $trunk_y $root_net]
 set spine_east [trunk_buffer clock_spine_east $center_x $trunk_y $root_net]
 
 # H-tree
-# Level 1 stands a quarter of the core's width from the middle, and each further level
+# Level 1 stands a quarter of the strip's width from the middle, and each further level
 # halves the step, so that the leaves split the strip into equal slices.
-set width [$core dx]
 set nodes [list [list [expr {$center_x - $width / 4.0}] $spine_west] [list [expr {$center_x + $width / 4.0}] $spine_east]]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set level_nodes($level) {}
@@ -195,9 +280,11 @@ set leaves $level_nodes($trunk_levels)
 # Beside each node above the leaves a feed buffer on the same input drives the south
 # band leaves and the test clock mux's feed, so those wires load the strip's arms apart.
 set band_nodes {}
-foreach node $level_inputs([expr {$trunk_levels - 1}]) {
-  lassign $node x input
-  lappend band_nodes [list $x [trunk_buffer clock_band_feed_[llength $band_nodes] $x $trunk_y $input]]
+if {$strip_bottom > [$core yMin]} {
+  foreach node $level_inputs([expr {$trunk_levels - 1}]) {
+    lassign $node x input
+    lappend band_nodes [list $x [trunk_buffer clock_band_feed_[llength $band_nodes] $x $trunk_y $input]]
+  }
 }
 
 # sort the clock gates
@@ -287,39 +374,144 @@ foreach node $level_inputs($trunk_levels) {
 # Gates in the south band take feeds of their own beside these, so that the long
 # wires down to the band load neither the strip's entry feeds nor the band leaves.
 set band_entry_nodes {}
-foreach node $level_inputs([expr {$trunk_levels - 1}]) {
-  lassign $node x input
-  lappend band_entry_nodes [list $x [trunk_buffer clock_band_entry_feed_[llength $band_entry_nodes] $x $trunk_y $input]]
+if {$strip_bottom > [$core yMin]} {
+  foreach node $level_inputs([expr {$trunk_levels - 1}]) {
+    lassign $node x input
+    lappend band_entry_nodes [list $x [trunk_buffer clock_band_entry_feed_[llength $band_entry_nodes] $x $trunk_y $input]]
+  }
 }
 set entry_feeds {}
+set column_gates {}
 foreach inst $entry_gates {
   lassign [gate_to_registers $inst] gate_x gate_y sinks
   if {$gate_x eq {}} {
     continue
   }
-  if {$gate_y >= $strip_bottom} {
+  if {[in_column $gate_x $gate_y]} {
+    lappend column_gates $inst
+  } elseif {$gate_y >= $strip_bottom} {
     lappend entry_feeds [list $inst [nearest $entry_nodes $gate_x]]
   } else {
     lappend entry_feeds [list $inst [nearest $band_entry_nodes $gate_x]]
   }
 }
 puts $summary "[llength $entry_feeds] entry gates hang on the entry feeds beside the leaves"
+lassign [$test_mux getLocation] mux_x mux_y
+
+# west column
+# The column's loads hang on a branch of their own with as many cells from the pin as a
+# strip leaf: a column feed beside the west level 1 node on the same input, a riser for
+# each row of the column, and column leaves at their registers. The rows part at the
+# banks' middles, so that the queue and dispatch share the lowest row and the gap
+# between the banks the next. A riser stands in the channel east of the column, halfway
+# up to its row, so that the feed and the riser share the climb. The row's gates and the
+# test clock mux take feeds beside the riser on its input, a cell nearer the pin, as the
+# south band's gates do.
+set column_risers {}
+set column_leaf_nets {}
+if {$column} {
+  set row_bounds [lsort -integer [lmap bank $banks {expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}}]]
+  set rows [dict create]
+  foreach iterm $clock_loads {
+    set inst [$iterm getInst]
+    if {$inst eq $test_mux || [[$inst getMaster] getName] eq $clock_gate_master} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[in_column $x $y]} {
+      set row 0
+      foreach bound $row_bounds {
+        if {$y >= $bound} {
+          incr row
+        }
+      }
+      dict lappend rows $row [list $x $y $iterm]
+    }
+  }
+
+  # A row with few pins would end its tree early, so it joins the row nearest it.
+  while {[dict size $rows] > 1} {
+    set light [lindex [lsort -integer -index 1 [lmap {row sinks} $rows {list $row [llength $sinks]}]] 0]
+    lassign $light row count
+    if {$count >= $column_row_minimum} {
+      break
+    }
+    set middle [points_middle [dict get $rows $row]]
+    set nearest {}
+    foreach other [dict keys $rows] {
+      if {$other == $row} {
+        continue
+      }
+      set distance [expr {abs([lindex [points_middle [dict get $rows $other]] 1] - [lindex $middle 1])}]
+      if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+        set nearest [list $other $distance]
+      }
+    }
+    dict lappend rows [lindex $nearest 0] {*}[dict get $rows $row]
+    dict unset rows $row
+    puts "flow: column row $row with $count pins joins row [lindex $nearest 0]"
+  }
+
+  set channel_x [expr {($column_east + $slices_west) / 2}]
+  set column_feed [trunk_buffer clock_column_feed [lindex $level_nodes(1) 0 0] $trunk_y $spine_west]
+  set riser_of [dict create]
+  set index 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sinks [dict get $rows $row]
+    lassign [points_middle $sinks] row_x row_y
+    set riser_y [expr {($trunk_y + $row_y) / 2.0}]
+    set riser [trunk_buffer clock_column_riser_$row $channel_x $riser_y $column_feed]
+    lappend column_risers [list $row $riser]
+    dict set riser_of $row [list $row_y $riser_y]
+    foreach group [split_points $sinks $column_leaf_pins] {
+      lassign [points_middle $group] x y
+      set net [trunk_buffer clock_column_$index $x $y $riser]
+      incr index
+      foreach sink $group {
+        [lindex $sink 2] connect $net
+      }
+      lappend column_leaf_nets [$net getName]
+      puts [format "flow: column leaf %s in row %d drives %d pins at %.0f %.0f um" [$net getName] $row [llength $group] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+
+  set row_feeds [dict create]
+  foreach inst $column_gates {
+    lassign [$inst getLocation] gate_x gate_y
+    set row [nearest_row $riser_of $gate_y]
+    if {![dict exists $row_feeds $row]} {
+      dict set row_feeds $row [trunk_buffer clock_column_entry_feed_$row $channel_x [lindex [dict get $riser_of $row] 1] $column_feed]
+    }
+    lappend entry_feeds [list $inst [dict get $row_feeds $row]]
+  }
+  puts "flow: [llength $column_gates] gates in the west column hang on [dict size $row_feeds] column entry feeds"
+  if {[in_column $mux_x $mux_y]} {
+    set mux_feed [trunk_buffer clock_mux_feed $channel_x [lindex [dict get $riser_of [nearest_row $riser_of $mux_y]] 1] $column_feed]
+  }
+}
 
 # test clock mux feed
 # The mux's clk input takes a feed of its own on the first level's output. The mux, the
 # feed's long wire to it and the tree of the APB registers behind it take about a level
 # more than a band leaf.
-lassign [$test_mux getLocation] mux_x mux_y
-set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $level_nodes(1) $mux_x]]
+if {![info exists mux_feed]} {
+  set mux_feed [trunk_buffer clock_mux_feed $mux_x $trunk_y [nearest $level_nodes(1) $mux_x]]
+}
 
 # hang the loads on the trunk
 # Registers and memories of the strip hang on the nearest leaf. A lane gate takes its
 # feed and an entry gate its slice's entry feed. The test clock mux takes its own feed.
+# The column's registers and memories already hang on their leaves.
 set tap_nets {}
 foreach iterm $clock_loads {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+  if {[$iterm getNet] ne "NULL"} {
+    continue
+  } elseif {[[$inst getMaster] getName] eq $clock_gate_master} {
     foreach pair [concat $gate_feeds $entry_feeds] {
       if {[lindex $pair 0] eq $inst} {
         $iterm connect [lindex $pair 1]
@@ -372,15 +564,21 @@ foreach leaf $leaves {
   lappend tap_nets [$net getName]
   puts "flow: south band leaf [$net getName] drives $count pins"
 }
+lappend tap_nets {*}$column_leaf_nets
 foreach inst [concat $lane_gates $entry_gates $inner_gates] {
   lappend tap_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tap_nets [$test_mux_output getName]
 
 # test clock trunk
-# pclk comes down the ring channel under its pin to the strip and on to the mux.
+# pclk comes down the ring channel under its pin to the strip and on to the mux. Over
+# the west column it comes down to a buffer beside the mux.
 set test_root [trunk_buffer test_clock_root [pin_x $test_clock] $root_y $test_net]
-set test_strip [trunk_buffer test_clock_strip [pin_x $test_clock] $trunk_y $test_root]
+if {[in_column $mux_x $mux_y]} {
+  set test_strip [trunk_buffer test_clock_feed $mux_x $mux_y $test_root]
+} else {
+  set test_strip [trunk_buffer test_clock_strip [pin_x $test_clock] $trunk_y $test_root]
+}
 foreach iterm $test_loads {
   $iterm connect $test_strip
 }
@@ -408,6 +606,52 @@ foreach cell $trunk_cells {
   $cell setDoNotTouch 1
   lassign [$cell getLocation] x y
   puts [format "flow: trunk cell %-20s at %8.2f %8.2f" [$cell getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# size the column's risers
+# Each riser takes the size that brings its leaves' inputs nearest the strip leaves' at
+# the slow corner on placement estimates, so that the column's longer wires need no pad.
+# The sizes are tried on every riser at once, since the risers barely load each other.
+if {[llength $column_risers] > 0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set strip_inputs [get_pins clock_branch_${trunk_levels}_*/A]
+  set riser_cells [lmap entry $column_risers {$block findInst [string range [[lindex $entry 1] getName] 0 end-4]}]
+  foreach cell $riser_cells {
+    $cell setDoNotTouch 0
+  }
+  set best [dict create]
+  foreach master $column_riser_masters {
+    foreach cell $riser_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set target [pins_mean $strip_inputs]
+    foreach cell $riser_cells {
+      set leaf_inputs {}
+      foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clock_column_\[0-9\]* [[$iterm getInst] getName]]} {
+          lappend leaf_inputs [get_pins [[$iterm getInst] getName]/A]
+        }
+      }
+      set off [expr {[pins_mean $leaf_inputs] - $target}]
+      puts [format "flow: riser %s as %s: its leaves' inputs %+.3f ns from the strip leaves' %.3f ns" [$cell getName] \
+        [string map {sky130_fd_sc_hd__ {}} $master] $off $target]
+      if {![dict exists $best [$cell getName]] || abs($off) < abs([lindex [dict get $best [$cell getName]] 1])} {
+        dict set best [$cell getName] [list $master $off]
+      }
+    }
+  }
+  foreach cell $riser_cells {
+    lassign [dict get $best [$cell getName]] master off
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $cell setDoNotTouch 1
+    set line [format "column riser %s takes %s, its leaves' inputs %+.3f ns from the strip leaves'" [$cell getName] \
+      [string map {sky130_fd_sc_hd__ {}} $master] $off]
+    puts $summary $line
+    puts "flow: $line"
+  }
+  unset_propagated_clock [all_clocks]
 }
 
 # tree cells
@@ -440,6 +684,21 @@ set_dont_use $clock_only
 # of their own on the output of that tree's first cell, so that their trees start about
 # a level below the lane tree's first cell rather than below its last, and pads on the
 # lane tree leave them alone. Cells of the lane tree left with no load go.
+# Gates of one lane further apart than the span take a feed for each group by place.
+set inner_group [dict create]
+set lane_inner [dict create]
+foreach inst $inner_gates {
+  lassign [$inst getLocation] x y
+  dict lappend lane_inner $lane_nets([$inst getName]) [list $x $y $inst]
+}
+dict for {lane_net gates} $lane_inner {
+  set groups [expr {$inner_feed_span > 0 ? [split_span $gates [expr {$inner_feed_span * $dbu}]] : [list $gates]}]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach gate [lindex $groups $index] {
+      dict set inner_group [lindex $gate 2] $index
+    }
+  }
+}
 set lifted 0
 set inner_feeds [dict create]
 foreach inst $inner_gates {
@@ -454,15 +713,16 @@ foreach inst $inner_gates {
     puts "flow: no tree cell under $lane_nets([$inst getName]) for [$inst getName]"
     continue
   }
-  if {![dict exists $inner_feeds [$first getName]]} {
+  set key [list [$first getName] [dict get $inner_group $inst]]
+  if {![dict exists $inner_feeds $key]} {
     lassign [$first getLocation] first_x first_y
     set feed [trunk_buffer clock_inner_feed_[dict size $inner_feeds] $first_x $first_y [[$first findITerm X] getNet]]
-    dict set inner_feeds [$first getName] $feed
+    dict set inner_feeds $key $feed
   }
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
-  $clock_pin connect [dict get $inner_feeds [$first getName]]
+  $clock_pin connect [dict get $inner_feeds $key]
   incr lifted
   while {$old_net ne [[$first findITerm X] getNet]} {
     set loads 0
@@ -483,7 +743,7 @@ foreach inst $inner_gates {
     set old_net $next
   }
 }
-foreach {first feed} $inner_feeds {
+foreach {key feed} $inner_feeds {
   set cell [$block findInst [string range [$feed getName] 0 end-4]]
   lassign [sink_middle $feed] middle_x middle_y
   $cell setLocation $middle_x $middle_y

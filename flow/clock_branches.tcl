@@ -349,11 +349,11 @@ proc lane_tree_first {gate} {
   return {}
 }
 
-# Finds the branches of a built tree: the trunk's leaves and south band leaves, the
-# clock gates, and the test clock mux behind its feed. A lane gate's branch starts
-# below the first cell of its tree, beside the gates behind it.
+# Finds the branches of a built tree: the trunk's leaves, south band leaves and west
+# column leaves, the clock gates, and the test clock mux behind its feed. A lane gate's
+# branch starts below the first cell of its tree, beside the gates behind it.
 proc clock_branches {} {
-  set leaf_pattern "^clock_(branch_${::trunk_levels}|band)_\[0-9\]+\$"
+  set leaf_pattern "^clock_(branch_${::trunk_levels}|band|column)_\[0-9\]+\$"
   set branches {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]

@@ -339,8 +339,9 @@ foreach name $clock_names {
 # kinds of sink
 # A sink's kind follows from the tree cells on its path from the port: the test clock
 # mux's branch, a lane gate's feed (double-gated behind a second gate), a band gate
-# feed, a south band leaf, an entry feed or a strip leaf. Each SRAM clock pin is a kind
-# of its own. Pads of the tree and routing stages are counted on the way.
+# feed, a south band leaf, a west column entry feed or leaf, an entry feed or a strip
+# leaf. Each SRAM clock pin is a kind of its own. Pads of the tree and routing stages
+# are counted on the way.
 proc path_cells {pin_name} {
   set cells {}
   set net [get_nets -quiet -of_objects [get_pins $pin_name]]
@@ -380,6 +381,10 @@ proc sink_kind {cells} {
     return band-gated
   } elseif {[lsearch -regexp $names {^clock_band_[0-9]+$}] >= 0} {
     return band
+  } elseif {[lsearch -glob $names clock_column_entry_feed_*] >= 0} {
+    return column-gated
+  } elseif {[lsearch -regexp $names {^clock_column_[0-9]+$}] >= 0} {
+    return column
   } elseif {[lsearch -glob $names clock_entry_feed_*] >= 0} {
     return entry-gated
   } elseif {[lsearch -glob $names clock_branch_*] >= 0} {

@@ -39,6 +39,9 @@ set test_mux_clock_pin A1
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set gate_distance_limit 150
+# The gates behind a lane gate share one feed on its tree's first cell unless they span
+# more than this, in um (0 keeps one feed a lane).
+set inner_feed_span 0
 
 # repair
 # Setup repair aims past zero so that the sign-off keeps its 0.25 ns goal at the slow
