@@ -81,9 +81,15 @@ global_route -end_incremental
 report_branches $branches "global route"
 
 # repair on global routes
+# Hold is repaired here too where the settings ask for it, since the route pads move the
+# branches after the tree stage's hold repair, and hold cells that the ECO stage adds on
+# extracted wires can break setup.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
 detailed_placement
 global_route -end_incremental

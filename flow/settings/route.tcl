@@ -11,11 +11,13 @@ set antenna_margin 30
 
 # repair on global routes
 # Slew and load keep a fifth of their limits in hand for the longer routed wires. Setup
-# aims past zero as in the tree stage.
+# aims past zero as in the tree stage. Hold is left to the tree and ECO stages unless
+# route_hold_repair is 1.
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.2
 set hold_margin 0.1
+set route_hold_repair 0
 
 # power recovery
 # Share of the paths with slack whose cells may be sized down, and the setup slack that
