@@ -26,9 +26,10 @@ set dispatch_row_min 100
 set bank_read_side outward
 
 # The channel east of the column carries the lanes' words up to the completion logic
-# (105 nets), the upper bank's read data down (32) and lane 0's ring write bus (48):
-# about 185 nets on the 286 tracks of 120 um. The ring channels take the rest.
-set column_channel 120
+# (105 nets), the upper bank's read data down (32) and lane 0's ring write bus (48).
+# With their repair buffers that came to about 210 nets at placement, and 130 um
+# (310 tracks) fills it about as much as the ring channels, at about two thirds.
+set column_channel 130
 
 # pins
 # Two lane ready pins fewer than five lanes, so the gap grows by two pitches and the
