@@ -25,6 +25,7 @@ DESIGN_FILE := designs/$(LEVEL).json
 FLOW_LEVEL := $(LEVEL)
 endif
 export DESIGN := $(DESIGN_FILE)
+export FLOW_LEVEL
 
 include tools/tools.mk
 

@@ -8,6 +8,7 @@ CLOCK_MODES := func shift
 CLOCK_CORNERS := slow typical fast
 CLOCK_REPORTS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(mode)_$(corner).rpt))
 CLOCK_INPUTS := flow/clock_report.tcl flow/settings/design.tcl flow/settings/corners.tcl flow/settings/finish.tcl \
+  $(call level_settings,design corners finish cts) \
   $(wildcard constraints/*.sdc) $(FLOW_DIR)/final.odb $(FLOW_VIEWS)
 CLOCK_TCLSH ?= tclsh
 CLOCK_TIMEOUT ?= 1200

@@ -133,7 +133,7 @@ flow-gds: $(FLOW_DIR)/final.gds
 flow-final-picture: $(FLOW_DIR)/final.png
 
 FLOW_INPUTS_6_cts = $(FLOW_DIR)/stamps/5_detail.sum flow/6_cts.tcl flow/clock_branches.tcl flow/macros.tcl flow/settings/floorplan.tcl $(FLOW_HOOK_FILES) flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_CORNERS) $(FLOW_LEF_VIEWS) $(CELLS_DIR)/allowed.txt $(CELLS_DIR)/clock_only.txt $(call level_settings,floorplan cts place)
-FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/clock_branches.tcl flow/settings/cts.tcl flow/settings/route.tcl $(call level_settings,cts route)
+FLOW_INPUTS_7_route = $(FLOW_DIR)/stamps/6_cts.sum flow/7_route.tcl flow/clock_branches.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/settings/place.tcl $(call level_settings,cts route place)
 FLOW_INPUTS_8_eco = $(FLOW_DIR)/stamps/7_route.sum flow/8_eco.tcl flow/settings/place.tcl flow/settings/route.tcl $(call level_settings,place route)
 FLOW_INPUTS_9_finish = $(FLOW_DIR)/stamps/8_eco.sum flow/9_finish.tcl flow/settings/finish.tcl $(call level_settings,finish)
 

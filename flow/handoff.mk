@@ -47,7 +47,8 @@ HANDOFF_CHECKS := $(HANDOFF_DIR)/checks/lef.log $(HANDOFF_DIR)/checks/pin_table.
   $(HANDOFF_DIR)/checks/sdc_$(mode)_$(corner).log))
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
 
-HANDOFF_SESSION_FILES := flow/handoff_load.tcl flow/settings/handoff.tcl flow/settings/design.tcl flow/settings/corners.tcl
+HANDOFF_SESSION_FILES := flow/handoff_load.tcl flow/settings/handoff.tcl flow/settings/design.tcl flow/settings/corners.tcl \
+  $(call level_settings,handoff design corners)
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_MODELS): PNR_CPUS = $(HANDOFF_CPUS)
 $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_MODELS): PNR_THREADS = $(HANDOFF_THREADS)
 

@@ -5,7 +5,7 @@ SRAM_PATHS_LOG_DIR ?= $(FLOW_DIR)/logs
 SRAM_PATHS_MODES := func shift
 SRAM_PATHS_CORNERS := slow fast
 SRAM_PATHS_REPORTS := $(foreach mode,$(SRAM_PATHS_MODES),$(foreach corner,$(SRAM_PATHS_CORNERS),$(SRAM_PATHS_DIR)/sram_paths_$(mode)_$(corner).rpt))
-SRAM_PATHS_INPUTS := flow/sram_paths.tcl flow/settings/design.tcl flow/settings/corners.tcl \
+SRAM_PATHS_INPUTS := flow/sram_paths.tcl flow/settings/design.tcl flow/settings/corners.tcl $(call level_settings,design corners) \
   $(wildcard constraints/*.sdc) $(FLOW_DIR)/final.odb $(FLOW_VIEWS)
 SRAM_PATHS_TCLSH ?= tclsh
 SRAM_PATHS_TIMEOUT ?= 1200
