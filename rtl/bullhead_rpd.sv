@@ -1,7 +1,12 @@
 // Bullhead-RPD refinement-pass decoder array
 
+// lane count of the level
+`ifndef RPD_LANES
+`define RPD_LANES 5
+`endif
+
 module bullhead_rpd #(
-    parameter int LANES = 5
+    parameter int LANES = `RPD_LANES
 ) (
     input  logic             clk,
     input  logic             rst_n,

@@ -14,6 +14,10 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mapfile -t sources < <(echo "$cells/primitives.v"; echo "$cells/sky130_fd_sc_hd.v"
     python3 scripts/design_json.py --design "$design" rtl; ls tb/models/*.sv
     python3 scripts/design_json.py --design "$design" bench)
+design_defines=$(python3 scripts/design_json.py --design "$design" defines) || exit 1
+bench_defines=$(python3 scripts/design_json.py --design "$design" bench-defines) || exit 1
+# shellcheck disable=SC2206
+defines=($design_defines $bench_defines)
 mapfile -t runs < <(python3 scripts/design_json.py --design "$design" plusargs)
 if [ ${#runs[@]} -eq 0 ]; then
     echo "verilate: no runs in $design"
@@ -21,10 +25,10 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # Build the bench once
-echo "verilate: building $top, log in $out_dir/build.log"
+echo "verilate: building $top with defines ${defines[*]:-none}, log in $out_dir/build.log"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j "$jobs" --top-module "$top" \
-        --Mdir "$out_dir/obj" -o bench "${sources[@]}" > "$out_dir/build.log" 2>&1; then
+        -DFUNCTIONAL -DUNIT_DELAY= "${defines[@]/#/-D}" --x-initial unique --x-assign unique -j "$jobs" \
+        --top-module "$top" --Mdir "$out_dir/obj" -o bench "${sources[@]}" > "$out_dir/build.log" 2>&1; then
     grep -m 5 "%Error" "$out_dir/build.log"
     echo "verilate: build failed"
     exit 1

@@ -27,21 +27,13 @@ if ! python3 model/gen_cases.py --lanes "$lanes" --output "$out_dir/cases" \
     exit 1
 fi
 
-# Pass the bench's lane count to the design in a copy of the bench. The
-# committed bench keeps the design at its default, as sign-off requires.
+# Read the bench from the design description
 bench_top=$(python3 scripts/design_json.py bench-top) || exit 1
 mapfile -t bench_files < <(python3 scripts/design_json.py bench)
-if [ ${#bench_files[@]} -ne 1 ]; then
-    echo "lanes $lanes: expected one bench file in design.json, found ${#bench_files[@]}"
+if [ ${#bench_files[@]} -eq 0 ]; then
+    echo "lanes $lanes: no bench files in design.json"
     exit 1
 fi
-bench_copy=$out_dir/$(basename "${bench_files[0]}")
-instance='^\( *\)bullhead_rpd dut ($'
-if [ "$(grep -c "$instance" "${bench_files[0]}")" != 1 ]; then
-    echo "lanes $lanes: no single 'bullhead_rpd dut (' line in ${bench_files[0]}"
-    exit 1
-fi
-sed "s/$instance/\1bullhead_rpd #(.LANES(LANES)) dut (/" "${bench_files[0]}" > "$bench_copy" || exit 1
 
 # Gather the sources, taking the RTL from BENCH_RTL when it is set
 period=$(python3 scripts/design_json.py period) || exit 1
@@ -55,13 +47,13 @@ sources=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
 for file in "${rtl_files[@]}"; do
     sources+=("$rtl_dir/${file#rtl/}")
 done
-sources+=(tb/models/*.sv "$bench_copy")
+sources+=(tb/models/*.sv "${bench_files[@]}")
 
-# Build the bench with LANES set on its top
-echo "lanes $lanes: building $bench_top with LANES = $lanes, log in $out_dir/build.log"
+# Build the bench with the lane count that the design and the bench both read
+echo "lanes $lanes: building $bench_top with RPD_LANES = $lanes, log in $out_dir/build.log"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j "$jobs" --top-module "$bench_top" \
-        -GLANES="$lanes" --Mdir "$out_dir/obj" -o bench "${sources[@]}" > "$out_dir/build.log" 2>&1; then
+        -DRPD_LANES="$lanes" --Mdir "$out_dir/obj" -o bench "${sources[@]}" > "$out_dir/build.log" 2>&1; then
     grep -m 5 "%Error" "$out_dir/build.log"
     echo "lanes $lanes: build failed"
     exit 1
