@@ -10,7 +10,7 @@ jobs=${BENCH_JOBS:-4}
 rtl_dir=${BENCH_RTL:-rtl}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=("+test=runahead" "+test=random +seed=1" "+test=random +seed=2" "+test=small" "+test=errors")
+    runs=("+test=runahead" "+test=random +seed=1" "+test=random +seed=2" "+test=small" "+test=errors" "+test=resets,idle")
 fi
 if [[ ! $lanes =~ ^[3-6]$ ]]; then
     echo "lanes: LANES must be 3 to 6, not $lanes"

@@ -28,3 +28,8 @@ bench-stall-selftest:
 	  grep -m 1 "^BENCH FAIL" "$(STALL_DIR)/test=small.log"; \
 	  echo "bench-stall-selftest: passed, the bench fails on the stalled beat as it must"; \
 	else cat $(STALL_DIR)/run.log; echo "bench-stall-selftest: FAILED, the bench failed but not on a beat held with its lane bit high"; exit 1; fi
+
+# Write the cases of another lane count; tests/cases/lanes3 is committed for
+# the three-lane level, and the five-lane cases are locked.
+cases-lanes%:
+	$(PYTHON) model/gen_cases.py --lanes $* --output tests/cases/lanes$*
