@@ -15,6 +15,8 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 {
     echo "-DFUNCTIONAL"
     echo "-DUNIT_DELAY="
+    python3 scripts/design_json.py --design "$design" defines | sed 's/^/-D/'
+    python3 scripts/design_json.py --design "$design" bench-defines | sed 's/^/-D/'
     echo "$cells/primitives.v"
     echo "$cells/sky130_fd_sc_hd.v"
     python3 scripts/design_json.py --design "$design" rtl
