@@ -107,7 +107,7 @@ if {$shared_arrangement eq "west_column"} {
   # dispatch over it reading port 1. The upper bank stands level with the rings, under
   # the north channel, and the lower bank bank_gap under it. Facing read ports put
   # port 1 of both banks into the gap, where the first registers after them stand;
-  # otherwise both write ports face the gap and the completion logic stands there.
+  # otherwise both write ports face the gap and the read data leaves the column outward.
   set queue_y [sram_bottom [expr {$core_y0 + $queue_raise}] $height(queue) up]
   set queue_x [snap_down [expr {$core_x0 + $queue_west}] $site_width]
   set upper_y $ring_y
