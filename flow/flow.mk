@@ -96,7 +96,7 @@ check-floorplan: $(FLOW_DIR)/placed.def
 	$(FLOW_PYTHON) scripts/floorplan_check.py --def $(FLOW_DIR)/placed.def --settings flow/settings --level "$(FLOW_LEVEL)"
 
 # The bad case must fail on each of these checks, and on nothing that stops the check itself.
-FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:stream pins south:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains:spare cells
+FLOORPLAN_BAD_CHECKS := die area:die aspect:macro count:macro orientation:pin-side channels:macro pin faces:bank pin faces:stream pins south:stream pin places:clock, APB and scan pins north:north pins by the ring channels:signal pin layers:scan chains:spare cells
 # Its spare flop on the pclk port's net, ahead of the test clock mux, must fail on its clock.
 FLOORPLAN_BAD_CLOCK := spare_000_sdfrtp_1 is clocked by pclk, not clk or apb_clk
 

@@ -19,6 +19,15 @@ HANDOFF_FAST := ff_n40C_1v95
 HANDOFF_CELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 HANDOFF_SRAM_LIBERTY := $(foreach sram,$(FLOW_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 
+# pin table of the level, from its routed DEF
+ifeq ($(LEVEL),bullhead_rpd)
+PIN_TABLE := doc/pin_table.rst
+PIN_TABLE_OPTIONS :=
+else
+PIN_TABLE := doc/pin_table_$(patsubst bullhead_rpd_%,%,$(LEVEL)).rst
+PIN_TABLE_OPTIONS := --level $(LEVEL) --source "the routed DEF"
+endif
+
 # a stem MODE_CORNER split in two
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
@@ -154,8 +163,8 @@ endef
 $(HANDOFF_DIR)/checks/lef.log: $(HANDOFF_LEF) scripts/handoff_check.py scripts/def_pins.py
 	$(call handoff_check,abstract,$(HANDOFF_PYTHON) scripts/handoff_check.py lef --lef $(HANDOFF_LEF) --def $(HANDOFF_DEF))
 
-$(HANDOFF_DIR)/checks/pin_table.log: $(HANDOFF_VERDICT) scripts/pin_table.py scripts/def_pins.py doc/pin_table.rst
-	$(call handoff_check,integration notes,$(HANDOFF_PYTHON) scripts/pin_table.py --def $(HANDOFF_DEF) --out doc/pin_table.rst --check)
+$(HANDOFF_DIR)/checks/pin_table.log: $(HANDOFF_VERDICT) scripts/pin_table.py scripts/def_pins.py $(PIN_TABLE)
+	$(call handoff_check,integration notes,$(HANDOFF_PYTHON) scripts/pin_table.py --def $(HANDOFF_DEF) --out $(PIN_TABLE) $(PIN_TABLE_OPTIONS) --check)
 
 $(HANDOFF_DIR)/checks/liberty_%.log: $(HANDOFF_DIR)/lib/$(TOP)_%.lib scripts/handoff_check.py scripts/liberty_ports.tcl
 	$(call handoff_check,model $*,taskset -c $(HANDOFF_CPUS) $(HANDOFF_PYTHON) scripts/handoff_check.py liberty \
@@ -174,7 +183,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VERDICT) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HAN
 
 # pin table of the integration notes, from the routed DEF
 pin-table:
-	$(HANDOFF_PYTHON) scripts/pin_table.py --def $(HANDOFF_LAYOUT)/final.def --out doc/pin_table.rst
+	$(HANDOFF_PYTHON) scripts/pin_table.py --def $(HANDOFF_LAYOUT)/final.def --out $(PIN_TABLE) $(PIN_TABLE_OPTIONS)
 
 # self-test
 # Each check must pass its good case and fail each bad one with exit 1, naming the
