@@ -743,10 +743,13 @@ foreach inst $inner_gates {
     set old_net $next
   }
 }
+# Each feed stands the share of the way from the lane tree's first cell to its gates.
 foreach {key feed} $inner_feeds {
   set cell [$block findInst [string range [$feed getName] 0 end-4]]
   lassign [sink_middle $feed] middle_x middle_y
-  $cell setLocation $middle_x $middle_y
+  lassign [[$block findInst [lindex $key 0]] getLocation] first_x first_y
+  $cell setLocation [expr {round($first_x + $inner_feed_share * ($middle_x - $first_x))}] \
+    [expr {round($first_y + $inner_feed_share * ($middle_y - $first_y))}]
   $cell setDoNotTouch 1
 }
 puts "flow: $lifted entry gates lifted to the first level of their lane gate's tree"

@@ -42,6 +42,8 @@ set gate_distance_limit 150
 # The gates behind a lane gate share one feed on its tree's first cell unless they span
 # more than this, in um (0 keeps one feed a lane).
 set inner_feed_span 0
+# An inner feed stands this share of the way from the first cell to its gates' middle.
+set inner_feed_share 1.0
 
 # repair
 # Setup repair aims past zero so that the sign-off keeps its 0.25 ns goal at the slow

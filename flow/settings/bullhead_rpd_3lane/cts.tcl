@@ -12,3 +12,8 @@ set column_riser_masters {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sk
 # its other inner gates. With one feed over both, the pads took none of those gates, and
 # they stayed 0.5 ns early.
 set inner_feed_span 400
+# A feed at its gates' middle stood 860 um from lane 0's first cell at seed 3 and took
+# 0.50 ns of slew on that cell's net. No pad was taken on lane 0, which ended 0.3 ns
+# early after the tree and 0.5 ns early routed. Halfway, the cell and the feed each
+# drive half the wire.
+set inner_feed_share 0.5
