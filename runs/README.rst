@@ -323,3 +323,46 @@ macros excluded). "Not run" means the stage had not been reached.
      - as run 020
      - 0
      - 1.198
+   * - 032
+     - 8c3511d
+     - the bench at LANES = 3, 4, 5 and 6: the idle test's failure at three
+       lanes traced to the bench, which now follows the lane count; the
+       three-lane level's bench, coverage and mutants pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 033
+     - ae967d7
+     - trial synthesis of the three-lane level: 40,692 cells, 13,211
+       registers
+     - +0.391 (synthesis, ideal clocks)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.455
+   * - 034
+     - dd621fd
+     - floorplan of the three-lane level: 3,080 x 1,620 um at 56.0%, west
+       column, three lane slices
+     - as 035
+     - as 035
+     - not run
+     - as 035
+     - not run
+     - 0.455 (synthesized)
+   * - 035
+     - dd621fd
+     - three-lane level placed at seeds 1 to 3, with the tree and global
+       routes for the routing gate; early sign-off on the placed DEF
+       (SIGNOFF PARTIAL, 5 passed)
+     - +0.459, +0.375, +0.835 (placed)
+     - 0
+     - not run
+     - 19, 22 and 48 edges into the held-back share (2, 3 and 9 over the
+       full track count) at seeds 1 to 3
+     - 0 (router, at every seed)
+     - not recorded
