@@ -136,10 +136,32 @@ strip under its plane memory, and the rest of the lane the column east of it.
 The strip's south-east corner and the strip under lane 2's plane memory are
 about half empty.
 
+Early sign-off
+--------------
+
+The sign-off command's early run judged the placed DEF of seed 1 (commit
+dd621fd's flow, copied out before the clock stage ran on it):
+
+::
+
+    signoff run signoff/bullhead_rpd_3lane.toml -j 4 --early build/bullhead_rpd_3lane/early035/placed.def
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  exceptions   3 of 3 items passed, 46 s
+    PASS  constrained  19 of 19 items passed, 46 s
+    PASS  sdc          21 of 21 items passed, 47 s
+    PASS  placement    2 of 2 items passed, 59 s
+            note: only taps were judged, by the rows and by the 55269 of 55269 cells that lie on one
+    figures: timed_endpoints=70489 exceptions=11 excepted_endpoints=242 max_delays_ns=8.333
+    SIGNOFF PARTIAL bullhead_rpd_3lane (not signed off): 5 passed
+
+CI runs the same check on the level's placed DEF (``make
+LEVEL=bullhead_rpd_3lane early``).
+
 Not checked here
 ----------------
 
-The sign-off command, the ECO and finish stages, the clock report (skew and
+The whole sign-off command, the ECO and finish stages, the clock report (skew and
 SRAM spread, design review row D1) and hold at the fast corner after routing
 were not run or read here. The routed timing above is the flow's own estimate
 before detailed routing. The 150 um reach of the ``pclk`` spare flops found no
