@@ -58,7 +58,7 @@ CI_BENCH_STEPS := bench-lanes gate-phase-selftest
 CI_LEVEL := bullhead_rpd_3lane
 CI_LEVEL_OPTIONS := LEVEL=$(CI_LEVEL) SYNTH_CPUS=4-6 PNR_CPUS=0-6 CLOCK_CPUS=0-2 SRAM_PATHS_CPUS=0-2 EQCHECK_FINAL_CPUS=0-2 SCAN_CPUS=4-6 \
 	FOUR_STATE_CPUS=11-12 RESET_CPUS=13-14
-CI_LEVEL_RTL_STEPS := signoff-ci four-state four-state-selftest reset-test reset-test-selftest
+CI_LEVEL_RTL_STEPS := cases-lanes3-check signoff-ci four-state four-state-selftest reset-test reset-test-selftest
 CI_LEVEL_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
 	equivalence-final flow-clock-report flow-sram-paths signoff-layout
 CI_STEPS := $(CI_SETUP_STEPS) $(CI_RTL_STEPS) $(CI_BENCH_STEPS) $(CI_LAYOUT_STEPS) $(CI_LEVEL_RTL_STEPS) $(CI_LEVEL_LAYOUT_STEPS)
@@ -81,6 +81,8 @@ help:
 	@echo "  bench            testbench in the simulator and in Verilator"
 	@echo "  model-test       reference model tests"
 	@echo "  bench-lanes      bench at LANES = 3, 4 and 6 in Verilator"
+	@echo "  cases-lanes3     the three-lane level's cases from the model (tests/cases/lanes3)"
+	@echo "  cases-lanes3-check  the committed three-lane cases against the model's"
 	@echo "  bench-stall-selftest  stall check on a copy with late lane ready bits"
 	@echo "  gate-phase-selftest  clock gate phase check on the RTL and on two copies with an inverted gate clock"
 	@echo "  early            sign-off constraints and taps on the placed DEF"

@@ -33,3 +33,14 @@ bench-stall-selftest:
 # the three-lane level, and the five-lane cases are locked.
 cases-lanes%:
 	$(PYTHON) model/gen_cases.py --lanes $* --output tests/cases/lanes$*
+
+# The committed three-lane cases must equal what the model writes now.
+CASES_CHECK_DIR := $(CI_DIR)/cases_lanes3
+.PHONY: cases-lanes3-check
+cases-lanes3-check:
+	@rm -rf $(CASES_CHECK_DIR) && mkdir -p $(CASES_CHECK_DIR)
+	@$(PYTHON) model/gen_cases.py --lanes 3 --output $(CASES_CHECK_DIR) > $(CASES_CHECK_DIR).log 2>&1 \
+	  || { cat $(CASES_CHECK_DIR).log; echo "cases: FAIL, the model did not write the three-lane cases"; exit 1; }
+	@diff -r -q -x README.rst tests/cases/lanes3 $(CASES_CHECK_DIR) \
+	  && echo "cases: tests/cases/lanes3 equals the model's cases at three lanes" \
+	  || { echo "cases: FAIL, tests/cases/lanes3 differs from the model's cases"; exit 1; }
