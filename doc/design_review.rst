@@ -725,9 +725,12 @@ shape. The rows below come from its review.
      - The bench's idle test fails at three lanes, so the bench or the RTL
        depends on the lane count. A fix in the shared RTL would change the
        five-lane netlist, and two layouts would carry release 2.1's name.
-     - An RTL fix must leave the five-lane netlist as it is, shown by
-       equivalence with release 2.1's netlist and the five-lane routed DEF
-       byte for byte in CI. A bench that assumes five lanes follows the lane
-       count instead.
-     - the idle test before and after the fix at 3, 4, 5 and 6 lanes (run
-       032), and ``make release-def`` in CI
+     - The bench was at fault. To set ROTATION it sent block 3 with TDEST 0,
+       which at three lanes is block 3's own lane, so the RTL rightly gave
+       DESC_RANGE alone. It now sends a TDEST other than 3 mod LANES, and the
+       count test's budget follows the lane count. The RTL takes only the
+       ``RPD_LANES`` define, and the five-lane netlist is release 2.1's byte
+       for byte.
+     - the idle test failing before and passing after at 3, 4, 5 and 6
+       lanes, all twelve runs at three lanes in the level's sign-off
+       configuration (run 032), and ``make release-def`` in CI

@@ -8,9 +8,13 @@ refinement segment, and it gives the merge block one refinement bit and one sign
 bit for every sample. The top module is ``bullhead_rpd``. It is one flat block on
 sky130_fd_sc_hd with 13 SRAM macros, clocked at 120 MHz in release 2.1.
 
-The number of lanes is the parameter ``LANES``. It is 5 in this design and may be
-set from 3 to 6. Each lane decodes one code-block at a time and adds two macros.
-The figures in this document are for five lanes unless a line says otherwise.
+The number of lanes is the parameter ``LANES``, which takes its value from the
+define ``RPD_LANES`` (5 where none is given). It may be set from 3 to 6. Each
+lane decodes one code-block at a time and adds two macros. The block is built
+at two levels: ``bullhead_rpd`` with five lanes (release 2.1) and
+``bullhead_rpd_3lane`` with three lanes and nine SRAMs (release 3.0, see
+"Three-lane level"). The figures in this document are for five lanes unless a
+line says otherwise.
 
 The ports, stream formats, registers and reset behaviour are given in the
 interface document. This document gives the function, the architecture that
@@ -1614,5 +1618,9 @@ kind up to the next TLAST.
 
 The cases in ``tests/cases/`` are for five lanes. To write them for another lane
 count, give ``--lanes N`` (3 to 6) and an ``--output`` folder. The blocks are the
-same, and block n is sent to lane n mod N. The bench's runs at three and six
-lanes write their cases this way into the build folder each time they run.
+same, and block n is sent to lane n mod N. The three-lane level's cases are
+kept in ``tests/cases/lanes3`` (``make cases-lanes3``, checked against the
+model in CI by ``make cases-lanes3-check``). Their expected outputs equal the
+five-lane ones, and only the order and TDEST of the input beats differ. The
+bench's runs at four and six lanes write their cases this way into the build
+folder each time they run.
