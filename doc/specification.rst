@@ -1525,6 +1525,162 @@ was fixed at RTL freeze as the 2:1 rectangle just under 7 mm2. Release 1.0
 measured 1.115 mm2 of cells and taps after routing, so the core of 6.87 mm2 is
 62.8% full. Six lanes do not fit under 7 mm2 in this arrangement.
 
+Three-lane level
+----------------
+
+The three-lane level ``bullhead_rpd_3lane`` has the same RTL, cell list,
+clocks, pin sides and grid as the five-lane block, with nine SRAMs: a plane
+memory and a segment ring per lane, the queue and two completion banks. Release
+2.1's stack of south band, loader strip, plane memory and ring is about 1,858
+um tall and does not fit the smaller outline, so the shared memories stand in a
+column at the west end and the loader strip reaches the south edge. The lane
+slices keep release 2.1's shape. The level's figures are set in its own
+settings folder, and the five-lane block's layout is unchanged.
+
+Size
+~~~~
+
+The level synthesizes to 40,692 cells, 13,211 of them registers, with 454,555
+um2 of standard cells and 102 clock gates (run 033). The plan estimated about
+42,000 cells from release 1.0's split of a lane and the shared logic. Measured
+against the five-lane netlist, a lane with its input stage and its share of
+the completion logic is about 11,030 cells and 126,800 um2, and the shared
+logic about 7,610 cells and 74,200 um2. The size check's ceiling, 1.5 times
+the level's setting of 56,000 cells, is about twice the count.
+
+The bench gives 1,033 cycles a 64 x 64 block at three lanes, as at five, which
+is 1,427.5 Msamples/s at 120 MHz against the 1,061.7 Msamples/s that a 4,096 x
+2,160 4:2:2 stream at 60 frames/s needs (run 032).
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells, taps, spare cells and macros over the core,
+as at the floorplan stage. The level has 454,555 um2 of standard cells and
+2,223,222 um2 of macros. Taps and spare groups add about 2.2% of the area that
+the macros leave free (43,460 and 15,855 um2 on the chosen core). A starting
+utilization of 56% therefore needs a core of 4.889 mm2, which at an aspect of
+1.9 is a die of about 3,082 x 1,622 um. The outline is 3,080 x 1,620 um (4.99
+mm2, aspect 1.90, long side south), with a core of 3,059.46 x 1,596.64 um at
+56.0%. The aspect is taken at the bottom of its range, since the west column
+needs the height and the slices do not need the width.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table:: Regions of the three-lane level
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Region
+     - Place
+     - Contents
+   * - West column
+     - x up to 742.9 um, the full height
+     - The queue (R0) from 72.7 um, 62 um over the ``s_axis`` pins, so that the
+       input interface writes port 0 from below. Dispatch in the 142 um row
+       over it. The lower bank (even words, MX) from 612.6 um and the upper
+       bank (odd words, R0) level with the rings, from 1,150.8 um, 121.7 um
+       apart. Both write ports face the gap, where seven of each bank's nine
+       read address bits also sit, and the read data leaves outward: the lower
+       bank's into the dispatch row, the upper bank's to registers under it in
+       the gap. Input interface, completion logic, APB registers and crossings
+       stand in the column during placement.
+   * - Channel east of the column
+     - 129.7 um, from the lower bank's bottom to the north channel
+     - The lanes' words up to the completion logic, the upper bank's read data
+       down to the output registers, and lane 0's ring write bus up to its
+       ring. Kept free of logic during placement.
+   * - Loader strip
+     - from the south edge to 662.4 um, east of the column
+     - The input bus with one stage per lane slice, and each lane's FIFOs,
+       loaders and word queue under its plane memory. The output registers
+       over the ``m_axis`` pins at its west end, up to 120 um from the edge.
+   * - Lane slices
+     - three of 732.2 um from 872.6 um, lane 0 at the west
+     - Release 2.1's slice: the ring (MX) at the north, from 1,150.8 to
+       1,567.3 um, and the plane memory (R0) 41.9 um under it at the slice's
+       west edge. The lane column east of the plane memory.
+   * - North channel
+     - 40.2 um above the rings and the upper bank
+     - The rings' write buses to port 0 on their north faces, and the upper
+       bank's read port
+   * - North edge
+     -
+     - The APB pins, ``pclk`` and one scan pair over the column, ``clk``,
+       ``rst_n``, ``test_mode`` and ``scan_en`` over ring channel 1, and the
+       other scan pairs over the channels nearest the north ends of their
+       chains
+
+The column stacks 62 + 397.5 + 120 + 416.5 + 120 + 416.5 + 42 um, about 1,575
+um, in a core 1,596.6 um tall. The 22 um left over widen the dispatch row.
+
+The lanes' words go from the word queue in the strip west along the strip and
+up the channel east of the column. A word queue in the lane column sent its
+words west through the plane-to-ring channels, which then carried all three
+lanes' words and overflowed.
+
+Channels
+~~~~~~~~
+
+Channel capacity is counted as in the Channels section, on met1 to met4 less
+the share that global routing holds back. The nets are counted from the
+global routes of the placed level at seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Channel
+     - Size (um)
+     - Tracks
+     - Nets that cross it
+   * - Entry under the queue
+     - 61.8
+     - 182
+     - The input bits, the queue's port 0 bus and four read address bits,
+       leaving sideways past the queue's east edge: 149 to 152
+   * - East of the column, plane row
+     - 129.7
+     - 310
+     - The lanes' words (105), the upper bank's read data (32) and lane 0's
+       ring port 0 (48), with their buffers: 188 to 212
+   * - Ring channels, ring row
+     - 49.2
+     - 118
+     - Ring port 0 (48), the western ring's port 1 address and select (6) and
+       the pins over it: 54 to 77
+   * - East of lane 2's ring
+     - 49.2
+     - 118
+     - Lane 2's port 1 address and select and one scan pair: 9 to 17
+   * - West of the banks
+     - 49.7
+     - 119
+     - Each bank's write address and controls (10) and part of the APB bus:
+       45 to 61
+   * - North channel, ring to plane memory
+     - 40.2, 41.9
+     - 118, 123
+     - As in the five-lane block
+
+The channel east of the column is set at 130 um, and the three ring channels
+share the rest of the core's width equally. At 130 um it is 61% to 68% full,
+about as full as the busiest ring channel (65%). At 120 um it was 72% full and
+held a quarter of the congested edges at one seed.
+
+Queue height
+~~~~~~~~~~~~
+
+The ``s_axis`` pins from 49.9 um lie under the queue, and about 150 input nets
+with the queue's own south-face pins leave that band sideways. The queue stands
+62 um over the pins, as in release 2.1, where this entry routes without a
+violation. In the three-lane level the band carries 149 to 152 nets on its 182
+tracks and its global routes at placement held no congested gcell edge at seeds
+1 to 3. A queue 82.5 um up gained nothing there and left more edges elsewhere
+at one seed, so the queue keeps release 2.1's height, and the column needs
+only 22 um of the core's height to spare.
+
 Earlier releases
 ----------------
 
