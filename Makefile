@@ -25,6 +25,8 @@ DESIGN_FILE := designs/$(LEVEL).json
 FLOW_LEVEL := $(LEVEL)
 endif
 export DESIGN := $(DESIGN_FILE)
+# The project's own checks list a level's open items in signoff/pending under LEVEL/KEY.
+OWN_PENDING_PREFIX := $(if $(FLOW_LEVEL),$(LEVEL)/)
 export FLOW_LEVEL
 
 include tools/tools.mk

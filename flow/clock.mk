@@ -24,8 +24,9 @@ $(CLOCK_REPORTS) $(CLOCK_TYPICAL_SPEF): PNR_THREADS = $(CLOCK_THREADS)
 
 .PHONY: flow-clock-report flow-clock-report-selftest
 
-# A failure passes only where signoff/pending lists it as clock-tree/WHERE/WHAT, and
-# a listed row that no longer fails is a failure too.
+# A failure passes only where signoff/pending lists it as clock-tree/WHERE/WHAT (with
+# LEVEL/ in front at a level other than the five-lane one), and a listed row that no
+# longer fails is a failure too.
 CLOCK_PENDING ?= signoff/pending
 
 flow-clock-report: $(CLOCK_REPORTS)
@@ -35,7 +36,7 @@ flow-clock-report: $(CLOCK_REPORTS)
 	  status=$$?; failures=$$(grep -c "^FAIL " $(CLOCK_REPORT_DIR)/clock_summary.rpt); \
 	  if [ $$status -gt 1 ] || { [ $$status -eq 1 ] && [ $$failures -eq 0 ]; } || { [ $$status -eq 0 ] && [ $$failures -ne 0 ]; }; then \
 	    echo "clock summary: exit $$status with $$failures failure lines"; exit 1; fi; \
-	  python3 scripts/own_pending.py --summary $(CLOCK_REPORT_DIR)/clock_summary.rpt --pending $(CLOCK_PENDING) --prefix clock-tree
+	  python3 scripts/own_pending.py --summary $(CLOCK_REPORT_DIR)/clock_summary.rpt --pending $(CLOCK_PENDING) --prefix $(OWN_PENDING_PREFIX)clock-tree
 
 # One session loads one mode at one corner. $(1) mode, $(2) corner, $(3) parasitics,
 # $(4) 1 to extract them first.

@@ -169,7 +169,7 @@ flow-route-gate: $(FLOW_DIR)/7_route.odb
 	@cat $(FLOW_DIR)/reports/7_route_gate.rpt
 	@test "$$(grep -c '^\(PASS\|FAIL\) ' $(FLOW_DIR)/reports/7_route_gate.rpt)" -eq 2 \
 	  || { echo "route gate: the report does not hold both results"; exit 1; }
-	$(FLOW_PYTHON) scripts/own_pending.py --summary $(FLOW_DIR)/reports/7_route_gate.rpt --pending signoff/pending --prefix routing-gate
+	$(FLOW_PYTHON) scripts/own_pending.py --summary $(FLOW_DIR)/reports/7_route_gate.rpt --pending signoff/pending --prefix $(OWN_PENDING_PREFIX)routing-gate
 
 # The bad report fails both results, and its own pending list names only the first.
 flow-route-gate-selftest:
