@@ -69,19 +69,16 @@ corner_summary "global route"
 # even out the clock branches on global routes
 # The pads of the tree stage were chosen on placement estimates, and the builder's
 # trees of many short nets come out later on global routes than the long runs to the
-# south band leaves (run 017). Early branches get pads again here, in as many passes
-# as the settings give, each measured on the routes that the last one left.
+# south band leaves (run 017). Early branches get pads again here.
 set branch_estimate global_routing
-for {set pass 1} {$pass <= $route_balance_passes} {incr pass} {
-  set branches [clock_branches]
-  global_route -start_incremental
-  set branches [pad_branches $branches clock_route_pad "route pad"]
-  trim_branches $branches "route trim"
-  set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
-  detailed_placement
-  global_route -end_incremental
-  report_branches $branches "global route"
-}
+set branches [clock_branches]
+global_route -start_incremental
+set branches [pad_branches $branches clock_route_pad "route pad"]
+trim_branches $branches "route trim"
+set_placement_padding -masters $tie_master -left $tie_padding -right $tie_padding
+detailed_placement
+global_route -end_incremental
+report_branches $branches "global route"
 
 # repair on global routes
 # Hold is repaired here too where the settings ask for it, since the route pads move the

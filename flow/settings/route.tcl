@@ -19,10 +19,6 @@ set setup_margin 0.2
 set hold_margin 0.1
 set route_hold_repair 0
 
-# clock branches on global routes
-# Passes of pads and root resizing, each on the routes that the last one left.
-set route_balance_passes 1
-
 # power recovery
 # Share of the paths with slack whose cells may be sized down, and the setup slack that
 # sizing keeps on global routes (0 turns it off).

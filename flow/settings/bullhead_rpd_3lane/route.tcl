@@ -4,8 +4,3 @@
 # The route pads took clk's hold from 0.100 ns after the tree to 0.004 ns on global
 # routes, and the ECO stage's hold cells then cost 0.21 ns of setup.
 set route_hold_repair 1
-
-# clock branches on global routes
-# A lane gate's tree of about 830 sinks moved by 0.13 ns once its route pad was
-# routed, which one pass on incremental routes does not see.
-set route_balance_passes 2
