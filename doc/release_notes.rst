@@ -15,8 +15,8 @@ ended earlier (latest arrival 4.32 to 4.37 ns against 4.77 to 4.90 ns), but its
 skew was far worse. Release 2.1 therefore stays the release, with the same
 layout, views and integration notes. The goals planned for release 2.2 (clock
 power below 41.7 mW, total power at most 261.2 mW) were not added to the
-sign-off configuration. The trial remains in the flow as
-``FLOW_CLOCK_TREE=levels``.
+sign-off configuration. The trial was taken out of the flow for release 3.0;
+commit 220b206 holds it.
 
 The other changes planned with release 2.2 were made on release 2.1 and change
 no view:

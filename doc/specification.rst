@@ -1375,15 +1375,15 @@ both stages count as cells.
 Fixed-depth tree (trial)
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-``FLOW_CLOCK_TREE=levels`` builds the fixed-depth tree planned for release 2.2
-in place of the builder's trees. Every ``clk`` sink is seven cells from the pin:
+The fixed-depth tree planned for release 2.2 was tried in place of the
+builder's trees (run 027, commit 220b206) and then taken out of the flow. Every ``clk`` sink is seven cells from the pin:
 a level cell at the sixth place (the gate, or a level buffer for each group of
 up to 160 ungated flops by place) and a cluster buffer of up to 24 flops at the
 seventh. A lane gate drives two ``clkbuf_16`` beside it, the band entry gates
 hang on a feed at their middle on the band feed's output, and the test clock
 mux stands at the fourth place with a ``clkbuf_16`` beside it. The level cells
-are sized on placement estimates and again on global routes, and a unit still
-more than 0.1 ns early gets a pad at its input. The trial was not kept: it
+were sized on placement estimates and again on global routes, and a unit still
+more than 0.1 ns early got a pad at its input. The trial was not kept: it
 spread the registers over 0.87 to 0.94 ns at placement seeds 1 to 3, two to
 four times this tree's skew, with tree slews up to 1.11 ns (run 027).
 
