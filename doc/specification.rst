@@ -1681,6 +1681,218 @@ tracks and its global routes at placement held no congested gcell edge at seeds
 at one seed, so the queue keeps release 2.1's height, and the column needs
 only 22 um of the core's height to spare.
 
+Clock tree of the three-lane level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-lane level builds its ``clk`` tree the way release 2.1 does. The top
+of the tree is designed, and the clock stage builds it by query from the pins,
+the core, the loader strip, the memories and the clock gates before the
+builder runs. Every trunk cell is a ``clkbuf_16``. The builder then grows the
+trees below the trunk's leaves, below each clock gate and below the test clock
+mux, and pads at the branch roots even out the branches on placement estimates
+and again on global routes (section "Clock tree"). The trunk differs where the
+floorplan does: the queue and the banks stand in a column at the west end, the
+loader strip runs along the south edge east of it, and there is no south band.
+
+.. list-table:: Levels of the ``clk`` tree, routed, slow corner, placement seed 1 (run 036)
+   :header-rows: 1
+   :widths: 28 40 16 16
+
+   * - Level
+     - Place
+     - Output (ns)
+     - Cells from the pin
+   * - Root
+     - under the ``clk`` pin in the north channel, over the ring channel
+       between lanes 0 and 1
+     - 0.52
+     - 1
+   * - Spine, two buffers
+     - middle of the strip (from the column's east edge to the core's east
+       edge), one for each half
+     - 1.10
+     - 2
+   * - Lane gate feeds, three
+     - in the strip under each lane clock gate, held within the first level's
+       reach, driven by the spine
+     - 1.47 to 1.54
+     - 3
+   * - Lane clock gates
+     - the middle of the gate's registers
+     - 1.96 to 2.13
+     - 4
+   * - H-tree level 1, column feed
+     - a quarter of the strip's width either side of the middle; the column
+       feed beside the west node, on the same input
+     - 1.54 to 1.55, 1.62
+     - 3
+   * - H-tree level 2
+     - an eighth of the strip's width either side of level 1
+     - 1.91 to 1.94
+     - 4
+   * - Column risers, two
+     - in the channel east of the column, halfway from the strip's trunk up
+       to their row
+     - 2.12 to 2.27
+     - 4
+   * - Column entry feeds and the test clock mux feed
+     - beside the riser of their row, on the riser's input
+     - 2.03 to 2.24, 2.16
+     - 4
+   * - H-tree leaves and entry feeds, eight each
+     - the middles of eight equal slices of the strip (291 um), an entry feed
+       beside each leaf on the same input
+     - 2.17 to 2.26 (entry feeds 2.27 to 2.45)
+     - 5
+   * - Column leaves, five
+     - the middle of their registers, four in the lowest row and one in the
+       bank gap
+     - 2.44 to 2.71
+     - 5
+   * - Entry gates on ``clk``, 66
+     - the middle of the gate's registers, driven by the nearest entry feed,
+       or by their row's column entry feed in the column
+     - padded with their branches
+     - 5 or 6
+   * - Inner feeds, two or three a lane
+     - halfway from the lane tree's first cell to the middle of their gates
+     - 2.74 to 3.04
+     - 6
+   * - Builder's trees
+     - below each leaf, gate and the mux
+     - 4.33 to 4.63 at the registers
+     - 9 to 14, pads included
+
+The west column has a branch of its own, with as many cells to its leaves as a
+strip leaf has. The column feed stands beside the west level 1 node and drives
+a riser for each row of the column. The rows part at the banks' middles, so
+the lowest row holds the queue, dispatch and the input interface, and the next
+the bank gap. A row with fewer than 50 pins joins the nearest row,
+and a row's pins are split by place, halving across the longer side, among
+leaves of at most 400 pins. Each riser stands in the channel east of the column
+halfway up to its row, so that the feed and the riser share the climb of about
+760 um to the bank gap. The clock stage sizes each riser (``clkbuf_4``, ``_8``
+or ``_16``) on placement estimates, for the arrival at its leaves' inputs
+nearest the strip leaves'. The column's longer wires leave its leaves' inputs
+0.16 to 0.33 ns after the strip leaves' even at ``clkbuf_16``, which every
+riser takes.
+
+The column's gates and the test clock mux hang on feeds beside the riser of
+their row, on the riser's input, a cell nearer the pin than the strip's entry
+gates, as release 2.1's south band gates do. ``pclk`` comes down from its pin
+over the column to a buffer beside the mux, which drives the mux's ``pclk``
+input. The mux's ``clk`` branch is measured with ``test_mode`` held at 1 and
+evened out with the others, so the shift mode gives the same register skew as
+the functional mode.
+
+The gates behind a lane gate take a feed on the lane tree's first cell for each
+group of them by place, split where they lie furthest apart until no group
+spans more than 400 um, because lane 0's word queue gates stand in the channel
+east of the column, about 550 um from its other inner gates. Each inner feed
+stands halfway from the first cell to its gates, so that neither drives the
+whole wire. A feed at its gates' middle, 860 um from the first cell, took
+0.50 ns of slew on that cell's net, no pad was taken on the lane, and the lane
+ended 0.5 ns early (run 036).
+
+The routing stage repairs hold on global routes after the route pads and setup
+repair. The route pads move the branches after the tree stage's hold repair,
+and hold cells added on extracted wires by the ECO stage cost 0.21 ns of setup.
+
+.. list-table:: Cells from the pin and late arrival by kind of sink, seed 1, routed, slow corner
+   :header-rows: 1
+   :widths: 34 12 14 12 28
+
+   * - Kind (path)
+     - Sinks
+     - Cells from the pin
+     - Padded
+     - Arrival (ns)
+   * - Strip (leaf, builder's tree)
+     - 765
+     - 12 to 13
+     - all
+     - 4.327 to 4.482
+   * - Entry-gated (entry feed, gate)
+     - 7,073
+     - 11 to 14
+     - all
+     - 4.371 to 4.566
+   * - Lane (gate feed, lane gate)
+     - 2,475
+     - 9 to 10
+     - all
+     - 4.339 to 4.629
+   * - Double-gated (lane gate, inner feed, gate)
+     - 1,197
+     - 10 to 13
+     - all
+     - 4.330 to 4.605
+   * - Column (column feed, riser, column leaf)
+     - 1,613
+     - 11 to 12
+     - all
+     - 4.342 to 4.555
+   * - Column-gated (column feed, column entry feed, gate)
+     - 230
+     - 11 to 14
+     - all
+     - 4.399 to 4.563
+   * - Mux branch, shift mode (column feed, mux feed, test clock mux)
+     - 122
+     - 12
+     - all
+     - 4.527 to 4.546
+   * - SRAM clock pins of the lanes, 12
+     - 12
+     - 9 to 10
+     - all
+     - 4.345 to 4.605
+   * - SRAM clock pins of the completion banks and the queue, 6
+     - 6
+     - 11 to 12
+     - all
+     - 4.375 to 4.493
+
+The targets are those of release 2.1: 0.2 ns of register skew and 0.2 ns of
+spread over the 18 SRAM clock pins, at the slow corner in both modes, at
+placement seeds 1 to 3. The routed tree misses both at every seed.
+
+.. list-table:: Routed clock report, slow corner (run 036)
+   :header-rows: 1
+
+   * - Seed
+     - Register skew (ns)
+     - SRAM spread (ns)
+     - Insertion (ns)
+     - Worst tree slew (ns)
+   * - 1
+     - 0.302
+     - 0.260
+     - 4.33 to 4.63
+     - 0.433
+   * - 2
+     - 0.335
+     - 0.224
+     - 4.13 to 4.46
+     - 0.435
+   * - 3
+     - 0.233
+     - 0.218
+     - 4.67 to 4.90
+     - 0.432
+
+The kinds' means lie within 0.17 ns of each other at seed 1, and the spread is
+between branches of one kind. The strip leaves drive trees of about 96 pins
+and end 0.74 to 1.16 ns before the latest branch on placement estimates, so
+they take three to five pads each, and each round of pads raises the latest
+branch. A lane gate's tree of about 830 sinks is one branch, padded as a
+whole, and it moved by 0.13 ns between the routing stage's estimates and the
+final routes in one seed 1 run. The miss is listed with these figures. No clock
+pin of the tree is over the 0.5 ns slew limit. On the flow's extraction, hold
+passes at every seed (+0.091 to +0.102 ns) and setup at seeds 2 and 3 (+0.200
+and +0.198 ns); at seed 1 setup misses by 0.194 ns on the ``scan_en`` gating
+check of lane 1's gate, which only the flow's merged constraints time.
+
 Earlier releases
 ----------------
 
