@@ -366,3 +366,15 @@ macros excluded). "Not run" means the stage had not been reached.
        full track count) at seeds 1 to 3
      - 0 (router, at every seed)
      - not recorded
+   * - 036
+     - 21ecbb2
+     - three-lane level's clock trunk with a west column branch, routed to
+       GDS at seeds 1 to 3 in the committed flow; clock report at each seed
+     - -0.194, +0.200, +0.198 (flow's extraction; seed 1 on a ``scan_en``
+       gating check that only the flow's merged constraints time)
+     - -0.448 at seed 1, 0 at seeds 2 and 3
+     - +0.091, +0.102, +0.099 (flow's extraction)
+     - 85, 22 and 49 edges into the held-back share (16, 1 and 9 over the
+       full track count)
+     - 0 (router, at every seed)
+     - not recorded
