@@ -286,6 +286,33 @@ foreach chain $chains {
 set chains $sorted
 puts "flow: $falling falling-edge flops at chain heads"
 
+# Puts a flop on the scan ports' clock alone at the head of a chain that starts on another
+# clock. The scan inputs' budget counts from that clock's mean arrival, so a pclk flop there
+# took the clk tree's latency on a bound across the clocks that ignores latency. The APB
+# flops also reach clk through the test clock mux, so only a flop on clk alone qualifies.
+set moved 0
+set sorted {}
+foreach chain $chains {
+  set head [lindex $chain 0]
+  if {[domain $head] ne [list $scan_port_clock] && [$head findITerm CLK_N] eq "NULL"} {
+    set index 0
+    foreach flop $chain {
+      set name [$flop getName]
+      if {[domain $flop] eq [list $scan_port_clock] && [$flop findITerm CLK_N] eq "NULL"
+          && ![info exists next_stage($name)] && ![info exists has_first_stage($name)]} {
+        set chain [linsert [lreplace $chain $index $index] 0 $flop]
+        incr moved
+        puts "flow: [$flop getName] moved ahead of [$head getName] at a chain head"
+        break
+      }
+      incr index
+    }
+  }
+  lappend sorted $chain
+}
+set chains $sorted
+puts "flow: $moved chain heads moved to a $scan_port_clock flop"
+
 # Removes a cell whose outputs drive nothing, and then its drivers that drive nothing else.
 proc remove_unloaded {inst} {
   set inputs {}
