@@ -378,3 +378,14 @@ macros excluded). "Not run" means the stage had not been reached.
        full track count)
      - 0 (router, at every seed)
      - not recorded
+   * - 037
+     - 06fec22
+     - three-lane level's first whole sign-off run in the working checkout:
+       SIGNOFF PASS, 29 passed, every goal met; own checks pass (skew and
+       routing gate on listed rows); seeds 2 and 3 with the same commit
+     - +0.345 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 47 edges into the held-back share, 11 over the full track count
+     - 0
+     - 0.711
