@@ -1,6 +1,76 @@
 Bullhead-RPD release notes
 ==========================
 
+Release 3.0 (three-lane level, first pass)
+------------------------------------------
+
+Release 3.0 adds the level ``bullhead_rpd_3lane`` beside the five-lane block:
+release 2.1's RTL with three lanes for the medical review line's 4:2:2
+pictures, on a floorplan and outline of its own. The five-lane level stays
+release 2.1, and its flow still builds release 2.1's routed DEF byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Level and configuration
+     - ``bullhead_rpd_3lane``, ``signoff/bullhead_rpd_3lane.toml`` with its
+       locked limits, design description ``designs/bullhead_rpd_3lane.json``
+   * - Sign-off run
+     - run 037 in the working checkout (commit 06fec22), ``SIGNOFF PASS
+       bullhead_rpd_3lane: 29 passed``, own checks 10 of 10 (two on listed
+       rows)
+   * - RTL
+     - release 2.1's, with ``LANES`` taken from the define ``RPD_LANES``
+       (3 here, 5 where none is given); ID 0x5250_0203
+   * - Clocks and modes
+     - as release 2.1: ``clk`` 8.333 ns, ``pclk`` 20 ns, shift 40 ns; func
+       and shift
+   * - Outline and macros
+     - 3,080 x 1,620 um (4.99 mm2), nine SRAMs
+   * - Pins
+     - the five-lane names with ``s_axis_lane_ready[2:0]``; the streams keep
+       release 2.1's order and offsets from the west end
+       (``doc/pin_table_3lane.rst``)
+   * - Scan
+     - 8 chains of 1,684 to 1,685 flops
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The lane count comes from a define that the top and the bench both read, so
+  the bench overrides no parameter. The idle test failed at three lanes
+  because the bench sent block 3's descriptor to block 3's own lane to provoke
+  a rotation error; it now picks another lane (run 032). The RTL is unchanged
+  apart from the define, and the five-lane netlist is release 2.1's byte for
+  byte.
+- The level synthesizes to 40,692 cells (run 033). The outline gives 56% at
+  the floorplan from the measured cell and tap area, at an aspect of 1.9, which
+  is 4.99 mm2 rather than the plan's estimate of about 5.35 mm2 (run 034).
+- The queue, dispatch and the two completion banks stand in a column at the
+  west end. Both banks' write ports face the gap between them, which gave
+  fewer congested edges and more slack on bank reads than read ports facing
+  the gap (run 034). Each lane's word queue stands in the loader strip.
+- The ``clk`` trunk has a branch up the west column with as many cells as a
+  strip leaf (review row D1), and hold is repaired on global routes at this
+  level (run 036).
+- A scan chain that would start on a ``pclk`` flop now starts on a ``clk``
+  flop, since the scan inputs' budget counts from ``clk``'s arrival (run 037).
+  The five-lane chains are unchanged.
+- The fixed-depth trial tree of release 2.2 is out of the flow.
+
+Open items
+~~~~~~~~~~
+
+- Register skew 0.245 ns at the slow corner (0.242 and 0.233 ns at seeds 2
+  and 3), over the 0.2 ns target.
+- The routing gate: 47 edges into the held-back share at seed 1.
+- The outline's area is not yet among the level's locked limits.
+- Both levels' views carry the module name ``bullhead_rpd``, so a chip that
+  holds both must rename one.
+
 Release 2.2 (not made)
 ----------------------
 
