@@ -387,3 +387,46 @@ side while that domain is in reset, and wait at least 583.3 ns after a STATUS
 clear before it relies on a read of STATUS.
 
 .. include:: pin_table.rst
+
+Three-lane level
+----------------
+
+The level ``bullhead_rpd_3lane`` of release 3.0 is a hard block of 3,080 x
+1,620 um with its long side south, built from the same RTL with three lanes.
+Everything above holds for it except the figures below. Its views come from
+``make handoff``, which writes them under ``build/bullhead_rpd_3lane/handoff``
+with the module name ``bullhead_rpd``, as the five-lane block's are. A chip
+that holds both levels must rename one of them.
+
+- Pins: 325 signal pins, with ``s_axis_lane_ready[2:0]``. The streams keep
+  the five-lane block's order and offsets from the west end, so the input
+  stream's bits line up with the same neighbour. The north pins stand over the
+  west column and the ring channels (``doc/pin_table_3lane.rst``).
+- Scan: 8 chains of 1,684 to 1,685 flops (run 037). Patterns for the five-lane
+  block do not apply.
+- ID reads 0x5250_0203.
+
+.. list-table:: Clock insertion delay of the three-lane level (run 037)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+   * - ss_100C_1v60
+     - 3.920
+     - 4.577
+     - 0.245
+   * - tt_025C_1v80
+     - 2.110
+     - 2.518
+     - 0.186
+   * - ff_n40C_1v95
+     - 1.387
+     - 1.676
+     - 0.143
+
+``pclk`` reaches its registers 1.749 to 1.953 ns after its pin at the slow
+corner. The port budgets count from the mean arrival at the registers, as for
+the five-lane block.
