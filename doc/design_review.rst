@@ -696,7 +696,7 @@ shape. The rows below come from its review.
        hold pass.
      - the clock report (register skew, SRAM spread, arrival and cells from
        the pin for each kind of sink) on the routed level at seeds 1 to 3,
-       against release 2.1's (run 036)
+       against release 2.1's (runs 036 and 037)
    * - D2
      - High
      - The ``s_axis`` pins lie under the queue, raised 62 um. About 95 input
