@@ -6,7 +6,8 @@ EQCHECK_FINAL_SELFTEST_DIR ?= $(CI_DIR)/equivalence_final_selftest
 
 # Three threads on three cores, apart from synthesis and the layout stages
 EQCHECK_FINAL_THREADS ?= 3
-EQCHECK_FINAL_CPUS ?= 4-6
+EQUIVALENCE_FINAL_CPUS ?= 4-6
+EQCHECK_FINAL_CPUS ?= $(EQUIVALENCE_FINAL_CPUS)
 EQCHECK_FINAL_RUN = env SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQCHECK_THREADS=$(EQCHECK_FINAL_THREADS) \
 	taskset -c $(EQCHECK_FINAL_CPUS) tools/equivalence.sh --routed
 
