@@ -58,7 +58,7 @@ CI_BENCH_STEPS := bench-lanes gate-phase-selftest
 # The three-lane level runs its bench checks and its layout in groups of their own, with
 # the layout on the cores that the five-lane layout leaves.
 CI_LEVEL := bullhead_rpd_3lane
-CI_LEVEL_OPTIONS := LEVEL=$(CI_LEVEL) SYNTH_CPUS=4-6 PNR_CPUS=0-6 CLOCK_CPUS=0-2 SRAM_PATHS_CPUS=0-2 EQCHECK_FINAL_CPUS=0-2 SCAN_CPUS=4-6 \
+CI_LEVEL_OPTIONS := LEVEL=$(CI_LEVEL) SYNTH_CPUS=4-6 PNR_CPUS=0-6 CLOCK_CPUS=0-2 SRAM_PATHS_CPUS=0-2 EQUIVALENCE_FINAL_CPUS=0-2 SCAN_CPUS=4-6 \
 	FOUR_STATE_CPUS=11-12 RESET_CPUS=13-14
 CI_LEVEL_RTL_STEPS := cases-lanes3-check signoff-ci four-state four-state-selftest reset-test reset-test-selftest
 CI_LEVEL_LAYOUT_STEPS := synth equivalence flow-finish flow-gds flow-route-gate early scan-shift scan-shift-selftest master-check check-final-masters floorplan-check \
