@@ -389,3 +389,14 @@ macros excluded). "Not run" means the stage had not been reached.
      - 47 edges into the held-back share, 11 over the full track count
      - 0
      - 0.711
+   * - 038
+     - 05b4b21 (hand-off at f716e55)
+     - both levels from a fresh clone with ``make signoff``: SIGNOFF PASS at
+       each, own checks pass, routed DEFs equal to runs 025 and 037; ``make
+       handoff`` at both levels
+     - +0.411 and +0.345 (sign-off)
+     - 0
+     - +0.122 and +0.086 (sign-off)
+     - as runs 025 and 037
+     - 0
+     - 1.073 and 0.711
