@@ -18,10 +18,12 @@ release 2.1, and its flow still builds release 2.1's routed DEF byte for byte.
    * - Level and configuration
      - ``bullhead_rpd_3lane``, ``signoff/bullhead_rpd_3lane.toml`` with its
        locked limits, design description ``designs/bullhead_rpd_3lane.json``
-   * - Sign-off run
+   * - Sign-off runs
      - run 037 in the working checkout (commit 06fec22), ``SIGNOFF PASS
        bullhead_rpd_3lane: 29 passed``, own checks 10 of 10 (two on listed
-       rows)
+       rows); run 038, ``make signoff`` from a fresh clone of commit 05b4b21,
+       ``SIGNOFF PASS`` at both levels with the record check passing, own
+       checks 10 of 10 at each, and ``make handoff`` at both levels
    * - RTL
      - release 2.1's, with ``LANES`` taken from the define ``RPD_LANES``
        (3 here, 5 where none is given); ID 0x5250_0203
