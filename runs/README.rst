@@ -400,3 +400,15 @@ macros excluded). "Not run" means the stage had not been reached.
      - as runs 025 and 037
      - 0
      - 1.073 and 0.711
+   * - 039
+     - eb51737
+     - RTL bench only: 64 x 64 blocks take about 1,550 cycles with 2 KB
+       segments (1,033 up to 1 KB) at five and three lanes, and blocks
+       narrower than about 34 columns run at the plane load, 34 x ceil(H/4)
+       cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
