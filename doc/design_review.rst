@@ -228,8 +228,8 @@ the reset and crossing bench.
        across accesses passed before and after the fix.
      - ``rst_n`` reaches the ``pclk`` domain as data through a 2-flop
        synchronizer, and every ``pclk`` register is reset by ``presetn`` alone.
-       Refusal starts with the access answered at the fourth ``pclk`` edge
-       after ``rst_n`` is asserted, as the interface document now states.
+       Accesses that complete at the fifth ``pclk`` edge after ``rst_n`` is
+       asserted or later are refused, as the interface document states.
      - the reset bench's window cases (``rst_n`` 1 to 80 ns before an access,
        and one access in the window in every sweep case), the sign-off
        crossings check

@@ -28,9 +28,8 @@ rebalanced, retimed with the new views and given new scan patterns.
   lengths. Generate the scan patterns again, with the clock gates modelled.
 - The timing views are new. Take the Liberty models, the SDC and the SPEF from
   ``make handoff`` of release 2.1.
-- The reset minimum (39 ``clk`` cycles), the IDLE lag bound (21 ``pclk``
-  cycles) and the wait before the first access (31 ``pclk`` cycles) are
-  release 2.0's.
+- The reset minimum, the IDLE lag bound and the wait before the first access
+  are release 2.0's.
 - The power at 120 MHz on the workload is 261.2 mW (release 2.0:
   349.2 mW). Section "Supply" gives the current and the drop.
 - ID reads 0x5250_0205, as in releases 1.2 and 2.0, because release 2.1 keeps
@@ -64,8 +63,9 @@ patterns.
 - The stream ports keep the 3.8 ns input and 4.3 ns output budgets at 120 MHz,
   which leave 4.25 ns and 3.75 ns inside the block (release 1.2: 5.44 and 4.94
   ns). The neighbours must meet the same delays in the shorter period.
-- The IDLE lag bound is 21 ``pclk`` cycles (release 1.2: 22), and the first
-  access after a reset waits 31 ``pclk`` cycles (release 1.2: 32).
+- With ``clk`` at 120 MHz the IDLE lag bound is 21 ``pclk`` cycles and the
+  first access after a reset waits 31. The figures that hold over the whole
+  clock range are release 1.2's 22 and 32.
 - The power at 120 MHz is given in section "Supply".
 - ID reads 0x5250_0205, as in release 1.2, because the grade keeps release 1.2's
   register map and behaviour. Firmware cannot tell the two releases apart.
@@ -122,8 +122,10 @@ Clocks
      - Period
      - Notes
    * - ``clk``
-     - 8.333 ns
-     - 120 MHz. Clocks both streams and both neighbours.
+     - 9.523 to 8.333 ns
+     - 105 to 120 MHz. Clocks both streams and both neighbours. The block is
+       timed at 8.333 ns, and the firmware figures in these notes hold over
+       the whole range.
    * - ``pclk``
      - 20 ns
      - 50 MHz APB clock, asynchronous to ``clk``. The block needs no phase
@@ -143,35 +145,36 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, may be asserted asynchronously, and are synchronized inside the
 block, so you may release them at any time. Each must be asserted for at least
-320 ns, which is 39 ``clk`` cycles at 8.333 ns. You may reset either domain
-alone, and the other keeps working. After ``rst_n`` the block numbers restart
-at 0, so the cleanup array must restart its own block count with the same
-reset.
+320 ns, which is 34 ``clk`` cycles at 105 MHz and 39 at 120 MHz. You may reset
+either domain alone, and the other keeps working. After ``rst_n`` the block
+numbers restart at 0, so the cleanup array must restart its own block count
+with the same reset.
 
 A power-on sequence is:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, start both clocks, and assert both
    resets for at least 320 ns.
 #. Release both resets in any order.
-#. Wait 31 ``pclk`` cycles (620 ns) before the first access to CTRL, STATUS or
-   BLOCKS. ID answers at once. An earlier access may end with ``pslverr``.
+#. Wait 32 ``pclk`` cycles (640 ns) before the first access to CTRL, STATUS or
+   BLOCKS. ID answers at once. An earlier access may complete with
+   ``pslverr``.
 #. Start the streams. ``s_axis_tready`` and the lane ready bits rise by
    themselves.
 
-Accesses to CTRL, STATUS and BLOCKS end with ``pslverr`` from the fourth
-``pclk`` edge after ``rst_n`` is asserted, and a transfer between the clocks
-that meets a reset never lands after its release. The interface document
-gives the details.
+Accesses to CTRL, STATUS and BLOCKS that complete at the fifth ``pclk`` edge
+after ``rst_n`` is asserted or later complete with ``pslverr``, and a transfer
+between the clocks that meets a reset never lands after its release. The
+interface document gives the details.
 
 Draining before a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 STATUS bit 6, IDLE, is 1 while the array holds no work. Before you clear
-CTRL.enable or assert ``rst_n``, stop the input stream, wait 21 ``pclk`` cycles
-(420 ns) after the last beat that you sent, and poll STATUS until IDLE reads 1.
+CTRL.enable or assert ``rst_n``, stop the input stream, wait 22 ``pclk`` cycles
+(440 ns) after the last beat that you sent, and poll STATUS until IDLE reads 1.
 Give the poll a time-out of a few hundred microseconds, because stray data for
 a lane without a descriptor, or a plane without TLAST, keeps IDLE at 0 for good.
-The interface document derives the 21 cycles and lists these states.
+The interface document derives the 22 cycles and lists these states.
 
 Test mode
 ---------
@@ -215,9 +218,11 @@ Release 2.0's chains held 2,622 to 2,623 flops each (run 020), and release
 A scan test runs as follows:
 
 #. Assert both resets, set ``test_mode`` to 1, and run ``clk`` at up to 25 MHz.
-   The ``pclk`` domain then runs on ``clk`` and ``presetn`` has no effect.
-#. Release ``rst_n``, set ``scan_en`` to 1 and shift as many cycles as a chain
-   holds flops.
+   The ``pclk`` domain then runs on ``clk``, and its internal reset follows
+   ``rst_n``.
+#. Release both resets, then set ``scan_en`` to 1 and shift as many cycles as
+   a chain holds flops. ``presetn`` must be high, because it still clears the
+   two flops of its synchronizer, which are on a scan chain.
 #. Set ``scan_en`` to 0 for the capture cycles, then shift out again.
 #. Assert both resets before ``test_mode`` returns to 0.
 
@@ -383,7 +388,7 @@ The coefficient merge block must:
   ``m_axis_tready`` low for any time.
 
 The APB master must follow APB3, accept ``pslverr`` on accesses to the ``clk``
-side while that domain is in reset, and wait at least 583.3 ns after a STATUS
+side while that domain is in reset, and wait at least 609.5 ns after a STATUS
 clear before it relies on a read of STATUS.
 
 .. include:: pin_table.rst

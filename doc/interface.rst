@@ -6,7 +6,9 @@ descriptors, cleanup significance planes and refinement segments, and you take
 its results from one 64-bit AXI4-Stream output. A 32-bit APB3 port holds the
 control, status and block count registers. This document gives everything that
 is visible at the ports, so that you can verify the design from it. The figures
-are for ``LANES`` = 5 and ``clk`` at 120 MHz unless a line says otherwise.
+are for ``LANES`` = 5 unless a line says otherwise. ``clk`` runs at 105 to
+120 MHz, and every time given here holds over that whole range, because it is
+worked out at 105 MHz (9.523 ns).
 
 Ports
 -----
@@ -26,7 +28,7 @@ The module header lists the ports in the order of this table.
      - in
      - 1
      -
-     - Main clock, 120 MHz (8.333 ns)
+     - Main clock, 105 to 120 MHz (9.523 to 8.333 ns)
    * - ``rst_n``
      - in
      - 1
@@ -226,8 +228,10 @@ Lane ready
 ~~~~~~~~~~
 
 ``s_axis_lane_ready[k]`` is high while both input FIFOs of lane k can take at
-least four more beats, counting the beats already in flight. It comes from a
-register, so you may sample it and send in the same cycle.
+least four more beats, counting the beats already in flight. Each cycle of the
+last k + 4 in which the bit was high counts as a beat in flight, sent or not, so
+the bit of a lane that is sent nothing is high five cycles in every k + 6. It
+comes from a register, so you may sample it and send in the same cycle.
 
 The array can take a beat every cycle, descriptors included.
 ``s_axis_tready`` is low only while the ``clk`` domain is in reset, while a
@@ -244,8 +248,10 @@ lane while another lane could take data.
 
 1. A block's descriptor is sent before any of its data.
 2. Data beats go only to a lane whose ``s_axis_lane_ready`` bit is high in the
-   cycle of the transfer. If you break this rule, ``s_axis_tready`` stays low
-   until the lane has room, and no data is lost.
+   cycle of the transfer. A beat offered while the bit is high keeps this rule
+   until it is taken, even if the bit falls meanwhile. If you break this rule,
+   ``s_axis_tready`` stays low until the lane has room, and no data is lost.
+   The lane may then never get room, and the stream stops for good.
 3. For each lane, the whole plane and the whole segment of one block are sent
    before any data of that lane's next block. One ready bit serves both kinds,
    so a sender that sent several segments ahead of a lane's first plane could
@@ -300,10 +306,13 @@ the high 32 bits the odd word (columns 8b+4 to 8b+7).
 Errors
 ------
 
-Errors are found either when a beat arrives or when its block is started. Each
-error sets a sticky bit of STATUS. A faulty block still goes out in its order, as
-ceil(H/4) x ceil(W/8) zero beats when W and H are legal, or as exactly one zero
-beat otherwise, with TLAST on its last beat. Its plane and segment are consumed
+DESC_RANGE, ROTATION, BAD_DEST and BAD_KIND are set when the beat reaches the
+input checks, which can wait behind a descriptor that meets a full queue.
+PLANE_LENGTH and SEGMENT_LENGTH are set when the block starts, which can be
+long after its data arrived. Each error sets a sticky bit of STATUS. A faulty
+block still goes out in its order, as ceil(H/4) x ceil(W/8) zero beats when W
+and H are legal, or as exactly one zero beat otherwise, with TLAST on its last
+beat. Its plane and segment are consumed
 to their own TLASTs and freed as usual, so the lane's later blocks are
 unaffected.
 
@@ -343,8 +352,6 @@ unaffected.
 
 A block whose descriptor is faulty (DESC_RANGE or ROTATION) is not checked for
 PLANE_LENGTH or SEGMENT_LENGTH. Its data is consumed and freed without checks.
-The plane and segment checks are made when the block starts, so their bits may
-be set long after the data arrived.
 
 APB registers
 -------------
@@ -397,11 +404,12 @@ is ignored and completes without ``pslverr``.
 CTRL, STATUS and BLOCKS live on the ``clk`` side. While the ``clk`` domain is in
 reset, or has left it but not yet received CTRL again, an access to them
 completes with ``pslverr``, has no effect and reads 0. The ``pclk`` domain sees
-``rst_n`` through a 2-flop synchronizer, so this starts with the access answered
-at the fourth ``pclk`` edge after ``rst_n`` is asserted. An access answered
-before that completes normally with the values from before the reset. A CTRL
-write answered then takes effect when CTRL is sent again after release, and a
-STATUS clear answered then is lost.
+``rst_n`` through a 2-flop synchronizer. Accesses to CTRL, STATUS and BLOCKS
+that complete at the fifth ``pclk`` edge after ``rst_n`` is asserted (the sixth
+when ``rst_n`` falls just before an edge) or later complete with ``pslverr``.
+One that completes earlier completes normally with the values from before the
+reset. A CTRL write that completes earlier takes effect when CTRL is sent again
+after release, and a STATUS clear that completes earlier is lost.
 
 CTRL is held in the ``pclk`` domain and sent to ``clk`` through a handshake. It
 is sent again whenever either domain leaves reset. Clearing enable stops new
@@ -411,7 +419,7 @@ taking beats until the queue or the lanes are full.
 Writing 1 to a STATUS bit clears it. The clear is sent to ``clk`` through the
 same handshake as CTRL. STATUS and BLOCKS are read from a snapshot that the
 ``clk`` domain sends continuously through a second handshake, so a read returns a
-value that is at most 306.7 ns old. A read made 583.3 ns or more after a clear
+value that is at most 316.2 ns old. A read made 609.5 ns or more after a clear
 shows the clear, unless the error has happened again. Both figures are derived
 under "Snapshot age" below.
 
@@ -444,30 +452,30 @@ taken. With the crossing figures under "Minimum length" the lag is at most:
    * - IDLE's own pipeline in ``clk``: two registers, and one cycle for the
        input port register
      - 3 ``clk``
-     - 3 x 8.333 = 25.0
+     - 3 x 9.523 = 28.6
    * - The snapshot in flight completes its round trip before the next is taken
      - 10 ``pclk`` + 10 ``clk``
-     - 283.3
+     - 295.2
    * - The next snapshot crosses into ``pclk``
      - 4 ``pclk`` + 1 ``clk``
-     - 88.3
+     - 89.5
    * - The read's setup phase begins after the capture edge
      - 1 ``pclk``
      - 20.0
    * - Total
      - 15 ``pclk`` + 14 ``clk``
-     - 416.7
+     - 433.3
 
-This rounds up to 21 ``pclk`` cycles (420 ns). A read of STATUS whose setup
-phase begins 21 ``pclk`` cycles or more after the ``clk`` edge that accepted a
-descriptor, or after the last beat of a block left ``m_axis``, shows that change
-in IDLE, unless the array has drained again in the meantime. The bound holds for
-``clk`` at 120 MHz or faster and ``pclk`` at 50 MHz or slower, where the 14
-``clk`` cycles stay under 6 ``pclk`` cycles. Firmware that cannot see
-the acceptance edge should count from the moment its last descriptor beat was
-handed to the upstream stream.
+This rounds up to 22 ``pclk`` cycles (440 ns). A read of STATUS whose setup
+phase begins 22 ``pclk`` cycles or more after the ``clk`` edge that accepted a
+descriptor, after the last beat of a block left ``m_axis``, or after ``rst_n``
+was released, shows that change in IDLE, unless the array has changed again in
+the meantime. The bound holds for ``clk`` at 105 MHz or faster and ``pclk`` at
+50 MHz or slower, where the 14 ``clk`` cycles stay within 7 ``pclk`` cycles.
+Firmware that cannot see the acceptance edge should count from the moment its
+last descriptor beat was handed to the upstream stream.
 
-To drain the array before a reset, stop sending, wait 21 ``pclk`` cycles after
+To drain the array before a reset, stop sending, wait 22 ``pclk`` cycles after
 the last beat that you sent, then poll STATUS until IDLE reads 1.
 
 .. list-table::
@@ -478,6 +486,8 @@ the last beat that you sent, then poll STATUS until IDLE reads 1.
      - IDLE
    * - Both resets released, CTRL sent, nothing sent since
      - 1
+   * - A plane or segment run being dropped for its TDEST, before its TLAST
+     - 1 if nothing else is held
    * - Descriptors queued with CTRL.enable low
      - 0 until enable is set and their blocks have left
    * - Faulty blocks in flight
@@ -488,10 +498,11 @@ the last beat that you sent, then poll STATUS until IDLE reads 1.
    * - A plane or segment without its TLAST
      - 0 until the rest arrives or ``rst_n`` clears it
 
-The last three states never end on their own, so give the poll a time-out and
-reset the array anyway when it expires. A full array drains in about 133 us at
-120 MHz: 64 queued descriptors and two loaded blocks a lane make 15 blocks of
-at most 1,064 cycles on each of the five lanes.
+The last two states never end on their own, so give the poll a time-out and
+reset the array anyway when it expires. A full array drains in about 152 us at
+105 MHz: 64 queued descriptors and two loaded blocks a lane make 15 blocks of
+at most 1,064 cycles on each of the five lanes, when their segments are 1 KB or
+shorter (the specification, section "Block time").
 
 Resets
 ------
@@ -510,10 +521,11 @@ domain accepts a transfer.
      - All ``clk`` domain state is cleared. Blocks in flight are lost, block
        numbers restart at 0, STATUS and BLOCKS clear. ``s_axis_tready``, every
        ``s_axis_lane_ready`` bit and ``m_axis_tvalid`` are low during the reset.
-       APB accesses to CTRL, STATUS and BLOCKS complete with ``pslverr`` from
-       the fourth ``pclk`` edge after assertion. CTRL keeps its APB value.
-       After release the ``clk`` copy of enable stays 0 until CTRL has been
-       sent again, at most 285 ns later, so no block starts on a stale value.
+       APB accesses to CTRL, STATUS and BLOCKS that complete at the fifth
+       ``pclk`` edge after assertion or later complete with ``pslverr``. CTRL
+       keeps its APB value. After release the ``clk`` copy of enable stays 0
+       until CTRL has been sent again, at most 15 ``clk`` and 8 ``pclk``
+       cycles (302.8 ns) later, so no block starts on a stale value.
    * - ``presetn``
      - The APB registers return to their reset values (CTRL enable = 1) and
        ``pready`` is low. Traffic on ``clk`` continues with the last enable
@@ -534,10 +546,10 @@ within that reset or is lost.
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must be asserted for at least 320 ns, which is 16 ``pclk`` cycles or
-39 ``clk`` cycles at 120 MHz. It must last until the other domain's half of any
-handshake in flight has seen the reset through its synchronizer and returned to
-idle, which is one handshake round trip.
+Each reset must be asserted for at least 320 ns, which is 16 ``pclk`` cycles,
+or 34 ``clk`` cycles at 105 MHz and 39 at 120 MHz. It must last until the other
+domain's half of any handshake in flight has seen the reset through its
+synchronizer and returned to idle, which is one handshake round trip.
 
 A crossing takes one source cycle to launch, up to three destination cycles to
 pass the 2-flop synchronizer, and one destination cycle to act. A four-phase
@@ -550,19 +562,20 @@ handshake makes two crossings each way:
    * - Crossing
      - ns each
      - Total
-   * - ``pclk`` to ``clk`` (request up, request down): 20 + 4 x 8.333
-     - 53.3
-     - 106.7
-   * - ``clk`` to ``pclk`` (acknowledge up, acknowledge down): 8.333 + 4 x 20
-     - 88.3
-     - 176.7
+   * - ``pclk`` to ``clk`` (request up, request down): 20 + 4 x 9.523
+     - 58.1
+     - 116.2
+   * - ``clk`` to ``pclk`` (acknowledge up, acknowledge down): 9.523 + 4 x 20
+     - 89.5
+     - 179.0
    * - Round trip
      -
-     - 283.3
+     - 295.2
 
-283.3 ns rounds up to 15 ``pclk`` cycles (300 ns). One more cycle covers the
+295.2 ns rounds up to 15 ``pclk`` cycles (300 ns). One more cycle covers the
 spread of the asynchronous assertion through the reset tree, giving 16 cycles,
-320 ns, or 38.4 and so 39 ``clk`` cycles.
+320 ns. That is 33.6 and so 34 ``clk`` cycles at 105 MHz, and 38.4 and so 39 at
+120 MHz, where the round trip is shorter.
 
 Snapshot age
 ~~~~~~~~~~~~
@@ -570,7 +583,7 @@ Snapshot age
 The snapshot handshake runs without pause, and each of its four steps starts at
 the register edge that ended the step before. No launch cycle is added, so each
 step takes at most four cycles of the receiving clock. A snapshot is loaded at
-most 8 ``pclk`` and 8 ``clk`` cycles (226.7 ns) after the one before, and the
+most 8 ``pclk`` and 8 ``clk`` cycles (236.2 ns) after the one before, and the
 CTRL handshake repeats in the same time.
 
 .. list-table::
@@ -579,22 +592,22 @@ CTRL handshake repeats in the same time.
 
    * - Step
      - ns
-   * - One snapshot loop, 8 x 20 + 8 x 8.333
-     - 226.7
+   * - One snapshot loop, 8 x 20 + 8 x 9.523
+     - 236.2
    * - The next snapshot crosses into ``pclk`` and answers the read, 4 x 20
      - 80.0
    * - Age of a read
-     - 306.7
+     - 316.2
    * - A clear waits for a CTRL transfer sent at its own completion edge
-     - 226.7
-   * - The clear crosses into ``clk``, 4 x 8.333
-     - 33.3
-   * - It lands in STATUS, and the next snapshot is loaded, 2 x 8.333
-     - 16.7
+     - 236.2
+   * - The clear crosses into ``clk``, 4 x 9.523
+     - 38.1
+   * - It lands in STATUS, and the next snapshot is loaded, 2 x 9.523
+     - 19.0
    * - That snapshot reaches a read, one age
-     - 306.7
+     - 316.2
    * - A clear shows in every read
-     - 583.3
+     - 609.5
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -604,15 +617,17 @@ earlier than the third ``clk`` edge after release, when the synchronizer has
 released the domain. A beat that you offer earlier waits with TVALID high.
 ``m_axis_tvalid`` stays low until a block has been decoded.
 
-After ``presetn`` is released, an access that starts before the synchronizer
-has released the domain waits with ``pready`` low for at most two ``pclk``
-cycles, and then completes normally. ID reads its constant and CTRL reads 1. An
-access to CTRL, STATUS or BLOCKS in the first 31 cycles of the APB clock after
-either reset ends (620 ns in functional use) may complete with ``pslverr``. From
-then on it completes normally.
+An access that is set up while ``presetn`` is asserted, or before the second
+``pclk`` edge after its release, waits with ``pready`` low and completes at the
+fourth ``pclk`` edge after release (the fifth when ``presetn`` rises just
+before an edge). ID reads its constant. CTRL, STATUS and BLOCKS complete with
+``pslverr`` until the window below ends. An access to CTRL, STATUS or BLOCKS in
+the first 32 cycles of the APB clock after either reset ends (640 ns in
+functional use) may complete with ``pslverr``. From then on it completes
+normally.
 
 The longest case is ``presetn`` released while a snapshot request is up. With
-the crossing times given under "Minimum length", it takes up to 565.0 ns:
+the crossing times given under "Minimum length", it takes up to 582.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +641,14 @@ the crossing times given under "Minimum length", it takes up to 565.0 ns:
      - 40.0
    * - Old snapshot request acknowledged and dropped (acknowledge up, request
        down, acknowledge down)
-     - 53.3 + 88.3 + 53.3
+     - 58.1 + 89.5 + 58.1
    * - New snapshot crosses, and the clk side is seen alive one cycle later
-     - 88.3 + 20.0
+     - 89.5 + 20.0
    * - CTRL sent and acknowledged, and the registers opened one cycle later
-     - 53.3 + 88.3 + 20.0
+     - 58.1 + 89.5 + 20.0
 
-565.0 ns rounds up to 29 ``pclk`` cycles, and two more cover the assertion
-spread, giving 31.
+582.8 ns rounds up to 30 ``pclk`` cycles, and two more cover the assertion
+spread, giving 32.
 
 Test mode
 ---------
@@ -641,7 +656,9 @@ Test mode
 ``test_mode`` may change only while both resets are asserted. When it is 1:
 
 - the ``pclk`` domain is clocked from ``clk`` through a test clock mux,
-- both internal resets follow ``rst_n`` directly and ``presetn`` has no effect,
+- both internal resets follow ``rst_n`` directly, and ``presetn`` must be high,
+  because it still clears the two flops of its synchronizer, which are on a scan
+  chain,
 - ``scan_en`` = 1 shifts the 8 scan chains, and it also turns on every lane's
   clock gate.
 
@@ -668,7 +685,7 @@ Where requests meet
      - The set wins and the bit stays 1.
    * - STATUS read soon after a clear
      - The read returns the snapshot, which can still show the bit for up to
-       583.3 ns.
+       609.5 ns.
    * - Two lanes writing the completion banks in one cycle
      - Each bank takes one word a cycle. Words for different banks are both
        written. For the same bank the lane of the oldest block wins and the
@@ -678,9 +695,9 @@ Where requests meet
      - They use different ports. A word is read only in a cycle after it was
        written, never in the same cycle.
    * - Forward and backward readers on the ring's read port
-     - The forward reader has priority and the backward reader takes the free
-       cycles. Both hold two words ahead, so the decode is the same whichever
-       order they are served in.
+     - When both readers ask in one cycle they are served in turn. Both hold
+       two words ahead, so the decode is the same whichever order they are
+       served in.
    * - Segment loader and readers in one ring
      - The loader writes only words that hold no byte of the segment being
        decoded, because each segment starts on a new 32-bit word of the ring.

@@ -62,6 +62,13 @@ What changed and why
   flop, since the scan inputs' budget counts from ``clk``'s arrival (run 037).
   The five-lane chains are unchanged.
 - The fixed-depth trial tree of release 2.2 is out of the flow.
+- The documents now give the firmware figures for ``clk`` from 105 to
+  120 MHz: wait 32 ``pclk`` cycles (640 ns) before the first access after a
+  reset, 22 ``pclk`` cycles for the IDLE lag, and 609.5 ns after a STATUS clear.
+  They state that refusal after ``rst_n`` starts with the access that completes
+  at the fifth ``pclk`` edge, that ``presetn`` must be high in a scan test, and
+  the block time's limits with long segments and narrow blocks (run 039). The
+  RTL and the layout are unchanged, and both levels behave as before.
 
 Open items
 ~~~~~~~~~~

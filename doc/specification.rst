@@ -464,8 +464,9 @@ Plane memory
 A byte of the plane memory holds two columns by four rows of one stripe. A
 64 x 64 plane is 512 bytes, so each half of the 1,024-byte macro holds one block.
 The plane loader writes one half while the decoder reads the other. A half is
-freed when the decoder has read its last byte. The loader needs 512 write cycles
-for a 64 x 64 plane, well within the block time.
+freed when the decoder has read its last byte. The loader takes 34 cycles a
+stripe whatever W, two to take the stripe's beats and 32 writes, so a plane takes
+34 x ceil(H/4) cycles, 544 for 64 x 64.
 
 The loader keeps all four rows of a stripe in shift registers, about 128 flops
 a lane. The upper two rows are loaded when their beat is taken, and the lower two
@@ -490,8 +491,8 @@ at most 512 cycles. Both readers share port 1. The forward reader needs at most
 16 significance bits and 16 sign bits every four cycles, which is at most 37
 stream bits with stuffing, or 0.29 words a cycle. The backward reader needs at
 most 4 bits a cycle, or 0.14 words a cycle with stuffing. Together they use at
-most 43% of the port. The forward reader has priority and each reader holds two
-words ahead, so neither starves.
+most 43% of the port. When both readers ask in one cycle they are served in
+turn, and each holds two words ahead, so neither starves.
 
 The ring's write enable, address and data are registered at the loader (42 flops
 a lane), so each word lands in the ring one cycle after the loader takes it. A
@@ -552,6 +553,18 @@ total.
      - 8
    * - Margin
      - 4
+
+A lane loads its next segment only into ring space that the current segment
+leaves free, because a segment's words are freed when its block ends. The block
+time therefore holds while two successive segments of a lane fit the 2,048-byte
+ring together, as segments of 1,024 bytes or shorter always do. Longer segments
+add their load time at one word a cycle, so a lane takes about 1,550 cycles a
+64 x 64 block with 2 KB segments (run 039).
+
+A plane takes 34 x ceil(H/4) cycles to load (section "Plane memory"), so a
+lane's period is at least that, which sets the rate of blocks narrower than
+about 34 columns. Blocks of 36 columns or more meet W x ceil(H/4) + 40, and a
+34 x 64 block took up to 596 cycles, 12 over it (run 039).
 
 Dispatch and the completion pool
 --------------------------------
@@ -622,9 +635,11 @@ cycles per block per lane and at least 1,062 Msamples/s, the rate of a
 least 2,309 Msamples/s. The workload takes 1,033 cycles per block, which is
 2,379.2 Msamples/s at 120 MHz.
 
-The input stream carries at most 1 + 32 + 128 = 161 beats for a 64 x 64 block
-with a full 2 KB segment. One block arrives every 204 cycles on average, so the
-input is at most 79% busy. With segments under 1 KB it is under 40% busy.
+A 64 x 64 block is one descriptor, 32 plane beats and up to 64 segment beats
+while its segment is 1 KB or shorter. At one block every 204 cycles the input
+is then at most 48% busy. With 2 KB segments a block is 161 beats, but the
+lanes slow to about 1,550 cycles a block (section "Block time"), so the input
+stays about 52% busy.
 
 Idle status
 -----------
@@ -687,10 +702,11 @@ Clocks, resets and modes
      - 40 ns
      - Scan shift, clocking both domains
 
-Setup uncertainty is 3% of the period, except on ``clk`` in the func mode, which
-keeps the locked 0.286 ns (3% of release 1.2's 9.523 ns). Hold uncertainty is
-50 ps. Most ``clk`` registers are behind clock gates (section "Clock
-gates" below). A test clock mux puts the ``pclk`` domain on ``clk`` when
+``clk`` is timed at 8.333 ns, the 120 MHz grade, and runs at 105 to 120 MHz in
+use. Setup uncertainty is 3% of the period, except on ``clk`` in the func mode,
+which keeps the locked 0.286 ns (3% of release 1.2's 9.523 ns). Hold
+uncertainty is 50 ps. Most ``clk`` registers are behind clock gates (section
+"Clock gates" below). A test clock mux puts the ``pclk`` domain on ``clk`` when
 ``test_mode`` is 1, because the cell list has no lockup latch.
 
 The only paths between ``clk`` and ``pclk`` in the func mode are 2-flop
