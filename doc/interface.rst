@@ -620,11 +620,10 @@ released the domain. A beat that you offer earlier waits with TVALID high.
 An access that is set up while ``presetn`` is asserted, or before the second
 ``pclk`` edge after its release, waits with ``pready`` low and completes at the
 fourth ``pclk`` edge after release (the fifth when ``presetn`` rises just
-before an edge). ID reads its constant. CTRL, STATUS and BLOCKS complete with
-``pslverr`` until the window below ends. An access to CTRL, STATUS or BLOCKS in
-the first 32 cycles of the APB clock after either reset ends (640 ns in
-functional use) may complete with ``pslverr``. From then on it completes
-normally.
+before an edge). ID reads its constant, and such an access to CTRL, STATUS or
+BLOCKS completes with ``pslverr``. An access to CTRL, STATUS or BLOCKS in the
+first 32 cycles of the APB clock after either reset ends (640 ns in functional
+use) may complete with ``pslverr``. From then on it completes normally.
 
 The longest case is ``presetn`` released while a snapshot request is up. With
 the crossing times given under "Minimum length", it takes up to 582.8 ns:
