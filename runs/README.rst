@@ -412,3 +412,15 @@ macros excluded). "Not run" means the stage had not been reached.
      - not run
      - not run
      - not run
+   * - 040
+     - 8905550
+     - RTL bench only: the order of a block's plane and segment beats sets a
+       lane's period. 64 x 64 blocks keep 1,033 cycles in every order with
+       segments up to 1 KB and take about 1,550 to 2,100 cycles with 2 KB
+       segments. Every mean period lay within the specification's bounds
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
