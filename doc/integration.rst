@@ -220,11 +220,11 @@ A scan test runs as follows:
 #. Assert both resets, set ``test_mode`` to 1, and run ``clk`` at up to 25 MHz.
    The ``pclk`` domain then runs on ``clk``, and its internal reset follows
    ``rst_n``.
-#. Release both resets, then set ``scan_en`` to 1 and shift as many cycles as
-   a chain holds flops. ``presetn`` must be high, because it still clears the
-   two flops of its synchronizer, which are on a scan chain.
+#. Release both resets, ``presetn`` no later than ``rst_n``, then set
+   ``scan_en`` to 1 and shift as many cycles as a chain holds flops.
 #. Set ``scan_en`` to 0 for the capture cycles, then shift out again.
-#. Assert both resets before ``test_mode`` returns to 0.
+#. Assert both resets, ``rst_n`` no later than ``presetn``, before
+   ``test_mode`` returns to 0.
 
 The hand-off Liberty has a model of the shift mode at each corner, so the
 chip's test timing can use the block's own arcs.

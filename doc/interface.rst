@@ -262,10 +262,12 @@ lane while another lane could take data.
 5. Every block, faulty or not, gets its plane and its segment, each of at least
    one beat and ending with TLAST.
 
-Beats may be interleaved across lanes in any order that keeps these rules. A
-run of beats that starts with a TDEST of LANES or more is dropped up to its
-TLAST whatever the TDEST of its later beats, so keep beats of the same kind for
-other lanes out of such a run.
+Beats may be interleaved across lanes in any order that keeps these rules.
+Within a block the order of plane and segment beats is free as well. It decides
+how far the lane's two loads overlap, and with it the lane's period, which the
+specification bounds in section "Block time". A run of beats that starts with a
+TDEST of LANES or more is dropped up to its TLAST whatever the TDEST of its
+later beats, so keep beats of the same kind for other lanes out of such a run.
 
 Output stream
 -------------
@@ -655,9 +657,9 @@ Test mode
 ``test_mode`` may change only while both resets are asserted. When it is 1:
 
 - the ``pclk`` domain is clocked from ``clk`` through a test clock mux,
-- both internal resets follow ``rst_n`` directly, and ``presetn`` must be high,
-  because it still clears the two flops of its synchronizer, which are on a scan
-  chain,
+- both internal resets follow ``rst_n`` directly, and ``presetn`` must be high
+  whenever ``rst_n`` is, because it still clears the two flops of its
+  synchronizer, which are on a scan chain,
 - ``scan_en`` = 1 shifts the 8 scan chains, and it also turns on every lane's
   clock gate.
 

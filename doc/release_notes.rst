@@ -66,9 +66,11 @@ What changed and why
   120 MHz: wait 32 ``pclk`` cycles (640 ns) before the first access after a
   reset, 22 ``pclk`` cycles for the IDLE lag, and 609.5 ns after a STATUS clear.
   They state that refusal after ``rst_n`` starts with the access that completes
-  at the fifth ``pclk`` edge, that ``presetn`` must be high in a scan test, and
-  the block time's limits with long segments and narrow blocks (run 039). The
-  RTL and the layout are unchanged, and both levels behave as before.
+  at the fifth ``pclk`` edge, and that ``presetn`` must be high in test mode
+  whenever ``rst_n`` is. They bound a lane's period for every order of a
+  block's plane and segment beats, for long segments and narrow blocks (runs
+  039 and 040). The RTL and the layout are unchanged, and both levels behave as
+  before.
 
 Open items
 ~~~~~~~~~~

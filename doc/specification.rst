@@ -554,17 +554,43 @@ total.
    * - Margin
      - 4
 
-A lane loads its next segment only into ring space that the current segment
-leaves free, because a segment's words are freed when its block ends. The block
-time therefore holds while two successive segments of a lane fit the 2,048-byte
-ring together, as segments of 1,024 bytes or shorter always do. Longer segments
-add their load time at one word a cycle, so a lane takes about 1,550 cycles a
-64 x 64 block with 2 KB segments (run 039).
+A lane loads a block's plane in 34 x ceil(H/4) cycles (section "Plane memory")
+and its segment in L/4 cycles, one 32-bit word a cycle. One ready bit serves
+both of the lane's FIFOs and is high only while each can take four more beats,
+so the two loads overlap only as far as the sender interleaves the block's
+plane and segment beats. A segment's ring words are freed when its block ends,
+so the next segment loads only into the space that the current one leaves free.
+A segment beat that waits for that space fills the segment FIFO, and the plane
+beats then wait behind the ready bit as well.
 
-A plane takes 34 x ceil(H/4) cycles to load (section "Plane memory"), so a
-lane's period is at least that, which sets the rate of blocks narrower than
-about 34 columns. Blocks of 36 columns or more meet W x ceil(H/4) + 40, and a
-34 x 64 block took up to 596 cycles, 12 over it (run 039).
+In any order that the sender's rules allow, a lane's mean period over a run of
+blocks is therefore at most the following, where L1 and L2 are the segment
+lengths of two successive blocks on the lane:
+
+- the longer of W x ceil(H/4) + 40 and 34 x ceil(H/4) + L2/4, while the two
+  segments fit the 2,048-byte ring together (L1 + L2 <= 2,048), as segments of
+  1,024 bytes or shorter always do,
+- W x ceil(H/4) + 40 + 34 x ceil(H/4) + (L1 + L2 - 2,048)/4 when they do not.
+
+With more than four lanes, multiply the segment terms L2/4 and
+(L1 + L2 - 2,048)/4 by LANES/4, because segment loads that run on every lane at
+once share the input's one beat a cycle. For a mix of blocks, take the largest
+value over the blocks of the run.
+
+A 2 KB segment fills the ring, so the next one loads only after its block ends,
+and a lane then takes at least the block's decode plus 512 cycles, about 1,550
+cycles a 64 x 64 block.
+
+Run 040 sent blocks of 8 to 64 columns and 16 or 64 rows, with segments of up
+to 2 KB, in three orders at both levels: each plane before its segment, each
+segment before its plane, and the two kinds mixed at random. Every mean period
+lay within the bounds. For 64 x 64 blocks with segments of up to 1,024 bytes
+the bound is the 1,064 cycles of the block time, and every single period was
+1,033 cycles in every order. With 2 KB segments, 64 x 64 blocks took about
+1,550 cycles with each plane sent first and about 2,100 with each segment sent
+first. Single periods between a lane's block starts went over the bounds now
+and then, 34 of 3,375 by up to 23.5% at five lanes and 3 of 3,525 by up to
+17.7% at three. That excess was not traced.
 
 Dispatch and the completion pool
 --------------------------------
@@ -637,9 +663,9 @@ least 2,309 Msamples/s. The workload takes 1,033 cycles per block, which is
 
 A 64 x 64 block is one descriptor, 32 plane beats and up to 64 segment beats
 while its segment is 1 KB or shorter. At one block every 204 cycles the input
-is then at most 48% busy. With 2 KB segments a block is 161 beats, but the
-lanes slow to about 1,550 cycles a block (section "Block time"), so the input
-stays about 52% busy.
+is then at most 48% busy. With 2 KB segments a block is 161 beats, but a
+lane then takes at least about 1,550 cycles a block in any order (section "Block
+time"), so the input is at most about 52% busy.
 
 Idle status
 -----------
